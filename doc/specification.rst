@@ -120,7 +120,10 @@ rise by one for every entry that the bank takes out of its queue. Because a cred
 at the grant and returned only at the pop, the descriptors in the release register and the
 crossbar register are counted, and a bank queue cannot overflow (an RTL assertion checks
 it). The crossbar registers the four release registers once more (the crossbar register)
-and broadcasts the four slots to every bank.
+and broadcasts the four slots to every bank. Each bank gets its own four slot hits (valid
+and addressed to that bank), decoded ahead of the crossbar register, because the hits open
+the clock gates of the bank queue entries and a compare after the register left the gate
+enables about 200 ps short at SS once the clock trees were built (run cts-dev-1).
 
 Join bank
 ~~~~~~~~~

@@ -180,8 +180,7 @@ module pie #(
   end
 
   // Crossbar
-  logic [3:0]           bcast_valid;
-  logic [15:0]          bcast_bank;
+  logic [NUM_BANKS*4-1:0] bcast_hit;
   logic [455:0]         bcast_desc;
   logic [NUM_BANKS-1:0] credit_return;
 
@@ -197,8 +196,7 @@ module pie #(
     .in_valid      (release_valid),
     .in_bank       (release_bank),
     .in_desc       (release_desc),
-    .bcast_valid   (bcast_valid),
-    .bcast_bank    (bcast_bank),
+    .bcast_hit     (bcast_hit),
     .bcast_desc    (bcast_desc),
     .credit_return (credit_return)
   );
@@ -224,8 +222,7 @@ module pie #(
       .clk            (core_clk),
       .reset          (core_reset),
       .scan_en        (scan_en),
-      .bcast_valid    (bcast_valid),
-      .bcast_bank     (bcast_bank),
+      .bcast_hit      (bcast_hit[bank*4 +: 4]),
       .bcast_desc     (bcast_desc),
       .credit_return  (credit_return[bank]),
       .window         (window),

@@ -1,6 +1,8 @@
 // Crossbar. Each requesting tap is granted against its bank's queue credits in tap order,
 // and the release registers are registered once more as the broadcast to every bank. A
-// credit leaves with each grant and comes back with the bank's credit_return pulse.
+// credit leaves with each grant and comes back with the bank's credit_return pulse. The
+// broadcast carries each bank's own slot hits, decoded ahead of the register, because the
+// hits open the bank's queue clock gates and the compare did not fit after it.
 //
 // We keep each bank's credits as a thermometer code (bit k set while more than k credits
 // are left), so a grant reads one bit and the update is a shift. The update does not wait
@@ -20,8 +22,7 @@ module pie_crossbar #(
   input  logic [3:0]           in_valid,
   input  logic [15:0]          in_bank,
   input  logic [455:0]         in_desc,
-  output logic [3:0]           bcast_valid,
-  output logic [15:0]          bcast_bank,
+  output logic [NUM_BANKS*4-1:0] bcast_hit,
   output logic [455:0]         bcast_desc,
 
   input  logic [NUM_BANKS-1:0] credit_return
@@ -95,16 +96,25 @@ module pie_crossbar #(
   end
 
   // broadcast register
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      bcast_valid <= '0;
-    end else begin
-      bcast_valid <= in_valid;
+  logic [NUM_BANKS*4-1:0] in_hit;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        in_hit[b*4 + i] = in_valid[i] && in_bank[i*4 +: 4] == 4'(b);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    bcast_bank <= in_bank;
+    if (reset_q) begin
+      bcast_hit <= '0;
+    end else begin
+      bcast_hit <= in_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     bcast_desc <= in_desc;
   end
 

@@ -14,8 +14,7 @@ module pie_join_bank #(
   input  logic         reset,
   input  logic         scan_en,
 
-  input  logic [3:0]   bcast_valid,
-  input  logic [15:0]  bcast_bank,
+  input  logic [3:0]   bcast_hit,
   input  logic [455:0] bcast_desc,
   output logic         credit_return,
 
@@ -69,7 +68,7 @@ module pie_join_bank #(
   always_comb begin
     hit_count = '0;
     for (int i = 0; i < 4; i++) begin
-      slot_hit[i] = bcast_valid[i] & (bcast_bank[i*4 +: 4] == 4'(BANK));
+      slot_hit[i] = bcast_hit[i];
       hit_count   = hit_count + 3'(slot_hit[i]);
     end
   end
