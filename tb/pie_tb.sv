@@ -13,6 +13,10 @@ module pie_tb;
   localparam int LATENCY_LIMIT = 10;
   localparam int TABLE_CLEAR_CYCLES = 256;
 
+  // A bank runs at most seven descriptor ops between two sweeps, so a flush pass takes at
+  // most 256 x 16 cycles under any load. The margin covers the register accesses around it.
+  localparam int LOADED_PASS_CYCLES = 256 * 16 + 600;
+
   // Clock edges in femtoseconds
   localparam longint CORE_HALF_FS = 444000;
   localparam longint CORE_PERIOD_FS = 888000;
@@ -315,8 +319,12 @@ module pie_tb;
 
   // Time helpers
 
+  // $realtime is read into a real first, because the simulator truncates it to whole
+  // nanoseconds inside the expression. The cast rounds to the nearest femtosecond.
   function automatic longint now_fs();
-    return longint'($realtime * 1.0e6 + 0.5);
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1.0e6);
   endfunction
 
   task automatic wait_fs(input longint delay_fs);
@@ -351,6 +359,16 @@ module pie_tb;
       edge_time++;
     end
     return edge_time;
+  endfunction
+
+  // Rising core edge n lies at core_phase_fs + n periods, and the last one was edge core_cycle - 1
+  function automatic longint core_edge_fs(input longint index);
+    return core_phase_fs + index * CORE_PERIOD_FS;
+  endfunction
+
+  // Time of day in the core cycle around a coming time, with no load in between
+  function automatic longint tod_at_fs(input longint time_fs);
+    return (bench_tod + (time_fs - core_phase_fs) / CORE_PERIOD_FS - (core_cycle - 1)) & TOD_MASK;
   endfunction
 
   function automatic longint modular_difference(input longint a, input longint b, input int width);
@@ -1664,6 +1682,62 @@ module pie_tb;
     end
   endtask
 
+  // One tap keeps a single bank busy beyond its op rate through a whole flush pass. Busy
+  // must last until that bank has retired every entry of the old epoch, and the pass must
+  // still end while the load goes on.
+  task automatic flush_loaded_bank(input int bank);
+    int load_tap;
+    int load_flows [$];
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] expired_at_done;
+    logic [31:0] expired_later;
+    longint start_cycle;
+    load_tap = bank % 4;
+    signature_mode = SIGNATURE_BANK;
+    target_bank = bank;
+
+    // Entries of the old epoch
+    for (int entry = 0; entry < 48; entry++) schedule(entry % 4, now_fs(), new_flow());
+    wait_followups_sent(2000);
+    wait_core(200);
+
+    // Load from one tap only, so that every entry sees its descriptors in stamp order
+    for (int flow = 0; flow < 32; flow++) load_flows.push_back(new_flow());
+    for (int position = 0; position < 3200; position++) schedule(load_tap, now_fs(), load_flows[position % 32]);
+    wait_core(200);
+
+    // Descriptors released late cross this flush with release stamps from before it, so it
+    // is left out of the span check.
+    start_cycle = core_cycle;
+    reg_read(ADDR_STATUS, status_before);
+    if (status_before[1]) fail($sformatf("flush busy before the flush with bank %0d loaded", bank));
+    reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+    do begin
+      reg_read(ADDR_STATUS, status);
+    end while (status[1] && core_cycle - start_cycle < LOADED_PASS_CYCLES);
+    if (status[1]) begin
+      fail($sformatf("flush pass with bank %0d loaded still busy %0d cycles after the flush", bank,
+                     core_cycle - start_cycle));
+    end
+    if (status[7:6] !== status_before[7:6] + 2'd1) begin
+      fail($sformatf("epoch %0d after a flush from epoch %0d", status[7:6], status_before[7:6]));
+    end
+    reg_read(ADDR_EXPIRED, expired_at_done);
+    note($sformatf("flush pass with bank %0d loaded seen done %0d cycles after the flush, %0d entries retired so far",
+                   bank, core_cycle - start_cycle, expired_at_done));
+
+    // Nothing of the old epoch may be left once busy has fallen
+    discard_followups();
+    wait_quiet(100, 20000);
+    wait_core(600);
+    reg_read(ADDR_EXPIRED, expired_later);
+    if (expired_later != expired_at_done) begin
+      fail($sformatf("bank %0d retired %0d entries of the old epoch after flush busy fell", bank,
+                     expired_later - expired_at_done));
+    end
+  endtask
+
   task automatic test_flush();
     counters_t counters;
     logic [31:0] status;
@@ -1698,6 +1772,15 @@ module pie_tb;
     check_counters(1'b0, 1'b0, counters);
     if (records_seen == 0) fail("no record at all between the flushes");
     check_expired_after_sweep();
+
+    // Flush passes with one bank loaded, every bank in turn. The short-window sweep has
+    // emptied the tables, so table indices can be handed out again.
+    set_window(23'h7F_FFFF);
+    index_used.delete();
+    for (int bank = 0; bank < bank_count; bank++) flush_loaded_bank(bank);
+    signature_mode = SIGNATURE_RANDOM;
+    stop_and_drain(200);
+    check_counters(1'b1, 1'b1, counters);
   endtask
 
   task automatic offsets_phase(input logic [7:0] offsets [4], input int percent, input int edges,
@@ -2120,6 +2203,62 @@ module pie_tb;
     check_counters(1'b1, 1'b1, counters);
   endtask
 
+  // A tap reset timed so that the core side of the buffer enters clear in the very cycle a
+  // lone descriptor is due (lost), or in the cycle after (released). With no metastability
+  // the clear starts at the second core edge after the fourth tap edge from the pin's fall.
+  // The tap's offset must leave the descriptor on time.
+  task automatic tap_reset_at_release(input int tap, input bit lost);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint capture_index;
+    longint request_index;
+    longint release_stamp;
+    longint due_fs;
+    longint window_low_fs;
+    longint window_high_fs;
+    int flow_id;
+
+    tap_mode[tap] = MAYBE;
+    reg_read(ADDR_ACCEPTED + 12'(16 * tap), count_before);
+
+    // Capture edge whose due cycle has a tap edge in the chosen core cycle before it
+    capture_index = tap_rise_index[tap] + 30;
+    request_index = -1;
+    while (request_index < 0) begin
+      release_stamp = (tod_at_fs(tap_edge_fs(tap, 2 * (capture_index - 1))) - 1 - longint'(offset_shadow[tap]) + 64)
+                      & TOD_MASK;
+      due_fs = core_edge_fs(core_cycle - 1 + ((release_stamp - bench_tod) & TOD_MASK));
+      window_low_fs = due_fs - (lost ? 2 : 1) * CORE_PERIOD_FS;
+      window_high_fs = window_low_fs + CORE_PERIOD_FS;
+      for (longint index = capture_index + 10; index < capture_index + 60; index++) begin
+        if (tap_edge_fs(tap, 2 * index) > window_low_fs && tap_edge_fs(tap, 2 * index) < window_high_fs) begin
+          request_index = index;
+        end
+      end
+      if (request_index < 0) capture_index++;
+    end
+
+    flow_id = new_flow();
+    schedule(tap, tap_edge_fs(tap, 2 * capture_index), flow_id);
+    wait_until_fs(tap_edge_fs(tap, 2 * capture_index) + 1);
+    if (flow_table[flow_id].seen.size() != 1 || flow_table[flow_id].seen[0].release_stamp != release_stamp) begin
+      fail($sformatf("bench: tap %0d descriptor not captured with the predicted release stamp %h", tap, release_stamp));
+    end
+
+    // The pin falls between the fourth and the third tap edge before the request edge
+    wait_until_fs(tap_edge_fs(tap, 2 * (request_index - 4) + 1));
+    tap_reset(tap, TAP_RESET_MIN_FS);
+    wait_core(120);
+    reg_read(ADDR_ACCEPTED + 12'(16 * tap), count_after);
+    if (lost && count_after != count_before) begin
+      fail($sformatf("tap %0d reset with the buffer clear starting in the due cycle: ACCEPTED rose by %0d, expected 0",
+                     tap, count_after - count_before));
+    end else if (!lost && count_after - count_before != 32'd1) begin
+      fail($sformatf("tap %0d reset with the buffer clear starting after the due cycle: ACCEPTED rose by %0d, expected 1",
+                     tap, count_after - count_before));
+    end
+  endtask
+
   task automatic test_reset_tap();
     counters_t counters;
     logic [31:0] data;
@@ -2186,6 +2325,9 @@ module pie_tb;
                        tap, offsets_in_cycles[point], data - count_before, allowed_low, allowed_high));
       end
     end
+
+    // Tap resets whose buffer clear meets the release of a descriptor
+    for (int point = 0; point < 8; point++) tap_reset_at_release(point % 4, point < 4);
 
     // Minimum-length tap resets across a drop-count change
     enable_taps(NODRIVE);
@@ -2306,6 +2448,32 @@ module pie_tb;
       reg_write(ADDR_TOD_LOAD_LO, previous);
       reg_expect(ADDR_TOD_LOAD_LO, previous, "TOD_LOAD_LO after a management reset");
     end
+
+    // A request raised while the management side is held in reset waits for the rise. The
+    // access process is held off, and the pins are driven here.
+    mgmt_abort = 1'b1;
+    mgmt_rst_n = 1'b0;
+    wait_mgmt(4);
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    repeat (12) begin
+      @(negedge mgmt_clk);
+      if (reg_ack) fail("reg_ack rose for a request raised during management reset");
+    end
+    mgmt_rst_n = 1'b1;
+    mgmt_rise_fs = now_fs();
+    while (!reg_ack && now_fs() < mgmt_rise_fs + 12 * MGMT_PERIOD_FS) @(negedge mgmt_clk);
+    if (!reg_ack) begin
+      fail("request held through a management reset not acknowledged within 12 mgmt cycles of the rise");
+    end else if (reg_rdata !== ID_VALUE) begin
+      fail($sformatf("ID read held through a management reset returned %h", reg_rdata));
+    end
+    reg_req = 1'b0;
+    repeat (4) @(negedge mgmt_clk);
+    if (reg_ack) fail("reg_ack stays high after the request held through a management reset");
+    mgmt_abort = 1'b0;
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a request held through a management reset");
     stop_and_drain(200);
     check_counters(1'b0, 1'b0, counters);
   endtask
