@@ -741,11 +741,11 @@ The core tree reaches about 25,700 flops (the 27,806 of ``synth-n10-2`` less tho
 and management domains) and 18 macro clock pins (10 bank SRAMs and the 8 register-file read
 clocks) from the north-centre pin, through 187 clock gates. The tree builder would put the
 macros on a tree of their own, which can clock a macro well away from its flops (finding R9).
-So the macro clock pins are disconnected before the tree is built, the register tree is built
-with LVT buffers and M5 to M7 clock wires under a non-default rule, and each macro clock pin
-is then attached to a leaf net beside its own logic. A project script checks each macro's
-arrival against its flops' at every corner. Each tap tree stays inside its tap region and also
-reaches its two write clocks.
+So the macro clock pins are disconnected before the tree is built, the trees are built with
+SLVT buffers and M4 to M7 clock wires, and each macro clock pin is then attached to the leaf
+net of the nearest register of its own tap or bank slice on the same clock. A project
+script checks each macro's arrival against its flops' at every corner. Each tap tree stays
+inside its tap region and also reaches its two write clocks.
 
 ASAP7 flops have no enable pin, so a register that holds its value costs a hold multiplexer
 in front of every bit. To avoid that, each bank queue entry, record FIFO slot, op-register
@@ -756,6 +756,16 @@ release unit and one for the counter block, 187 at N = 10. Each test enable is `
 and each enable includes the unit's local reset so that the flops behind it see their
 synchronous reset. Gated branches are balanced with the free ones to the same skew limit,
 which the clock tree stage must show.
+
+The tree builder puts the clock gates of a domain on a tree of their own and balances it
+against the free registers only coarsely: the gated registers came out up to 100 ps ahead
+of the free ones. After the builder we therefore give every clock pin to the clock gate
+above it, or else to the leaf buffer that drives it, and add SLVT delay buffers at the
+input of each such group until its latest pin is within one buffer delay (about 24 ps at
+SS, 14 ps at FF) of the domain's latest group at both corners. The buffers are of the
+tree's own Vt, because LVT delay buffers shrink more from SS to FF than the SLVT tree does
+and left the FF corner out of balance. The runs and their figures are in the run records
+(clock trees).
 
 Gray buses
 ~~~~~~~~~~

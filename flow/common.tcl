@@ -27,6 +27,19 @@ proc read_liberties {} {
   }
 }
 
+# Slow and fast corners, for the stages from the clock tree on. The SRAMs have only a
+# typical view, which stands in both.
+proc read_corner_liberties {} {
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc fail {message} {
   puts "FAIL: $message"
   exit 1

@@ -1,7 +1,11 @@
 source flow/common.tcl
 
 read_liberties
-read_db $build_dir/place/pie_place.odb
+set database $build_dir/route/pie_final.odb
+if {[info exists ::env(PIE_IR_ODB)]} {
+  set database $::env(PIE_IR_ODB)
+}
+read_db $database
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
@@ -56,6 +60,7 @@ foreach {net_name x_offset voltage} [list VDD 0.0 $supply VSS [expr {$bump_pitch
   set horizontals [strap_boxes $net M8]
   set source_file $report_dir/$net_name.sources
   set channel [open $source_file w]
+  set signoff_points {}
   set bumps 0
   set points 0
   for {set bump_x [expr {$first_column + $x_offset}]} {$bump_x < [um [$die xMax]]} {set bump_x [expr {$bump_x + $bump_pitch}]} {
@@ -77,6 +82,7 @@ foreach {net_name x_offset voltage} [list VDD 0.0 $supply VSS [expr {$bump_pitch
             continue
           }
           puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y [expr {$vx1 - $vx0}] $voltage]
+          lappend signoff_points [format {["M9", %.3f, %.3f]} $x $y]
           incr points
           set fed 1
         }
@@ -91,6 +97,7 @@ foreach {net_name x_offset voltage} [list VDD 0.0 $supply VSS [expr {$bump_pitch
     fail "no $net_name strap crossing under any bump"
   }
   puts [format "%s: %d bumps, %d source points" $net_name $bumps $points]
+  dict set sign_off_sources $net_name $signoff_points
 
   tee -variable analysis -file $report_dir/$net_name.log \
     [list analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $report_dir/$net_name.voltage.csv]
@@ -105,6 +112,14 @@ foreach {net_name x_offset voltage} [list VDD 0.0 $supply VSS [expr {$bump_pitch
     set failed 1
   }
 }
+
+# The same feed points for the sign-off configuration
+set channel [open $report_dir/sources.toml w]
+puts $channel "\[power\]"
+dict for {net_name points} $sign_off_sources {
+  puts $channel "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
+}
+close $channel
 
 set channel [open $report_dir/ir_drop.rpt w]
 foreach net_name {VDD VSS} {

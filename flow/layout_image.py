@@ -1,12 +1,16 @@
 # Small picture of a placed DEF: cell and macro outlines and placement blockages
-# Usage: $PYTHON_EXE flow/layout_image.py DESIGN.def IMAGE.png LEF...
+# Usage: $PYTHON_EXE flow/layout_image.py [--routed] DESIGN.def IMAGE.png LEF...
 
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, image_path, *lef_paths = sys.argv[1:]
+arguments = sys.argv[1:]
+routed = "--routed" in arguments
+if routed:
+    arguments.remove("--routed")
+def_path, image_path, *lef_paths = arguments
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -28,6 +32,17 @@ colours = {
     "OUTLINE": (0x4a6fa5, 1),
     "PLACEMENT_BLK": (0xc04040, 2),
 }
+
+# Signal layers of a routed DEF, faint, under the outlines
+if routed:
+    colours.update({
+        "M2": (0x9ecae1, 1),
+        "M3": (0xa1d99b, 1),
+        "M4": (0xfdae6b, 1),
+        "M5": (0xbcbddc, 1),
+        "M6": (0xfc9272, 1),
+        "M7": (0xd9d9d9, 1),
+    })
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name.split(".")[0] if info.name else ""

@@ -1,0 +1,225 @@
+# Clock tree balancing after the tree builder
+#
+# The tree builder puts the clock gates of a domain on a tree of their own and balances
+# it against the free registers only coarsely, so the gated registers came out 200 ps
+# or more ahead of the free ones. Each register clock pin and SRAM clock pin is given to
+# the clock gate above it, or else to the leaf buffer that drives it, and each such
+# group gets a chain of delay buffers at its input until its latest pin is within a
+# buffer delay of the domain's latest group, at SS and at FF alike. The first round takes
+# the given buffer delays, later ones the largest delays of the buffers placed before.
+# The delay buffers are of the tree's own Vt, so that they scale between the corners as
+# its buffers do.
+
+proc balance_arrival {pin {corner slow}} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner \\^max" [$path tag]]} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Gate or leaf buffer above a clock pin, and the clock port at the root
+proc balance_group {iterm} {
+  set group ""
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list $group [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match "ICG*" $master_name]} {
+      set group [$inst findITerm CLK]
+      set net [$group getNet]
+    } elseif {[string match "BUF*" $master_name] || [string match "INV*" $master_name]} {
+      if {$group eq ""} {
+        set group [$inst findITerm A]
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc balance_clock_trees {buffer_cell rounds step fast_step} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round == 1} {
+      sta::find_timing
+    }
+
+    # Register and SRAM clock pins
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+      if {![string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sinks $pin
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach pin_name {clk wclk rclk} {
+          set iterm [$inst findITerm $pin_name]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend sinks [get_pins [$inst getName]/$pin_name]
+          }
+        }
+      }
+    }
+    puts "Clock balancing round $round: [llength $sinks] clock pins"
+
+    # Groups and their latest pins
+    set latest {}
+    foreach pin $sinks {
+      set found [balance_group [sta::sta_to_db_pin $pin]]
+      if {![llength $found]} {
+        continue
+      }
+      lassign $found group port
+      if {$group eq ""} {
+        continue
+      }
+      set arrival [balance_arrival $pin slow]
+      set fast_arrival [balance_arrival $pin fast]
+      if {$arrival eq "" || $fast_arrival eq ""} {
+        continue
+      }
+      set key [$group getId]
+      if {![dict exists $latest $key]} {
+        dict set latest $key [list $group $port $arrival $fast_arrival]
+      } else {
+        lassign [dict get $latest $key] - - slow_max fast_max
+        dict set latest $key [list $group $port [expr {max($arrival, $slow_max)}] \
+          [expr {max($fast_arrival, $fast_max)}]]
+      }
+    }
+
+    puts "Clock balancing round $round: [dict size $latest] groups found"
+
+    # Latest group of each domain, fixed at the first round so that it cannot creep
+    if {$round == 1} {
+      set target {}
+      set fast_target {}
+      dict for {key entry} $latest {
+        lassign $entry group port arrival fast_arrival
+        if {![dict exists $target $port] || $arrival > [dict get $target $port]} {
+          dict set target $port $arrival
+        }
+        if {![dict exists $fast_target $port] || $fast_arrival > [dict get $fast_target $port]} {
+          dict set fast_target $port $fast_arrival
+        }
+      }
+    }
+
+    # Delay chains, each buffer placed on the pin that it delays. A chain grows by no more
+    # than the lag over one buffer's delay. Legalization moves the new buffers and can
+    # push a group late, so a group more than half a buffer late loses the last buffer
+    # of its chain.
+    set count 0
+    set removed 0
+    set master [[ord::get_db] findMaster $buffer_cell]
+    dict for {key entry} $latest {
+      lassign $entry group port arrival fast_arrival
+      set lag [expr {[dict get $target $port] - $arrival}]
+      set fast_lag [expr {[dict get $fast_target $port] - $fast_arrival}]
+      set net [$group getNet]
+      if {$lag < -$step / 2 || $fast_lag < -$fast_step / 2} {
+        set driver [balance_driver $net]
+        if {$driver ne "" && [string match "clkdelay_*" [[$driver getInst] getName]]} {
+          set buffer [$driver getInst]
+          set feed [[$buffer findITerm A] getNet]
+          $group disconnect
+          $group connect $feed
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          incr removed
+        }
+        continue
+      }
+      set buffers [expr {max(0, int(min($lag / $step, $fast_lag / $fast_step)))}]
+      lassign [[$group getInst] getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set net [$group getNet]
+        set buffer [odb::dbInst_create $block $master clkdelay_${round}_$count]
+        set delayed [odb::dbNet_create $block clkdelay_net_${round}_$count]
+        $delayed setSigType CLOCK
+        $group disconnect
+        $group connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+    }
+    global_connect
+    puts [format "Clock balancing round %d: %d groups, %d delay buffers of %.1f ps (%.1f ps at FF) placed, %d removed" \
+      $round [dict size $latest] $count $step $fast_step $removed]
+    dict for {port arrival} $target {
+      puts [format "Clock balancing round %d: %-9s groups balanced to %.1f ps at SS, %.1f ps at FF" \
+        $round $port $arrival [dict get $fast_target $port]]
+    }
+    incr inserted [expr {$count - $removed}]
+    if {$count == 0 && $removed == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::find_timing
+
+    # Delay of the buffers just placed, for the next round
+    set delays {}
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[string match "clkdelay_${round}_*" [$inst getName]]} {
+        lappend placed [$inst getName]
+      }
+    }
+    set fast_delays {}
+    foreach name [lrange $placed 0 49] {
+      set input [balance_arrival [get_pins $name/A] slow]
+      set output [balance_arrival [get_pins $name/Y] slow]
+      set fast_input [balance_arrival [get_pins $name/A] fast]
+      set fast_output [balance_arrival [get_pins $name/Y] fast]
+      if {$input ne "" && $output ne "" && $fast_input ne "" && $fast_output ne ""} {
+        lappend delays [expr {$output - $input}]
+        lappend fast_delays [expr {$fast_output - $fast_input}]
+      }
+    }
+    if {[llength $delays]} {
+      set step [tcl::mathfunc::max {*}$delays]
+      set fast_step [tcl::mathfunc::max {*}$fast_delays]
+    }
+  }
+  return $inserted
+}

@@ -1,0 +1,41 @@
+source flow/common.tcl
+
+read_corner_liberties
+read_db $build_dir/route/pie_final.odb
+set report_dir $build_dir/final
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Extraction
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/pie.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/pie.spef
+}
+
+# Timing, each corner
+set groups {core_clk tap0_clk tap1_clk tap2_clk tap3_clk mgmt_clk {path delay}}
+set channel [open $report_dir/timing.rpt w]
+foreach corner {slow fast} {
+  foreach group $groups {
+    set setup [lindex [find_timing_paths -path_group [list $group] -path_delay max -corner $corner] 0]
+    set hold [lindex [find_timing_paths -path_group [list $group] -path_delay min -corner $corner] 0]
+    set line [format "%-5s %-10s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner $group \
+      [expr {$setup eq "" ? "nan" : [get_property $setup slack]}] \
+      [expr {$hold eq "" ? "nan" : [get_property $hold slack]}]]
+    puts $channel $line
+    puts "Final: $line"
+  }
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $report_dir/paths_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $report_dir/paths_hold_$corner.rpt
+}
+close $channel
+report_tns > $report_dir/tns.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/drv.rpt
+report_clock_skew -digits 1 > $report_dir/skew.rpt
+tee -file $report_dir/utilization.rpt {report_design_area}

@@ -1,0 +1,84 @@
+source flow/common.tcl
+
+read_corner_liberties
+read_db $build_dir/cts/pie_cts.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/grt
+file mkdir $report_dir
+file delete -force {*}[glob -nocomplain $report_dir/congestion*.rpt]
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Routing
+# Overflow is allowed here so that the stage always leaves its congestion report; the
+# stage fails below on any overflow that is left after repair.
+pin_access
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on the routed estimate, in functional mode as at the clock-tree stage
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+# Antennas
+# The ASAP7 technology LEF carries no antenna rules and the kit has no diode cell, so
+# this check has nothing to find. It still runs, and any violation stops the stage.
+check_antennas -report_file $report_dir/antenna.rpt
+
+check_placement -verbose
+write_guides $report_dir/route.guide
+write_db $report_dir/pie_grt.odb
+
+# Reports, each corner
+estimate_parasitics -global_routing
+set channel [open $report_dir/timing.rpt w]
+foreach corner {slow fast} {
+  foreach clock {core_clk tap0_clk tap1_clk tap2_clk tap3_clk mgmt_clk} {
+    set setup [lindex [find_timing_paths -path_group $clock -path_delay max -corner $corner] 0]
+    set hold [lindex [find_timing_paths -path_group $clock -path_delay min -corner $corner] 0]
+    set line [format "%-5s %-9s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner $clock \
+      [expr {$setup eq "" ? "nan" : [get_property $setup slack]}] \
+      [expr {$hold eq "" ? "nan" : [get_property $hold slack]}]]
+    puts $channel $line
+    puts "Global route: $line"
+  }
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $report_dir/paths_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $report_dir/paths_hold_$corner.rpt
+}
+close $channel
+report_tns > $report_dir/tns.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/drv.rpt
+tee -file $report_dir/utilization.rpt {report_design_area}
+
+# Overflow left after repair
+# The router writes its congestion report only where tiles overflow.
+set final_report $report_dir/congestion_repair_timing.rpt
+set markers 0
+if {[file exists $final_report]} {
+  set markers [llength [regexp -all -inline -line {^.*\S.*$} [read [open $final_report]]]]
+}
+set channel [open $report_dir/overflow.rpt w]
+puts $channel "congestion report lines after repair: $markers"
+close $channel
+if {$markers > 0} {
+  fail "global route overflows after repair, see $final_report"
+}

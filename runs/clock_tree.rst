@@ -1,0 +1,75 @@
+Clock trees
+===========
+
+Every run starts from the placed database of ``place-n10-3`` (or, for ``cts-dev-1``,
+from the one of ``place-n10-2``) and takes the SRAM clock pins off their nets before the
+tree builder runs. Latencies below are the latest rising arrival at each register or
+SRAM clock pin at one corner, from the clock port with its driving cell, with
+placement-estimated wires and the clock wire set to M5. The OpenROAD command
+``report_clock_latency`` takes its minimum from FF and its maximum from SS in one table,
+so its skew column (260 to 330 ps on these trees) is no figure of either corner; the
+tables here come from a per-pin dump at each corner.
+
+First tree
+----------
+
+``cts-dev-1`` used the stock tree builder with LVT buffers. It put the 187 clock gates of
+the core (170 in the bank queues, 16 in the releases, one for the counters) on a tree of
+their own, four buffers deep, and the 4,726 free registers on another, ten buffers deep
+with two delay buffers at its root. The gates' clock pins then arrived about 230 ps before
+the registers that drive their enables, and the bank queue enables failed by up to 250 ps
+at SS (5,241 endpoints). Its repair was stopped. Two fixes followed: the crossbar now
+decodes each bank's slot hits ahead of its register (commit 1fa4c5a, placement
+``place-n10-3``, core setup +14.7 ps with ideal clocks), and the trees are balanced after
+the builder.
+
+Balancing
+---------
+
+``flow/clock_balance.tcl`` gives every clock pin to the clock gate above it, or else to
+the leaf buffer that drives it, and puts a chain of delay buffers at the input of each
+group until its latest pin is within one buffer delay of the domain's latest group, at SS
+and at FF. Each round legalizes the new buffers and measures again, and a group that
+legalization pushed more than half a buffer late loses the last buffer of its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree and balance
+     - Core at SS (ps)
+     - Core at FF (ps)
+     - Taps at SS (ps)
+     - Outcome
+   * - ``cts-dev-2``
+     - SLVT buffers, no balance
+     - free 392 to 455, gated 350 to 464
+     - not dumped
+     - spread 6 to 21
+     - gates still early
+   * - ``cts-1``
+     - LVT BUFx2 chains, SS only, one legalization at the end
+     - 464 to 597
+     - not dumped
+     - spread 28 to 107
+     - hold repair stopped at the buffer limit (RSZ-0060), 26,098 hold endpoints
+   * - ``cts-dev-4``
+     - as ``cts-1``, legalized each round, SRAM pins on their slice's nearest leaf
+     - 463 to 583 (479 to 551 over 98% of pins)
+     - two gated groups 95 ps apart
+     - spread 18 to 42
+     - LVT chains shrink more than the SLVT tree at FF, so FF was out of balance
+   * - ``cts-2``
+     - SLVT BUFx2 chains balanced at SS and FF together (2,290 buffers)
+     - 455 to 583 (472 to 546 over 98%)
+     - 286 to 364 (300 to 339 over 98%)
+     - spread 15 to 51
+     - see the full pass
+
+The tap trees stay within 51 ps at SS and 31 ps at FF, with insertion between 123 and
+223 ps at SS, inside the specification's 300 ps. The core tree misses both of its
+targets in ``cts-2``: its insertion at SS is 455 to 583 ps against 350, and its spread is
+128 ps at SS (78 ps at FF) against 80. The free registers sit ten buffers from the port,
+because the builder's H-tree over the whole block has 650 leaf clusters, and a few gated
+groups end late after legalization, where no delay buffer can be taken back. Both figures
+are listed as misses in the pending list.
