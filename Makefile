@@ -20,9 +20,16 @@ SYNTH := $(PIE_BUILD)/synth/pie_synth.v
 FLOORPLAN := $(PIE_BUILD)/floorplan/pie_floorplan.odb
 GLOBAL := $(PIE_BUILD)/place/pie_global.odb
 PLACE := $(PIE_BUILD)/place/pie_place.odb
+TREE := $(PIE_BUILD)/cts/pie_tree.odb
+CTS := $(PIE_BUILD)/cts/pie_cts.odb
+GRT := $(PIE_BUILD)/grt/pie_grt.odb
+ROUTE := $(PIE_BUILD)/route/pie_final.odb
+GDS := $(PIE_BUILD)/final/pie.gds
+FINAL := $(PIE_BUILD)/final/timing.rpt
 
-.PHONY: all model bench synth floorplan global place check-floorplan ir early ci clean FORCE
-all: place
+.PHONY: all model bench synth floorplan global place cts grt route gds final check-floorplan ir early \
+  signoff ci clean FORCE
+all: gds
 
 # digest of a stage's inputs
 define digest
@@ -32,7 +39,7 @@ define digest
 endef
 
 $(PIE_BUILD)/synth/inputs.sha: FORCE
-	$(call digest,$(RTL) flow/synth.tcl $(FLOW_COMMON) design.json)
+	$(call digest,$(RTL) flow/synth.tcl flow/settings.tcl flow/config.mk design.json)
 
 $(SYNTH): $(PIE_BUILD)/synth/inputs.sha
 	TMPDIR=/tmp yosys -q -l $(PIE_BUILD)/synth/synth.log -c flow/synth.tcl
@@ -53,6 +60,58 @@ $(PLACE): $(FLOORPLAN) $(PIE_BUILD)/place/inputs.sha
 
 $(GLOBAL): $(PLACE)
 
+$(PIE_BUILD)/cts/inputs.sha: FORCE
+	$(call digest,flow/cts.tcl flow/clock_balance.tcl $(SDC) $(FLOW_COMMON))
+
+# Clock trees, with the SRAM clock pins on leaf nets, and their balance
+$(TREE): $(PLACE) $(PIE_BUILD)/cts/inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/cts/cts.log flow/cts.tcl
+
+$(PIE_BUILD)/cts/repair_inputs.sha: FORCE
+	$(call digest,flow/cts_repair.tcl $(SDC) $(FLOW_COMMON))
+
+# Repair at SS and FF after the tree
+$(CTS): $(TREE) $(PIE_BUILD)/cts/repair_inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
+
+$(PIE_BUILD)/grt/inputs.sha: FORCE
+	$(call digest,flow/global_route.tcl $(SDC) $(FLOW_COMMON))
+
+# Global route and repair; the stage fails on overflow
+$(GRT): $(CTS) $(PIE_BUILD)/grt/inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/grt/grt.log flow/global_route.tcl
+
+$(PIE_BUILD)/route/inputs.sha: FORCE
+	$(call digest,flow/detail_route.tcl flow/layout_image.py $(FLOW_COMMON))
+
+# Detailed route and fill
+$(ROUTE): $(GRT) $(PIE_BUILD)/route/inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/route/route.log flow/detail_route.tcl
+
+$(PIE_BUILD)/final/inputs.sha: FORCE
+	$(call digest,flow/gds.py flow/final_report.tcl $(FLOW_COMMON))
+
+$(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
+	$(PYTHON_EXE) flow/gds.py $(PIE_BUILD)/route/pie_final.def $@ \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef -- \
+	  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  | tee $(PIE_BUILD)/final/gds.log
+
+# Extracted timing at SS and FF
+$(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
+
+cts: $(CTS)
+grt: $(GRT)
+route: $(ROUTE)
+gds: $(GDS)
+final: $(FINAL)
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 global: $(GLOBAL)
@@ -61,8 +120,10 @@ place: $(PLACE)
 check-floorplan: $(PLACE)
 	$(OPENROAD) -log $(PIE_BUILD)/place/check_floorplan.log flow/check_floorplan.tcl
 
-ir: $(PLACE)
-	$(OPENROAD) -log $(PIE_BUILD)/place/ir_drop.log flow/ir_drop.tcl
+# Static drop on the routed block, fed from the bump model
+ir: $(ROUTE)
+	@mkdir -p $(PIE_BUILD)/ir
+	$(OPENROAD) -log $(PIE_BUILD)/ir/ir_drop.log flow/ir_drop.tcl
 
 early: $(PLACE)
 	signoff run signoff/pie.toml --early $(PLACE) --out $(PIE_BUILD)/signoff_early
@@ -70,11 +131,29 @@ early: $(PLACE)
 model:
 	$(PYTHON) model/check_model.py --banks 10 --queue-depth 12
 
-# Sign-off's function checks on the RTL and the bench
+# Sign-off's function checks on the RTL and the bench, with coverage and mutants
 bench:
-	signoff run signoff/pie.toml --only lock,design,bench --out $(PIE_BUILD)/signoff_bench
+	signoff run signoff/pie.toml --only lock,design,bench,coverage,mutants --out $(PIE_BUILD)/signoff_bench
 
-ci: bench global early check-floorplan
+# Own checks on the routed block
+include flow/sim.mk
+include flow/checks.mk
+OWN_CHECKS := check-floorplan check-outline check-clocks check-gray ir scan-sim reset-sim
+scan-sim: $(PLACE)
+reset-sim: $(SYNTH)
+
+# Everything from a clean checkout to the whole sign-off run in both modes. Every own
+# check runs even when an earlier one fails, and the target fails if any of them did.
+signoff: $(GDS) $(FINAL)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/pie.toml --out $(PIE_BUILD)/signoff || status=1; \
+	exit $$status
+
+ci: bench global early check-floorplan scan-sim reset-sim
+	$(MAKE) --no-print-directory check-outline PIE_CHECK_ODB=$(PLACE)
 
 clean:
 	rm -rf $(PIE_BUILD)

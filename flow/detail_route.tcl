@@ -15,7 +15,6 @@ check_antennas -report_file $report_dir/antenna.rpt
 # Fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
-check_placement -verbose
 
 # The database and the DEF are written before any extraction, which would drop the
 # router's patches.

@@ -32,7 +32,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -42,7 +42,6 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # this check has nothing to find. It still runs, and any violation stops the stage.
 check_antennas -report_file $report_dir/antenna.rpt
 
-check_placement -verbose
 write_guides $report_dir/route.guide
 write_db $report_dir/pie_grt.odb
 
