@@ -100,7 +100,7 @@ and routing, which no run has reached yet.
      - 34,117 um2 cells, 57% of the core
      - placement2.rst
    * - ``bench-3``
-     - this record's commit
+     - 7813759
      - RTL bench, twelve runs
      - --
      - --
@@ -109,3 +109,103 @@ and routing, which no run has reached yet.
      - --
      - 12 of 12 runs passed; 2.6565 G/s, latency 10
      - bench.rst
+   * - ``cts-dev-1``
+     - 7813759
+     - clock tree, LVT, stock builder
+     - core -250 (clock-gate enables)
+     - --
+     - not reached
+     - --
+     - --
+     - stopped in repair
+     - clock_tree.rst
+   * - ``bench-4``
+     - 2ae8f06
+     - RTL bench with coverage and mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 of 12 runs; 100% lines and branches; mutants 30 of 30 and 19 of 20
+     - bench.rst
+   * - ``place-n10-3``
+     - 1fa4c5a
+     - placement
+     - core +14.7, taps +710.5, mgmt +5356.4
+     - 0
+     - not run
+     - not judged
+     - not run
+     - 34,078 um2 cells, 57% of the core
+     - clock_tree.rst
+   * - ``ir-place-3``
+     - dc0691e
+     - own IR script on place-n10-3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - VDD 2.10%, VSS 2.06% of 0.70 V
+     - clock_tree.rst
+   * - ``scan-sim-1``
+     - 704cf68
+     - scan shift simulation on place-n10-3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 chains, 27,826 flops, 347 crossing flops take SI: pass
+     - bench.rst
+   * - ``reset-sim-1``
+     - 704cf68
+     - four-state reset simulation on the netlist of place-n10-3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - no unknown control output: pass
+     - bench.rst
+   * - ``cts-dev-2``
+     - 1fa4c5a
+     - clock tree, SLVT, no balance
+     - --
+     - --
+     - --
+     - --
+     - --
+     - core 350 to 464 ps at SS
+     - clock_tree.rst
+   * - ``cts-1``
+     - 1fa4c5a
+     - clock tree, LVT delay chains
+     - --
+     - --
+     - RSZ-0060 at the buffer limit
+     - --
+     - --
+     - core 464 to 597 ps at SS
+     - clock_tree.rst
+   * - ``cts-dev-4``
+     - 1fa4c5a
+     - clock tree, chains legalized each round
+     - --
+     - --
+     - -61 on SI at FF
+     - --
+     - --
+     - core 463 to 583 ps at SS
+     - clock_tree.rst
+   * - ``cts-2``
+     - 1fa4c5a
+     - clock tree, SLVT chains at SS and FF
+     - core +0.06 after repair
+     - 0
+     - -59 at FF after 21,295 buffers; crashed after repair
+     - --
+     - --
+     - core 455 to 583 ps at SS, 286 to 364 at FF
+     - clock_tree.rst

@@ -36,3 +36,47 @@ items, 2.6565 G descriptors/s, latency 10. The contention run had marked table i
 used before the bench knew the bank count, so bank 0 looked full. In the wrap run the
 model, which has no sweep, saw entries that the hardware had rightly retired as live again
 after the wrap; the run now flushes the table before the time-of-day load.
+
+Coverage and mutants
+--------------------
+
+Run ``bench-4``: ``signoff run signoff/pie.toml --only lock,design,bench,coverage,mutants``
+on the RTL of 1fa4c5a with the bench of 2ae8f06. All twelve runs pass in 15.5 s together.
+Coverage is 100% of the lines (589) and branches (210), with no exclusion. Mutants: 30 of
+30 caught over all modules and 19 of 20 in control logic, against bars of 26 and 14. On
+the RTL before the new bench steps the draw gave 28 of 30 and 17 of 20.
+
+Four steps answer the survivors: a register request held through the management reset,
+which must be acknowledged only after it; a flush under a load beyond a bank's op rate,
+after which no entry of the old epoch may expire, run once for each bank; a bound on the
+length of a sweep pass under that load (seven descriptor ops at most between sweeps);
+and a tap reset timed so that the clear meets a descriptor that is due, where it must be
+lost, with a second reset a cycle later that must release it.
+
+The one survivor left inverts bank 3's ``read_phase`` reset value. It acts only after a
+single cycle of local reset, and a reset of legal length gives at least two, which clear
+table address 0 that the extra sweep cycle reads, so no output changes. Weak spots of the
+new steps: the tap-reset step depends on the exact cycle latencies of the clear, and the
+loaded flush relies on one tap offering more than the bank can take.
+
+Netlist simulations
+-------------------
+
+Run ``scan-sim-1`` (``make scan-sim``) on the placed database of ``place-n10-3``: all 16
+chains deliver a pseudo-random pattern after exactly their length (11 core chains of
+2,338 or 2,339 flops, 505 in each tap chain, 84 in the management chain), with the
+functional inputs toggling, and each of the 347 crossing flops takes SI in every one of
+the 4,678 shift cycles. It runs in Verilator on cell models from the slow Liberty, with
+zero delay, so it shows the flops select SI and says nothing of hold.
+
+Run ``reset-sim-1`` (``make reset-sim``) on the synthesized netlist of 1fa4c5a in Icarus:
+after every reset, ``rec_tvalid``, ``rec_tkeep`` and ``reg_ack`` are never unknown over
+3,138 ns (4,287 samples), and 24 registers read their reset values. Icarus cannot elaborate
+the RTL's variable selects into packed arrays, hence the netlist. The clock-gate model of
+this bench keeps the gate closed while its enable is unknown, since Icarus takes a step
+from 0 to x on a clock as a rising edge. It covers one power-up reset with one release
+order, not a reset in mid-traffic.
+
+Both were seen to fail: a broken chain link (1,166 wrong bits), SE tied low at a crossing
+flop (2,340 wrong crossing checks), and netlists of pie_join_bank and pie_regs with a reset
+removed (every sample unknown, and 17 counters reading X).

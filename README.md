@@ -55,17 +55,28 @@ is about twice the planned 50,000 cells (see [runs/bank_count.rst](runs/bank_cou
 ## Building
 
 The tools come from the machine: `signoff` (the project's sign-off, a tool the project
-needs), Yosys with read_slang, OpenROAD, Verilator, Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+needs), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with the
+klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
     make model            # the models' own checks
-    make bench            # sign-off's lock, design and bench checks on the RTL
+    make bench            # sign-off's lock, design, bench, coverage and mutants checks on the RTL
     make place            # synthesis, floorplan and placement
-    make check-floorplan  # floorplan and scan rules on the placed database
-    make ci               # the test command: everything above, plus the early sign-off run
+    make cts              # clock trees, balance, and repair at SS and FF
+    make grt              # global route and repair; fails on overflow
+    make route            # detailed route and fill, the final database and DEF
+    make gds              # the GDS, streamed with the platform's layer map
+    make final            # extracted timing at SS and FF
+    make scan-sim         # scan shift through all 16 chains on the scan netlist
+    make reset-sim        # four-state reset simulation of the netlist (Icarus)
+    make check-floorplan check-outline check-clocks check-gray ir   # the project's own layout checks
+    make signoff          # everything from a clean checkout, every own check, and the whole sign-off run
+    make ci               # the test command
 
-The test command is `make ci`, which `.ci/run` calls. Each stage reruns when the content
-of its inputs changes. `build/` holds every result and is never committed.
+The test command is `make ci`, which `.ci/run` calls: the bench with coverage and
+mutants, the flow through placement, the early sign-off run on the placed database, the
+floorplan and outline rules, and the two netlist simulations. Each stage reruns when the
+content of its inputs changes. `build/` holds every result and is never committed.
 
 ## Documents
 
