@@ -27,8 +27,8 @@ ROUTE := $(PIE_BUILD)/route/pie_final.odb
 GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
 
-.PHONY: all model bench synth floorplan global place cts grt route gds final check-floorplan ir early \
-  signoff ci clean FORCE
+.PHONY: all model bench synth floorplan global place cts cts-report grt grt-report route gds final check-floorplan \
+  ir early signoff ci clean FORCE
 all: gds
 
 # digest of a stage's inputs
@@ -74,12 +74,20 @@ $(PIE_BUILD)/cts/repair_inputs.sha: FORCE
 $(CTS): $(TREE) $(PIE_BUILD)/cts/repair_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
 
+# Timing of the repaired tree at SS and FF, unlegalized
+cts-report: $(CTS)
+	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_report.log flow/cts_report.tcl
+
 $(PIE_BUILD)/grt/inputs.sha: FORCE
 	$(call digest,flow/global_route.tcl $(SDC) $(FLOW_COMMON))
 
 # Global route and repair; the stage fails on overflow
 $(GRT): $(CTS) $(PIE_BUILD)/grt/inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/grt/grt.log flow/global_route.tcl
+
+# Timing on the global route at SS and FF
+grt-report: $(GRT)
+	$(OPENROAD) -log $(PIE_BUILD)/grt/grt_report.log flow/grt_report.tcl
 
 $(PIE_BUILD)/route/inputs.sha: FORCE
 	$(call digest,flow/detail_route.tcl flow/layout_image.py $(FLOW_COMMON))

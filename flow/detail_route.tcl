@@ -8,6 +8,9 @@ file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Routing
+# Detailed routing is most of the flow's time, so it takes 14 of the machine's 15 cores,
+# pinned like every other stage's count so that its result repeats.
+set_thread_count 14
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/antenna.rpt

@@ -14,6 +14,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The hold buffers of the clock-tree stage are legalized here
+detailed_placement
+
 # Routing
 # Overflow is allowed here so that the stage always leaves its congestion report; the
 # stage fails below on any overflow that is left after repair.
@@ -30,9 +33,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# Setup only: every session that repaired hold ended with signal 11 at its next timing
+# update, so hold keeps the buffers of the clock-tree stage.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -40,33 +44,14 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # Antennas
 # The ASAP7 technology LEF carries no antenna rules and the kit has no diode cell, so
 # this check has nothing to find. It still runs, and any violation stops the stage.
-check_antennas -report_file $report_dir/antenna.rpt
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 
 write_guides $report_dir/route.guide
 write_db $report_dir/pie_grt.odb
-
-# Reports, each corner
-estimate_parasitics -global_routing
-set channel [open $report_dir/timing.rpt w]
-foreach corner {slow fast} {
-  foreach clock {core_clk tap0_clk tap1_clk tap2_clk tap3_clk mgmt_clk} {
-    set setup [lindex [find_timing_paths -path_group $clock -path_delay max -corner $corner] 0]
-    set hold [lindex [find_timing_paths -path_group $clock -path_delay min -corner $corner] 0]
-    set line [format "%-5s %-9s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner $clock \
-      [expr {$setup eq "" ? "nan" : [get_property $setup slack]}] \
-      [expr {$hold eq "" ? "nan" : [get_property $hold slack]}]]
-    puts $channel $line
-    puts "Global route: $line"
-  }
-  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > $report_dir/paths_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > $report_dir/paths_hold_$corner.rpt
-}
-close $channel
-report_tns > $report_dir/tns.rpt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/drv.rpt
 tee -file $report_dir/utilization.rpt {report_design_area}
+if {$antenna_violations > 0} {
+  fail "$antenna_violations antenna violations, see $report_dir/antenna.rpt"
+}
 
 # Overflow left after repair
 # The router writes its congestion report only where tiles overflow.

@@ -73,3 +73,50 @@ targets in ``cts-2``: its insertion at SS is 455 to 583 ps against 350, and its 
 because the builder's H-tree over the whole block has 650 leaf clusters, and a few gated
 groups end late after legalization, where no delay buffer can be taken back. Both figures
 are listed as misses in the pending list.
+
+Repair after the tree
+---------------------
+
+The repair reads the constraints again with propagated clocks and runs at SS and FF
+together. Setup came to +0.06 ps from -154 ps (182 endpoints, mostly the bank queue gate
+enables) with 12 buffers and 98 resized cells. Hold is the larger job. The SI hold checks
+stand whatever ``scan_en`` is, and the chains were stitched by location before the tree,
+so neighbours in a chain often sit under different clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold margin
+     - Hold endpoints
+     - Buffers
+     - Area
+     - Hold WNS left
+   * - ``cts-1``
+     - 15 ps
+     - 26,098
+     - stopped at the limit (RSZ-0060)
+     - --
+     - --
+   * - ``cts-2``
+     - 5 ps
+     - 18,950
+     - 21,295
+     - +4.4%
+     - -59.1 ps at FF
+   * - ``cts-3``
+     - 0 ps
+     - 12,310
+     - 14,142
+     - +2.9%
+     - -59.1 ps at FF
+
+The worst hold path ends on the SI pin of a queue entry in bank 6, in the gated group that
+ends 68 ps after the others at SS, where balancing cannot take delay away. In ``cts-2`` and
+``cts-3`` the session ended with signal 11 right after the legalization that follows the
+hold repair, also when the repair ran in a session of its own, so the repaired database is
+written before legalization and the global-route stage legalizes it first.
+
+The fix for shift hold is to stitch the chains again after the tree, ordered so that each
+flop shifts into one clocked no later than itself (groups by falling latency, then
+location within a group). That has not been done yet.

@@ -26,17 +26,23 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run) | `bench-3` |
-| Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-3` |
-| Late or dropped descriptors at full load | none | none (workload run) | `bench-3` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +4.0 ps | `place-n10-2` |
-| Tap setup WNS at placement (estimate) | no worse than -75 ps | +713.7 ps | `place-n10-2` |
-| Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-2` |
-| Starting utilization | 52% | 51.85% | `place-n10-2` |
-| SLVT share | at most 28% of cells | 4.6% | `synth-n10-2` |
-| Cells | about 50,000 planned | 94,163 synthesized | `synth-n10-2` |
+| Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run) | `bench-4` |
+| Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-4` |
+| Late or dropped descriptors at full load | none | none (workload run) | `bench-4` |
+| Coverage over all runs | 90% of lines and branches | 100% and 100% | `bench-4` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-4` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +14.7 ps | `place-n10-3` |
+| Tap setup WNS at placement (estimate) | no worse than -75 ps | +710.5 ps | `place-n10-3` |
+| Core clock insertion at SS | at most 350 ps | 455 to 583 ps | `cts-2` |
+| Core clock skew | at most 80 ps | 128 ps at SS, 78 ps at FF | `cts-2` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 223 ps, at most 51 ps | `cts-2` |
+| Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
+| Starting utilization | 52% | 51.85% | `place-n10-3` |
+| SLVT share | at most 28% of cells | 2.7% placed, 8.6% with the clock trees | `place-n10-3`, `cts-2` |
+| IR drop, own script on the placed database (estimate) | at most 3% | 2.10% VDD, 2.06% VSS | `ir-place-3` |
+| Cells | about 50,000 planned | 94,013 synthesized | `place-n10-3` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Setup and hold at SS and FF, insertion, skew, Gray-bus spread, IR drop, DRC, LVS | specification's limits | not measured yet | |
+| Setup and hold after routing, Gray-bus spread, DRC, LVS, die area | specification's limits | not measured yet | |
 
 ## What is closed and what is open
 
