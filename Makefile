@@ -74,7 +74,7 @@ $(PIE_BUILD)/cts/repair_inputs.sha: FORCE
 $(CTS): $(TREE) $(PIE_BUILD)/cts/repair_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
 
-# Timing of the repaired tree at SS and FF, unlegalized
+# Timing of the repaired tree at SS and FF
 cts-report: $(CTS)
 	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_report.log flow/cts_report.tcl
 

@@ -8,8 +8,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Repair after the tree
-# The repair runs in a session of its own, since in the session that built and balanced
-# the tree it ended with signal 11 after the last legalization, three times. The constraints are read again so that port budgets follow the tree's latency. Setup
+# The constraints are read again so that port budgets follow the tree's latency. Setup
 # and hold are repaired at SS and FF at once. The SI hold checks stand whatever scan_en
 # is, so the shift paths are repaired as well: 18,950 hold endpoints took 21,295 buffers
 # in run cts-2, because the chains are stitched by location before the tree and
@@ -26,9 +25,5 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin 0 -max_buffer_percent 30
-
-# Any timing update after the hold repair ended this session with signal 11 (a
-# legalization, or the reports), so the database is written as repaired, the
-# global-route stage legalizes it first in a fresh session, and the reports of this
-# stage come from a session of their own (cts_report.tcl).
+detailed_placement
 write_db $report_dir/pie_cts.odb

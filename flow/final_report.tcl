@@ -17,24 +17,17 @@ foreach corner {slow fast} {
 }
 
 # Timing, each corner
-set groups {core_clk tap0_clk tap1_clk tap2_clk tap3_clk mgmt_clk {path delay}}
-set channel [open $report_dir/timing.rpt w]
+file delete -force $report_dir/timing.rpt
 foreach corner {slow fast} {
-  foreach group $groups {
-    set setup [lindex [find_timing_paths -path_group [list $group] -path_delay max -corner $corner] 0]
-    set hold [lindex [find_timing_paths -path_group [list $group] -path_delay min -corner $corner] 0]
-    set line [format "%-5s %-10s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner $group \
-      [expr {$setup eq "" ? "nan" : [get_property $setup slack]}] \
-      [expr {$hold eq "" ? "nan" : [get_property $hold slack]}]]
-    puts $channel $line
-    puts "Final: $line"
+  foreach delay {max min} {
+    report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 1 \
+      >> $report_dir/timing.rpt
   }
   report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
     -digits 1 > $report_dir/paths_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} \
     -digits 1 > $report_dir/paths_hold_$corner.rpt
 }
-close $channel
 report_tns > $report_dir/tns.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/drv.rpt
 report_clock_skew -digits 1 > $report_dir/skew.rpt

@@ -14,9 +14,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The hold buffers of the clock-tree stage are legalized here
-detailed_placement
-
 # Routing
 # Overflow is allowed here so that the stage always leaves its congestion report; the
 # stage fails below on any overflow that is left after repair.
@@ -33,10 +30,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-# Setup only: every session that repaired hold ended with signal 11 at its next timing
-# update, so hold keeps the buffers of the clock-tree stage.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

@@ -112,10 +112,18 @@ so neighbours in a chain often sit under different clock gates.
      - -59.1 ps at FF
 
 The worst hold path ends on the SI pin of a queue entry in bank 6, in the gated group that
-ends 68 ps after the others at SS, where balancing cannot take delay away. In ``cts-2`` and
-``cts-3`` the session ended with signal 11 right after the legalization that follows the
-hold repair, also when the repair ran in a session of its own, so the repaired database is
-written before legalization and the global-route stage legalizes it first.
+ends 68 ps after the others at SS, where balancing cannot take delay away. The tap
+descriptor inputs also miss hold, by up to 49.1 ps at SS (``tap1_desc`` into
+``dlid[13]``) and 38.1 ps at FF, since their budgets count from the mean clock arrival and
+the capturing flops sit later than the mean; the repair left them.
+
+``cts-2`` and ``cts-3`` ended with signal 11 after writing their databases, so make
+deleted them. The cause was the stage's own report code, which read the slack of a path
+that ``find_timing_paths`` had already freed by its next call (the stack ends in
+``sta::Properties::getProperty(PathEnd*)``). Before that was found, the repair and the
+reports were split into stages of their own, and the global-route stage of that version
+repaired setup only. The reports now come from ``report_checks``, and both repairs
+include hold again.
 
 The fix for shift hold is to stitch the chains again after the tree, ordered so that each
 flop shifts into one clocked no later than itself (groups by falling latency, then
