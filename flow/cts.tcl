@@ -42,10 +42,12 @@ if {[llength $macro_clock_pins] != 26} {
 
 # Tree
 # SLVT buffers take about a tenth off the insertion delay of the core tree, which spans
-# the whole block.
+# the whole block. The tree nets get no non-default rule: with double spacing on the
+# roots of all 200 trees, the global router kept dropping the rule one net at a time and
+# starting its overflow iterations again (run grt-2).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Net that a register's clock pin reaches through tree buffers alone
 proc buffered_root {iterm} {

@@ -209,3 +209,33 @@ and routing, which no run has reached yet.
      - --
      - core 455 to 583 ps at SS, 286 to 364 at FF
      - clock_tree.rst
+   * - ``cts-3``
+     - 02f97f6
+     - clock tree and repair, hold margin 0
+     - core +0.1, taps +663.5, mgmt +5348.7 at SS
+     - 0
+     - core -59.1 (SI), tap inputs -49.1 at SS, -38.1 at FF; 14,142 hold buffers
+     - --
+     - --
+     - core tree 455 to 583 ps at SS
+     - clock_tree.rst
+   * - ``grt-1``
+     - 02f97f6
+     - global route of cts-3
+     - not reached
+     - --
+     - --
+     - still over capacity at extra iteration 9 of 100 after 11 minutes; stopped
+     - --
+     - --
+     - routing.rst
+   * - ``grt-2``
+     - 02f97f6
+     - global route of cts-3, three extra iterations
+     - not reached
+     - --
+     - --
+     - the router kept dropping the tree's non-default rule one net at a time; stopped
+     - --
+     - --
+     - routing.rst

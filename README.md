@@ -12,12 +12,13 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Placed block](runs/place.png)
 
-The picture is the placed database of run `place-n10-2` (cells blue, macros outlined, the
+The picture is the placed database of run `place-n10-3` (cells blue, macros outlined, the
 tap channels' placement blockages red): the four tap regions with their facing buffer SRAMs on
 the west, the ten bank SRAMs in two rows in the centre, the stream pins on the east.
 
-The design is not signed off. The block is placed; clock trees, routing, GDS and the whole
-sign-off run are the next stage.
+The design is not signed off. The block has clock trees and its repair (run `cts-3`). The
+first global route (`grt-1`) did not converge and was stopped, so detailed routing, GDS and
+the whole sign-off run have not been made yet.
 
 ## Targets and results
 
