@@ -537,7 +537,10 @@ the flush but still in a bank queue when the flush reaches the core is joined in
 epoch. With ``rec_tready`` high and no late release a descriptor waits far less than 512
 cycles in its queue, so the testbench can rely on this: no record joins two descriptors
 whose release cycles lie on either side of a whole flush, from the flush write's
-``reg_ack`` to the first STATUS read after it that shows flush busy clear.
+``reg_req`` to the first STATUS read after it that shows flush busy clear. The write
+takes effect in the core before the port acknowledges it (about five management cycles
+before ``reg_ack`` rises in RTL simulation), so the span starts at the request, not at
+the acknowledge.
 
 An epoch value cannot come back to life. At most two epochs are in the table at once, since
 a flush cannot start before the previous pass has retired every entry of the epoch before.
