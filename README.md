@@ -45,19 +45,29 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
 | Setup and hold after routing, Gray-bus spread, DRC, LVS, die area | specification's limits | not measured yet | |
 
+## RTL freeze
+
+The RTL is frozen at commit 1fa4c5a, the last change that the clock-tree runs called for
+(each bank's slot hits decoded ahead of the crossbar register). From there on an RTL
+change needs a reason from a report, a review finding or a failing test, written in its
+commit message.
+
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, the reference models, the cycle model that
 sized the banks, the constraints of both modes, synthesis, the floorplan with power grid,
-and placement with scan stitched into 16 chains. CI runs the sign-off's function checks on
-the RTL, the flow through placement, the early sign-off run on the placed database, and the
-floorplan rules script.
+placement with scan stitched into 16 chains, the bench with full coverage and its mutants,
+the scan shift and four-state reset simulations, IR drop on the placed database, and the
+clock trees with their balance and repair. CI runs the sign-off's function checks on the
+RTL (bench, coverage, mutants), the flow through placement, the early sign-off run on the
+placed database, the floorplan and outline rules, and the two netlist simulations.
 
-Open, each with its figure in [signoff/pending](signoff/pending): congestion (2.46% of placement tiles over capacity), clock trees, routing, GDS
-and the whole sign-off run; coverage and mutants; the scan shift simulation and the
-four-state reset simulation, which must also stand as the proof for the scan mode's
-crossing exceptions inside the one test clock; IR drop with the bump feed model. The size
-is about twice the planned 50,000 cells (see [runs/bank_count.rst](runs/bank_count.rst)).
+Open, each with its figure in [signoff/pending](signoff/pending): the global route, which
+has not converged yet ([runs/routing.rst](runs/routing.rst)), and everything after it
+(detailed route, fill, GDS, the whole sign-off run in both modes); the core clock tree's
+insertion and spread; hold after the tree, mostly on the scan chains' SI pins and at the
+tap inputs. The size is about twice the planned 50,000 cells (see
+[runs/bank_count.rst](runs/bank_count.rst)).
 
 ## Building
 
