@@ -239,3 +239,23 @@ and routing, which no run has reached yet.
      - --
      - --
      - routing.rst
+   * - ``cts-4``
+     - 35f18c7
+     - clock tree with no non-default rule, and repair
+     - as ``cts-3``
+     - 0
+     - as ``cts-3``
+     - --
+     - --
+     - core tree 455 to 583 ps at SS
+     - clock_tree.rst
+   * - ``grt-3``
+     - 35f18c7
+     - global route of cts-4
+     - not reached
+     - --
+     - --
+     - still over capacity at extra iteration 12 of 100 after 13 minutes; stopped
+     - --
+     - --
+     - routing.rst

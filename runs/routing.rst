@@ -27,7 +27,13 @@ the rule on the roots of about 200 trees (the six clock ports and the 187 clock 
 so this would have taken hours. It was stopped, and the trees are now built with no
 non-default rule (``-apply_ndr none``).
 
-Not judged yet: the overflow itself and where it lies, since neither run wrote its
+``grt-3`` ran the stage again on the trees without the rule (``cts-4``, the same balance
+and repair figures as ``cts-3``). The router no longer dropped rules, but its extra
+iterations still took about a minute each, and it was stopped at iteration 12 of 100
+after 13 minutes with no figure between iterations. So the non-default rule was not what
+kept ``grt-1`` from converging.
+
+Not judged yet: the overflow itself and where it lies, since none of these runs wrote its
 congestion report. The placement's own estimate (``place-n10-2``) had 2.46% of its tiles
 over capacity. The 14,142 hold buffers and 2,290 delay buffers of the clock-tree stage add
 about 16,400 cells to the 99,900 standard cells that were placed (taps aside), mostly in the
