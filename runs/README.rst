@@ -259,3 +259,13 @@ and routing, which no run has reached yet.
      - --
      - --
      - routing.rst
+   * - ``grt-4``
+     - 35f18c7
+     - diagnostic global route of cts-4, three extra iterations
+     - not judged
+     - --
+     - --
+     - total overflow 662 (M2 165, M4 394, M5 7, M6 96), all horizontal, in 484 tiles
+     - --
+     - --
+     - routing.rst

@@ -33,8 +33,33 @@ iterations still took about a minute each, and it was stopped at iteration 12 of
 after 13 minutes with no figure between iterations. So the non-default rule was not what
 kept ``grt-1`` from converging.
 
-Not judged yet: the overflow itself and where it lies, since none of these runs wrote its
-congestion report. The placement's own estimate (``place-n10-2``) had 2.46% of its tiles
-over capacity. The 14,142 hold buffers and 2,290 delay buffers of the clock-tree stage add
+``grt-4``, a diagnostic route of the ``cts-4`` database with three extra iterations and
+the same 0.25 adjustment, wrote the congestion report. All of its overflow is horizontal:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1113560        424954           38.16%             3 /  0 / 165
+   M3             1577937        677619           42.94%             0 /  0 /  0
+   M4             1219052        411919           33.79%             4 /  0 / 394
+   M5             1290916        249905           19.36%             1 /  0 /  7
+   M6             1002454        400989           40.00%             2 /  0 / 96
+   M7              897862         15797            1.76%             0 /  0 /  0
+   Total          7101781       2181183           30.71%            10 /  0 / 662
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+
+Usage is 31% over the block, so the overflow is local: 484 tiles, one or two tracks over
+each. Binned in 20 um squares, it lies in the middle strip between the two bank rows and
+at the mouths of the bank channels (x from 120 to 160 um and from 200 to 220 um, y from
+80 to 130 um), where the broadcast bus from the crossbar and the record buses to the
+builder turn into the channels, with a second, smaller band at the tap channels (y near
+30 and 50 um). M7 carries under 2% and M5 under 20%.
+
+The fixes to try next, at global route: soft placement blockages over the channel mouths
+and the middle of the strip, so that the placer keeps them for wires; a smaller
+adjustment on M4 and M6, which have the overflow and spare capacity around it; and fewer
+hold buffers (the chains stitched again by clock latency), which sit in the same dense
+channels. The placement's own estimate (``place-n10-2``) had 2.46% of its tiles over
+capacity. The 14,142 hold buffers and 2,290 delay buffers of the clock-tree stage add
 about 16,400 cells to the 99,900 standard cells that were placed (taps aside), mostly in the
 dense bank channels.

@@ -16,9 +16,10 @@ The picture is the placed database of run `place-n10-3` (cells blue, macros outl
 tap channels' placement blockages red): the four tap regions with their facing buffer SRAMs on
 the west, the ten bank SRAMs in two rows in the centre, the stream pins on the east.
 
-The design is not signed off. The block has clock trees and its repair (run `cts-3`). The
-first global route (`grt-1`) did not converge and was stopped, so detailed routing, GDS and
-the whole sign-off run have not been made yet.
+The design is not signed off. The block has clock trees and their repair (runs `cts-3`
+and `cts-4`). The global route overflows by 662 (`grt-4`, all horizontal, at the bank
+channel mouths) and has not converged, so detailed routing, GDS and the whole sign-off run
+have not been made yet.
 
 ## Targets and results
 
