@@ -14,6 +14,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# All the overflow of run grt-4 was horizontal, on M2, M4 and M6 at the bank channel
+# mouths, with spare tracks around it; M4 and M6 keep 10% back instead (run grt-5).
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
+
 # Routing
 # Overflow is allowed here so that the stage always leaves its congestion report; the
 # stage fails below on any overflow that is left after repair.

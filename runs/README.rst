@@ -269,3 +269,13 @@ and routing, which no run has reached yet.
      - --
      - --
      - routing.rst
+   * - ``grt-5``
+     - 6f83621
+     - diagnostic global route of cts-4, M4 and M6 adjusted by 0.10
+     - not judged
+     - --
+     - --
+     - total overflow 7 (M2 1, M4 4, M5 2)
+     - --
+     - --
+     - routing.rst

@@ -55,7 +55,21 @@ at the mouths of the bank channels (x from 120 to 160 um and from 200 to 220 um,
 builder turn into the channels, with a second, smaller band at the tap channels (y near
 30 and 50 um). M7 carries under 2% and M5 under 20%.
 
-The fixes to try next, at global route: soft placement blockages over the channel mouths
+``grt-5`` repeated ``grt-4`` with the adjustment on M4 and M6 lowered to 0.10, since those
+layers held most of the overflow with spare tracks around it. The overflow fell from 662
+to 7 in the same three extra iterations:
+
+.. code-block:: text
+
+   M2             1113560        392690           35.26%             1 /  0 /  1
+   M4             1371061        430724           31.42%             1 /  0 /  4
+   M5             1290916        222602           17.24%             0 /  1 /  2
+   M6             1298614        417219           32.13%             0 /  0 /  0
+   Total          7549950       2135700           28.29%             2 /  1 /  7
+
+The global-route stage now takes these adjustments. It has not run with them yet, so
+whether its 100 extra iterations clear the last 7 and what the repair adds on top is
+still open. Further fixes, if needed: soft placement blockages over the channel mouths
 and the middle of the strip, so that the placer keeps them for wires; a smaller
 adjustment on M4 and M6, which have the overflow and spare capacity around it; and fewer
 hold buffers (the chains stitched again by clock latency), which sit in the same dense

@@ -17,8 +17,9 @@ tap channels' placement blockages red): the four tap regions with their facing b
 the west, the ten bank SRAMs in two rows in the centre, the stream pins on the east.
 
 The design is not signed off. The block has clock trees and their repair (runs `cts-3`
-and `cts-4`). The global route overflows by 662 (`grt-4`, all horizontal, at the bank
-channel mouths) and has not converged, so detailed routing, GDS and the whole sign-off run
+and `cts-4`). The global route overflowed by 662 (`grt-4`, all horizontal, at the bank
+channel mouths), and by 7 with less capacity held back on M4 and M6 (`grt-5`); the
+global-route stage with that setting, detailed routing, GDS and the whole sign-off run
 have not been made yet.
 
 ## Targets and results
