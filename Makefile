@@ -21,15 +21,18 @@ FLOORPLAN := $(PIE_BUILD)/floorplan/pie_floorplan.odb
 GLOBAL := $(PIE_BUILD)/place/pie_global.odb
 PLACE := $(PIE_BUILD)/place/pie_place.odb
 TREE := $(PIE_BUILD)/cts/pie_tree.odb
+RESTITCH := $(PIE_BUILD)/cts/pie_restitch.odb
 CTS := $(PIE_BUILD)/cts/pie_cts.odb
 GRT := $(PIE_BUILD)/grt/pie_grt.odb
+ROUTED := $(PIE_BUILD)/route/pie_routed.odb
 ROUTE := $(PIE_BUILD)/route/pie_final.odb
 GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
+VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all model bench synth floorplan global place cts cts-report grt grt-report route gds final check-floorplan \
-  ir early signoff ci clean FORCE
-all: gds
+.PHONY: all model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
+  check-floorplan ir early signoff ci clean FORCE
+all: gds views
 
 # digest of a stage's inputs
 define digest
@@ -70,8 +73,15 @@ $(TREE): $(PLACE) $(PIE_BUILD)/cts/inputs.sha
 $(PIE_BUILD)/cts/repair_inputs.sha: FORCE
 	$(call digest,flow/cts_repair.tcl $(SDC) $(FLOW_COMMON))
 
+$(PIE_BUILD)/cts/restitch_inputs.sha: FORCE
+	$(call digest,flow/scan_restitch.tcl flow/scan.tcl flow/clock_balance.tcl $(SDC) $(FLOW_COMMON))
+
+# Scan chains stitched again by falling clock latency
+$(RESTITCH): $(TREE) $(PIE_BUILD)/cts/restitch_inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/cts/scan_restitch.log flow/scan_restitch.tcl
+
 # Repair at SS and FF after the tree
-$(CTS): $(TREE) $(PIE_BUILD)/cts/repair_inputs.sha
+$(CTS): $(RESTITCH) $(PIE_BUILD)/cts/repair_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
 
 # Timing of the repaired tree at SS and FF
@@ -90,11 +100,18 @@ grt-report: $(GRT)
 	$(OPENROAD) -log $(PIE_BUILD)/grt/grt_report.log flow/grt_report.tcl
 
 $(PIE_BUILD)/route/inputs.sha: FORCE
-	$(call digest,flow/detail_route.tcl flow/layout_image.py $(FLOW_COMMON))
+	$(call digest,flow/detail_route.tcl $(FLOW_COMMON))
 
-# Detailed route and fill
-$(ROUTE): $(GRT) $(PIE_BUILD)/route/inputs.sha
+# Detailed route, saved before the fill
+$(ROUTED): $(GRT) $(PIE_BUILD)/route/inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/route/route.log flow/detail_route.tcl
+
+$(PIE_BUILD)/route/fill_inputs.sha: FORCE
+	$(call digest,flow/fill.tcl flow/layout_image.py $(FLOW_COMMON))
+
+# Fill, the final database, its DEF and picture
+$(ROUTE): $(ROUTED) $(PIE_BUILD)/route/fill_inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
 
 $(PIE_BUILD)/final/inputs.sha: FORCE
 	$(call digest,flow/gds.py flow/final_report.tcl $(FLOW_COMMON))
@@ -114,6 +131,18 @@ $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 # Extracted timing at SS and FF
 $(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
+
+# Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF and GDS
+$(PIE_BUILD)/views/inputs.sha: FORCE
+	$(call digest,flow/views.tcl $(SDC) $(FLOW_COMMON))
+
+$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
+	PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
+
+$(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
+	PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
+
+views: $(VIEWS)
 
 cts: $(CTS)
 grt: $(GRT)
@@ -146,13 +175,14 @@ bench:
 # Own checks on the routed block
 include flow/sim.mk
 include flow/checks.mk
-OWN_CHECKS := check-floorplan check-outline check-clocks check-gray ir scan-sim reset-sim
+OWN_CHECKS := check-floorplan check-outline check-clocks check-gray ir scan-sim-route reset-sim
 scan-sim: $(PLACE)
+scan-sim-route: $(ROUTE)
 reset-sim: $(SYNTH)
 
 # Everything from a clean checkout to the whole sign-off run in both modes. Every own
 # check runs even when an earlier one fails, and the target fails if any of them did.
-signoff: $(GDS) $(FINAL)
+signoff: $(GDS) $(FINAL) $(VIEWS)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \

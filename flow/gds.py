@@ -30,9 +30,19 @@ layout.read(def_path, options)
 top = layout.cell(design)
 top_index = top.cell_index()
 
-# Cells come from their own GDS, the LEF's shapes of them are dropped
+# Standard cells come from their own GDS and the LEF's shapes of them are dropped, and so
+# are the SRAM models' abstracts. Vias, whatever their names, keep the shapes that the DEF
+# and the technology LEF gave them.
+library_cells = set()
+for path in cell_gds_paths:
+    library = db.Layout()
+    library.read(path)
+    library_cells.update(cell.name for cell in library.each_cell())
+
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if cell.cell_index() == top_index:
+        continue
+    if cell.name in library_cells or allowed_empty.fullmatch(cell.name):
         cell.clear()
 for path in cell_gds_paths:
     layout.read(path)

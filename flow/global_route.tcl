@@ -35,12 +35,24 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# Setup only. Hold repair on the global route's parasitics reroutes each changed net, and
+# in run grt-6 it made no progress in 45 minutes at 5,889 endpoints, so hold is repaired
+# after the tree and the misses left here go to the routed database's ECO.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0
-repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+file delete -force $report_dir/timing.rpt
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 1 \
+      >> $report_dir/timing.rpt
+  }
+}
+report_tns > $report_dir/tns.rpt
 
 # Antennas
 # The ASAP7 technology LEF carries no antenna rules and the kit has no diode cell, so

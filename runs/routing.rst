@@ -77,3 +77,27 @@ channels. The placement's own estimate (``place-n10-2``) had 2.46% of its tiles 
 capacity. The 14,142 hold buffers and 2,290 delay buffers of the clock-tree stage add
 about 16,400 cells to the 99,900 standard cells that were placed (taps aside), mostly in the
 dense bank channels.
+
+``grt-6`` (commit d725efa with the stage's hold repair taken out, database of ``cts-4``)
+ran the global-route stage with those adjustments. It reached no overflow after six extra
+iterations in 4 minutes 18 seconds (pin access took about 10 minutes before it):
+
+.. code-block:: text
+
+   M2             1113560        432610           38.85%             0 /  0 /  0
+   M3             1577937        657425           41.66%             0 /  0 /  0
+   M4             1371061        398583           29.07%             0 /  0 /  0
+   M5             1290916        220139           17.05%             0 /  0 /  0
+   M6             1298614        411783           31.71%             0 /  0 /  0
+   M7              897862          9358            1.04%             0 /  0 /  0
+   Total          7549950       2129898           28.21%             0 /  0 /  0
+
+Wire length 1,488,837 um over 123,210 nets. The repair on the global route's parasitics
+fixed 7 slew nets with 10 buffers and brought setup from -24.7 ps (126 endpoints) to
++0.3 ps; after the incremental route the stage reads -0.6 ps at SS
+(``tap_slice[2].u_release.queue_release[119]_reg/D``). Hold reads -111.1 ps at SS and
+-83.9 ps at FF on 5,889 endpoints, worst at the SI pin of a bank 6 queue entry. The first
+attempt of this stage also repaired hold on the global route's parasitics; it made no
+progress in 45 minutes, since every buffer reroutes its nets, and was stopped. The stage
+now repairs setup only, and the hold misses go to the restitched chains (the repair after
+the tree) and to the routed database.
