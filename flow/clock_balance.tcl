@@ -1,14 +1,14 @@
 # Clock tree balancing after the tree builder
 #
-# The tree builder puts the clock gates of a domain on a tree of their own and balances
-# it against the free registers only coarsely, so the gated registers came out 200 ps
-# or more ahead of the free ones. Each register clock pin and SRAM clock pin is given to
-# the clock gate above it, or else to the leaf buffer that drives it, and each such
-# group gets a chain of delay buffers at its input until its latest pin is within a
-# buffer delay of the domain's latest group, at SS and at FF alike. The first round takes
-# the given buffer delays, later ones the largest delays of the buffers placed before.
-# The delay buffers are of the tree's own Vt, so that they scale between the corners as
-# its buffers do.
+# Left to itself, the tree builder balances gated registers against free ones only
+# coarsely and on its own estimates, so the two came out 100 ps or more apart. Its own
+# balance is therefore off, and each register clock pin and SRAM clock pin is given to
+# the clock gate above it, or else to the leaf buffer that drives it. Each such group
+# gets a chain of delay buffers at its input until its latest pin is within a buffer
+# delay of the domain's latest group, at SS and at FF alike. The first round takes the
+# given buffer delays, later ones the largest delays of the buffers placed before. The
+# delay buffers are of the tree's own Vt, so that they scale between the corners as its
+# buffers do.
 
 proc balance_arrival {pin {corner slow}} {
   set latest ""
@@ -126,18 +126,31 @@ proc balance_clock_trees {buffer_cell rounds step fast_step} {
 
     puts "Clock balancing round $round: [dict size $latest] groups found"
 
-    # Latest group of each domain, fixed at the first round so that it cannot creep
+    # Latest group of each domain
+    # The target may fall from one round to the next but never rise. A chain's BUFx2
+    # loads the net above far less than the leaf buffer that it displaces, so the upper
+    # tree speeds up as chains go in, and the latest group of the first round came out
+    # 50 ps earlier than its own target.
+    set latest_now {}
+    set fast_latest_now {}
+    set latest_name {}
+    dict for {key entry} $latest {
+      lassign $entry group port arrival fast_arrival
+      if {![dict exists $latest_now $port] || $arrival > [dict get $latest_now $port]} {
+        dict set latest_now $port $arrival
+        dict set latest_name $port [[$group getInst] getName]
+      }
+      if {![dict exists $fast_latest_now $port] || $fast_arrival > [dict get $fast_latest_now $port]} {
+        dict set fast_latest_now $port $fast_arrival
+      }
+    }
     if {$round == 1} {
-      set target {}
-      set fast_target {}
-      dict for {key entry} $latest {
-        lassign $entry group port arrival fast_arrival
-        if {![dict exists $target $port] || $arrival > [dict get $target $port]} {
-          dict set target $port $arrival
-        }
-        if {![dict exists $fast_target $port] || $fast_arrival > [dict get $fast_target $port]} {
-          dict set fast_target $port $fast_arrival
-        }
+      set target $latest_now
+      set fast_target $fast_latest_now
+    } else {
+      dict for {port arrival} $latest_now {
+        dict set target $port [expr {min($arrival, [dict get $target $port])}]
+        dict set fast_target $port [expr {min([dict get $fast_latest_now $port], [dict get $fast_target $port])}]
       }
     }
 
@@ -186,8 +199,8 @@ proc balance_clock_trees {buffer_cell rounds step fast_step} {
     puts [format "Clock balancing round %d: %d groups, %d delay buffers of %.1f ps (%.1f ps at FF) placed, %d removed" \
       $round [dict size $latest] $count $step $fast_step $removed]
     dict for {port arrival} $target {
-      puts [format "Clock balancing round %d: %-9s groups balanced to %.1f ps at SS, %.1f ps at FF" \
-        $round $port $arrival [dict get $fast_target $port]]
+      puts [format "Clock balancing round %d: %-9s groups balanced to %.1f ps at SS, %.1f ps at FF (latest %.1f ps at SS, %s)" \
+        $round $port $arrival [dict get $fast_target $port] [dict get $latest_now $port] [dict get $latest_name $port]]
     }
     incr inserted [expr {$count - $removed}]
     if {$count == 0 && $removed == 0} {

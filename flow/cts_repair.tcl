@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_corner_liberties
-read_db $build_dir/cts/pie_tree.odb
+read_db $build_dir/cts/pie_restitch.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/cts
 set_dont_use $dont_use_cells
@@ -10,9 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Repair after the tree
 # The constraints are read again so that port budgets follow the tree's latency. Setup
 # and hold are repaired at SS and FF at once. The SI hold checks stand whatever scan_en
-# is, so the shift paths are repaired as well: 18,950 hold endpoints took 21,295 buffers
-# in run cts-2, because the chains are stitched by location before the tree and
-# neighbours in a chain often sit under different clock gates.
+# is, so the shift paths are repaired as well. The chains are stitched again by falling
+# clock latency before this repair (flow/scan_restitch.tcl), which cut the hold buffers
+# of one tree from 14,142 to 8,627.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl

@@ -1,12 +1,19 @@
-# Scan netlist of the placed database, and the flops that capture from another domain
+# Scan netlist of a database (the placed one unless PIE_SCAN_DB names another), and the flops
+# that capture from another domain
 
 source flow/common.tcl
 
 set database $build_dir/place/pie_place.odb
+if {[info exists ::env(PIE_SCAN_DB)]} {
+  set database $::env(PIE_SCAN_DB)
+}
 if {![file exists $database]} {
-  fail "no placed database $database"
+  fail "no database $database"
 }
 set sim_dir $build_dir/scan_sim
+if {[info exists ::env(PIE_SCAN_SIM)]} {
+  set sim_dir $::env(PIE_SCAN_SIM)
+}
 file mkdir $sim_dir
 
 read_liberties
@@ -57,5 +64,5 @@ close $channel
 puts "Scan netlist: [dict size $launch_ports] crossing flops"
 
 # Netlist last, so that make sees it newer than the crossing list
-# Tap cells have no function and no simulation model.
-write_verilog -remove_cells [list $tap_cell] $sim_dir/pie_scan.v
+# Tap and filler cells have no function and no simulation model.
+write_verilog -remove_cells [list $tap_cell FILLER*] $sim_dir/pie_scan.v

@@ -6,17 +6,27 @@ export PIE_BUILD PIE_THREADS
 PYTHON ?= python3
 SIM_SECONDS ?= 300
 
-.PHONY: scan-sim reset-sim FORCE
+.PHONY: scan-sim scan-sim-route reset-sim FORCE
 
 # Cell models from the slow Liberty
-$(PIE_BUILD)/scan_sim/cells.v $(PIE_BUILD)/reset_sim/cells.v: flow/scan_sim_cells.tcl flow/settings.tcl
+$(PIE_BUILD)/scan_sim/cells.v $(PIE_BUILD)/scan_sim_route/cells.v $(PIE_BUILD)/reset_sim/cells.v: \
+    flow/scan_sim_cells.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	PIE_SIM_CELLS=$@ yosys -q -l $(@D)/cells.log -c flow/scan_sim_cells.tcl
 
 # Scan shift
+# CI shifts through the placed netlist and the chains of placement. Sign-off shifts
+# through the routed netlist, whose chains were stitched again after the clock tree.
+SCAN_STAGE ?= place
+ifeq ($(SCAN_STAGE),route)
+SCAN_SIM := $(PIE_BUILD)/scan_sim_route
+SCAN_DB := $(PIE_BUILD)/route/pie_final.odb
+SCAN_CHAINS ?= $(PIE_BUILD)/cts/scan_chains.txt
+else
 SCAN_SIM := $(PIE_BUILD)/scan_sim
 SCAN_DB := $(PIE_BUILD)/place/pie_place.odb
 SCAN_CHAINS ?= $(PIE_BUILD)/place/scan_chains.txt
+endif
 SCAN_NETLIST ?= $(SCAN_SIM)/pie_scan.v
 SCAN_TABLES := $(SCAN_SIM)/scan_chains.svh $(SCAN_SIM)/scan_crossings.svh
 SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
@@ -26,11 +36,12 @@ SCAN_BINARY := $(SCAN_SIM)/obj/Vpie_scan_tb
 $(SCAN_SIM)/pie_scan.v $(SCAN_SIM)/crossing_flops.txt &: $(wildcard $(SCAN_DB)) flow/scan_sim_netlist.tcl \
     constraints/pie_scan.sdc constraints/pie_crossings.sdc
 	@mkdir -p $(SCAN_SIM)
-	openroad -exit -no_init -threads $(PIE_THREADS) -log $(SCAN_SIM)/netlist.log flow/scan_sim_netlist.tcl
+	PIE_SCAN_DB=$(SCAN_DB) PIE_SCAN_SIM=$(SCAN_SIM) \
+	  openroad -exit -no_init -threads $(PIE_THREADS) -log $(SCAN_SIM)/netlist.log flow/scan_sim_netlist.tcl
 
 # The tables are made again on every run, which also checks the chain list against the netlist.
 $(SCAN_TABLES) &: $(SCAN_SIM)/crossing_flops.txt FORCE
-	@test -f $(SCAN_DB) || { echo "FAIL: scan shift simulation, no placed database $(SCAN_DB)"; exit 1; }
+	@test -f $(SCAN_DB) || { echo "FAIL: scan shift simulation, no database $(SCAN_DB)"; exit 1; }
 	$(PYTHON) tests/scan/scan_bench.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	  --crossings $(SCAN_SIM)/crossing_flops.txt --out $(SCAN_SIM)
 
@@ -51,6 +62,9 @@ scan-sim: $(SCAN_BINARY)
 	  status=$$?; cat $(SCAN_SIM)/scan_sim.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(SCAN_SIM)/scan_sim.log; then \
 	    echo "FAIL: scan shift simulation, exit status $$status"; exit 1; fi
+
+scan-sim-route:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-sim SCAN_STAGE=route
 
 # Four-state reset
 # Icarus cannot elaborate the RTL's variable selects into packed arrays, so the reset

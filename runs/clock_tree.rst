@@ -128,3 +128,129 @@ include hold again.
 The fix for shift hold is to stitch the chains again after the tree, ordered so that each
 flop shifts into one clocked no later than itself (groups by falling latency, then
 location within a group). That has not been done yet.
+
+Shorter tree
+------------
+
+Read off ``cts-4`` at SS, the core tree lost its time in five places. The port's BUFx2
+drove about 190 um of wire to the two roots in the middle of the block (78 to 100 ps before
+the first buffer). The builder's own latency balance put three BUFx12 at the register
+tree's root (about 104 ps) and four on the branch of the latest gated group (about 120 ps),
+and the balance script then padded everything else up to that. Free registers sat 12
+buffers deep under 636 clusters of 10 sinks, at 26 to 30 ps a level. Each clock gate sat
+26 um (median) and up to 88 um from its registers' centroid, and its ICGx1 took 57 to 68 ps
+to drive that wire. And the balance fixed its target in its first round, although the
+delay chains load the upper tree less than the leaf buffers they displace, so every group
+ended about 50 ps above where it needed to be.
+
+``flow/cts.tcl`` and ``flow/clock_balance.tcl`` now move each gate to its registers'
+centroid, run the builder with ``-no_insertion_delay``, a BUFx24 root, BUFx8 to BUFx16f
+buffers and clusters of 30 within 60 um, put a BUFx24 at each clock port, rebuild each
+gate's tree by script (a BUFx24 on the gate, one BUFx16f for about 24 registers), feed the
+gates from 14 buffers of their own three levels up the register tree, and let the balance
+target fall from round to round but never rise. Trial trees on the placed database of
+``place-n10-3``, each figure from a per-pin dump at one corner, SRAM pins included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Core at SS (ps)
+     - Core at FF (ps)
+     - Spread SS / FF (ps)
+     - Delay buffers
+     - Setup before repair (ps)
+   * - ``cts-4``
+     - builder with its latency balance, BUFx2 chains
+     - 455.3 to 582.6
+     - 285.6 to 364.3
+     - 127.4 / 78.6
+     - 2,290
+     - not read
+   * - ``cts-tree-a0``
+     - tuned builder, port buffers
+     - 432.6 to 690.8
+     - 294.1 to 461.7
+     - 258.2 / 167.6
+     - 1,907
+     - -46.7
+   * - ``cts-tree-b2``
+     - gate-tree roots beside the gates, gates fed two levels up
+     - 418.5 to 467.3
+     - 292.5 to 334.4
+     - 48.8 / 41.9
+     - 2,567
+     - -79.6
+   * - ``cts-tree-d1``
+     - own gate trees, 14 feeds one level above the leaves
+     - 361.8 to 420.0
+     - 253.2 to 310.0
+     - 58.2 / 56.8
+     - 1,708
+     - -81.0
+   * - ``cts-tree-f2``
+     - as d1, the 14 feeds three levels up (the stage's setting)
+     - 318.7 to 384.4
+     - 236.0 to 286.6
+     - 65.7 / 50.6
+     - 990
+     - -75.3
+
+The spread is now inside the specification's 80 ps at both corners, and the insertion
+misses 350 ps by 34 ps at SS. The latest pin is a bank 3 queue-entry gate: about 190 ps to
+the feed's input, and 120 ps more through feed, gate, root and leaf, while free registers
+arrive about 90 ps earlier and carry 4 to 9 delay buffers each. Not tried yet: feeding the
+gates from the root's own levels, and making the few latest gates earlier instead of
+padding the rest. The taps read 123 to 165 ps with spreads of 17 to 32 ps, the management
+tree 89 to 92 ps. These trials ran the tree only; ``flow/cts.tcl`` as committed has not run
+through make, so hold and setup after its repair are still to be read.
+
+Chains stitched again after the tree
+------------------------------------
+
+``flow/scan_restitch.tcl`` runs between the tree and its repair. It traces every chain from
+its scan-in port, groups each chain's flops by the clock net at their CLK pin, orders the
+groups by falling latest arrival (SS plus FF, since 1,704 neighbouring groups change places
+between the corners), takes the nearest group within 4 ps of the latest one left, and
+orders each group by location. Chains keep their flops, domain and ports. On the tree
+database of ``cts-4`` (runs ``restitch-1`` to ``restitch-3``, each repaired by
+``flow/cts_repair.tcl`` unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Placed chains (``cts-3``)
+     - Strict order
+     - 1 ps window
+     - 4 ps window (the stage's setting)
+   * - Scan wire (um)
+     - 103,716
+     - 351,914
+     - 182,938
+     - 141,646
+   * - SI hold misses at SS / FF
+     - 3,277 / 9,569
+     - 77 / 418
+     - 223 / 1,086
+     - 270 / 1,352
+   * - Hold buffers
+     - 14,142 (+2.9%)
+     - 7,231
+     - 8,218
+     - 8,627 (+1.8%)
+   * - Slew buffers
+     - 4
+     - 1,018
+     - 168
+     - 67
+   * - Hold WNS after repair (ps)
+     - -59.1
+     - +0.001
+     - +0.001
+     - +0.003
+
+Strict order adds 248 mm of scan wire and a thousand slew buffers for 1,200 fewer hold
+buffers, so the stage takes the window. All figures are on placement-estimated wires; the
+restitched database has not been routed.

@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 CHAIN_COUNT = 16
-FLOP_PATTERN = re.compile(r"^\s*((?:SDFH|DFF)\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+CELL_PATTERN = re.compile(r"^\s*((?:SDFH|DFF|BUF)\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+CONNECTION_PATTERN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 CHAIN_PATTERN = re.compile(r"^chain (\d+) (\w+) (\d+) (inverting|non-inverting)$")
 
 
@@ -62,18 +63,53 @@ def read_chains(path):
 
 
 def read_netlist(path):
-    scan_flops = set()
+    scan_flops = {}
     plain_flops = set()
+    buffer_input = {}
+    cell = None
     for line in read_lines(path, "netlist"):
-        match = FLOP_PATTERN.match(line)
-        if not match:
+        match = CELL_PATTERN.match(line)
+        if match:
+            master, name = match.groups()
+            cell = {"master": master, "name": plain(name), "pins": {}}
+        if cell is None:
             continue
-        master, name = match.groups()
-        if master.startswith("SDFH"):
-            scan_flops.add(plain(name))
-        else:
-            plain_flops.add(plain(name))
-    return scan_flops, plain_flops
+        for pin, net in CONNECTION_PATTERN.findall(line):
+            cell["pins"][pin] = net
+        if not line.rstrip().endswith(");"):
+            continue
+        if cell["master"].startswith("SDFH"):
+            scan_flops[cell["name"]] = cell["pins"]
+        elif cell["master"].startswith("DFF"):
+            plain_flops.add(cell["name"])
+        elif "A" in cell["pins"] and "Y" in cell["pins"]:
+            buffer_input[cell["pins"]["Y"]] = cell["pins"]["A"]
+        cell = None
+    return scan_flops, plain_flops, buffer_input
+
+
+# Net behind a chain of buffers
+def source(net, buffer_input):
+    for _ in range(len(buffer_input) + 1):
+        if net not in buffer_input:
+            return net
+        net = buffer_input[net]
+    fail(f"buffer loop at net {net}")
+
+
+# The netlist must shift through each chain in the listed order.
+def check_order(chains, scan_flops, buffer_input):
+    for index, chain in enumerate(chains):
+        previous = f"scan_in[{index}]"
+        for flop in chain["flops"]:
+            pins = scan_flops[flop]
+            if "SI" not in pins or "QN" not in pins:
+                fail(f"{flop} has no SI or QN connection in the netlist")
+            if source(pins["SI"], buffer_input) != previous:
+                fail(f"chain {index}: {flop} does not shift from {previous} as listed")
+            previous = pins["QN"]
+        if source(f"scan_out[{index}]", buffer_input) != previous:
+            fail(f"chain {index}: scan_out[{index}] does not follow {chain['flops'][-1]} as listed")
 
 
 def read_crossings(path):
@@ -100,7 +136,7 @@ def main():
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
-    scan_flops, plain_flops = read_netlist(arguments.netlist)
+    scan_flops, plain_flops, buffer_input = read_netlist(arguments.netlist)
     crossings = read_crossings(arguments.crossings)
 
     # Every scan flop sits in exactly one chain
@@ -109,8 +145,8 @@ def main():
     chained = [flop for chain in chains for flop in chain["flops"]]
     if len(set(chained)) != len(chained):
         fail("a flop appears twice in the chain list")
-    missing = set(chained) - scan_flops
-    unchained = scan_flops - set(chained)
+    missing = set(chained) - set(scan_flops)
+    unchained = set(scan_flops) - set(chained)
     if missing:
         fail(f"{len(missing)} chained flops are not in the netlist, such as {sorted(missing)[0]}")
     if unchained:
@@ -118,6 +154,7 @@ def main():
     for crossing in crossings:
         if crossing["name"] not in scan_flops:
             fail(f"crossing flop {crossing['name']} is not a scan flop of the netlist")
+    check_order(chains, scan_flops, buffer_input)
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     with open(arguments.out / "scan_chains.svh", "w") as handle:
