@@ -10,6 +10,7 @@
     "rtl/pie_tap_ingress.sv",
     "rtl/pie_elastic_buffer.sv",
     "rtl/pie_release.sv",
+    "rtl/pie_release_time.sv",
     "rtl/pie_crossbar.sv",
     "rtl/pie_join_compare.sv",
     "rtl/pie_join_bank.sv",

@@ -80,8 +80,13 @@ and the run that shows it, or says that the covering check is still open or not 
        6.3 minutes early and its tap drops everything until then.
      - medium
      - A head is held only while its release time is 1 to 64 cycles ahead, and anything else
-       fires at once as late. The time of day is loadable, so the wrap can be tested.
+       fires at once as late. Since R13 the head is held while ``(R - T) mod 2^40`` lies in
+       [1, 2^39) against the common release time, and the lag of ``T`` behind the time of day
+       is bounded in the specification, section Release compare bounds.
      - testbench runs test=wrap and test=stall. Both passed in ``bench-3`` and ``bench-4``.
+       Since R15 the engine's count is never loaded, so no simulation reaches its 2^24 or
+       2^40 wrap; test=wrap now wraps only the reported time. The wrap of the count rests on
+       the modular arithmetic in the specification alone.
    * - R8
      - In scan mode one clock feeds every domain and the scan flop checks D whatever SE is. A
        tap pointer bit launched on a short tap tree and caught on the longer core tree misses
@@ -124,3 +129,78 @@ and the run that shows it, or says that the covering check is still open or not 
        column (banks 4 and 9), which faced the back of its neighbour. The floorplan now
        stands that column back to back with the last pair, and no run record yet shows the
        script on a database with that change.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four more cases. Each has a
+directed test, judged against the hops that the bench itself sent rather than against the
+reference model, which a model written from the same rules would share. The tests run as an
+extra bench of the same top (coverage and mutants count them; the bench check's twelve runs
+do not include them). Each failed on the RTL of commit d725efa except the tap reset, which
+passed there and failed on a copy whose release prefetch queue is not cleared with the
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - With a window of 1,000, a packet seen at tap 0 and again at tap 1 990 cycles later
+       waits in its bank queue through a ``rec_tready`` stall, or is released late. The sweep
+       measured age from the time of day plus 64 cycles, retired the entry meanwhile, and the
+       second sighting was inserted as a new packet: the hop was lost.
+     - high
+     - The sweep measures age from the R of the bank queue's head while the queue holds a
+       descriptor, else from the common release time of two cycles before, so a wait ages
+       no entry. Specification, sections Join bank and Window and age test.
+     - extra bench run test=sweep_stall (stall with the second sightings in the queue, as
+       late heads, and behind another bank's refused head). 23 hops were lost at d725efa; it
+       passes in ``bench-5``.
+   * - R13
+     - A descriptor for a bank without credits holds tap 3's head while tap 0 goes on
+       releasing. Packet P, seen at tap 3 and twenty cycles later at tap 0, reaches its bank
+       from tap 0 first and is reported as a hop from tap 0 to tap 3 with delay -20.
+     - high
+     - All four release units judge their heads against one release time, which stands while
+       a due head is refused and then catches up with the time of day. Specification, section
+       Release.
+     - extra bench run test=release_order; RTL assertions that every descriptor fires with
+       ``R <= T`` and a timely one with R at least the ``T`` of the cycle before. It failed at
+       d725efa and passes in ``bench-5``.
+   * - R14
+     - Tap 0's buffer is empty with both pointers at 20 and the tap is reset. If the zeroed
+       write pointer crosses before the reset's handshake, the core sees 0 against 20,
+       prefetches the stale entry 20 and reports a false hop from tap 0 to tap 0.
+     - medium
+     - Already handled for the case as stated: each side zeroes its pointers only once it has
+       seen that the other side is in clear, and the core side's clear empties the prefetch
+       queue and drops a read in flight. The same reading found the mirror case at the end of
+       clear: the request falls one cycle after the zeroed pointer is launched, and the two
+       cross through separate synchronizers, so the far side could leave clear one cycle
+       before the zeroed pointer arrives. Each side now stays in clear one more cycle of its
+       own clock after it sees the other side's request fall.
+     - extra bench run test=tap_reset_replay (resets with the pointers at 84 to 107, minimum
+       length and longer); RTL assertions that out of clear a synchronized pointer only steps
+       forward by the amounts its clocks allow. The run passed at d725efa and in ``bench-5``.
+       The bench cannot skew one crossing against another, so the extra clear cycle itself is
+       shown by reasoning and by the assertions on a broken copy, not by a failing run.
+   * - R15
+     - Software loads the time of day from 2,000,000 to 1,000,000 while the taps run. A tap
+       edge during the change can take a mixture of old and new Gray bits as a stamp, and a
+       packet stored before the load and seen after it shows a delay near -999,900.
+     - high
+     - The count that stamps, releases and ages runs freely from core reset and is never
+       loaded. A load sets an adjustment, which is added only where absolute time is
+       reported: the time-of-day registers and each record's release stamp. Interface
+       specification, section Time of day.
+     - extra bench run test=tod_load_traffic (loads forward, backward and across 2^40 under
+       traffic, with a beat held on the port). It failed at d725efa and passes in
+       ``bench-5``. A zero-delay simulation cannot show a stamp taken while the Gray bus
+       changes; with the count never loaded, only single-bit changes cross.
+

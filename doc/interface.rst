@@ -90,7 +90,8 @@ Bits         Field
 [79:72]      0
 [103:80]     delay in core cycles, R minus the previous sighting's R (24-bit two's
              complement, 0 to the window in practice)
-[127:104]    release stamp R[23:0] of this sighting
+[127:104]    release stamp of this sighting, R[23:0] plus the time-of-day adjustment
+             (see Time of day)
 ===========  ==========================================================================
 
 A beat carries the first record in ``rec_tdata[127:0]`` and an optional second one in
@@ -98,8 +99,9 @@ A beat carries the first record in ``rec_tdata[127:0]`` and an optional second o
 ``32'hffff_ffff`` for two. The AXI4-Stream rules apply: once ``rec_tvalid`` is high,
 ``rec_tdata`` and ``rec_tkeep`` stay stable until ``rec_tready`` is high. Records of one
 bank leave in the order of that bank's table operations, which is release cycle order and
-then tap order. Records of different banks may leave in any order. The latency figure (the
-time of day in the cycle a beat is first presented, minus R) is at most 10 without
+then tap order. Records of different banks may leave in any order. R is the sighting's
+release time, taken on the engine's count of core cycles. The latency figure (the time of
+day in the cycle a beat is first presented, minus its release stamp) is at most 10 without
 contention.
 
 Register port
@@ -156,9 +158,45 @@ Address             Name         Access  Reset         Fields
 Configuration, the epoch, the time of day and the counters are reset by a core reset only.
 Counters are 32 bits, wrap, and are cleared by core reset and by counters_clear. A write to
 CONTROL always writes enable from bit 0, so a command is written together with the enable
-value the master wants to keep. A time-of-day load sets the counter to
-``{TOD_LOAD_HI, TOD_LOAD_LO}`` within a few core cycles of the write and it advances from
-there.
+value the master wants to keep.
+
+Time of day
+-----------
+
+The engine counts core cycles in a 40-bit count that starts at 0 after a core reset and is
+never loaded, because stamps, release times and table ages all run on it. The time of day
+that the engine reports is this count plus a 40-bit adjustment, modulo 2^40. A core reset
+clears the adjustment, so the two are equal until the first load.
+
+A load is a CONTROL write with bit 2 set. It takes ``{TOD_LOAD_HI, TOD_LOAD_LO}`` as written
+before it and acts in one core cycle L after the write's ``reg_req`` rises and before its
+``reg_ack`` rises. The reported time of day equals the loaded value in cycle L and advances
+by one in every core cycle after it, wrapping at 2^40. The load changes nothing else, so
+descriptors in flight keep their release times and table entries keep their ages.
+
+The time of day appears in two places.
+
+=====================  ======================================================================
+Place                  Value
+=====================  ======================================================================
+TOD_LO read            Bits [31:0] of the time of day in one core cycle between the read's
+                       ``reg_req`` and its ``reg_ack``. The same read stores bits [39:32] of
+                       that value for TOD_HI.
+TOD_HI read            Bits [39:32] stored by the last TOD_LO read, or 0 after a core reset.
+record bits [127:104]  R[23:0] plus bits [23:0] of the adjustment, in the base that the rules
+                       below give for the record's beat.
+=====================  ======================================================================
+
+After a load, every beat first presented after the load's ``reg_ack`` rises carries release
+stamps in the new base, and every beat first presented before the load's ``reg_req`` rises
+carries the old base. A beat first presented in between carries one base or the other, the
+same for both of its records, and its latency figure is not defined. A beat held on the port
+by ``rec_tready`` keeps its stamps. The delay field is a difference of release times on the
+count and never depends on the adjustment, so a hop across a load keeps its true delay.
+
+For example, a load of 1,000,000 that acts when the count is 2,000,001 sets the adjustment
+to -1,000,001. A packet released at count 1,999,950 and again at 2,000,050, with its record
+presented after the load's ``reg_ack``, gives delay 100 and release stamp 1,000,049.
 
 Where requests meet
 -------------------
@@ -194,17 +232,17 @@ a reset                                reset (the buffer is still in clear, and 
                                        the taps.
 register request in the first cycle    Held by the master and served once the management side
 after a reset                          and the core are ready. It is never lost.
-time-of-day load with traffic          Descriptors stamped within 4 tap cycles of the load carry
-                                       an undefined stamp. Descriptors stamped before it are
-                                       judged against the new time of day, so each is released
-                                       within 64 cycles, on time or late. Records that pair a
-                                       sighting from before the load with one after it carry a
-                                       meaningless delay. Counts stay exact, so
-                                       ``MATCHES + INSERTS`` still equals the sum of ACCEPTED.
+time-of-day load with traffic          No effect on the traffic. Stamps, release times,
+                                       table ages and delays stay on the count, so no
+                                       descriptor is released early or late because of the
+                                       load, and a hop across the load keeps its true delay.
+                                       Only the reported values change, as section Time of
+                                       day gives.
 TOD_LO read after a load               The read can start only after the load's ``reg_ack``
-                                       has fallen, so it returns the loaded count plus the core
-                                       cycles since the load. TOD_HI returns bits [39:32] of
-                                       that same read.
+                                       has fallen, so it returns the loaded value plus the core
+                                       cycles from cycle L to a cycle between the read's
+                                       ``reg_req`` and ``reg_ack``. TOD_HI returns bits [39:32]
+                                       of that same value.
 OFFSET_i write with traffic            Applies to the entries that enter the tap's prefetch
                                        queue after the write reaches the core. Entries
                                        already queued keep the release time they were given

@@ -90,24 +90,86 @@ Release
 ~~~~~~~
 
 Each release unit reads entries ahead into a prefetch queue of 4. For an entry with stamp
-``s`` from tap ``i`` the release time ``R = s - offset[i] + 64`` is computed in full (40 bits)
-as the entry enters the queue and is stored with it. The head is judged on
-``d = (R - tod) mod 2^40``.
+``s`` from tap ``i`` the release time is ``R = s - offset[i] + 64``, and the queue stores
+``R - 64 = s - offset[i]`` in full (40 bits).
 
-==============  ======================================================================
-``d``           Head
-==============  ======================================================================
-0               due, on time
-1 to 64         held
-anything else   due, late
-==============  ======================================================================
+All four units judge their heads against one release time ``T``, kept in the core domain by
+``pie_release_time``. The unit holds ``T - 64``, so every tap adds its offset as a plain
+eight-bit number to compare a raw stamp. A head is held while ``(R - T) mod 2^40`` lies in
+[1, 2^39), and is due otherwise. In normal operation ``T`` equals the time of day, so a head
+is due exactly in the cycle in which ``tod == R``. A due head asks the crossbar for its
+bank. If it is granted, it moves into the release register and is counted in ACCEPTED. If
+it is refused, it stays and asks again in every later cycle.
 
-The decision is made one cycle ahead, against ``tod + 1``, so the request to the crossbar and
-its bank come straight from registers. A due head asks the crossbar for its bank. If it is
-granted, it moves into the release register and is counted in ACCEPTED. A head that is due but
-not granted stays, and is late in every later cycle. A late descriptor is counted in LATE when
-it fires. One tap releases at most one descriptor per core cycle, against an arrival rate of
-0.59 per core cycle.
+The release time is shared because of the refused head. If each tap judged its head against
+the time of day, the other taps would go on releasing younger descriptors while the refused
+one waits. A packet seen at tap 3 and then at tap 0, with the tap 3 sighting stuck behind a
+refused head, would then reach its bank from tap 0 first and be reported as a hop from tap 0
+to tap 3 with a negative delay. So ``T`` stands still while a due head is refused, and
+catches up with the time of day afterwards. In each cycle the first row that applies sets
+the next ``T``.
+
+=============================================================  ===========
+Condition in the cycle                                         Next ``T``
+=============================================================  ===========
+a due head is refused, or a tap's head and the entry behind    ``T``
+it are both due
+in the cycle before, every tap's lowest possible R was above   ``T + 64``
+``T + 128`` and ``tod`` was at least ``T + 128``
+``T < tod``, and every bank has at least eight credits         ``T + 2``
+otherwise                                                      ``T + 1``
+=============================================================  ===========
+
+So ``T`` never passes the time of day. A tap releases at most one descriptor per cycle, so
+``T`` waits while a tap has two due entries, and the tap keeps in step with the others. A
+step of two makes two release times due at once. If the older one were refused while a
+descriptor with the newer one was granted at another tap, the newer one would reach the join
+first. A bank with eight credits keeps at least four after the grants of the cycle, and four
+cover all four taps, so no head can be refused in the cycle after such a step. The crossbar
+reports this as ``credits_spare``, from its credit registers alone.
+
+The jump by 64 clears the stretch that a long stall leaves behind. ``T`` then lags by the
+length of the stall, while the elastic buffers already hold descriptors stamped after it,
+because those stamped during the stall were dropped. Stepping through that empty stretch by
+two would keep every buffer full, and dropping, for about as long again. The lowest possible
+R of a tap is the R of its head, since the stamps of one tap rise. A tap with nothing in
+sight can only receive descriptors stamped at most 16 cycles ago (the longest pipeline from
+stamp to head, see Pipeline from the tap pins to the release), so its bound is
+``tod - 16 + 64 - offset``. An entry that is available in the buffer or being read into an
+empty queue gives no bound, and blocks the jump for that cycle. A bound stays valid once it
+is taken, so each unit registers its test against the clear mark ``T + 128``, and the jump
+uses it in the next cycle. ``T`` rises by at most 64 in between, so the jump makes nothing
+due. The head's R is compared in its low 24 bits. That is exact, because no pending R lies
+more than a few hundred cycles below ``T``, and an R far above only reads as no bound. The
+idle bound is tested as ``lag - 128 > offset + 16`` on the lag of the cycle before,
+saturated at 511, which leaves room for two jumps.
+
+The decision is made one cycle ahead, so the request to the crossbar and its bank come from
+registers. The advance of ``T`` depends on the grants and arrives late. So every release
+unit, and ``pie_release_time`` itself, computes each register for both next values, ``T``
+standing and ``T`` advanced, and stores both. The advance is registered too, and picks one
+of each pair through a multiplexer at the start of the next cycle. The late signal thus
+drives only five flops. Each queued entry keeps a due flag and a flag for ``R == T``, so it
+needs only equality tests against ``T + 1`` and ``T + 2``, on the low 24 bits (see Release
+compare bounds). Only the entry arriving from the buffer gets the full compare, on its raw
+stamp against bases formed from registers, so no adder follows the buffer read.
+
+A descriptor is counted in LATE when it fires in a cycle with ``tod > R``, for whatever
+reason: a refused head, ``T`` behind the time of day, or an entry that reached its release
+unit after ``T`` had passed its R because its offset is above the on-time limit. Since
+``R <= T <= tod`` when it fires, it is on time exactly when ``R == T`` and ``T`` does not
+lag. A refusal stops ``T`` for every tap, so each cycle it lasts makes the descriptors of
+all taps that fall due in it late, not only the refused one. One tap releases at most one
+descriptor per core cycle, against an arrival rate of 0.59 per core cycle.
+
+We call a descriptor timely if it is still held when it enters the prefetch queue. Every
+descriptor fires with ``R <= T``, and a timely one with ``R`` at least the ``T`` of the cycle
+before, which RTL assertions check. So no timely descriptor is released in a later cycle
+than a descriptor of another tap with a larger R. Descriptors released in one cycle enter a
+bank in tap order. Their release stamps are equal, except after a step of two, where an R
+one below can follow within the cycle. That is within the stamp uncertainty of one cycle
+(see Stamp). Equal release stamps keep tap order unless a refusal splits them. A descriptor
+that was not timely is released at once and can follow younger ones.
 
 Crossbar and credits
 ~~~~~~~~~~~~~~~~~~~~
@@ -119,7 +181,9 @@ ties go to the lower tap. Credits fall by the grants and
 rise by one for every entry that the bank takes out of its queue. Because a credit is taken
 at the grant and returned only at the pop, the descriptors in the release register and the
 crossbar register are counted, and a bank queue cannot overflow (an RTL assertion checks
-it). The crossbar registers the four release registers once more (the crossbar register)
+it). The crossbar also tells the release time whether every bank has at least eight
+credits, which allows a step of two (see Release). The crossbar
+registers the four release registers once more (the crossbar register)
 and broadcasts the four slots to every bank. Each bank gets its own four slot hits (valid
 and addressed to that bank), decoded ahead of the crossbar register, because the hits open
 the clock gates of the bank queue entries and a compare after the register left the gate
@@ -162,13 +226,19 @@ events     match, or insert, plus eviction if the entry was live with another ta
            expired if it was valid and not live
 =========  ==================================================================================
 
-A sweep op reads the entry at the sweep pointer and advances the pointer. It retires the
-entry (writes all zero, counted as expired) if it is valid and either carries an old epoch
-or has ``(tod - last) mod 2^24 > window + 64``. The 64 cycles keep an entry for a
-descriptor released up to 64 cycles late. Wherever ``tod - 64 - last`` does not wrap this is
-the same as ``(tod - 64 - last) mod 2^24 > window``, and unlike that form it never retires an
-entry stored in the last 64 cycles. After a core reset every bank writes all 256 entries to
-zero, one per cycle, and then reports ready.
+A sweep op reads the entry at the sweep pointer and advances the pointer. It measures age
+from a reference ``S``, which is the R of the bank queue's head while the queue holds a
+descriptor, and otherwise the release time ``T`` (see Release) of two cycles before. With
+``a = (S - last) mod 2^24``, it retires the entry (writes all zero, counted as expired) if
+the entry is valid and either carries an old epoch or has ``window + 64 < a < 3 * 2^22``. An
+age of ``3 * 2^22`` or more is a last stamp up to 2^22 ahead of ``S``, which counts as young.
+The margin of 64 and both bounds are derived in Window and age test. After a core reset every
+bank writes all 256 entries to zero, one per cycle, and then reports ready.
+
+The time of day would be the wrong reference. A descriptor can wait in a bank queue through
+a ``rec_tready`` stall, or be released long after its R while ``T`` catches up, and the entry
+it is to match must still be there when it is joined. ``S`` stands still while the queue
+head waits, and follows ``T`` otherwise, so such a wait ages no entry.
 
 Records and stream
 ~~~~~~~~~~~~~~~~~~
@@ -178,7 +248,8 @@ A match loads the bank's record register, which moves into a record FIFO of
 FIFOs in round-robin order into its select register, and from there into the output
 register that drives the stream. It never waits for a second record, and ``rec_tkeep``
 marks a beat that carries one. Records of one bank leave in that bank's order. The order
-between banks is free.
+between banks is free. As a beat enters the output register, the time-of-day adjustment is
+added to the release stamp of each of its records (see Time-of-day load).
 
 Registers
 ~~~~~~~~~
@@ -425,15 +496,17 @@ R0+5.
 Stamp
 ~~~~~
 
-The time of day is a 40-bit counter in the core domain. Its Gray code is registered once
-and synchronized in each tap region. The stamp of a descriptor captured at tap edge E is
-therefore the Gray value sampled at edge E-1, and in RTL simulation it is exactly
+Stamps are taken from ``tod``, a 40-bit count of core cycles in the core domain that runs
+freely from core reset and is never loaded (see Time-of-day load). Its Gray code is
+registered once and synchronized in each tap region. The stamp of a descriptor captured at
+tap edge E is therefore the Gray value sampled at edge E-1, and in RTL simulation it is
+exactly
 
 ``stamp = tod(t[E-1]) - 1``,
 
-where ``tod(t)`` is the counter value in the core cycle that contains ``t`` (the value
-before the edge if a core edge falls exactly on ``t``). Counted from the capture edge E, the
-stamp lags the time of day by 2 or 3 core cycles.
+where ``tod(t)`` is the count in the core cycle that contains ``t`` (the value before the
+edge if a core edge falls exactly on ``t``). Counted from the capture edge E, the stamp lags
+the count by 2 or 3 core cycles.
 
 On silicon the sample can also be one lower, because the Gray bus may be caught while it
 changes. Every bit arrives within one core period of its launching edge, so the sample is
@@ -444,8 +517,9 @@ both be ambiguous only if the spread and the synchronizer aperture exceed
 1,505 - 888 = 617 ps.
 
 The testbench must accept, for every descriptor, the stamp above or one lower. A record
-carries its release stamp R[23:0], so the testbench learns from R which stamp was taken and
-checks the delay field exactly against the release stamps it has seen for that signature.
+carries its release stamp R[23:0] plus the time-of-day adjustment, which only a load
+changes, so the testbench learns from it which stamp was taken and checks the delay field
+exactly against the release stamps it has seen for that signature.
 Two descriptors from different taps whose release stamps may differ by one can be joined in
 either order.
 
@@ -462,14 +536,39 @@ cycles (3.64 us). In an idle bank it takes 512 cycles. The one-cycle wait for a 
 in the crossbar register can add one cycle before each descriptor op that found the queue
 empty, so the bound in every case is 256 x 23 = 5,888 cycles.
 
-The modular age test is exact. An entry whose sweep age passes the window is retired at the
-next visit, within one pass, so no valid entry is ever older than
-``window + 64 + 5,888 < 2^24`` cycles, and for every non-negative true age the 24-bit
-difference equals the true age. A descriptor released late can carry an R below the stored
-stamp. Its negative age reads as at least ``2^24 - lateness``, which is above every legal
-window for lateness under 2^23 cycles, so such a descriptor never matches and replaces the
-entry as expired. Only a descriptor held more than 2^23 cycles (7.5 ms) behind a stalled
-stream can alias.
+The sweep must never retire an entry that a descriptor still to come would find live. Take a
+timely descriptor (see Release) that fires in cycle m. It turned due when ``T`` stepped past
+its R by at most two, and ``T`` stood still until it fired, so its R is at least
+``T(m) - 1``. If the queue is empty when a sweep op loads in cycle n, every descriptor not
+yet in the queue was released in cycle n - 2 or later (crossbar register, release register,
+or later still), and ``T`` never falls, so its R is at least ``T(n-2) - 1 = S - 1``. If the
+queue holds a head, every descriptor behind it or still to come was released no earlier than
+the head, so again its R is at least ``S - 1``. A descriptor that fires with ``R = T - d``
+has R at least ``S - d``. The sweep retires only entries with ``a > window + 64``, and such
+a descriptor would see an age ``R - last`` above the window for every d up to 64, so it
+would not find the entry live either. Timely descriptors need a margin of one, and ties of
+equal R none. We keep 64, so that a descriptor that reached its release unit up to 64
+cycles after its R, because its offset is above the on-time limit, still finds its entry as
+before.
+
+A last stamp is the R of a descriptor already joined, so it is at most ``T``. It lies above
+``S`` by at most the two cycles of ``T`` that ``S`` trails, up to 128 with two jumps, or by
+the lateness of a late head. Both are far below 2^22, so every age of ``3 * 2^22`` or more
+is young.
+
+The 24-bit age is exact while every valid entry's true age against ``S`` lies between
+``-2^22`` and ``3 * 2^22``. An entry is retired at the first visit that finds it old, and
+between two visits (one pass, at most 5,888 cycles) ``S`` rises by at most
+64 x 5,888 = 376,832 cycles, since ``T`` rises by at most 64 per cycle, plus the lateness of
+a late head that ``S`` came from. No valid entry is therefore older than
+``window + 64 + 376,832`` plus that lateness, which stays below ``3 * 2^22`` = 12,582,912
+for every legal window and a lateness below 3.8 million cycles. With ``T`` on the time of
+day, as in normal operation, the oldest valid entry is ``window + 64 + 5,888`` cycles old.
+
+A descriptor released late can carry an R below the stored stamp. Its negative age reads as
+at least ``2^24 - lateness``, which is above every legal window for lateness under 2^23
+cycles, so such a descriptor never matches and replaces the entry as expired. Only a
+descriptor held more than 2^23 cycles (7.5 ms) behind a stalled stream can alias.
 
 Latency
 ~~~~~~~
@@ -549,24 +648,59 @@ A value returns only after four flushes and so after four full passes.
 Release compare bounds
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A head is held only while ``d`` lies between 1 and 64, and ``d`` falls by one every cycle
-while it is held. The compare therefore holds a head for at most 64 cycles in a row, for any
-R and any time of day. A head held back by a stall (no credit for its bank) passes its
-release time and becomes late, and it fires as soon as a credit returns. After the 2^40
-wrap of the time of day (977 s) the modular difference is still correct, so no wrap and no
-stall can hold a head until its release time comes round again.
+A head is held while ``(R - T) mod 2^40`` lies in [1, 2^39). A stamp lags the time of day
+by at least two cycles, so R never exceeds ``tod + 62``, and a head is held for at most 62
+cycles plus the lag ``tod - T``. The lag grows only while ``T`` stands, and ``T`` stands only
+while some tap has a due head, either refused or with a due entry behind it. That head asks
+in every cycle and fires as soon as its bank has a credit, so ``T`` stops for good only while
+the stream is stalled. An entry that turns due behind a head that is not due, as after an
+offset change in mid-traffic, does not stop ``T``, because ``T`` would then wait one short
+of the head's R for ever. Once the stall ends, the lag falls by 63 per cycle across release
+times that no tap holds (jumps of 64, which need a lag of at least 128), and by one per
+cycle (steps of two) through the rest.
+
+The entry arriving from the buffer is judged on all 40 bits, which is exact while the lag
+stays below 2^39 - 64 cycles. A queued entry is held until ``T + 1`` or ``T + 2`` equals
+its R, and the unit compares only the low 24 bits, since a held entry lies at most the lag
+plus 62 above ``T``. The test is therefore exact while the lag stays below 2^23 - 64
+cycles (7.5 ms). After a longer stall a queued entry can turn due early and be released
+out of order. After the 2^40 wrap of the time of day (977 s) the modular difference is
+still correct, so no wrap can hold a head until its release time comes round again.
 
 A long ``rec_tready`` stall backs up through the bank record FIFOs, the bank queues and the
-credits into the release units and the elastic buffers, which then drop and count. Sweep
-ops continue during the stall, since they produce no records.
+credits into the release units and the elastic buffers, which then drop and count, and
+``T`` stands with the refused heads. Sweep ops continue during the stall, since they produce
+no records, but they measure age from ``S``, which stands too, so they retire nothing that a
+waiting descriptor may still match (see Join bank).
 
 Time-of-day load
 ~~~~~~~~~~~~~~~~
 
-A load jumps the Gray bus by many bits, so a descriptor stamped within 4 tap cycles of the
-load carries an undefined stamp. Descriptors stamped before the load are judged against the
-new time of day, so each is released within 64 cycles, on time or late. Descriptors stamped
-after that are normal. Loads are meant for idle taps.
+A load never changes ``tod``. Loading the count itself would jump its Gray bus by many bits
+in one cycle, so a tap edge during the change could take a mixture of old and new bits as a
+stamp. It would also leave two time bases in the buffers and tables. A packet stored just
+before a backward load and seen again after it would show a delay near minus the jump, and a
+forward load would make live entries look expired. Instead the register block keeps a 40-bit
+adjustment, and the engine reports ``tod + adjustment`` (mod 2^40) wherever it gives
+absolute time, which is in the TOD_LO and TOD_HI reads and in the release stamp field of
+each record. Stamps, release, the age test, the sweep and the delay field all stay on
+``tod``, so a load needs no idle taps and disturbs no traffic.
+
+The load pulse sets the adjustment to ``{TOD_LOAD_HI, TOD_LOAD_LO} + ~tod``, which is the
+loaded value minus ``tod + 1``, so the reported time equals the loaded value in the next
+cycle, as a loaded counter would have shown it. For example, with ``tod`` at 2,000,000 a
+load of 1,000,000 sets the adjustment to -1,000,001. A packet released at R = 1,999,950 and
+again at 2,000,050 then gives a record with delay 100 and release stamp 1,000,049.
+
+A TOD_LO read adds ``tod`` and the adjustment in front of the read data register. The record
+builder keeps its own copy of the low 24 bits of the adjustment and adds it to both release
+stamps of a beat as the beat enters the output register. It has one pair of adders after the
+select register and one after the holding register, ahead of the multiplexer between them,
+so each carry chain starts at a register and the multiplexer's high-fanout select does not
+feed the adders. A beat that waited in the holding register under backpressure also takes
+the current base, and the pipeline and its latency are unchanged. The reported values after
+a load, and which records carry the new base, are given in the interface specification,
+section Time of day.
 
 Resets
 ~~~~~~
@@ -585,10 +719,10 @@ qualified by valid bits. Every clock-gate enable includes its unit's local reset
      - Effect
      - Keeps running
    * - core
-     - time of day to 0, configuration and counters to their reset values, credits, queues, prefetch and records emptied, stream idle, then 256 cycles of table clear. Every buffer goes through its reset handshake and stays in clear until the clear is done.
+     - time-of-day count and adjustment to 0, configuration and counters to their reset values, credits, queues, prefetch and records emptied, stream idle, then 256 cycles of table clear. Every buffer goes through its reset handshake and stays in clear until the clear is done.
      - taps (their buffers stay in clear), management side of the register port
    * - tap i
-     - ingress pipeline and tap side of buffer i. The handshake puts the core side of buffer i in clear, which empties its prefetch queue. Descriptors held in the buffer are lost without being counted. ACCEPTED, DROPPED and LATE of tap i keep their values.
+     - ingress pipeline and tap side of buffer i. The handshake puts the core side of buffer i in clear, which empties its prefetch queue and drops a read in flight. Descriptors held in the buffer are lost without being counted. ACCEPTED, DROPPED and LATE of tap i keep their values.
      - the core, the other taps and the register port
    * - mgmt
      - management side of the register port. A held request is dropped and ``reg_ack`` falls.
@@ -597,12 +731,28 @@ qualified by valid bits. Every clock-gate enable includes its unit's local reset
 The reset handshake of each elastic buffer is self-timed. The tap side holds its request
 from its local reset until it has seen the core's acknowledge, and the core side holds its
 request from its local reset, or while the tables clear, until it has seen the tap's
-acknowledge. Each request drops one cycle after its side has seen the acknowledge (the seen
-bit is a register), so the zeroed pointers always reach the other side before the request
-falls. Each side stays in clear while its own request or either synchronized bit from
+acknowledge. Each side stays in clear while its own request or either synchronized bit from
 the other side is high, and zeroes its pointers (and the tap its drop count) only while the
-other side is known to be in clear. The core adds drops only while its side is out of clear
-and reloads its last sample on leaving clear, so a cleared drop count never shows as drops.
+other side is known to be in clear. A side in clear neither writes nor reads, and the core
+side's clear also empties the release unit's prefetch queue. A zeroed pointer therefore
+never reaches a side that is still reading, and no entry read before a reset is released
+after it.
+
+Each request drops one cycle after its side has seen the acknowledge (the seen bit is a
+register), so the zeroed pointer is launched one cycle of that side's clock ahead of the
+request's fall. This lead only equals the crossing bound, and the two pass separate
+synchronizers, so the other side can see the request fall one of its own cycles before the
+zeroed pointer arrives. Each side therefore stays in clear for one more cycle of its own
+clock after it sees the other side's request fall. Without that cycle the core could compare
+its zeroed read pointer with the tap's old write pointer and read entries from before the
+reset, and the tap could test for full against the core's old read pointer. RTL assertions
+in the buffer check that, out of clear, the write pointer seen by the core advances by at
+most one step per core cycle and the read pointer seen by the tap by at most two per tap
+cycle (the core clock is the faster), that neither moves backwards, and that the core side
+offers no entry while in clear.
+
+The core adds drops only while its side is out of clear and reloads its last sample on
+leaving clear, so a cleared drop count never shows as drops.
 
 The minimum reset length is **4 cycles of the domain's own clock** with that clock running:
 3.6 ns for the core, 6.0 ns for a tap and 40 ns for mgmt. The first edge may catch the pin

@@ -47,9 +47,12 @@ package pie_model_pkg;
   // because sweep timing depends on queue occupancy. Matches, inserts and evictions are
   // exact. An entry that the sweep retires is still counted here, as expired_on_insert,
   // when a later descriptor lands on it, and never if none does, so the hardware's expired
-  // count (sweep retirements plus expiries found on insert) can be higher. A descriptor
-  // released late can also find an entry that the sweep has already retired, where the
-  // model would still see it live.
+  // count (sweep retirements plus expiries found on insert) can be higher. The sweep takes
+  // age from the release time its bank has reached, not from the time of day, so it never
+  // retires an entry that a descriptor held back by a stall or a refused head would still
+  // find live. Only a descriptor that reaches its release unit more than 64 cycles after its
+  // release time, which takes an offset far beyond the on-time range, can find an entry
+  // already retired where the model still sees it live.
 
   typedef struct {
     bit valid;

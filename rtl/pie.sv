@@ -78,16 +78,13 @@ module pie #(
   // Time of day
   logic [39:0] tod;
   logic [39:0] tod_gray;
-  logic        tod_load;
-  logic [39:0] tod_load_value;
+  logic [39:0] tod_adjustment;
 
   pie_time_of_day u_time_of_day (
-    .clk        (core_clk),
-    .reset      (core_reset),
-    .load       (tod_load),
-    .load_value (tod_load_value),
-    .tod        (tod),
-    .tod_gray   (tod_gray)
+    .clk      (core_clk),
+    .reset    (core_reset),
+    .tod      (tod),
+    .tod_gray (tod_gray)
   );
 
   // Configuration from the register block
@@ -110,6 +107,42 @@ module pie #(
   logic [3:0]   late_event;
   logic [31:0]  drop_gray;
   logic [3:0]   tap_clear_core;
+  logic [3:0]   backlog;
+  logic [3:0]   clear_ahead;
+  logic         credits_spare;
+
+  // Release time
+  logic [39:0] release_base;
+  logic [39:0] release_base_next;
+  logic [39:0] release_base_second;
+  logic [23:0] release_base_clear;
+  logic        clear_deep;
+  logic [8:0]  clear_slack;
+  logic [23:0] release_before;
+  logic        catch_up;
+  logic        advance;
+  logic        lagging;
+
+  pie_release_time u_release_time (
+    .clk            (core_clk),
+    .reset          (core_reset),
+    .tod            (tod),
+    .request        (request),
+    .grant          (grant),
+    .backlog        (backlog),
+    .clear_ahead    (clear_ahead),
+    .credits_spare       (credits_spare),
+    .release_base        (release_base),
+    .release_base_next   (release_base_next),
+    .release_base_second (release_base_second),
+    .release_base_clear  (release_base_clear),
+    .clear_deep          (clear_deep),
+    .clear_slack         (clear_slack),
+    .release_before      (release_before),
+    .catch_up            (catch_up),
+    .advance             (advance),
+    .lagging             (lagging)
+  );
 
   for (genvar tap = 0; tap < 4; tap++) begin : tap_slice
     logic         write_valid;
@@ -166,11 +199,21 @@ module pie #(
       .available      (available),
       .read_enable    (read_enable),
       .read_data      (read_data),
-      .tod            (tod),
+      .release_base        (release_base),
+      .release_base_next   (release_base_next),
+      .release_base_second (release_base_second),
+      .release_base_clear  (release_base_clear),
+      .clear_deep     (clear_deep),
+      .clear_slack    (clear_slack),
+      .catch_up       (catch_up),
+      .advance        (advance),
+      .lagging        (lagging),
       .offset         (offsets[tap*8 +: 8]),
       .request        (request[tap]),
       .request_bank   (request_bank[tap*4 +: 4]),
       .grant          (grant[tap]),
+      .backlog        (backlog[tap]),
+      .clear_ahead    (clear_ahead[tap]),
       .out_valid      (release_valid[tap]),
       .out_bank       (release_bank[tap*4 +: 4]),
       .out_desc       (release_desc[tap*114 +: 114]),
@@ -193,6 +236,7 @@ module pie #(
     .request       (request),
     .request_bank  (request_bank),
     .grant         (grant),
+    .credits_spare (credits_spare),
     .in_valid      (release_valid),
     .in_bank       (release_bank),
     .in_desc       (release_desc),
@@ -230,7 +274,7 @@ module pie #(
       .flush_start    (flush_start),
       .pass_pending   (pass_pending[bank]),
       .ready          (bank_ready[bank]),
-      .tod            (tod),
+      .release_time   (release_before),
       .record_valid   (record_valid[bank]),
       .record         (record[bank*128 +: 128]),
       .record_pop     (record_pop[bank]),
@@ -250,16 +294,17 @@ module pie #(
   pie_record_builder #(
     .NUM_BANKS (NUM_BANKS)
   ) u_record_builder (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .record_valid (record_valid),
-    .record       (record),
-    .record_pop   (record_pop),
-    .rec_tvalid   (rec_tvalid),
-    .rec_tready   (rec_tready),
-    .rec_tdata    (rec_tdata),
-    .rec_tkeep    (rec_tkeep),
-    .records_sent (records_sent)
+    .clk            (core_clk),
+    .reset          (core_reset),
+    .record_valid   (record_valid),
+    .record         (record),
+    .record_pop     (record_pop),
+    .tod_adjustment (tod_adjustment[23:0]),
+    .rec_tvalid     (rec_tvalid),
+    .rec_tready     (rec_tready),
+    .rec_tdata      (rec_tdata),
+    .rec_tkeep      (rec_tkeep),
+    .records_sent   (records_sent)
   );
 
   // Registers
@@ -282,9 +327,8 @@ module pie #(
     .enable         (enable),
     .window         (window),
     .offsets        (offsets),
-    .tod_load       (tod_load),
-    .tod_load_value (tod_load_value),
     .tod            (tod),
+    .tod_adjustment (tod_adjustment),
     .flush_start    (flush_start),
     .epoch          (epoch),
     .flush_pending  (flush_pending),

@@ -18,6 +18,7 @@ module pie_crossbar #(
   input  logic [3:0]           request,
   input  logic [15:0]          request_bank,
   output logic [3:0]           grant,
+  output logic                 credits_spare,
 
   input  logic [3:0]           in_valid,
   input  logic [15:0]          in_bank,
@@ -82,6 +83,16 @@ module pie_crossbar #(
         asked[b] = asked[b] + 3'(wants[i][b]);
       end
       left[b] = credit[b] >> asked[b];
+    end
+  end
+
+  // A bank with eight credits now keeps at least four after this cycle's grants, so it
+  // cannot refuse any of the four taps in the next cycle. The test reads only the credit
+  // registers, which keeps it early.
+  always_comb begin
+    credits_spare = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      credits_spare &= credit[b][7];
     end
   end
 

@@ -23,6 +23,13 @@ module pie_elastic_buffer (
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [6:0] to_binary(input logic [6:0] gray);
+    logic [6:0] binary;
+    binary[6] = gray[6];
+    for (int i = 5; i >= 0; i--) binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
   // handshake crossings
   logic tap_request;
   logic core_request;
@@ -81,15 +88,19 @@ module pie_elastic_buffer (
   );
 
   // tap side handshake
-  // The request drops one cycle after the acknowledge is seen, so the zeroed pointer and
-  // drop count are launched a full tap cycle ahead of it and reach the core no later.
+  // Each request drops one cycle after its side has seen the acknowledge, so the zeroed
+  // pointer is launched one cycle of its own clock ahead of it. That lead only equals the
+  // crossing bound, and the two synchronizers can still take them a cycle apart, so each side
+  // stays in clear for one more cycle after it sees the other side's request fall.
   logic tap_reset_q;
   logic tap_seen_acknowledge;
+  logic tap_acknowledge_last;
   logic tap_zero;
 
   always_ff @(posedge tap_clk) begin
     tap_reset_q          <= tap_reset;
     tap_seen_acknowledge <= core_acknowledge_at_tap;
+    tap_acknowledge_last <= tap_acknowledge;
 
     if (tap_reset_q)
       tap_request <= 1'b1;
@@ -97,7 +108,8 @@ module pie_elastic_buffer (
       tap_request <= 1'b0;
   end
 
-  assign tap_clear = tap_request | core_acknowledge_at_tap | tap_acknowledge;
+  assign tap_clear = tap_request | core_acknowledge_at_tap | tap_acknowledge
+                   | tap_acknowledge_last;
   assign tap_zero  = tap_clear & (core_acknowledge_at_tap | tap_acknowledge);
 
   // write side
@@ -132,11 +144,13 @@ module pie_elastic_buffer (
   // core side handshake
   logic core_reset_q;
   logic core_seen_acknowledge;
+  logic core_acknowledge_last;
   logic core_zero;
 
   always_ff @(posedge core_clk) begin
     core_reset_q          <= core_reset;
     core_seen_acknowledge <= tap_acknowledge_at_core;
+    core_acknowledge_last <= core_acknowledge;
 
     if (core_reset_q | core_hold)
       core_request <= 1'b1;
@@ -144,7 +158,8 @@ module pie_elastic_buffer (
       core_request <= 1'b0;
   end
 
-  assign core_clear = core_request | tap_acknowledge_at_core | core_acknowledge;
+  assign core_clear = core_request | tap_acknowledge_at_core | core_acknowledge
+                    | core_acknowledge_last;
   assign core_zero  = core_clear & (tap_acknowledge_at_core | core_acknowledge);
 
   // read side
@@ -152,8 +167,8 @@ module pie_elastic_buffer (
   logic [6:0] read_pointer_next;
   logic       read;
 
-  assign available         = write_gray_at_core != read_gray;
-  assign read              = read_enable & available & ~core_clear;
+  assign available         = ~core_clear & (write_gray_at_core != read_gray);
+  assign read              = read_enable & available;
   assign read_pointer_next = read_pointer + 7'(read);
 
   always_ff @(posedge core_clk)
@@ -189,8 +204,28 @@ module pie_elastic_buffer (
   );
 
   // checks
-  always_ff @(posedge core_clk)
-    if (!core_clear)
-      assert (!(read_enable && !available));
+  // Out of clear the write pointer seen by the core moves at most one step per core cycle,
+  // and the read pointer seen by the tap at most two per tap cycle, since the core clock is
+  // the faster. A larger or backward step means that a zeroed pointer arrived out of clear.
+  logic [6:0] write_gray_last;
+  logic [6:0] read_gray_last;
+
+  always_ff @(posedge core_clk) begin
+    write_gray_last <= write_gray_at_core;
+    if (!core_reset_q) begin
+      assert (!read_enable || available);
+      if (core_clear) begin
+        assert (!available);
+      end else begin
+        assert (7'(to_binary(write_gray_at_core) - to_binary(write_gray_last)) <= 7'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    read_gray_last <= read_gray_at_tap;
+    if (!tap_reset_q && !tap_clear)
+      assert (7'(to_binary(read_gray_at_tap) - to_binary(read_gray_last)) <= 7'd2);
+  end
 
 endmodule

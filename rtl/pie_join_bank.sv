@@ -23,7 +23,7 @@ module pie_join_bank #(
   input  logic         flush_start,
   output logic         pass_pending,
   output logic         ready,
-  input  logic [39:0]  tod,
+  input  logic [23:0]  release_time,
 
   output logic         record_valid,
   output logic [127:0] record,
@@ -213,15 +213,18 @@ module pie_join_bank #(
   assign sweep_load      = slot_free & ~descriptor_load & (head_valid | ~(|slot_hit));
 
   // sweep reference and reach
-  logic [23:0] sweep_now;
+  // The sweep measures age from the R of the queue head, or with the queue empty from the
+  // release time of two cycles ago, so a descriptor still to come is never more than its own
+  // lateness against the release time below it. The margin keeps an entry for lateness up
+  // to 64. Ages from 3 * 2^22 up are last stamps ahead of the reference and count as young.
+  localparam int SWEEP_MARGIN = 64;
+
+  logic [23:0] sweep_time;
   logic [23:0] sweep_reach;
 
-  // The sweep keeps an entry whose last stamp lies within window + 64 of the time of day,
-  // that is within the window of a descriptor released 64 cycles late. Comparing against
-  // tod - 64 alone would wrap for entries stored in the last 64 cycles and retire them.
   always_ff @(posedge clk) begin
-    sweep_now   <= tod[23:0] + 24'd1;
-    sweep_reach <= {1'b0, window} + 24'd64;
+    sweep_time  <= release_time;
+    sweep_reach <= {1'b0, window} + 24'(SWEEP_MARGIN);
   end
 
   // sweep pointer and streak
@@ -284,7 +287,7 @@ module pie_join_bank #(
   );
 
   always_ff @(posedge reference_clock) begin
-    op_reference <= descriptor_load ? head[111:88] : sweep_now;
+    op_reference <= head_valid ? head[111:88] : sweep_time;
     op_epoch     <= epoch;
   end
 
@@ -312,15 +315,23 @@ module pie_join_bank #(
   end
 
   // age window, computed in the read cycle
+  // A sweep keeps the interval from reference - window - margin up to reference + 2^22,
+  // which wraps past zero either below or above.
   logic [23:0] window_reach;
+  logic [24:0] window_sum;
   logic [23:0] window_low;
+  logic [23:0] window_high;
   logic        window_wraps;
 
   assign window_reach = op_descriptor ? {1'b0, window} : sweep_reach;
+  assign window_sum   = {1'b0, op_reference} - {1'b0, window_reach};
 
   always_ff @(posedge clk) begin
-    {window_wraps, window_low} <= {1'b0, op_reference} - {1'b0, window_reach};
+    window_low   <= window_sum[23:0];
+    window_wraps <= window_sum[24] | (~op_descriptor & (&op_reference[23:22]));
   end
+
+  assign window_high = {op_reference[23:22] + {1'b0, write_sweep}, op_reference[21:0]};
 
   // table SRAM
   logic [127:0] read_word;
@@ -356,7 +367,7 @@ module pie_join_bank #(
     .signature        (op_signature),
     .epoch            (op_epoch),
     .window_low       (window_low),
-    .window_high      (op_reference),
+    .window_high      (window_high),
     .window_wraps     (window_wraps),
     .clearing         (clearing),
     .write_descriptor (write_descriptor),

@@ -13,6 +13,7 @@ module pie_record_builder #(
   input  logic [NUM_BANKS-1:0]     record_valid,
   input  logic [NUM_BANKS*128-1:0] record,
   output logic [NUM_BANKS-1:0]     record_pop,
+  input  logic [23:0]              tod_adjustment,
 
   output logic                     rec_tvalid,
   input  logic                     rec_tready,
@@ -161,6 +162,26 @@ module pie_record_builder #(
     end
   end
 
+  // stamps in the reported time base
+  // The banks carry release stamps on the free-running count, and we add the time-of-day
+  // adjustment as a beat enters the output register, so a beat that waited in the holding
+  // register still takes the current base. Each register gets its own adders ahead of the
+  // multiplexer, which keeps the high-fanout select off the carry chains.
+  logic [23:0] adjustment;
+  logic [23:0] select_first_stamp;
+  logic [23:0] select_second_stamp;
+  logic [23:0] hold_first_stamp;
+  logic [23:0] hold_second_stamp;
+
+  always_ff @(posedge clk) begin
+    adjustment <= tod_adjustment;
+  end
+
+  assign select_first_stamp  = select_first[127:104] + adjustment;
+  assign select_second_stamp = select_second[127:104] + adjustment;
+  assign hold_first_stamp    = hold_data[127:104] + adjustment;
+  assign hold_second_stamp   = hold_data[255:232] + adjustment;
+
   // output register
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -172,8 +193,10 @@ module pie_record_builder #(
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      rec_tdata  <= hold_valid ? hold_data : {select_second, select_first};
       output_two <= hold_valid ? hold_two : select_two;
+      rec_tdata  <= hold_valid
+        ? {hold_second_stamp, hold_data[231:128], hold_first_stamp, hold_data[103:0]}
+        : {select_second_stamp, select_second[103:0], select_first_stamp, select_first[103:0]};
     end
   end
 

@@ -2,7 +2,8 @@
 // every access into the core domain over a second four-phase request and acknowledge pair.
 // Address, data and read data are held in registers while the request or acknowledge bit
 // crosses, so only those two bits go through synchronizers. Configuration, epoch, time-of-day
-// load and the counters live in the core domain, and the counters sit behind one clock gate.
+// adjustment and the counters live in the core domain, and the counters sit behind one clock
+// gate.
 
 module pie_regs #(
   parameter int NUM_BANKS = 8,
@@ -25,9 +26,8 @@ module pie_regs #(
   output logic                 enable,
   output logic [22:0]          window,
   output logic [31:0]          offsets,
-  output logic                 tod_load,
-  output logic [39:0]          tod_load_value,
   input  logic [39:0]          tod,
+  output logic [39:0]          tod_adjustment,
   output logic                 flush_start,
   output logic [1:0]           epoch,
   input  logic                 flush_pending,
@@ -173,8 +173,10 @@ module pie_regs #(
   logic [3:0][7:0] offset_q;
   logic [31:0]     tod_load_low;
   logic [7:0]      tod_load_high;
+  logic            tod_load;
   logic [7:0]      snapshot_high;
   logic            counters_clear;
+  logic [39:0]     reported_time;
 
   always_ff @(posedge core_clk) begin
     flush_start    <= 1'b0;
@@ -203,7 +205,7 @@ module pie_regs #(
       endcase
     end
 
-    if (access_read && access_address == TOD_LO_ADDRESS) snapshot_high <= tod[39:32];
+    if (access_read && access_address == TOD_LO_ADDRESS) snapshot_high <= reported_time[39:32];
 
     if (core_reset_q) begin
       enable         <= 1'b0;
@@ -219,8 +221,19 @@ module pie_regs #(
     end
   end
 
-  assign offsets        = offset_q;
-  assign tod_load_value = {tod_load_high, tod_load_low};
+  assign offsets = offset_q;
+
+  // time-of-day adjustment
+  // The count itself never loads. Adding ~tod (-tod - 1) makes tod + adjustment equal the
+  // loaded value in the cycle after the load pulse, where a loaded counter would have shown it.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q)
+      tod_adjustment <= '0;
+    else if (tod_load)
+      tod_adjustment <= {tod_load_high, tod_load_low} + ~tod;
+  end
+
+  assign reported_time = tod + tod_adjustment;
 
   // event registers
   logic                 reset_mask;
@@ -377,7 +390,7 @@ module pie_regs #(
       OFFSET_ADDRESS + 12'hC:        read_value = {24'h0, offset_q[3]};
       TOD_LOAD_LO_ADDRESS:           read_value = tod_load_low;
       TOD_LOAD_HI_ADDRESS:           read_value = {24'h0, tod_load_high};
-      TOD_LO_ADDRESS:                read_value = tod[31:0];
+      TOD_LO_ADDRESS:                read_value = reported_time[31:0];
       TOD_HI_ADDRESS:                read_value = {24'h0, snapshot_high};
       PARAMS_ADDRESS:                read_value = PARAMS_VALUE;
       TAP_COUNTER_ADDRESS + 12'h000: read_value = accepted_count[0];

@@ -1,9 +1,10 @@
 // Reads entries ahead from the tap's elastic buffer into a four-entry prefetch queue and
-// offers the head to the crossbar in the cycle its release time R = stamp - offset + 64
-// comes up. R is formed in full as an entry enters the queue, and every entry is judged
-// against next cycle's time of day, so the request, its bank and the late flag of the next
-// head are plain registers by the time the crossbar sees them. A head is held only while
-// it is 1 to 64 cycles early.
+// offers the head to the crossbar once the common release time reaches its release time
+// R = stamp - offset + 64. The queue holds R - 64 in full, on the scale of the common
+// registers, and each entry keeps a due flag, so a queued entry needs only equality tests
+// against the next two release times. Every decision for the next cycle is registered
+// twice, for a release time that stands and for one that advances, and the registered
+// advance picks one at the start of the cycle.
 module pie_release #(
   parameter int TAP = 0,
   parameter int NUM_BANKS = 8
@@ -15,11 +16,21 @@ module pie_release #(
   input  logic         available,
   output logic         read_enable,
   input  logic [127:0] read_data,
-  input  logic [39:0]  tod,
+  input  logic [39:0]  release_base,
+  input  logic [39:0]  release_base_next,
+  input  logic [39:0]  release_base_second,
+  input  logic [23:0]  release_base_clear,
+  input  logic         clear_deep,
+  input  logic [8:0]   clear_slack,
+  input  logic         catch_up,
+  input  logic         advance,
+  input  logic         lagging,
   input  logic [7:0]   offset,
   output logic         request,
   output logic [3:0]   request_bank,
   input  logic         grant,
+  output logic         backlog,
+  output logic         clear_ahead,
   output logic         out_valid,
   output logic [3:0]   out_bank,
   output logic [113:0] out_desc,
@@ -29,42 +40,52 @@ module pie_release #(
 
   localparam int DEPTH = 4;
 
+  // a after b: (a - b) mod 2^N lies in [1, 2^(N-1)). The lower bits are compared by a
+  // prefix tree, and the top bit of the difference follows from the top bits and that borrow.
+  function automatic logic after(input logic [39:0] a, input logic [39:0] b);
+    logic [63:0] below;
+    logic [63:0] same;
+    below = {25'h0, ~a[38:0] & b[38:0]};
+    same  = {25'h1ff_ffff, ~(a[38:0] ^ b[38:0])};
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        below[i] = below[2*i+1] | (same[2*i+1] & below[2*i]);
+        same[i]  = same[2*i+1] & same[2*i];
+      end
+    end
+    return (a[39] ^ b[39]) ? below[0] : ~same[0] & ~below[0];
+  endfunction
+
+  function automatic logic after_low(input logic [23:0] a, input logic [23:0] b);
+    logic [31:0] below;
+    logic [31:0] same;
+    below = {9'h0, ~a[22:0] & b[22:0]};
+    same  = {9'h1ff, ~(a[22:0] ^ b[22:0])};
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        below[i] = below[2*i+1] | (same[2*i+1] & below[2*i]);
+        same[i]  = same[2*i+1] & same[2*i];
+      end
+    end
+    return (a[23] ^ b[23]) ? below[0] : ~same[0] & ~below[0];
+  endfunction
+
   logic reset_q;
   logic flush;
+  logic advanced;
 
-  always_ff @(posedge clk)
-    reset_q <= reset;
+  always_ff @(posedge clk) begin
+    reset_q  <= reset;
+    advanced <= advance;
+  end
 
   assign flush = reset_q | side_clear;
 
-  // time of day and offset terms
-  // These registers assume the count advances by one, so the two decisions after a
-  // time-of-day load can be wrong. The steps are nine-bit two's complement values.
-  logic [7:0]  offset_q;
-  logic [8:0]  addend;
-  logic [8:0]  base_step;
-  logic [8:0]  high_step;
-  logic [39:0] next_tod;
-  logic [33:0] next_high;
-  logic [39:0] compare_base;
-  logic [33:0] compare_high;
-  logic [39:0] tod_ahead;
-  logic [39:0] high_sum;
-  logic [39:0] base_sum;
-
-  assign base_step = {1'b0, offset_q} - 9'd63;
-  assign high_step = {1'b0, offset_q} + 9'd1;
-  assign tod_ahead = tod + 40'd66;
-  assign high_sum  = next_tod + 40'(high_step);
-  assign base_sum  = next_tod + {{31{base_step[8]}}, base_step};
+  // offset
+  logic [7:0] offset_q;
 
   always_ff @(posedge clk) begin
-    offset_q     <= offset;
-    addend       <= 9'd64 - {1'b0, offset_q};
-    next_tod     <= tod + 40'd2;
-    next_high    <= tod_ahead[39:6];
-    compare_base <= base_sum;
-    compare_high <= high_sum[39:6];
+    offset_q <= offset;
   end
 
   // queue control
@@ -75,13 +96,17 @@ module pie_release #(
   logic             read_pending;
   logic             room;
   logic             fire;
-  logic             request_q;
-  logic             head_late;
+  logic             request_held;
+  logic             request_advanced;
+  logic             exact_held;
+  logic             exact_advanced;
+  logic             head_exact;
   logic [3:0]       head_bank;
 
   assign room         = read_pending ? count < 3'(DEPTH - 1) : count < 3'(DEPTH);
   assign read_enable  = available & room & ~flush;
-  assign request      = request_q & ~flush;
+  assign request      = (advanced ? request_advanced : request_held) & ~flush;
+  assign head_exact   = advanced ? exact_advanced : exact_held;
   assign request_bank = head_bank;
   assign fire         = request & grant;
   assign next_head    = {head[DEPTH-2:0], head[DEPTH-1]};
@@ -104,28 +129,48 @@ module pie_release #(
   logic [87:0] incoming_flow;
   logic [19:0] bank_product;
 
-  assign incoming_release = read_data[39:0] + {{31{addend[8]}}, addend};
+  assign incoming_release = read_data[39:0] - 40'(offset_q);
   assign incoming_flow    = {read_data[63:40], read_data[95:80], read_data[79:64],
                              read_data[127:96]};
   assign bank_product     = 20'(read_data[111:96]) * 20'(NUM_BANKS);
 
-  // head decision for the next cycle
-  function automatic logic [1:0] decide(input logic [39:0] release_time,
-                                        input logic [39:0] base, input logic [33:0] base_high);
-    logic hold;
-    logic on_time;
+  // The incoming entry is judged on its raw stamp against bases that already hold the
+  // offset, which keeps the subtractor off the path from the buffer read. The bases come
+  // from registers early in the cycle.
+  logic [39:0] time_base;
+  logic [39:0] next_base;
+  logic [39:0] second_base;
+  logic        incoming_first;
+  logic        incoming_second;
+  logic        incoming_held;
+  logic        incoming_advanced;
+  logic        incoming_exact_held;
+  logic        incoming_exact_advanced;
 
-    hold    = (release_time[5:0] > base[5:0]) ? release_time[39:6] == base[39:6]
-                                              : release_time[39:6] == base_high;
-    on_time = release_time == base;
-    return {~hold, ~hold & ~on_time};
-  endfunction
+  assign time_base   = release_base + 40'(offset_q);
+  assign next_base   = release_base_next + 40'(offset_q);
+  assign second_base = release_base_second + 40'(offset_q);
+
+  assign incoming_first          = read_data[39:0] == next_base;
+  assign incoming_second         = read_data[39:0] == second_base;
+  assign incoming_exact_held     = read_data[39:0] == time_base;
+  assign incoming_exact_advanced = catch_up ? incoming_second : incoming_first;
+  assign incoming_held           = ~after(read_data[39:0], time_base);
+  assign incoming_advanced       = incoming_held | incoming_first
+                                 | (catch_up & incoming_second);
 
   // prefetch entries, each written whole on its own gated clock
   logic [DEPTH-1:0][39:0] queue_release;
   logic [DEPTH-1:0][87:0] queue_flow;
   logic [DEPTH-1:0][3:0]  queue_bank;
-  logic [DEPTH-1:0][1:0]  entry_decision;
+  logic [DEPTH-1:0]       due_held;
+  logic [DEPTH-1:0]       due_advanced;
+  logic [DEPTH-1:0]       at_held;
+  logic [DEPTH-1:0]       at_advanced;
+  logic [DEPTH-1:0]       entry_due;
+  logic [DEPTH-1:0]       entry_advanced;
+  logic [DEPTH-1:0]       entry_exact;
+  logic [DEPTH-1:0]       entry_exact_advanced;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
     logic entry_clk;
@@ -143,40 +188,117 @@ module pie_release #(
       queue_bank[entry]    <= bank_product[19:16];
     end
 
-    assign entry_decision[entry] = decide(queue_release[entry], next_tod, next_high);
+    // An entry turns due when the release time reaches R, so only the one or two values
+    // that the next step passes need a compare. A second flag says that R equals the
+    // release time, which a jump never makes true. A held entry lies at most the lag plus
+    // 62 above the release time, so the low 24 bits decide while the lag stays below
+    // 2^23 - 64 cycles.
+    logic first;
+    logic second;
+
+    assign first  = queue_release[entry][23:0] == release_base_next[23:0];
+    assign second = queue_release[entry][23:0] == release_base_second[23:0];
+
+    assign entry_due[entry]            = advanced ? due_advanced[entry] : due_held[entry];
+    assign entry_exact[entry]          = advanced ? at_advanced[entry] : at_held[entry];
+    assign entry_advanced[entry]       = entry_due[entry] | first | (catch_up & second);
+    assign entry_exact_advanced[entry] = catch_up ? second : first;
+
+    always_ff @(posedge clk) begin
+      if (read_pending && tail[entry]) begin
+        due_held[entry]     <= incoming_held;
+        due_advanced[entry] <= incoming_advanced;
+        at_held[entry]      <= incoming_exact_held;
+        at_advanced[entry]  <= incoming_exact_advanced;
+      end else begin
+        due_held[entry]     <= entry_due[entry];
+        due_advanced[entry] <= entry_advanced[entry];
+        at_held[entry]      <= entry_exact[entry];
+        at_advanced[entry]  <= entry_exact_advanced[entry];
+      end
+    end
   end
 
-  // An entry arriving this cycle is judged on its raw stamp against a base that already
-  // holds the addend, which keeps the R adder off this path.
-  logic [1:0] incoming_decision;
-  logic [1:0] stay_decision;
-  logic [1:0] pop_decision;
+  // Entries are in R order, so the one right behind the head is the next to turn due. A
+  // change of offset can break that order, and then a due entry may wait behind a head that
+  // is not due. That entry is late anyway, and counting it would stop the release time short
+  // of the head for good, so a backlog needs a due head.
+  assign backlog = ~flush & (count > 3'd1) & |(head & entry_due) & |(next_head & entry_due);
+
+  // lowest R still to come
+  // Stamps of one tap rise, so nothing behind the head has a lower R, which is compared
+  // with the clear mark T + 128. The low 24 bits are enough, since no pending R lies more
+  // than a few hundred cycles below the release time. With no entry in sight, anything
+  // still to arrive was stamped at most 16 cycles ago, the longest pipeline from stamp to
+  // head, so its R is at least tod + 48 - offset. The slack is the lag less 128 of the
+  // cycle before, and T can rise by 128 in two cycles, so the bound clears the mark with
+  // room when the slack exceeds offset + 16. An entry on its way from the buffer gives no
+  // bound for a cycle.
+  logic [39:0] head_full_release;
+  logic        head_clear;
+  logic        idle_clear;
+
+  always_comb begin
+    head_full_release = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_full_release |= {40{head[entry]}} & queue_release[entry];
+    end
+  end
+
+  assign head_clear = after_low(head_full_release[23:0], release_base_clear);
+  assign idle_clear = clear_deep & (clear_slack > {1'b0, offset_q} + 9'd16);
+
+  always_ff @(posedge clk) begin
+    if (count != 3'd0) begin
+      clear_ahead <= ~flush & head_clear;
+    end else begin
+      clear_ahead <= ~flush & ~read_pending & ~available & idle_clear;
+    end
+  end
+
+  // head decision for the next cycle
+  logic       stay_held;
+  logic       stay_advanced;
+  logic       stay_exact_held;
+  logic       stay_exact_advanced;
+  logic       pop_held;
+  logic       pop_advanced;
+  logic       pop_exact_held;
+  logic       pop_exact_advanced;
   logic [3:0] stay_bank;
   logic [3:0] pop_bank;
   logic       stay_valid;
   logic       pop_valid;
 
-  assign incoming_decision = decide(read_data[39:0], compare_base, compare_high);
-
   always_comb begin
-    stay_decision = '0;
-    pop_decision  = '0;
-    stay_bank     = '0;
-    pop_bank      = '0;
+    stay_held           = |(head & entry_due);
+    stay_advanced       = |(head & entry_advanced);
+    stay_exact_held     = |(head & entry_exact);
+    stay_exact_advanced = |(head & entry_exact_advanced);
+    pop_held            = |(next_head & entry_due);
+    pop_advanced        = |(next_head & entry_advanced);
+    pop_exact_held      = |(next_head & entry_exact);
+    pop_exact_advanced  = |(next_head & entry_exact_advanced);
+    stay_bank           = '0;
+    pop_bank            = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      stay_decision |= {2{head[entry]}} & entry_decision[entry];
-      pop_decision  |= {2{next_head[entry]}} & entry_decision[entry];
-      stay_bank     |= {4{head[entry]}} & queue_bank[entry];
-      pop_bank      |= {4{next_head[entry]}} & queue_bank[entry];
+      stay_bank |= {4{head[entry]}} & queue_bank[entry];
+      pop_bank  |= {4{next_head[entry]}} & queue_bank[entry];
     end
 
     if (count == 3'd0) begin
-      stay_decision = incoming_decision;
-      stay_bank     = bank_product[19:16];
+      stay_held           = incoming_held;
+      stay_advanced       = incoming_advanced;
+      stay_exact_held     = incoming_exact_held;
+      stay_exact_advanced = incoming_exact_advanced;
+      stay_bank           = bank_product[19:16];
     end
     if (count == 3'd1) begin
-      pop_decision = incoming_decision;
-      pop_bank     = bank_product[19:16];
+      pop_held           = incoming_held;
+      pop_advanced       = incoming_advanced;
+      pop_exact_held     = incoming_exact_held;
+      pop_exact_advanced = incoming_exact_advanced;
+      pop_bank           = bank_product[19:16];
     end
   end
 
@@ -185,20 +307,22 @@ module pie_release #(
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      request_q <= 1'b0;
-      head_late <= 1'b0;
-    end else if (fire) begin
-      request_q <= pop_valid & pop_decision[1];
-      head_late <= pop_valid & pop_decision[0];
+      request_held     <= 1'b0;
+      request_advanced <= 1'b0;
     end else begin
-      request_q <= stay_valid & stay_decision[1];
-      head_late <= stay_valid & stay_decision[0];
+      request_held     <= fire ? pop_valid & pop_held : stay_valid & stay_held;
+      request_advanced <= fire ? pop_valid & pop_advanced : stay_valid & stay_advanced;
     end
 
-    head_bank <= fire ? pop_bank : stay_bank;
+    exact_held     <= fire ? pop_exact_held : stay_exact_held;
+    exact_advanced <= fire ? pop_exact_advanced : stay_exact_advanced;
+    head_bank      <= fire ? pop_bank : stay_bank;
   end
 
   // release register
+  // A descriptor fires with R at or below the release time, and the release time is at or
+  // below the time of day, so it is on time only if R equals the release time and the
+  // release time does not lag.
   logic [23:0] head_release;
   logic [87:0] head_flow;
 
@@ -217,21 +341,44 @@ module pie_release #(
       late_event     <= 1'b0;
     end else begin
       out_valid      <= fire;
-      late_event     <= fire & head_late;
+      late_event     <= fire & ~(head_exact & ~lagging);
     end
 
     out_bank <= head_bank;
-    out_desc <= {2'(TAP), head_release, head_flow};
+    out_desc <= {2'(TAP), head_release + 24'd64, head_flow};
   end
 
   assign accepted_event = out_valid;
 
   // checks
+  // A descriptor is timely if it was not yet due when it entered the queue. Every fired
+  // descriptor must be due, and a timely one must not be older than the release time of
+  // the cycle before, which keeps it behind no larger R of another tap. The registers here
+  // feed only the assertions and leave synthesis.
+  logic [DEPTH-1:0] entry_timely;
+  logic [39:0]      base_before;
+  logic             head_timely;
+
+  always_ff @(posedge clk) begin
+    base_before <= release_base;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pending && tail[entry]) begin
+        entry_timely[entry] <= advance ? ~incoming_advanced : ~incoming_held;
+      end
+    end
+  end
+
+  assign head_timely = |(head & entry_timely);
+
   always_ff @(posedge clk)
     if (!reset_q) begin
       assert (count <= 3'(DEPTH));
       assert (!(count == 3'(DEPTH) && read_pending));
       assert (!(request && count == 3'd0));
+      if (fire) begin
+        assert (!after(head_full_release, release_base));
+        assert (!(head_timely && after(base_before, head_full_release)));
+      end
     end
 
 endmodule

@@ -80,3 +80,30 @@ order, not a reset in mid-traffic.
 Both were seen to fail: a broken chain link (1,166 wrong bits), SE tied low at a crossing
 flop (2,340 wrong crossing checks), and netlists of pie_join_bank and pie_regs with a reset
 removed (every sample unknown, and 17 counters reading X).
+
+Second review
+-------------
+
+Run ``bench-5`` (``make bench``, the RTL of the commit that fixes review findings R12 to
+R15) passed all twelve runs and the four runs of the extra bench (sweep_stall,
+release_order, tap_reset_replay, tod_load_traffic): throughput 2.6565 G descriptors/s,
+latency 10 cycles, coverage 100% of 723 lines and 99.6% of 268 branches (the one branch
+missed is the catch-up arm of the release's full compare, ``rtl/pie_release.sv`` line 70),
+mutants 28 of 30 caught with 2 proved equivalent, and 19 of 20 in control logic. The
+extra bench's runs count in coverage and mutants only; sign-off's bench check runs the
+twelve. On the RTL of d725efa three of the four new runs failed (23 hops lost in
+sweep_stall; a hop from tap 0 to tap 3 with delay -20 in release_order; a lost hop in
+tod_load_traffic), and tap_reset_replay passed there and failed on a copy without the
+prefetch clear.
+
+Survivors, each still to be answered by a better test:
+
+- ``rtl/pie_release.sv``: bit 20 of the head's full release time stuck at 0 in tap 0 (the
+  release time only reaches that bit after 2^20 cycles of run time, which no run has).
+- ``rtl/pie_release.sv``: the catch-up select of the arriving entry's compare inverted;
+  the same arm that coverage misses, reached only while the release time lags by two.
+- ``rtl/pie_join_bank.sv``: bank 3's ``read_phase`` reset value, as in ``bench-4``.
+
+The test ``wrap`` now wraps only the reported time: the engine's count is never loaded, so
+no run reaches its 2^24 or 2^40 wrap, and both rest on the modular arithmetic of the
+specification alone.

@@ -15,6 +15,13 @@ sdc = ["constraints/pie_func.sdc"]
 name = "scan"
 sdc = ["constraints/pie_scan.sdc"]
 
+# Ordering, ageing, tap reset and time-of-day load, judged against the hops the bench sent
+[[extra_bench]]
+top = "pie_tb"
+files = ["model/pie_model_pkg.sv", "tb/pie_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=sweep_stall", "+test=release_order", "+test=tap_reset_replay", "+test=tod_load_traffic"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -150,6 +150,7 @@ module pie_tb;
     bit used;
     int era;
     longint seen_release;
+    longint free_release;
   } sighting_t;
 
   typedef struct {
@@ -191,6 +192,7 @@ module pie_tb;
   bit strict = 1'b0;
   bit verbose = 1'b0;
   bit bank_order_check = 1'b0;
+  bit truth_check = 1'b0;
 
   // Core time keeping
   longint core_phase_fs;
@@ -263,15 +265,38 @@ module pie_tb;
   logic [255:0] waiting_data;
   logic [31:0] waiting_keep;
   longint beat_first_tod = 0;
+  longint beat_first_edges = 0;
   longint latency_max = -1;
   longint latency_min = -1;
   bit latency_tracking = 1'b0;
   bit release_calibrate = 1'b0;
   longint release_calibration = 0;
   longint release_calibration_limit = 0;
+  longint load_count = -1;
+  longint records_across_load = 0;
   bit bank_order_valid [MAX_BANKS];
   logic [23:0] bank_order_release [MAX_BANKS];
   int bank_order_tap [MAX_BANKS];
+
+  // Physical truth. The bench counts core cycles from the core reset on its own, and keeps
+  // the bounds of the offset between that count and the reported time of day.
+  longint tod_free_at_rise [4];
+  bit edge_taken [longint];
+  longint base_low = 0;
+  longint base_high = 0;
+  longint previous_base_low = 0;
+  longint previous_base_high = 0;
+  longint load_raise_edges = 0;
+  longint load_ack_edges = 0;
+  bit base_pending = 1'b0;
+  bit base_pinned = 1'b1;
+  logic [23:0] deferred_release [$];
+  longint deferred_free [$];
+  longint deferred_edges [$];
+  longint deferred_taken [$];
+  string deferred_text [$];
+  longint load_free [$];
+  int held_across_loads = 0;
 
   // Flush bookkeeping (bench time of day bounds of each flush)
   longint flush_low [$];
@@ -285,6 +310,8 @@ module pie_tb;
   longint request_ack_fs = 0;
   longint request_ack_tod = 0;
   longint request_raise_tod = 0;
+  longint request_raise_edges = 0;
+  longint request_ack_edges = 0;
   bit bench_started = 1'b0;
   event access_requested;
   event access_finished;
@@ -494,7 +521,7 @@ module pie_tb;
     longint release_stamp;
     info = flow_table[flow_id];
     if (!tod_ok_at_rise[tap]) begin
-      fail($sformatf("bench: tap %0d drove a counted descriptor while the time of day was undefined", tap));
+      fail($sformatf("bench: tap %0d drove a counted descriptor while its time of day was unknown", tap));
     end
     stamp = (tod_at_rise[tap] - 1) & TOD_MASK;
     release_stamp = (stamp - longint'(offset_shadow[tap]) + 64) & TOD_MASK;
@@ -503,6 +530,7 @@ module pie_tb;
     sighting.used = 1'b0;
     sighting.era = core_era;
     sighting.seen_release = -1;
+    sighting.free_release = tod_free_at_rise[tap] - 1 - longint'(offset_shadow[tap]) + 64;
     info.seen.push_back(sighting);
     if (sure) begin
       driven_sure[tap]++;
@@ -519,7 +547,7 @@ module pie_tb;
     end
     if (strict) begin
       pending.flow_id = flow_id;
-      pending.release_stamp = release_stamp;
+      pending.release_stamp = sighting.free_release;
       pending.tap = tap;
       pending_queue[tap].push_back(pending);
     end
@@ -544,6 +572,7 @@ module pie_tb;
     tap_rise_index[tap] = index;
     tod_at_rise[tap] = bench_tod;
     tod_ok_at_rise[tap] = tod_valid && !tod_unsettled;
+    tod_free_at_rise[tap] = core_high_edges - 3;
   endfunction
 
   // Decides the descriptor that the next rising edge captures
@@ -574,7 +603,9 @@ module pie_tb;
     endcase
   endfunction
 
-  // Strict model: joins each bank's descriptors in release order, then tap order
+  // Strict model: joins each bank's descriptors in release order, then tap order. It runs
+  // on the engine's count, which a time-of-day load never moves, and the record checks add
+  // the adjustment.
 
   function automatic void apply_join(input pending_t pending);
     flow_info info;
@@ -598,8 +629,8 @@ module pie_tb;
       best_age = -1;
       for (int tap = 0; tap < 4; tap++) begin
         if (pending_queue[tap].size() != 0) begin
-          age = (bench_tod - pending_queue[tap][0].release_stamp) & TOD_MASK;
-          if (age >= 2 && age < (64'd1 << 39) && age > best_age) begin
+          age = core_high_edges - 3 - pending_queue[tap][0].release_stamp;
+          if (age >= 2 && age > best_age) begin
             best = tap;
             best_age = age;
           end
@@ -620,7 +651,8 @@ module pie_tb;
 
   // The stamp of each descriptor may be the expected one or one lower. A record shows which
   // stamp its to descriptor took, and the delay must then agree exactly with the stamp that
-  // the from descriptor took, where an earlier record has shown it.
+  // the from descriptor took, where an earlier record has shown it. Seen stamps are kept on
+  // the count, so a hop across a load is checked like any other.
   function automatic void check_delay(input flow_info info, input logic [127:0] record, input logic [127:0] expected);
     longint seen_to;
     longint seen_from;
@@ -634,10 +666,10 @@ module pie_tb;
     from_position = -1;
     foreach (info.seen[position]) begin
       if (info.seen[position].era == core_era
-          && (info.seen[position].release_stamp & 64'hFF_FFFF) == longint'(expected[127:104])
+          && (info.seen[position].free_release & 64'hFF_FFFF) == longint'(expected[127:104])
           && info.seen[position].tap == int'(expected[67:66])) to_position = position;
       if (info.seen[position].era == core_era
-          && (info.seen[position].release_stamp & 64'hFF_FFFF) == expected_from
+          && (info.seen[position].free_release & 64'hFF_FFFF) == expected_from
           && info.seen[position].tap == int'(expected[65:64])) from_position = position;
     end
     if (to_position >= 0) info.seen[to_position].seen_release = seen_to;
@@ -658,19 +690,31 @@ module pie_tb;
     int found;
     longint difference;
     logic [127:0] expected;
+    longint adjustment;
+    longint low;
+
+    // Until a record measures it, the adjustment of a load is known from the register
+    // snapshot only, to within the read's length
+    adjustment = release_calibrate ? tod_adjust : release_calibration;
+    low = release_calibrate ? -release_calibration_limit - 1 : -1;
     found = -1;
     foreach (info.expected[position]) begin
       if (info.expected[position][67:66] == record[67:66]) begin
-        difference = modular_difference(longint'(record[127:104]) - release_calibration,
+        difference = modular_difference(longint'(record[127:104]) - adjustment,
                                         longint'(info.expected[position][127:104]), 24);
-        if (release_calibrate || (difference >= -1 && difference <= 1)) begin
+        if (difference >= low && difference <= 1) begin
           found = position;
           break;
         end
       end
     end
     if (found < 0) begin
-      fail($sformatf("unexpected record: %s", record_text(record)));
+      if (release_calibrate) begin
+        fail($sformatf("record after the time-of-day load is no expected one with the adjustment %h of the register snapshot or up to %0d cycles below: %s",
+                       24'(tod_adjust), release_calibration_limit + 1, record_text(record)));
+      end else begin
+        fail($sformatf("unexpected record: %s", record_text(record)));
+      end
       return;
     end
     expected = info.expected[found];
@@ -678,11 +722,13 @@ module pie_tb;
     if (release_calibrate) begin
       release_calibration = modular_difference(longint'(record[127:104]), longint'(expected[127:104]), 24);
       release_calibrate = 1'b0;
-      note($sformatf("release stamps calibrated after the time-of-day load: offset %0d cycles", release_calibration));
-      if (release_calibration < -release_calibration_limit - 1 || release_calibration > 1) begin
-        fail($sformatf("release stamp after the time-of-day load is %0d cycles from the register snapshot bounds",
-                       release_calibration));
-      end
+      note($sformatf("release stamps after the time-of-day load carry adjustment %h, %0d cycles from the register snapshot",
+                     24'(release_calibration), modular_difference(release_calibration, tod_adjust, 24)));
+    end
+    if (load_count >= 0
+        && modular_difference(longint'(expected[127:104]) - longint'(expected[103:80]), load_count, 24) < 0
+        && modular_difference(longint'(expected[127:104]), load_count, 24) > 0) begin
+      records_across_load++;
     end
     difference = modular_difference(longint'(record[127:104]) - release_calibration,
                                     longint'(expected[127:104]), 24);
@@ -742,6 +788,200 @@ module pie_tb;
     info.seen[to_position].used = 1'b1;
   endfunction
 
+  // Physical truth
+  //
+  // The bench knows each sighting it sent: its tap and its release stamp counted in core
+  // cycles from the core reset, which no time-of-day load moves. Sorted by that stamp, and by
+  // tap for equal stamps, the sightings of a flow give the hops the block must report. Each
+  // sighting within the window of the one before it is a hop from that one's tap, with the
+  // difference as its delay.
+
+  function automatic void truth_order(input flow_info info, output int order [$], output int hop [$]);
+    int position;
+    longint gap;
+    order.delete();
+    hop.delete();
+    foreach (info.seen[index]) begin
+      if (info.seen[index].era == core_era) begin
+        position = order.size();
+        while (position > 0
+               && (info.seen[order[position - 1]].free_release > info.seen[index].free_release
+                   || (info.seen[order[position - 1]].free_release == info.seen[index].free_release
+                       && info.seen[order[position - 1]].tap > info.seen[index].tap))) begin
+          position--;
+        end
+        order.insert(position, index);
+      end
+    end
+    foreach (order[k]) begin
+      if (k == 0) begin
+        hop.push_back(0);
+      end else begin
+        gap = info.seen[order[k]].free_release - info.seen[order[k - 1]].free_release;
+        if (gap <= longint'(window_shadow)) hop.push_back(hop[k - 1] == 255 ? 255 : hop[k - 1] + 1);
+        else hop.push_back(0);
+      end
+    end
+  endfunction
+
+  function automatic string truth_text(input flow_info info);
+    int order [$];
+    int hop [$];
+    string text;
+    truth_order(info, order, hop);
+    text = "";
+    foreach (order[k]) begin
+      text = {text, $sformatf(" tap %0d at %0d", info.seen[order[k]].tap, info.seen[order[k]].free_release)};
+      if (hop[k] != 0) text = {text, $sformatf(" (hop %0d)", hop[k])};
+    end
+    return text;
+  endfunction
+
+  // A record carries its to sighting's release stamp in the reported time base, or one lower
+  function automatic bit release_in_base(input logic [23:0] release_field, input longint free_release,
+                                         input longint low, input longint high);
+    longint difference;
+    difference = modular_difference(longint'(release_field), free_release + low, 24);
+    return difference >= -1 && difference <= high - low;
+  endfunction
+
+  // Until the bench knows the offset of a load, the checks wait, and a beat presented
+  // between the load's request and acknowledge may carry either base.
+  function automatic void release_base_check(input logic [23:0] release_field, input longint free_release,
+                                             input string text);
+    longint difference;
+    if (base_pending) begin
+      deferred_release.push_back(release_field);
+      deferred_free.push_back(free_release);
+      deferred_edges.push_back(beat_first_edges);
+      deferred_taken.push_back(core_high_edges);
+      deferred_text.push_back(text);
+      return;
+    end
+    if (release_in_base(release_field, free_release, base_low, base_high)) begin
+      if (!base_pinned) begin
+        difference = modular_difference(longint'(release_field), free_release + base_low, 24);
+        base_low = base_low + difference;
+        base_high = base_low + 1;
+        base_pinned = 1'b1;
+      end
+    end else begin
+      fail($sformatf("release stamp %h is not the sighting's release %0d in the reported time base (offset %0d to %0d): %s",
+                     release_field, free_release, base_low, base_high, text));
+    end
+  endfunction
+
+  function automatic void deferred_base_check();
+    bit old_base;
+    bit new_base;
+    int held;
+    held = 0;
+    foreach (deferred_edges[position]) begin
+      if (deferred_edges[position] < load_raise_edges && deferred_taken[position] > load_ack_edges) held++;
+    end
+    if (held != 0) note($sformatf("%0d records presented before the load's request and taken after its acknowledge", held));
+    held_across_loads += held;
+    while (deferred_release.size() != 0) begin
+      old_base = release_in_base(deferred_release[0], deferred_free[0], previous_base_low, previous_base_high);
+      new_base = release_in_base(deferred_release[0], deferred_free[0], base_low, base_high);
+      if (deferred_edges[0] < load_raise_edges ? !old_base : deferred_edges[0] > load_ack_edges ? !new_base
+          : !old_base && !new_base) begin
+        fail($sformatf("release stamp %h, presented %0d cycles after the load's request, is release %0d in the wrong base: %s",
+                       deferred_release[0], deferred_edges[0] - load_raise_edges, deferred_free[0], deferred_text[0]));
+      end
+      void'(deferred_release.pop_front());
+      void'(deferred_free.pop_front());
+      void'(deferred_edges.pop_front());
+      void'(deferred_taken.pop_front());
+      void'(deferred_text.pop_front());
+    end
+  endfunction
+
+  function automatic void truth_record(input flow_info info, input logic [127:0] record);
+    int order [$];
+    int hop [$];
+    int found;
+    longint gap;
+    truth_order(info, order, hop);
+    found = -1;
+    for (int k = 1; k < order.size() && found < 0; k++) begin
+      gap = info.seen[order[k]].free_release - info.seen[order[k - 1]].free_release;
+      if (hop[k] != 0 && !info.seen[order[k]].used && info.seen[order[k]].tap == int'(record[67:66])
+          && info.seen[order[k - 1]].tap == int'(record[65:64])
+          && in_range(modular_difference(longint'(record[103:80]), gap, 24), -1, 1)) begin
+        found = k;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("record joins no hop that the bench sent: %s; sightings in time order:%s", record_text(record),
+                     truth_text(info)));
+      return;
+    end
+    info.seen[order[found]].used = 1'b1;
+    if (record[55:0] !== info.flow || record[79:72] !== 8'h00
+        || int'(record[71:68]) != int'(pie_bank(info.sig, bank_count))) begin
+      fail($sformatf("record fields differ from the flow (bank %0d): %s", pie_bank(info.sig, bank_count),
+                     record_text(record)));
+    end else if (int'(record[63:56]) != hop[found]) begin
+      fail($sformatf("hop index %0d, expected %0d, so an earlier hop of the flow was lost: %s; sightings in time order:%s",
+                     record[63:56], hop[found], record_text(record), truth_text(info)));
+    end
+    release_base_check(record[127:104], info.seen[order[found]].free_release, record_text(record));
+  endfunction
+
+  task automatic truth_missing();
+    int order [$];
+    int hop [$];
+    int missing;
+    flow_info info;
+    missing = 0;
+    foreach (flow_table[id]) begin
+      info = flow_table[id];
+      truth_order(info, order, hop);
+      foreach (order[k]) begin
+        if (hop[k] != 0 && !info.seen[order[k]].used) begin
+          missing++;
+          if (missing <= 5) begin
+            fail($sformatf("hop never reported: flow %h from tap %0d to tap %0d, delay %0d, window %0d; sightings in time order:%s",
+                           info.flow[31:0], info.seen[order[k - 1]].tap, info.seen[order[k]].tap,
+                           info.seen[order[k]].free_release - info.seen[order[k - 1]].free_release, window_shadow,
+                           truth_text(info)));
+          end
+        end
+      end
+    end
+    if (missing > 5) fail($sformatf("%0d hops never reported in all", missing));
+  endtask
+
+  // Hops whose two sightings lie on either side of a bench time
+  function automatic int hops_across(input longint free_time);
+    int order [$];
+    int hop [$];
+    int count;
+    flow_info info;
+    count = 0;
+    foreach (flow_table[id]) begin
+      info = flow_table[id];
+      truth_order(info, order, hop);
+      foreach (order[k]) begin
+        if (k > 0 && hop[k] != 0 && info.seen[order[k - 1]].free_release < free_time
+            && info.seen[order[k]].free_release > free_time) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint sightings_before(input longint free_time);
+    longint count;
+    count = 0;
+    foreach (flow_table[id]) begin
+      foreach (flow_table[id].seen[position]) begin
+        if (flow_table[id].seen[position].era == core_era && flow_table[id].seen[position].free_release < free_time) count++;
+      end
+    end
+    return count;
+  endfunction
+
   // No record may join two descriptors released on either side of a whole flush. The flush
   // acts in the core between the write's reg_req and its reg_ack, and a descriptor may wait
   // in its bank queue after release, so the interval starts 64 cycles before reg_req and
@@ -796,7 +1036,8 @@ module pie_tb;
       end
     end
     if (flush_low.size() != 0) flush_span_check(record);
-    if (strict) strict_check(info, record);
+    if (truth_check) truth_record(info, record);
+    else if (strict) strict_check(info, record);
     else loose_check(info, record);
   endfunction
 
@@ -845,7 +1086,10 @@ module pie_tb;
       end
     end
     if (!rec_tvalid) return;
-    if (!beat_waiting) beat_first_tod = bench_tod;
+    if (!beat_waiting) begin
+      beat_first_tod = bench_tod;
+      beat_first_edges = core_high_edges;
+    end
     if (ready) begin
       beat_waiting = 1'b0;
       if (rec_tkeep == 32'h0000_ffff) begin
@@ -990,6 +1234,7 @@ module pie_tb;
     request_core_resets = core_reset_count;
     request_raise_fs = now_fs();
     request_raise_tod = bench_tod;
+    request_raise_edges = core_high_edges;
     wait_count = 0;
     while (!reg_ack) begin
       @(negedge mgmt_clk);
@@ -1006,6 +1251,7 @@ module pie_tb;
     end
     request_ack_fs = now_fs();
     request_ack_tod = bench_tod;
+    request_ack_edges = core_high_edges;
     ack_seen_count++;
     read_data = reg_rdata;
     if (core_ready_known && request_core_resets == core_reset_count && mgmt_high_edges > 20
@@ -1182,6 +1428,13 @@ module pie_tb;
     if (model != null) model.reset();
     window_shadow = WINDOW_RESET;
     tod_adjust = 0;
+    release_calibrate = 1'b0;
+    release_calibration = 0;
+    load_count = -1;
+    base_low = 0;
+    base_high = 0;
+    base_pending = 1'b0;
+    base_pinned = 1'b1;
     flush_low.delete();
     flush_high.delete();
     for (int bank = 0; bank < bank_count; bank++) bank_order_valid[bank] = 1'b0;
@@ -1427,9 +1680,10 @@ module pie_tb;
 
   // Tests
 
-  // Loads the time of day with the taps idle. The bench takes the new time from the TOD_LO
-  // snapshot, which lies somewhere between its request and acknowledge, and the first
-  // record then fixes the remaining offset.
+  // Loads the time of day with the taps idle and the stream quiet. The bench takes the
+  // adjustment from the TOD_LO snapshot, which lies somewhere between its request and
+  // acknowledge, and the first record then measures it exactly. Stamps change base at the
+  // load, so the bank order check starts again.
   task automatic load_time_of_day(input longint value, input logic [31:0] control);
     logic [31:0] low;
     logic [31:0] high;
@@ -1437,11 +1691,14 @@ module pie_tb;
     longint write_request_cycle;
     longint read_request_cycle;
     longint read_ack_cycle;
+    longint records_before;
     tod_unsettled = 1'b1;
+    records_before = records_seen;
     reg_write(ADDR_TOD_LOAD_LO, value[31:0]);
     reg_write(ADDR_TOD_LOAD_HI, 32'(value[39:32]));
     write_request_cycle = core_cycle;
     reg_write(ADDR_CONTROL, control | CONTROL_TOD_LOAD);
+    load_count = request_raise_edges - 3;
     read_request_cycle = core_cycle;
     reg_read(ADDR_TOD_LO, low);
     read_ack_cycle = core_cycle;
@@ -1455,7 +1712,9 @@ module pie_tb;
     release_calibrate = 1'b1;
     release_calibration = 0;
     release_calibration_limit = read_ack_cycle - read_request_cycle + 2;
-    wait_fs(8 * TAP_PERIOD_FS);
+    records_across_load = 0;
+    for (int bank = 0; bank < bank_count; bank++) bank_order_valid[bank] = 1'b0;
+    if (records_seen != records_before) fail("bench: records crossed the stream during the time-of-day load");
     tod_unsettled = 1'b0;
   endtask
 
@@ -1611,15 +1870,26 @@ module pie_tb;
     check_expired_after_sweep();
   endtask
 
+  // The engine's count starts at 0 on a core reset and is never loaded, so the run ends
+  // long before it wraps, at 2^24 in the table's stamps or at 2^40 in full, and neither wrap
+  // is checked here. A load puts the reported time 3000 cycles short of 2^40 instead, so the
+  // TOD_LO and TOD_HI reads and the release stamp field of the records wrap through the
+  // adjustment while traffic runs. The taps are held during the load, and the follow-ups
+  // of the flows in flight give hops across it, which must keep their delays.
   task automatic test_wrap();
     counters_t counters;
     logic [31:0] low;
     logic [31:0] high;
     longint load_value;
+    longint adjustment;
     longint snapshot;
-    longint write_request_cycle;
-    longint read_request_cycle;
-    longint read_ack_cycle;
+    longint lowest;
+    longint raise_count;
+    longint ack_count;
+    longint records_at_load;
+    longint records_at_wrap;
+    longint hold_fs;
+    int cycles;
     strict = 1'b1;
     bank_order_check = 1'b1;
     start_up(WINDOW_RESET, 31);
@@ -1628,25 +1898,52 @@ module pie_tb;
     gap_min = 64;
     gap_max = 300;
     load_value = (64'd1 << 40) - 3000;
-    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
 
-    // Old entries would look live again after the wrap, where the sweep has already retired
-    // them, so a flush puts them out of reach of the model first
-    reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
-    model.flush();
-    wait_flush_done();
+    // Traffic with no adjustment
+    set_fill(60);
+    wait_core(1500);
+
+    // Load with the taps held. The follow-ups are put back by the length of the hold, because
+    // sent at once they would all be matches, more than the stream's two records per cycle,
+    // and heads would turn late.
+    hold_fs = now_fs();
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    wait_quiet(100, 20000);
     load_time_of_day(load_value, CONTROL_ENABLE);
     wait_fs(2 * TAP_PERIOD_FS);
-    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
-    set_fill(60);
-    wait_core(5500);
+    for (int tap = 0; tap < 4; tap++) begin
+      foreach (followup_queue[tap][position]) followup_queue[tap][position].due_fs += now_fs() - hold_fs;
+      tap_mode[tap] = SURE;
+    end
+    records_at_load = records_seen;
+
+    // Traffic across the wrap of the reported time
+    for (cycles = 0; bench_tod >= load_value && cycles < 20000; cycles++) @(posedge core_clk);
+    if (bench_tod >= load_value) fail("bench: the reported time never wrapped");
+    records_at_wrap = records_seen;
+    wait_core(2000);
     stop_and_drain(200);
     check_counters(1'b0, 1'b0, counters);
+    if (release_calibrate) fail("no record came after the time-of-day load");
+    if (records_at_wrap == records_at_load || records_seen == records_at_wrap) begin
+      fail($sformatf("bench: %0d records before the wrap of the reported time and %0d after it",
+                     records_at_wrap - records_at_load, records_seen - records_at_wrap));
+    end
+    note($sformatf("%0d records join a sighting before the load to one after it", records_across_load));
+    if (records_across_load < 20) fail($sformatf("bench: only %0d records across the load", records_across_load));
+
+    // Reported time against the count and the adjustment that the records carry
+    adjustment = (tod_adjust + modular_difference(release_calibration, tod_adjust, 24)) & TOD_MASK;
     reg_read(ADDR_TOD_LO, low);
+    raise_count = request_raise_edges - 3;
+    ack_count = request_ack_edges - 3;
     reg_read(ADDR_TOD_HI, high);
     snapshot = {high[7:0], low};
-    if (snapshot > 64'd20000) fail($sformatf("time of day %h after the run, expected a small value past the wrap", snapshot));
-    if (release_calibrate) fail("no record came across the time-of-day wrap");
+    lowest = (raise_count + adjustment) & TOD_MASK;
+    if (((snapshot - lowest) & TOD_MASK) > ack_count - raise_count) begin
+      fail($sformatf("time of day %h after the wrap, expected %h to %h", snapshot, lowest,
+                     (ack_count + adjustment) & TOD_MASK));
+    end
   endtask
 
   task automatic wait_flush_done();
@@ -2567,6 +2864,359 @@ module pie_tb;
     end
   endtask
 
+  // Ordering, ageing, tap reset and time-of-day load, judged against the hops the bench sent
+
+  // Schedules a sighting at the first free tap edge whose release stamp reaches the target,
+  // with no time-of-day load in between, and returns that release stamp
+  function automatic longint sight_at_release(input int tap, input int flow_id, input longint target);
+    longint index;
+    longint release_stamp;
+    index = tap_rise_index[tap] + 4;
+    forever begin
+      release_stamp = (tod_at_fs(tap_edge_fs(tap, 2 * (index - 1))) - 1 - longint'(offset_shadow[tap]) + 64)
+                      & TOD_MASK;
+      if (release_stamp >= target && !edge_taken.exists(index * 4 + tap)) break;
+      index++;
+    end
+    edge_taken[index * 4 + tap] = 1'b1;
+    schedule(tap, tap_edge_fs(tap, 2 * index), flow_id);
+    return release_stamp;
+  endfunction
+
+  task automatic wait_tod(input longint target);
+    while (bench_tod < target) @(posedge core_clk);
+  endtask
+
+  task automatic truth_start(input logic [22:0] window, input int offset_max);
+    truth_check = 1'b1;
+    strict = 1'b0;
+    start_up(window, offset_max);
+    discard_followups();
+
+    // Flows of the start-up may still be sighted, so their table indices are taken
+    foreach (flow_table[id]) begin
+      index_used[pie_bank(flow_table[id].sig, bank_count) * 256 + int'(pie_index(flow_table[id].sig))] = 1'b1;
+    end
+  endtask
+
+  // The second sightings of hops just inside and outside the window are released while the
+  // stream is stalled and wait while the sweep runs through the table. In mode 0 they wait in
+  // their bank's queue behind its full record path, in mode 1 as late heads without a credit
+  // for their bank, and in mode 2 behind the blocked head of another bank on the same tap,
+  // with their own bank idle.
+  task automatic sweep_stall_phase(input int mode);
+    longint delays [5];
+    int first_taps [5];
+    int second_taps [5];
+    int hop_bank;
+    longint second;
+    longint joined_limit;
+    logic [31:0] matched;
+    logic [31:0] inserts;
+    int flow_id;
+    delays = '{990, 999, 700, 300, 1012};
+    first_taps = '{0, 3, 0, 2, 0};
+    second_taps = '{1, 1, 3, 1, 2};
+    hop_bank = bank_count / 2;
+    second = bench_tod + 1500;
+
+    // Records that fill the stream path once it stalls, then inserts that spend the credits
+    target_bank = mode == 2 ? 1 : hop_bank;
+    for (int pair = 0; pair < 10; pair++) begin
+      flow_id = new_flow();
+      void'(sight_at_release(2, flow_id, second - 600 + 4 * pair));
+      void'(sight_at_release(3, flow_id, second - 130 + 4 * pair));
+    end
+    if (mode != 0) begin
+      for (int single = 0; single < 12; single++) begin
+        void'(sight_at_release(2 + single % 2, new_flow(), second - 70 + 3 * single));
+      end
+    end
+    if (mode == 2) begin
+      for (int hop = 0; hop < 5; hop++) void'(sight_at_release(second_taps[hop], new_flow(), second + 4 * hop - 2));
+    end
+
+    // Hops across the stall
+    target_bank = hop_bank;
+    for (int hop = 0; hop < 5; hop++) begin
+      flow_id = new_flow();
+      void'(sight_at_release(second_taps[hop], flow_id, second + 4 * hop));
+      void'(sight_at_release(first_taps[hop], flow_id, second + 4 * hop - delays[hop]));
+    end
+
+    wait_tod(second - 200);
+    ready_mode = READY_STALL;
+    wait_tod(second + 500);
+    joined_limit = sightings_before(second);
+    reg_read(ADDR_MATCHES, matched);
+    reg_read(ADDR_INSERTS, inserts);
+    if (longint'(matched) + longint'(inserts) > joined_limit) begin
+      fail($sformatf("bench: %0d descriptors joined by mid-stall, more than the %0d released before the hops' second sightings",
+                     longint'(matched) + longint'(inserts), joined_limit));
+    end
+    wait_tod(second + 1100);
+    ready_mode = READY_ALWAYS;
+    wait_followups_sent(20000);
+    wait_quiet(200, 20000);
+  endtask
+
+  task automatic test_sweep_stall();
+    counters_t counters;
+    truth_start(23'd1000, 31);
+    signature_mode = SIGNATURE_BANK;
+    for (int mode = 0; mode < 3; mode++) sweep_stall_phase(mode);
+    signature_mode = SIGNATURE_RANDOM;
+    stop_and_drain(200);
+    truth_missing();
+    check_counters(1'b1, 1'b0, counters);
+    if (counters.late[1] == 0) fail("bench: no second sighting waited as a late head");
+  endtask
+
+  // Packet P passes tap 3 and then tap 0 twenty cycles later (corrected). Ahead of it on
+  // tap 3 is X for a bank whose credits a short stall has spent, while P's bank has room.
+  // Tap 3's offset puts its capture of P after tap 0's, so only the corrected stamps give
+  // the order.
+  task automatic test_release_order();
+    counters_t counters;
+    int bank_x;
+    int bank_p;
+    int flow_id;
+    int flow_p;
+    int flow_q;
+    int flow_r;
+    longint start;
+    truth_start(23'd4096, 0);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    set_offset(0, 8'd0);
+    set_offset(1, 8'd8);
+    set_offset(2, 8'd16);
+    set_offset(3, 8'd40);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
+    bank_x = 1;
+    bank_p = bank_count - 2;
+    signature_mode = SIGNATURE_BANK;
+    start = bench_tod + 1000;
+
+    // Bank X: records to fill the stream path, then inserts that spend its credits
+    target_bank = bank_x;
+    for (int pair = 0; pair < 10; pair++) begin
+      flow_id = new_flow();
+      void'(sight_at_release(1, flow_id, start - 700 + 4 * pair));
+      void'(sight_at_release(2, flow_id, start - 200 + 4 * pair));
+    end
+    for (int single = 0; single < 16; single++) begin
+      void'(sight_at_release(1 + single % 2, new_flow(), start - 150 + 3 * single));
+    end
+    void'(sight_at_release(3, new_flow(), start - 10));
+
+    // Bank P: two reversed hops behind X on tap 3, a third sighting after the stall, and a
+    // hop the other way
+    target_bank = bank_p;
+    flow_p = new_flow();
+    void'(sight_at_release(3, flow_p, start));
+    void'(sight_at_release(0, flow_p, start + 20));
+    void'(sight_at_release(2, flow_p, start + 300));
+    flow_q = new_flow();
+    void'(sight_at_release(3, flow_q, start + 4));
+    void'(sight_at_release(0, flow_q, start + 9));
+    flow_r = new_flow();
+    void'(sight_at_release(0, flow_r, start + 30));
+    void'(sight_at_release(3, flow_r, start + 50));
+    signature_mode = SIGNATURE_RANDOM;
+
+    wait_tod(start - 250);
+    ready_mode = READY_STALL;
+    wait_tod(start + 40);
+    ready_mode = READY_ALWAYS;
+    stop_and_drain(200);
+    truth_missing();
+    check_counters(1'b1, 1'b0, counters);
+    if (counters.late[3] < 2) begin
+      fail($sformatf("bench: only %0d late releases on tap 3, so X never held its head", counters.late[3]));
+    end
+  endtask
+
+  // Tap 0 alone fills its buffer to a given pointer and drains, then is reset with the
+  // buffer empty. Most of its flows are single sightings, so a replayed entry would find
+  // itself live in the table.
+  task automatic tap_replay_round(input int count, input longint length_fs);
+    logic [31:0] counts_before [5];
+    logic [31:0] counts_after [5];
+    logic [11:0] addresses [5];
+    logic [31:0] status;
+    longint index;
+    longint due;
+    int flow_id;
+    addresses = '{ADDR_ACCEPTED, ADDR_DROPPED, ADDR_LATE, ADDR_MATCHES, ADDR_INSERTS};
+    index = tap_rise_index[0] + 6;
+    for (int entry = 0; entry < count; entry++) begin
+      flow_id = new_flow();
+      due = tap_edge_fs(0, 2 * index);
+      schedule(0, due, flow_id);
+      if (entry % 4 == 3) schedule(1 + entry % 3, due + longint'(100 + 2 * entry) * CORE_PERIOD_FS, flow_id);
+      index += 2;
+    end
+    wait_followups_sent(20000);
+    wait_ns(300.0);
+    wait_quiet(100, 20000);
+
+    foreach (addresses[position]) reg_read(addresses[position], counts_before[position]);
+    if (longint'(counts_before[0]) != driven_sure[0]) begin
+      fail($sformatf("ACCEPTED_0 %0d before the tap reset, but %0d descriptors were sent", counts_before[0], driven_sure[0]));
+    end
+    tap_reset(0, length_fs);
+    wait_core(150);
+    reg_read(ADDR_STATUS, status);
+    if (status[2] !== 1'b1) fail($sformatf("STATUS %h: tap 0 buffer not ready after its reset", status));
+    foreach (addresses[position]) reg_read(addresses[position], counts_after[position]);
+    foreach (addresses[position]) begin
+      if (counts_after[position] != counts_before[position]) begin
+        fail($sformatf("tap 0 reset with its buffer empty at pointer %0d: counter at %h went from %0d to %0d",
+                       count, addresses[position], counts_before[position], counts_after[position]));
+      end
+    end
+  endtask
+
+  task automatic test_tap_reset_replay();
+    counters_t counters;
+    truth_start(23'h7F_FFFF, 31);
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    tap_replay_round(85, TAP_RESET_MIN_FS);
+    tap_replay_round(107, 25 * TAP_PERIOD_FS + longint'($urandom_range(1000000)));
+    tap_replay_round(84, TAP_RESET_MIN_FS + longint'($urandom_range(1000000)));
+
+    // Traffic through every tap after the resets
+    hops_min = 2;
+    hops_max = 4;
+    gap_min = 64;
+    gap_max = 300;
+    set_fill(30);
+    wait_ns(1200.0);
+    stop_and_drain(200);
+    truth_missing();
+    check_counters(1'b0, 1'b0, counters);
+  endtask
+
+  // TOD_LO and TOD_HI against the bench's count in the reported time base
+  task automatic check_time_of_day(input string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint raise_free;
+    longint ack_free;
+    longint snapshot;
+    longint lowest;
+    reg_read(ADDR_TOD_LO, low);
+    raise_free = request_raise_edges - 3;
+    ack_free = request_ack_edges - 3;
+    reg_read(ADDR_TOD_HI, high);
+    snapshot = {high[7:0], low};
+    lowest = (raise_free + base_low) & TOD_MASK;
+    if (((snapshot - lowest) & TOD_MASK) > (ack_free - raise_free) + (base_high - base_low)) begin
+      fail($sformatf("%s: time of day reads %h, expected %h to %h", when, snapshot, lowest,
+                     (ack_free + base_high) & TOD_MASK));
+    end
+  endtask
+
+  // A load under traffic. The load acts between the write's request and acknowledge and the
+  // TOD_LO read samples between its own, which bounds both the snapshot and the new offset
+  // of the reported time from the bench's count. With hold_stream the beat on the port waits
+  // through the load and must keep the old base.
+  task automatic load_under_traffic(input longint value, input bit hold_stream);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint write_raise;
+    longint write_ack;
+    longint read_raise;
+    longint read_ack;
+    longint elapsed;
+    longint snapshot;
+    longint low_bound;
+    longint high_bound;
+    value = value & TOD_MASK;
+    reg_write(ADDR_TOD_LOAD_LO, value[31:0]);
+    reg_write(ADDR_TOD_LOAD_HI, 32'(value[39:32]));
+    previous_base_low = base_low;
+    previous_base_high = base_high;
+    base_pending = 1'b1;
+    if (hold_stream) begin
+      ready_mode = READY_STALL;
+      repeat (2) @(posedge core_clk);
+      for (int cycle = 0; cycle < 2000 && !rec_tvalid; cycle++) @(posedge core_clk);
+    end
+    reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_TOD_LOAD);
+    ready_mode = READY_ALWAYS;
+    load_raise_edges = request_raise_edges;
+    load_ack_edges = request_ack_edges;
+    write_raise = request_raise_edges - 3;
+    write_ack = request_ack_edges - 3;
+    load_free.push_back(write_raise);
+    reg_read(ADDR_TOD_LO, low);
+    read_raise = request_raise_edges - 3;
+    read_ack = request_ack_edges - 3;
+    reg_read(ADDR_TOD_HI, high);
+    snapshot = {high[7:0], low};
+    elapsed = (snapshot - value) & TOD_MASK;
+    if (elapsed < read_raise - write_ack || elapsed > read_ack - write_raise) begin
+      fail($sformatf("TOD_LO and TOD_HI read %h after a load of %h, %0d cycles on, expected %0d to %0d", snapshot,
+                     value, elapsed, read_raise - write_ack, read_ack - write_raise));
+    end
+    low_bound = value - write_ack;
+    high_bound = value - write_raise;
+    if (value + elapsed - read_ack > low_bound) low_bound = value + elapsed - read_ack;
+    if (value + elapsed - read_raise < high_bound) high_bound = value + elapsed - read_raise;
+    if (low_bound > high_bound) begin
+      low_bound = value - write_ack;
+      high_bound = value - write_raise;
+    end
+    base_low = low_bound;
+    base_high = high_bound;
+    base_pinned = 1'b0;
+    base_pending = 1'b0;
+    note($sformatf("time of day loaded with %h, read back %h", value, snapshot));
+    deferred_base_check();
+  endtask
+
+  task automatic test_tod_load_traffic();
+    counters_t counters;
+    int across;
+    truth_start(23'd2000, 31);
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    hops_min = 2;
+    hops_max = 4;
+    gap_min = 64;
+    gap_max = 1200;
+    long_gap_percent = 10;
+    long_gap_min = 2100;
+    long_gap_max = 2600;
+    set_fill(4);
+    wait_core(1500);
+    check_time_of_day("before the loads");
+
+    // Forward, back, a short step back, and across the 2^40 wrap
+    load_under_traffic(40'd2_000_000, 1'b0);
+    wait_core(2000);
+    load_under_traffic(40'd1_000_000, 1'b1);
+    wait_core(2000);
+    load_under_traffic(core_high_edges - 3 + base_low - 300, 1'b0);
+    wait_core(2000);
+    load_under_traffic((64'd1 << 40) - 1500, 1'b1);
+    wait_core(2500);
+    check_time_of_day("after the loads");
+
+    set_fill(0);
+    long_gap_percent = 0;
+    stop_and_drain(200);
+    check_time_of_day("after the traffic");
+    truth_missing();
+    check_counters(1'b0, 1'b0, counters);
+    foreach (load_free[position]) begin
+      across = hops_across(load_free[position]);
+      note($sformatf("%0d hops across load %0d", across, position));
+      if (across < 5) fail($sformatf("bench: only %0d hops across load %0d", across, position));
+    end
+    if (held_across_loads == 0) fail("bench: no beat waited on the port through a load");
+  endtask
+
   function automatic void finish_run();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -2590,7 +3240,8 @@ module pie_tb;
     bit known;
     string test_names [$];
     test_names = '{"workload", "latency", "contention", "stall", "wrap", "flush", "offsets", "registers",
-                   "reset_core", "reset_tap", "reset_mgmt", "reset_all"};
+                   "reset_core", "reset_tap", "reset_mgmt", "reset_all", "sweep_stall", "release_order",
+                   "tap_reset_replay", "tod_load_traffic"};
     for (int tap = 0; tap < 4; tap++) begin
       tap_mode[tap] = NODRIVE;
       fill_percent[tap] = 0;
@@ -2724,6 +3375,38 @@ module pie_tb;
     wait (bench_started);
     if (test_name == "reset_all") begin
       test_reset_all();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "sweep_stall") begin
+      test_sweep_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "release_order") begin
+      test_release_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "tap_reset_replay") begin
+      test_tap_reset_replay();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "tod_load_traffic") begin
+      test_tod_load_traffic();
       finish_run();
     end
   end
