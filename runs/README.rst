@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something. Timing at placement is with ideal clocks, at SS with
 5% derates and the specification's uncertainty, and rests in part on the SRAMs'
-typical-only views, so it is an estimate. Hold, overflow and DRC come after the clock tree
-and routing, which no run has reached yet.
+typical-only views, so it is an estimate. Timing after routing comes from the platform's
+extraction rules and is also an estimate until sign-off's own extraction has run.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +279,73 @@ and routing, which no run has reached yet.
      - --
      - --
      - routing.rst
+   * - ``grt-6``
+     - d725efa, stage without hold repair
+     - global route
+     - -0.6 at SS
+     - -0.55
+     - -111.1 SS, -83.9 FF
+     - 0
+     - --
+     - --
+     - routing.rst
+   * - ``route-1``
+     - a68f85f flow, RTL 1fa4c5a
+     - detailed route, stopped at fill (DPL-0050)
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - --
+     - routing.rst
+   * - ``route-2``
+     - a68f85f flow, RTL 1fa4c5a
+     - route, fill, GDS, extraction
+     - -59.8 at SS
+     - -2,507
+     - -129.7 SS, -94.4 FF
+     - 0
+     - 0 router
+     - 61,589 um2 die, 62%
+     - routing.rst
+   * - ``bench-5``
+     - aa0e3fa
+     - RTL bench, 12 runs and 4 extra
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 of 16 runs passed
+     - bench.rst
+   * - ``place-n10-4``
+     - aa0e3fa
+     - placement
+     - core -4.7, taps +696.8, mgmt +5379.7
+     - --
+     - not run
+     - not run
+     - not run
+     - 97,337 synthesized cells
+     - this table
+   * - ``cts-tree-f2``
+     - 189593f flow, place-n10-3
+     - clock tree only
+     - -75.3 before repair
+     - --
+     - --
+     - --
+     - --
+     - 990 delay buffers
+     - clock_tree.rst
+   * - ``restitch-3``
+     - 189593f flow, cts-4 tree
+     - chains restitched and repaired
+     - +0.286
+     - --
+     - +0.003
+     - --
+     - --
+     - 8,627 hold buffers
+     - clock_tree.rst

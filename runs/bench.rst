@@ -98,10 +98,10 @@ prefetch clear.
 
 Survivors, each still to be answered by a better test:
 
-- ``rtl/pie_release.sv``: bit 20 of the head's full release time stuck at 0 in tap 0 (the
-  release time only reaches that bit after 2^20 cycles of run time, which no run has).
-- ``rtl/pie_release.sv``: the catch-up select of the arriving entry's compare inverted;
-  the same arm that coverage misses, reached only while the release time lags by two.
+- ``rtl/pie_release.sv``: bit 20 of the head's full release time stuck at 0 in tap 0. Why
+  no run sees it has not been traced.
+- ``rtl/pie_release.sv``: the catch-up select of the arriving entry's compare inverted, on
+  the arm that coverage also misses.
 - ``rtl/pie_join_bank.sv``: bank 3's ``read_phase`` reset value, as in ``bench-4``.
 
 The test ``wrap`` now wraps only the reported time: the engine's count is never loaded, so

@@ -101,3 +101,35 @@ attempt of this stage also repaired hold on the global route's parasitics; it ma
 progress in 45 minutes, since every buffer reroutes its nets, and was stopped. The stage
 now repairs setup only, and the hold misses go to the restitched chains (the repair after
 the tree) and to the routed database.
+
+Detailed route and the first extracted timing
+---------------------------------------------
+
+``route-1`` (8 threads) routed the database of ``grt-6`` to no router violations in about
+55 minutes and then stopped at the fill on DPL-0050: the SLVT cells need SLVT fillers, and
+the routed database had not been saved. The routed database is now written before a fill
+stage of its own, which takes the fillers of both threshold voltages. ``route-2`` repeated
+the route: no router violations after the fifth iteration, no antenna violations (the kit
+has no antenna rules), 657,270 fillers, 62% utilization (36,707 um2 of cells), die
+282.312 x 218.160 um. ``gds-1`` streamed it with the platform's layer map: 139 cells, the
+two SRAM models empty as expected, no error.
+
+``final-1`` extracted it with the platform's rules and read the SPEF at each corner:
+
+.. code-block:: text
+
+   core setup, SS   -59.8 ps  u_record_builder.select_second[43]_reg/D   TNS -2,507 ps
+   core hold,  SS  -129.7 ps  bank_slice[6].u_bank.queue_entry[1125]_reg/SI
+   core hold,  FF   -94.4 ps  the same pin
+   tap hold,   SS   -50.2 ps  tap_slice[1].u_ingress.dlid[13]_reg/D (a descriptor input)
+   max slew         about 220 pins over the limit, worst 501.8 ps against 320
+
+The hold misses are the scan shift paths of chains stitched before the tree, which this
+database still has, and the tap descriptor inputs. Setup lost 60 ps against the global
+route's estimate on the record builder's select path. All of it is on the RTL of 1fa4c5a
+and the tree of ``cts-4``. The parts of sign-off that finished on it by the end of the
+session (``signoff run --only`` with its own folder): size, placement, grid and macros
+passed, antenna had nothing to judge, and structure failed on the 16 constant
+``rec_tkeep`` bits and the 64 unread opcode and reserved descriptor bits, which the
+interface fixes and which the configuration now allows with that reason. The timing, DRC
+and LVS runs had not finished when the session ended.

@@ -49,6 +49,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched at placement; functional mode holds scan_en at 0"
 
+# Ports that the interface specification fixes or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["rec_tkeep[0]", "rec_tkeep[1]", "rec_tkeep[2]", "rec_tkeep[3]", "rec_tkeep[4]",
+         "rec_tkeep[5]", "rec_tkeep[6]", "rec_tkeep[7]", "rec_tkeep[8]", "rec_tkeep[9]",
+         "rec_tkeep[10]", "rec_tkeep[11]", "rec_tkeep[12]", "rec_tkeep[13]", "rec_tkeep[14]",
+         "rec_tkeep[15]"]
+reason = "a beat always carries its first record, so rec_tkeep[15:0] is all ones (interface specification, section Record stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["tap*_desc[80]", "tap*_desc[81]", "tap*_desc[82]", "tap*_desc[83]", "tap*_desc[84]",
+         "tap*_desc[85]", "tap*_desc[86]", "tap*_desc[87]", "tap*_desc[88]", "tap*_desc[89]",
+         "tap*_desc[90]", "tap*_desc[91]", "tap*_desc[92]", "tap*_desc[93]", "tap*_desc[94]",
+         "tap*_desc[95]"]
+reason = "the descriptor's opcode and reserved bits, which the join does not use (interface specification, section Tap descriptors)"
+
 # Crossings
 # The scan_out pins carry the last flop of each chain, which only the tester reads in
 # shift, so a chain that ends in a tap or the management domain is no functional crossing.
