@@ -31,7 +31,10 @@ Unit                        Copies  Domain     Contents
 ``pie_release``             4       core       prefetch queue of 4, cable offset, release
                                                compare, bank hash, request register, release
                                                register
-``pie_time_of_day``         1       core       40-bit counter and its registered Gray copy
+``pie_release_time``        1       core       common release time of the four release
+                                               units, its stop, step and jump (see Release)
+``pie_time_of_day``         1       core       40-bit free-running counter and its
+                                               registered Gray copy
 ``pie_crossbar``            1       core       credits per bank, crossbar register
 ``pie_join_bank``           N       core       bank queue, op pipeline on one
                                                ``pie_sram_1p_256x128``, read-word compare
@@ -114,8 +117,9 @@ Condition in the cycle                                         Next ``T``
 =============================================================  ===========
 a due head is refused, or a tap's head and the entry behind    ``T``
 it are both due
-in the cycle before, every tap's lowest possible R was above   ``T + 64``
-``T + 128`` and ``tod`` was at least ``T + 128``
+every tap's lowest possible R was above ``T + 128`` in the     ``T + 64``
+cycle before, and ``tod`` led ``T`` by at least 192 two
+cycles before
 ``T < tod``, and every bank has at least eight credits         ``T + 2``
 otherwise                                                      ``T + 1``
 =============================================================  ===========
@@ -141,15 +145,20 @@ is taken, so each unit registers its test against the clear mark ``T + 128``, an
 uses it in the next cycle. ``T`` rises by at most 64 in between, so the jump makes nothing
 due. The head's R is compared in its low 24 bits. That is exact, because no pending R lies
 more than a few hundred cycles below ``T``, and an R far above only reads as no bound. The
-idle bound is tested as ``lag - 128 > offset + 16`` on the lag of the cycle before,
-saturated at 511, which leaves room for two jumps.
+lag ``tod - T`` is subtracted in two 20-bit halves over two cycles, so the jump sees the lag
+of two cycles before. A lead of 192 then keeps ``T + 64`` behind the time of day after two
+more jumps. The idle bound is tested as ``lag - 192 > offset + 16`` on that lag, saturated at
+511, which leaves room for the 256 that ``T`` can rise until a jump that uses the test
+lands.
 
 The decision is made one cycle ahead, so the request to the crossbar and its bank come from
 registers. The advance of ``T`` depends on the grants and arrives late. So every release
 unit, and ``pie_release_time`` itself, computes each register for both next values, ``T``
 standing and ``T`` advanced, and stores both. The advance is registered too, and picks one
-of each pair through a multiplexer at the start of the next cycle. The late signal thus
-drives only five flops. Each queued entry keeps a due flag and a flag for ``R == T``, so it
+of each pair through a multiplexer at the start of the next cycle. Each release unit gets
+both values of every pair of ``pie_release_time`` and picks with its own copy of the
+registered advance, so the select stays local. The late signal thus drives only five
+flops. Each queued entry keeps a due flag and a flag for ``R == T``, so it
 needs only equality tests against ``T + 1`` and ``T + 2``, on the low 24 bits (see Release
 compare bounds). Only the entry arriving from the buffer gets the full compare, on its raw
 stamp against bases formed from registers, so no adder follows the buffer read.
@@ -656,7 +665,7 @@ in every cycle and fires as soon as its bank has a credit, so ``T`` stops for go
 the stream is stalled. An entry that turns due behind a head that is not due, as after an
 offset change in mid-traffic, does not stop ``T``, because ``T`` would then wait one short
 of the head's R for ever. Once the stall ends, the lag falls by 63 per cycle across release
-times that no tap holds (jumps of 64, which need a lag of at least 128), and by one per
+times that no tap holds (jumps of 64, which need a lag of at least 192), and by one per
 cycle (steps of two) through the rest.
 
 The entry arriving from the buffer is judged on all 40 bits, which is exact while the lag

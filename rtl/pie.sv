@@ -112,10 +112,10 @@ module pie #(
   logic         credits_spare;
 
   // Release time
-  logic [39:0] release_base;
-  logic [39:0] release_base_next;
-  logic [39:0] release_base_second;
-  logic [23:0] release_base_clear;
+  logic [1:0][39:0] base_pair;
+  logic [1:0][39:0] next_pair;
+  logic [1:0][39:0] second_pair;
+  logic [1:0][23:0] clear_pair;
   logic        clear_deep;
   logic [8:0]  clear_slack;
   logic [23:0] release_before;
@@ -124,24 +124,24 @@ module pie #(
   logic        lagging;
 
   pie_release_time u_release_time (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .tod            (tod),
-    .request        (request),
-    .grant          (grant),
-    .backlog        (backlog),
-    .clear_ahead    (clear_ahead),
-    .credits_spare       (credits_spare),
-    .release_base        (release_base),
-    .release_base_next   (release_base_next),
-    .release_base_second (release_base_second),
-    .release_base_clear  (release_base_clear),
-    .clear_deep          (clear_deep),
-    .clear_slack         (clear_slack),
-    .release_before      (release_before),
-    .catch_up            (catch_up),
-    .advance             (advance),
-    .lagging             (lagging)
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .tod              (tod),
+    .request          (request),
+    .grant            (grant),
+    .backlog          (backlog),
+    .clear_ahead      (clear_ahead),
+    .credits_spare    (credits_spare),
+    .base_pair        (base_pair),
+    .next_pair        (next_pair),
+    .second_pair      (second_pair),
+    .clear_pair       (clear_pair),
+    .clear_deep       (clear_deep),
+    .clear_slack      (clear_slack),
+    .release_before   (release_before),
+    .catch_up         (catch_up),
+    .advance          (advance),
+    .lagging          (lagging)
   );
 
   for (genvar tap = 0; tap < 4; tap++) begin : tap_slice
@@ -199,10 +199,10 @@ module pie #(
       .available      (available),
       .read_enable    (read_enable),
       .read_data      (read_data),
-      .release_base        (release_base),
-      .release_base_next   (release_base_next),
-      .release_base_second (release_base_second),
-      .release_base_clear  (release_base_clear),
+      .base_pair      (base_pair),
+      .next_pair      (next_pair),
+      .second_pair    (second_pair),
+      .clear_pair     (clear_pair),
       .clear_deep     (clear_deep),
       .clear_slack    (clear_slack),
       .catch_up       (catch_up),

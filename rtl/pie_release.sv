@@ -9,33 +9,33 @@ module pie_release #(
   parameter int TAP = 0,
   parameter int NUM_BANKS = 8
 ) (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
-  input  logic         side_clear,
-  input  logic         available,
-  output logic         read_enable,
-  input  logic [127:0] read_data,
-  input  logic [39:0]  release_base,
-  input  logic [39:0]  release_base_next,
-  input  logic [39:0]  release_base_second,
-  input  logic [23:0]  release_base_clear,
-  input  logic         clear_deep,
-  input  logic [8:0]   clear_slack,
-  input  logic         catch_up,
-  input  logic         advance,
-  input  logic         lagging,
-  input  logic [7:0]   offset,
-  output logic         request,
-  output logic [3:0]   request_bank,
-  input  logic         grant,
-  output logic         backlog,
-  output logic         clear_ahead,
-  output logic         out_valid,
-  output logic [3:0]   out_bank,
-  output logic [113:0] out_desc,
-  output logic         accepted_event,
-  output logic         late_event
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             side_clear,
+  input  logic             available,
+  output logic             read_enable,
+  input  logic [127:0]     read_data,
+  input  logic [1:0][39:0] base_pair,
+  input  logic [1:0][39:0] next_pair,
+  input  logic [1:0][39:0] second_pair,
+  input  logic [1:0][23:0] clear_pair,
+  input  logic             clear_deep,
+  input  logic [8:0]       clear_slack,
+  input  logic             catch_up,
+  input  logic             advance,
+  input  logic             lagging,
+  input  logic [7:0]       offset,
+  output logic             request,
+  output logic [3:0]       request_bank,
+  input  logic             grant,
+  output logic             backlog,
+  output logic             clear_ahead,
+  output logic             out_valid,
+  output logic [3:0]       out_bank,
+  output logic [113:0]     out_desc,
+  output logic             accepted_event,
+  output logic             late_event
 );
 
   localparam int DEPTH = 4;
@@ -76,10 +76,21 @@ module pie_release #(
 
   always_ff @(posedge clk) begin
     reset_q  <= reset;
-    advanced <= advance;
+    advanced <= advance & ~reset_q;
   end
 
   assign flush = reset_q | side_clear;
+
+  // common release time, each value picked from its pair by the local copy of the advance
+  logic [39:0] release_base;
+  logic [39:0] release_base_next;
+  logic [39:0] release_base_second;
+  logic [23:0] release_base_clear;
+
+  assign release_base        = base_pair[advanced];
+  assign release_base_next   = next_pair[advanced];
+  assign release_base_second = second_pair[advanced];
+  assign release_base_clear  = clear_pair[advanced];
 
   // offset
   logic [7:0] offset_q;
@@ -230,10 +241,10 @@ module pie_release #(
   // with the clear mark T + 128. The low 24 bits are enough, since no pending R lies more
   // than a few hundred cycles below the release time. With no entry in sight, anything
   // still to arrive was stamped at most 16 cycles ago, the longest pipeline from stamp to
-  // head, so its R is at least tod + 48 - offset. The slack is the lag less 128 of the
-  // cycle before, and T can rise by 128 in two cycles, so the bound clears the mark with
-  // room when the slack exceeds offset + 16. An entry on its way from the buffer gives no
-  // bound for a cycle.
+  // head, so its R is at least tod + 48 - offset. The slack is the lag less 192 of two
+  // cycles before, and T can rise by 256 from then until a jump that uses this register
+  // lands, so the bound clears it when the slack exceeds offset + 16. An entry on its way
+  // from the buffer gives no bound for a cycle.
   logic [39:0] head_full_release;
   logic        head_clear;
   logic        idle_clear;

@@ -349,3 +349,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - 8,627 hold buffers
      - clock_tree.rst
+   * - ``bench-6``
+     - this commit
+     - RTL bench, 12 runs and 4 extra
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 of 16 runs passed
+     - bench.rst

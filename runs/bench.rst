@@ -107,3 +107,11 @@ Survivors, each still to be answered by a better test:
 The test ``wrap`` now wraps only the reported time: the engine's count is never loaded, so
 no run reaches its 2^24 or 2^40 wrap, and both rest on the modular arithmetic of the
 specification alone.
+
+Run ``bench-6`` (``make ci``'s bench step, on the release time's final form: a step of two
+only while every bank keeps eight credits, the lag taken in two halves, the advance picked
+locally in each release unit) passed the twelve runs and the four extra ones, 2.6565 G/s,
+latency 10, coverage 100% of 729 lines and 99.6% of 268 branches (the same branch missed),
+mutants 27 of 30 with 2 proved equivalent and 19 of 20 in control. A fourth survivor joins
+the three above: bit 1 of tap 2's cleared release base stuck at 0
+(``rtl/pie_release.sv`` line 93), not traced yet.
