@@ -359,3 +359,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - 16 of 16 runs passed
      - bench.rst
+   * - ``place-n10-5``
+     - bfdfaba
+     - placement (the CI path, all its checks passed)
+     - core +1.9, taps +697.4, mgmt +5404.7
+     - --
+     - not run
+     - not run
+     - not run
+     - 52.17% starting utilization
+     - this table

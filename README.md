@@ -20,7 +20,7 @@ The design is not signed off. The first full pass, on the RTL before the second 
 fixes, has a global route with no overflow (`grt-6`), a detailed route with no router
 violations (`route-2`) and a GDS (`gds-1`); the whole sign-off run in both modes has not
 finished on it. The RTL has since changed for the second review (findings R12 to R15,
-commit aa0e3fa), and that RTL has been taken through placement (`place-n10-4`) only.
+commits aa0e3fa and bfdfaba), and that RTL has been taken through placement (`place-n10-5`) only.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-4` |
 | Coverage over all runs | 90% of lines and branches | 100% and 100% | `bench-4` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-4` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | -4.7 ps | `place-n10-4` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-5` |
 | Tap setup WNS at placement (estimate) | no worse than -75 ps | +710.5 ps | `place-n10-3` |
 | Core clock insertion at SS | at most 350 ps | 318.7 to 384.4 ps (trial tree, placement wires) | `cts-tree-f2` |
 | Core clock skew | at most 80 ps | 65.7 ps at SS, 50.6 ps at FF (trial tree) | `cts-tree-f2` |
