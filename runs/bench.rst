@@ -115,3 +115,42 @@ latency 10, coverage 100% of 729 lines and 99.6% of 268 branches (the same branc
 mutants 27 of 30 with 2 proved equivalent and 19 of 20 in control. A fourth survivor joins
 the three above: bit 1 of tap 2's cleared release base stuck at 0
 (``rtl/pie_release.sv`` line 93), not traced yet.
+
+Third round of tests
+--------------------
+
+Run ``bench-7`` (``make bench``'s checks, the RTL of bfdfaba, two more runs in the extra
+bench) passed the twelve runs and the six extra ones: 2.6565 G/s, latency 10 cycles,
+coverage 100% of 729 lines and 99.6% of 268 branches (the same catch-up arm missed),
+mutants 29 of 30 caught with 2 proved equivalent, and 19 of 20 in control logic.
+
+- ``offset_limit`` runs every tap at offset 52, the largest that the specification keeps on
+  time in RTL simulation, and wants no late release. It answers the inverted catch-up
+  select of the arriving entry's compare (``rtl/pie_release.sv`` line 168, tap 3): on a copy
+  with that change by hand, tap 3 released 79 to 106 of 101 to 139 descriptors late on
+  each of 8 seeds.
+- ``stall_recovery`` holds the release time at a refused head of bank 1 while tap 2 takes 64
+  sightings whose stamps lie 131 to 194 apart, one for each residue mod 64, twice with the
+  stamps shifted by 2 mod 4; every descriptor must be released, and late. It answers bit 1
+  of tap 2's cleared release base stuck at 0: on a hand copy, tap 2 stopped in the second
+  round on each of 9 seeds (63 hops never reported). The first round alone did not catch
+  it, and that every seed reaches the failing alignment rests on those 9 seeds, not on a
+  proof.
+
+Survivors left:
+
+- Bit 20 of tap 0's head release time stuck at 0 (only with the head in prefetch entry 2).
+  The time of day starts at 0 and is never loaded, so the bit is 0 in every stamp until
+  about 1,048,300 cycles after reset; a run that long takes 40 to 80 s, over the bench's
+  time budget. Once the bit is set the mutant slows the catch-up after a stall, and no run
+  checks how fast the catch-up is.
+- Bank 3's ``read_phase`` reset value. Its one effect is a sweep write in the second cycle
+  after the local reset, on address 0, which the table clear has already written to zero,
+  whenever the core reset lasts the specification's 4 cycles or more. A throwaway bench
+  with a core reset of one edge, below that minimum, saw EXPIRED read 1 on the mutated
+  copy and 0 on the design. The same short reset fires the release time's step assertion
+  (a step that is neither at most 2 nor 64, between the last time before reset and the
+  reset value); with resets of legal length it does not fire.
+
+The extra bench counts in coverage and mutants only, so the figure at a release, from the
+twelve runs alone, stays at 90% of all mutants.

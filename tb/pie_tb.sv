@@ -3217,6 +3217,130 @@ module pie_tb;
     if (held_across_loads == 0) fail("bench: no beat waited on the port through a load");
   endtask
 
+  // Every tap at the largest offset that RTL simulation keeps on time. In most tap phases an
+  // entry then reaches its release unit in the last cycle before its release time, so only
+  // the compare of the arriving entry can find it on time.
+  task automatic test_offset_limit();
+    counters_t counters;
+    logic [7:0] offsets [4];
+    logic [3:0][31:0] late;
+    longint sent [4];
+    strict = 1'b1;
+    bank_order_check = 1'b1;
+    start_up(WINDOW_RESET, 0);
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    hops_min = 2;
+    hops_max = 2;
+    gap_min = 300;
+    gap_max = 340;
+
+    // A descriptor still in flight when its offset rises may turn late, so the taps go
+    // quiet before the offsets change
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    wait_quiet(100, 20000);
+    for (int tap = 0; tap < 4; tap++) offsets[tap] = 8'(SIMULATION_ON_TIME_OFFSET);
+    offsets_phase(offsets, 25, 240, late, sent);
+    for (int tap = 0; tap < 4; tap++) begin
+      note($sformatf("tap %0d offset %0d: %0d of %0d descriptors late", tap, offsets[tap], late[tap], sent[tap]));
+      if (sent[tap] < 20) fail("bench: too few descriptors at the offset limit");
+      if (late[tap] != 0) begin
+        fail($sformatf("tap %0d at offset %0d, the simulation on-time limit, released %0d of %0d descriptors late",
+                       tap, offsets[tap], late[tap], sent[tap]));
+      end
+    end
+    stop_and_drain(200);
+    check_counters(1'b0, 1'b0, counters);
+  endtask
+
+  // Schedules a sighting at a free tap edge whose release stamp is exactly the target, or
+  // the target plus a multiple of 64 where no edge gives it, and returns that stamp
+  function automatic longint sight_exact(input int tap, input int flow_id, input longint target);
+    longint index;
+    longint release_stamp;
+    index = tap_rise_index[tap] + 4;
+    forever begin
+      release_stamp = (tod_at_fs(tap_edge_fs(tap, 2 * (index - 1))) - 1 - longint'(offset_shadow[tap]) + 64)
+                      & TOD_MASK;
+      while (release_stamp > target) target += 64;
+      if (release_stamp == target && !edge_taken.exists(index * 4 + tap)) break;
+      index++;
+    end
+    edge_taken[index * 4 + tap] = 1'b1;
+    schedule(tap, tap_edge_fs(tap, 2 * index), flow_id);
+    return release_stamp;
+  endfunction
+
+  // A stall holds the release time at a refused head of bank 1 while tap 2 takes 64
+  // descriptors that each close a hop from tap 0. Their release stamps are 131 to 194 apart,
+  // one for each residue mod 64, from a start on the given residue mod 4, so the jumps after
+  // the stall reach a waiting head from every distance. Each one must be released, and late.
+  task automatic stall_recovery_round(input int residue);
+    int flows [$];
+    int flow_id;
+    longint start;
+    longint target;
+    longint last_release;
+    start = bench_tod + 1500;
+    signature_mode = SIGNATURE_BANK;
+
+    // First sightings on tap 0, in the banks after bank 1
+    for (int hop = 0; hop < 64; hop++) begin
+      target_bank = 2 + hop % (bank_count - 2);
+      flow_id = new_flow();
+      flows.push_back(flow_id);
+      void'(sight_at_release(0, flow_id, start - 1300 + 4 * hop));
+    end
+
+    // Bank 1: records to fill the stream path, inserts that spend its credits, and the head
+    // that the stall refuses
+    target_bank = 1;
+    for (int pair = 0; pair < 10; pair++) begin
+      flow_id = new_flow();
+      void'(sight_at_release(1, flow_id, start - 700 + 4 * pair));
+      void'(sight_at_release(3, flow_id, start - 200 + 4 * pair));
+    end
+    for (int single = 0; single < 16; single++) begin
+      void'(sight_at_release(1 + 2 * (single % 2), new_flow(), start - 150 + 3 * single));
+    end
+    void'(sight_at_release(3, new_flow(), start - 10));
+
+    // Second sightings on tap 2
+    target = start + 500;
+    target = target - target % 4 + longint'(residue);
+    foreach (flows[hop]) begin
+      last_release = sight_exact(2, flows[hop], target);
+      target = last_release + 131 + longint'(hop);
+    end
+
+    wait_tod(start - 250);
+    ready_mode = READY_STALL;
+    wait_tod(last_release + 20);
+    ready_mode = READY_ALWAYS;
+    wait_followups_sent(20000);
+    wait_quiet(200, 20000);
+    signature_mode = SIGNATURE_RANDOM;
+  endtask
+
+  task automatic test_stall_recovery();
+    counters_t counters;
+    logic [31:0] accepted_before;
+    logic [31:0] late_before;
+    truth_start(WINDOW_RESET, 0);
+    wait_quiet(100, 20000);
+    reg_read(ADDR_ACCEPTED + 12'(16 * 2), accepted_before);
+    reg_read(ADDR_LATE + 12'(16 * 2), late_before);
+    stall_recovery_round(0);
+    stall_recovery_round(2);
+    stop_and_drain(200);
+    truth_missing();
+    check_counters(1'b1, 1'b0, counters);
+    if (counters.accepted[2] - accepted_before != 32'd128 || counters.late[2] - late_before != 32'd128) begin
+      fail($sformatf("tap 2 released %0d descriptors in the stalls, %0d of them late, expected all 128 late",
+                     counters.accepted[2] - accepted_before, counters.late[2] - late_before));
+    end
+    if (counters.late[1] + counters.late[3] == 0) fail("bench: the stall refused no head of bank 1");
+  endtask
+
   function automatic void finish_run();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -3241,7 +3365,7 @@ module pie_tb;
     string test_names [$];
     test_names = '{"workload", "latency", "contention", "stall", "wrap", "flush", "offsets", "registers",
                    "reset_core", "reset_tap", "reset_mgmt", "reset_all", "sweep_stall", "release_order",
-                   "tap_reset_replay", "tod_load_traffic"};
+                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery"};
     for (int tap = 0; tap < 4; tap++) begin
       tap_mode[tap] = NODRIVE;
       fill_percent[tap] = 0;
@@ -3407,6 +3531,22 @@ module pie_tb;
     wait (bench_started);
     if (test_name == "tod_load_traffic") begin
       test_tod_load_traffic();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "offset_limit") begin
+      test_offset_limit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "stall_recovery") begin
+      test_stall_recovery();
       finish_run();
     end
   end
