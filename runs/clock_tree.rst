@@ -254,3 +254,79 @@ database of ``cts-4`` (runs ``restitch-1`` to ``restitch-3``, each repaired by
 Strict order adds 248 mm of scan wire and a thousand slew buffers for 1,200 fewer hold
 buffers, so the stage takes the window. All figures are on placement-estimated wires; the
 restitched database has not been routed.
+
+On the final release time
+-------------------------
+
+Run ``cts-5`` (``make cts`` on the placed database of ``place-n10-5``, RTL bfdfaba, the
+stage's settings of ``cts-tree-f2``) balanced the core groups to 427.1 ps at SS and 300.2 ps
+at FF, with 1,791 delay buffers: 77 ps over the specification's 350. The RTL now has 187
+gates on the core clock (one per prefetch entry, queue slot and FIFO slot), and the latest
+group is a queue-slot gate of bank 6. Read at SS on placement wires, its path takes 192 ps
+to the output of the tree's second level, 55.6 ps through the feed buffer (22 gates),
+58.9 ps through the ICGx1 (97.9 ps of output slew), 40.3 ps through the gate's root buffer
+and 46.1 ps through its leaf, against about 100 ps from the same level to a free register.
+Restitching left 8 SI hold misses at SS and 379 at FF; the repair then left setup at
+-30.4 ps and placed 5,314 hold buffers (+1.1% area).
+
+Trials on the same placed database, each a copy of the stage's script changed as listed,
+figures at SS on placement wires (the balance target is the latest group's arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Balanced to, SS / FF (ps)
+     - Delay buffers
+   * - ``cts-tree-g1``
+     - gates swapped to ICGx5 SLVT, no root buffer below the gate
+     - 393.5 / 288.2
+     - 1,214
+   * - ``cts-tree-g2``
+     - as g1, feeds four levels up
+     - 383.0 / 285.6
+     - 960
+   * - ``cts-tree-g3``
+     - as g2 with ICGx8DC SLVT
+     - 380.5 / 292.2
+     - 898
+   * - ``cts-tree-g4``
+     - as g2 with feeds three levels up, each gate cloned to drive two leaves
+     - 439.6 / 342.6
+     - 4,518
+   * - ``cts-tree-g5``
+     - as g4, one leaf for each clone
+     - 498.0 / 391.9 at round 5, stopped
+     - --
+   * - ``cts-tree-g6``
+     - as g1, the gates under each feed split into feeds of at most 8
+     - 414.1 / 308.2
+     - --
+   * - ``cts-tree-g7``
+     - as g6, feeds of at most 4
+     - 432.1 / 326.5
+     - --
+   * - ``cts-tree-g8``
+     - as g1, no feeds: every gate on a tree of its own from a trunk buffer on the port
+     - 702.4 / 463.1
+     - --
+   * - ``cts-tree-g9``
+     - as g8, the trunk's input moved back to the port after the builder (g8 had hung it
+       on a register leaf), root buffers kept for gates of more than six leaves
+     - 414.2 / 310.4
+     - --
+
+The stronger gate and the missing root buffer take 34 ps off; feeding one level higher
+takes 10 more, but loads the second level, which slowed its free branch by 30 ps. The
+clone trials are not conclusive: the script's loop over instances also visited the clones
+it had made (589 and 1,067 gate trees rebuilt for 187 gates), and each feed buffer then
+drove up to five times as many gate clock pins. More feed buffers (g6, g7) load the
+second-level nets that also drive the free branches, and slow both. A separate gate tree
+from the port (g9) reaches the gates as late as the feeds do: the builder gives it the same
+five levels and the same 66 ps from the port to its root, so the gate clock pins sit near
+220 ps at SS whichever way they are fed, and the gate and its leaf add 110 to 125 ps. The
+free registers reach about 290 ps. What remains to try is the gate and leaf: a gate that
+drives its registers with no leaf, which needs clones of the gate and a trunk that can carry
+their clock pins. None of these changes is in the flow; the routed pass keeps the tree of
+``cts-5``.
