@@ -236,3 +236,86 @@ proc balance_clock_trees {buffer_cell rounds step fast_step} {
   }
   return $inserted
 }
+
+# Root delay for the tap and management trees
+#
+# In scan mode one tester clock drives all six clock pins, and sign-off holds the
+# registers on port paths within 5% of its period (250 ps) of their mean arrival. The core
+# tree's insertion (427.1 ps at SS in run cts-5) lies far above the tap trees' (145 to
+# 162 ps) and the management tree's (95.5 ps), so the registers of those two stood up to
+# 367 ps from the mean, and the management chain's scan_out[15] missed output hold by
+# 248 ps against that mean (first sign-off run on a routed database). Each such tree is
+# therefore delayed at its root, by a chain of buffers beside its clock pin, until its
+# latest register or SRAM clock pin arrives at its floor at SS: 280 ps for the tap trees,
+# which the specification holds to 300 ps of insertion, and 400 ps for the management
+# tree, which has no insertion limit and so can sit beside the core's. A delay at the root
+# moves every pin of the domain alike, so the domain's skew, its port budgets (which count
+# from the mean arrival) and its crossings (bounded without clock latency) stay as they
+# were.
+
+proc domain_latest {clock corner} {
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [balance_arrival $pin $corner]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc delay_tree_roots {floors buffer_cell step} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set added 0
+  sta::find_timing
+  foreach {clock floor} $floors {
+    set bterm [$block findBTerm $clock]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "no clock pin $clock for the root delay"
+    }
+    set start [domain_latest $clock slow]
+    if {$start <= 0.0} {
+      fail "no clocked register found on $clock for the root delay"
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set count 0
+    set latest $start
+    set unit_delay $step
+    for {set round 1} {$round <= 4} {incr round} {
+      set lag [expr {$floor - $latest}]
+      if {$lag < $unit_delay / 2} {
+        break
+      }
+      set buffers [expr {max(1, int(round($lag / $unit_delay)))}]
+      for {set index 0} {$index < $buffers} {incr index} {
+        # The new buffer takes every load of the pin's net
+        set net [$bterm getNet]
+        set buffer [odb::dbInst_create $block $master clkroot_${clock}_$count]
+        set delayed [odb::dbNet_create $block clkroot_net_${clock}_$count]
+        $delayed setSigType CLOCK
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+      global_connect
+      estimate_parasitics -placement
+      sta::find_timing
+      set now [domain_latest $clock slow]
+      set unit_delay [expr {max(5.0, ($now - $start) / $count)}]
+      set latest $now
+    }
+    puts [format "Clock tree root delay: %-9s %2d buffers, latest pin %.1f ps -> %.1f ps at SS (floor %.1f)" \
+      $clock $count $start $latest $floor]
+    incr added $count
+  }
+  return $added
+}

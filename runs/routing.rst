@@ -133,3 +133,63 @@ passed, antenna had nothing to judge, and structure failed on the 16 constant
 ``rec_tkeep`` bits and the 64 unread opcode and reserved descriptor bits, which the
 interface fixes and which the configuration now allows with that reason. The timing, DRC
 and LVS runs had not finished when the session ended.
+
+The first routed pass: partial sign-off
+---------------------------------------
+
+The parts of ``signoff run`` that finished on the database of ``route-2`` (RTL 1fa4c5a),
+each with ``--only`` and a folder of its own, in the session after the one above:
+
+.. code-block:: text
+
+   drc           PASS  3,860 s, 128 of 638 windows read
+   parasitics    PASS
+   corners       PASS
+   routing       FAIL  1 Corner_Spacing on M3 at tap_slice[3].u_buffer.high_memory.read_data[28]
+   electrical    FAIL  212 pins over the slew limit, worst 0.476 ns at SS against 0.32;
+                       1 pin over its capacitance limit, 23.75 fF against 23.04
+   slack         FAIL  setup -59.8 ps; hold -129.7 ps at SS and -94.4 ps at FF on SI pins;
+                       output hold in scan mode -248 ps at scan_out[15]
+   clocks        FAIL  clock-pin slew at TT 89.7 ps against 60 on 85 pins; in scan mode the
+                       registers on port paths lie up to 0.367 ns (SS) and 0.281 ns (TT)
+                       from their mean against 0.25 (u_regs.held_data[22] at 64 ps against
+                       a mean of 432 ps; 538 of 821 such registers out)
+   size, placement, grid, macros   PASS
+   structure     PASS once the interface's constant and unread bits were allowed
+
+The scan-mode port skew comes from the trees, not the RTL: one tester clock drives all six
+clock pins in that mode, and the core tree is three to four times as deep as the tap and
+management trees. The flow now delays the tap and management trees at their roots (see
+the record of the clock trees). The DRC, LVS and whole run had not been repeated on the
+second pass below when this was written.
+
+The second pass, on the final release time
+------------------------------------------
+
+``grt-7`` (database of ``cts-5``, RTL bfdfaba) reached no overflow after three extra
+iterations; pin access took 13 minutes and the global route 2.5. After its repair, setup
+reads -52.6 ps at SS (TNS -1,866 ps), from ``u_release_time.base_pair[43]`` to
+``tap_slice[1].u_release.due_held[2]``: the 40-bit add of the release base and the offset
+and the comparison after it, with 424.8 ps of launch clock against 334.7 ps of capture
+clock, so about 55 ps of the miss is tree skew between the release-time unit and the tap
+release stage. Hold reads -4.5 ps at SS and -24.4 ps at FF.
+
+``route-3`` (8 threads) routed it to no router violations in 81 minutes, at a peak of
+23.5 GB: 1,262,104 um of wire, 1,468,718 vias, 123,173 components before the fill, 60%
+utilization. ``gds-2`` streamed it: 157 cells, no error. ``final-2`` extracted it with the
+platform's rules:
+
+.. code-block:: text
+
+   core setup, SS   -43.7 ps  u_record_builder.select_first[41]     TNS -1,494 ps
+   core hold,  SS   -14.3 ps  bank_slice[3] op_reference[4]
+   core hold,  FF   -26.3 ps  bank_slice[6] queue_entry[691] SI
+   tap hold,   FF   -15.0 ps  tap 1 buffer SRAM write data input 0
+   register port hold, FF  -2.8 ps; tap ICRC stage -5.4 ps
+   max slew         105 pins over the limit, worst 441 ps against 320
+
+Restitching by clock latency took the SI hold misses from 130 ps to 26 ps. The core tree's
+skew report read 205.8 ps of setup skew with 413.1 ps of source latency. The whole
+sign-off run on this database was started and then ended with the session, before a
+verdict; the only items read before then passed (lock, size, design, structure, bench,
+coverage, equivalence, crossings, gate simulation, RTL simulation, grid).
