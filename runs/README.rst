@@ -350,7 +350,7 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - 8,627 hold buffers
      - clock_tree.rst
    * - ``bench-6``
-     - this commit
+     - bfdfaba
      - RTL bench, 12 runs and 4 extra
      - --
      - --
@@ -369,3 +369,73 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - not run
      - 52.17% starting utilization
      - this table
+   * - ``bench-7``
+     - bfdfaba RTL, bench of b648c50
+     - RTL bench, 12 runs and 6 extra
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18 of 18 runs passed, mutants 29 of 30
+     - bench.rst
+   * - ``cts-5``
+     - 0cb1e4f, place-n10-5
+     - clock trees, restitch, repair
+     - -30.4 after repair
+     - --
+     - 8 SI misses at SS, 379 at FF before repair
+     - --
+     - --
+     - core balanced to 427.1 SS, 300.2 FF; 5,314 hold buffers
+     - clock_tree.rst
+   * - ``cts-tree-g1`` to ``g9``
+     - trial copies of the stage, place-n10-5
+     - clock tree only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - best 380.5 SS (g3)
+     - clock_tree.rst
+   * - ``grt-7``
+     - 0cb1e4f, cts-5
+     - global route and repair
+     - -52.6 at SS
+     - -1,866
+     - -4.5 SS, -24.4 FF
+     - 0
+     - --
+     - --
+     - routing.rst
+   * - ``route-3``
+     - 0cb1e4f, grt-7
+     - route, fill
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - 60% utilization
+     - routing.rst
+   * - ``gds-2``, ``final-2``
+     - 0cb1e4f, route-3
+     - GDS, extracted timing
+     - -43.7 at SS
+     - -1,494
+     - -14.3 SS, -26.3 FF
+     - --
+     - --
+     - 105 slew violators
+     - routing.rst
+   * - ``signoff-r2``
+     - a68f85f flow, route-2
+     - sign-off checks run one by one
+     - -59.8
+     - --
+     - -129.7 SS
+     - --
+     - drc PASS, 1 routing marker
+     - clocks, electrical, slack failed
+     - routing.rst

@@ -137,7 +137,7 @@ and LVS runs had not finished when the session ended.
 The first routed pass: partial sign-off
 ---------------------------------------
 
-The parts of ``signoff run`` that finished on the database of ``route-2`` (RTL 1fa4c5a),
+Run ``signoff-r2``: the parts of ``signoff run`` that finished on the database of ``route-2`` (RTL 1fa4c5a),
 each with ``--only`` and a folder of its own, in the session after the one above:
 
 .. code-block:: text
