@@ -175,6 +175,7 @@ bench:
 # Own checks on the routed block
 include flow/sim.mk
 include flow/checks.mk
+include flow/bad_inputs.mk
 OWN_CHECKS := check-floorplan check-outline check-clocks check-gray ir scan-sim-route reset-sim
 scan-sim: $(PLACE)
 scan-sim-route: $(ROUTE)
@@ -192,6 +193,7 @@ signoff: $(GDS) $(FINAL) $(VIEWS)
 
 ci: bench global early check-floorplan scan-sim reset-sim
 	$(MAKE) --no-print-directory check-outline PIE_CHECK_ODB=$(PLACE)
+	$(MAKE) --no-print-directory bad-input-outline bad-input-floorplan
 
 clean:
 	rm -rf $(PIE_BUILD)
