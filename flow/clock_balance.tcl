@@ -246,20 +246,37 @@ proc balance_clock_trees {buffer_cell rounds step fast_step} {
 # 367 ps from the mean, and the management chain's scan_out[15] missed output hold by
 # 248 ps against that mean (first sign-off run on a routed database). Each such tree is
 # therefore delayed at its root, by a chain of buffers beside its clock pin, until its
-# latest register or SRAM clock pin arrives at its floor at SS: 280 ps for the tap trees,
-# which the specification holds to 300 ps of insertion, and 400 ps for the management
+# latest register or SRAM clock pin arrives at its floor at SS: 270 ps for the tap trees,
+# which the specification holds to 300 ps of insertion (routing added up to 10 ps), and 400 ps for the management
 # tree, which has no insertion limit and so can sit beside the core's. A delay at the root
 # moves every pin of the domain alike, so the domain's skew, its port budgets (which count
 # from the mean arrival) and its crossings (bounded without clock latency) stay as they
 # were.
 
+# Latest register or SRAM clock pin of a clock. The SRAM pins count, since the
+# specification's insertion limit and the clock check count them too.
 proc domain_latest {clock corner} {
-  set latest 0.0
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set arrival [balance_arrival $pin $corner]
-    if {$arrival ne "" && $arrival > $latest} {
-      set latest $arrival
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin_name {clk wclk rclk} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend pins [get_pins [$inst getName]/$pin_name]
+        }
+      }
     }
+  }
+  set latest 0.0
+  foreach pin $pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\^max $clock \\^" [$path tag]]} {
+        set latest [expr {max($latest, [sta::time_sta_ui [$path arrival]])}]
+      }
+    }
+    $paths finish
   }
   return $latest
 }
@@ -282,6 +299,7 @@ proc delay_tree_roots {floors buffer_cell step} {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set count 0
+    set serial 0
     set latest $start
     set unit_delay $step
     for {set round 1} {$round <= 4} {incr round} {
@@ -293,8 +311,11 @@ proc delay_tree_roots {floors buffer_cell step} {
       for {set index 0} {$index < $buffers} {incr index} {
         # The new buffer takes every load of the pin's net
         set net [$bterm getNet]
-        set buffer [odb::dbInst_create $block $master clkroot_${clock}_$count]
-        set delayed [odb::dbNet_create $block clkroot_net_${clock}_$count]
+        while {[$block findNet clkroot_net_${clock}_$serial] ne "NULL"} {
+          incr serial
+        }
+        set buffer [odb::dbInst_create $block $master clkroot_${clock}_$serial]
+        set delayed [odb::dbNet_create $block clkroot_net_${clock}_$serial]
         $delayed setSigType CLOCK
         foreach iterm [$net getITerms] {
           $iterm disconnect

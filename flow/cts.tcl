@@ -405,7 +405,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_buffers [balance_clock_trees BUFx2_ASAP7_75t_SL 6 24.0 12.0]
 puts "Clock tree: $delay_buffers delay buffers placed for balance"
-set root_buffers [delay_tree_roots {tap0_clk 280.0 tap1_clk 280.0 tap2_clk 280.0 tap3_clk 280.0 \
+set root_buffers [delay_tree_roots {tap0_clk 270.0 tap1_clk 270.0 tap2_clk 270.0 tap3_clk 270.0 \
   mgmt_clk 400.0} BUFx2_ASAP7_75t_SL 15.0]
 puts "Clock tree: $root_buffers root delay buffers on the tap and management trees"
 detailed_placement

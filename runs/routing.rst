@@ -193,3 +193,52 @@ skew report read 205.8 ps of setup skew with 413.1 ps of source latency. The who
 sign-off run on this database was started and then ended with the session, before a
 verdict; the only items read before then passed (lock, size, design, structure, bench,
 coverage, equivalence, crossings, gate simulation, RTL simulation, grid).
+
+The third pass, from a clean build folder
+-----------------------------------------
+
+The build folder was empty at the start of this pass, so ``make`` rebuilt every stage from
+the committed files, at 8 threads. ``place-n10-6`` repeated ``place-n10-5`` exactly (core
+setup +1.9 ps, taps +697.4, management +5,404.7), which shows that placement repeats at a
+pinned thread count. ``cts-6`` is ``cts-5`` with the root delays of the tap and management
+trees added after the balance. The balance came out as before (427.1 ps at SS and 300.2 ps
+at FF for the core), and the root chains took 55 buffers:
+
+.. code-block:: text
+
+   Clock tree root delay: tap0_clk   9 buffers, latest pin 144.8 ps -> 282.6 ps at SS (floor 280.0)
+   Clock tree root delay: tap1_clk   9 buffers, latest pin 142.3 ps -> 280.1 ps at SS (floor 280.0)
+   Clock tree root delay: tap2_clk   8 buffers, latest pin 157.2 ps -> 279.4 ps at SS (floor 280.0)
+   Clock tree root delay: tap3_clk   9 buffers, latest pin 145.0 ps -> 282.9 ps at SS (floor 280.0)
+   Clock tree root delay: mgmt_clk  20 buffers, latest pin 95.5 ps -> 403.9 ps at SS (floor 400.0)
+
+The floor is measured on the register clock pins only. The clock check, which also counts
+the SRAM clock pins, read tap 0 at 304.3 ps on the tree database and 308.1 ps after routing,
+over the tap limit of 300 ps. The floor now counts the SRAM clock pins and is 270 ps for the
+tap trees (not yet run through the flow). The repair after the tree placed 5,908 hold
+buffers (5,314 in ``cts-5``).
+
+``grt-8`` reached no overflow, with setup at -52.9 ps after repair on the same release-time
+path as ``grt-7``. ``route-4`` routed to no router violations in 85 minutes (peak 23.6 GB):
+1,263,358 um of wire and 1,473,068 vias, 60% utilization (35,495 um2 of cells). ``gds-3``
+streamed 159 cells with no error. ``final-3`` read:
+
+.. code-block:: text
+
+   core setup, SS   -58.3 ps  u_record_builder.select_first[37]     TNS -2,058 ps
+   core hold,  SS   -16.4 ps  bank_slice[3].u_bank.op_reference[4]
+   core hold,  FF   -24.6 ps  bank_slice[6].u_bank.queue_entry[691] SI
+   tap hold,   FF   -13.6 ps  tap 1 buffer SRAM write data input 0
+   max slew         139 pins over the limit, worst 443 ps against 320
+
+The worst slew pins are the loads of two tie cells, ``record[454]`` with 24 loads and
+``record[68]`` with 28, which no repair buffers since their nets are constant. On the placed
+database, ``repair_tie_fanout`` for TIELO and TIEHI split the 34 tie nets (the largest with
+64 loads) into 806 of one load each, and legalization then passed. It is not in the flow
+yet. The next slew pins are placement buffers (BUFx2 in LVT) that drive long routed wires.
+
+The setup miss is made mostly by the tree. On the path of ``grt-8``, read on the repaired
+tree database, the launch clock passes 7 delay buffers after the fourth level and reaches
+417.7 ps, and the capture clock passes 4 and reaches 329.9 ps with the early derate. The
+two branches share only the first two levels, so about 40 ps of the miss is the 5% derate on
+each side of the uncommon tree and the rest is balance lost after the tree stage.
