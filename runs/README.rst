@@ -439,3 +439,93 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - drc PASS, 1 routing marker
      - clocks, electrical, slack failed
      - routing.rst
+   * - ``place-n10-6``
+     - 0046356 flow, RTL bfdfaba, empty build folder
+     - placement
+     - core +1.9, taps +697.4, mgmt +5404.7
+     - --
+     - not run
+     - not run
+     - not run
+     - 97,587 synthesized cells
+     - routing.rst
+   * - ``cts-6``
+     - as place-n10-6
+     - clock trees with root delays, restitch, repair
+     - --
+     - --
+     - 8 SI misses at SS, 379 at FF before repair
+     - --
+     - --
+     - 55 root buffers, 5,908 hold buffers
+     - routing.rst
+   * - ``grt-8``
+     - as place-n10-6
+     - global route and repair
+     - -52.9 at SS
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - routing.rst
+   * - ``route-4``
+     - as place-n10-6
+     - route, fill
+     - --
+     - --
+     - --
+     - 0
+     - 0 router
+     - 60% utilization, 35,495 um2 of cells
+     - routing.rst
+   * - ``gds-3``, ``final-3``
+     - as place-n10-6
+     - GDS, extracted timing
+     - -58.3 at SS
+     - -2,058
+     - -16.4 SS, -24.6 FF
+     - --
+     - --
+     - 139 slew violators
+     - routing.rst
+   * - ``check-clocks-3`` and the other own checks
+     - as place-n10-6, route-4
+     - own checks on the routed block
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clocks failed; Gray, IR, scan, reset, floorplan, outline passed
+     - routing.rst
+   * - ``bad-inputs-1``
+     - 1c6b121
+     - each own layout check on one known fault
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all five failed as they should
+     - routing.rst
+   * - ``cts-7``
+     - 93183e1, place-n10-6
+     - clock trees and restitch only, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tap latest pins 267.6 to 277.1 at SS
+     - routing.rst
+   * - ``eco-trial-1``
+     - flow/eco.tcl repair steps, route-4
+     - ECO repair without routing
+     - -4.9 at SS
+     - --
+     - +3.7 SS, 0.0 FF
+     - --
+     - --
+     - 76 slew violators
+     - routing.rst

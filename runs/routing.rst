@@ -242,3 +242,90 @@ tree database, the launch clock passes 7 delay buffers after the fourth level an
 417.7 ps, and the capture clock passes 4 and reaches 329.9 ps with the early derate. The
 two branches share only the first two levels, so about 40 ps of the miss is the 5% derate on
 each side of the uncommon tree and the rest is balance lost after the tree stage.
+
+The project's own checks on ``route-4`` (``check-clocks-3``, ``check-gray-3``,
+``ir-route-3`` and the rest, 4 threads each):
+
+.. code-block:: text
+
+   check-clocks     FAIL  core 332.5 to 439.4 ps at SS, skew 107.0 ps (limits 350 and 80);
+                          at FF 230.7 to 304.1 ps, skew 73.4 ps; tap 0 308.1 ps at an SRAM
+                          write clock (limit 300); taps 1 to 3 at most 295.8 ps, skew at most
+                          40.6 ps; management 425.1 to 431.2 ps
+   check-gray       PASS  worst spread 148.9 ps (tap 2 time of day, SS), worst bit delay
+                          283.7 ps against 888 ps, 32 buses and corners
+   ir               PASS  2.17% on VDD, 1.87% on VSS against 3%
+   scan-sim-route   PASS  16 chains, 27,555 flops, 4,628 shift cycles, 347 crossing flops take SI
+   check-floorplan  PASS
+   check-outline    PASS  SLVT 6.80% of cells, starting utilization 52.17%
+   reset-sim        PASS  control outputs known in 4,157 samples after every reset
+
+Run ``bad-inputs-1`` (``make check-bad-inputs``) gave each of these layout checks a
+database with one fault, from the scripts in tests/cases/bad_inputs. Every check failed
+and named the fault: SLVT share 35.00% (outline), an SRAM with 8 um of channel on its pin
+edge (floorplan), skew 174.6 ps in tap 1 from ten buffers before one clock pin (clocks),
+a spread of 528.6 ps from 24 buffers on one write-pointer bit (Gray), and 8.64% of drop on
+VDD with 770 vias removed (IR, on the placed database; on the routed database of ``route-4``
+it read 10.37%).
+
+While these checks ran, the tap floor of 270 ps was committed. ``make ir`` depends on the
+routed database, so it started to rebuild from the clock-tree stage. It was stopped during
+the repair, before any routed file was touched, and the remaining checks ran with ``make -o``
+on the routed database. The tree and restitch it left (``cts-7``) show the new floor: tap
+latest pins of 267.6 to 277.1 ps at SS with 7 or 8 root buffers a tap. Its build folder now
+holds that tree, so the next ``make`` rebuilds from the repair after the tree.
+
+ECO on the routed database
+--------------------------
+
+``eco-trial-1`` ran the repair steps of flow/eco.tcl on a copy of ``route-4``, on the
+parasitics extracted with the platform's rules, with no routing afterwards (the new nets
+have no wire load, so the figures are optimistic):
+
+.. code-block:: text
+
+   step            setup SS   hold SS   hold FF   slew violators
+   before           -58.3     -16.4     -24.6        139
+   repair_design    -58.3     -16.4     -24.6         76
+   repair_timing    -4.9      -16.4     -24.6         76
+   repair hold      -4.9      +3.7      0.0           76
+   legalized        -4.9      +3.7      0.0           76
+
+The slew pins left are mostly the loads of the two tie cells, which repair_design does not
+buffer.
+
+``eco-1`` then ran the whole of flow/eco.tcl on the same copy, at 6 threads, beside the
+sign-off run. Its repair matched the trial (setup -4.9 ps before routing, 856 hold buffers
+to +0.009 ps, 94 cells resized) and marked 2,099 nets to route again. The detailed route
+then worked on the whole block, not only on those nets: its first iteration read every
+net's guides and grew to 28.7 GB in 17 minutes, and the kernel ended it for memory at
+2,735 router markers (the sign-off run held about 12 GB at the time). The process had been
+given the highest kill priority so that the sign-off run would survive, and it did. The
+ECO stage needs the machine to itself, about as long as a detailed route, and it is not
+part of ``make`` yet.
+
+The whole sign-off run
+----------------------
+
+``signoff-1`` is ``signoff run signoff/pie.toml`` on ``route-4`` and ``gds-3``, both
+modes, at every corner. What failed:
+
+.. code-block:: text
+
+   slack       setup/func/SS   -58.3 ps, 127 endpoints, TNS -2.058 ns
+               hold/func       -16.4 ps SS (8), -16.9 ps TT (40), -24.6 ps FF (743)
+               hold/scan       -83.2 ps SS, scan_in[15] to u_regs.mgmt_reset_q SI;
+                               -67.6 ps TT and -63.5 ps FF, scan_in[4] to a bank 6 SI
+   electrical  slew            91 pins at SS, 65 at TT, 117 at FF over 320 ps, worst 444 ps
+               port_buffers    13 inputs reach logic with no buffer (rec_tready, reg_req,
+                               scan inputs)
+   clocks      slew at TT      106.0 ps against 60 on 163 pins, worst in tap 0
+
+Everything else passed, among them drc, lvs, grid, ir, power, parasitics, corners, sdc,
+constrained, exceptions, crossings, equiv, gatesim, rtl, bench, coverage and mutants. The
+scan-mode port skew and the scan output hold, which failed on ``route-2``, now pass: the
+root delays put the tap and management registers near the core's. Their cost is the
+scan input hold: the first flop of the management chain is now clocked at about 430 ps,
+while the input budget counts from the mean. The flow repairs hold in functional mode
+only, so it never sees these paths, and the scan inputs have no input buffer to carry a
+hold fix. Each miss is listed in signoff/pending with its figure.
