@@ -30,7 +30,7 @@ GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
 VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
+.PHONY: all eco model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -143,6 +143,12 @@ $(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 	PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
 
 views: $(VIEWS)
+
+# Timing and slew repair on the routed database, with its own detailed route; not yet part
+# of the flow. PIE_ECO_REPAIR_ONLY=1 stops before the route.
+eco: $(ROUTED)
+	@mkdir -p $(PIE_BUILD)/eco
+	$(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
 
 cts: $(CTS)
 grt: $(GRT)

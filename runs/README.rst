@@ -529,3 +529,33 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - 76 slew violators
      - routing.rst
+   * - ``eco-1``
+     - flow/eco.tcl, route-4
+     - ECO repair and detailed route, ended for memory
+     - -4.9 before routing
+     - --
+     - +0.009 before routing
+     - --
+     - 2,735 router markers when ended
+     - 856 hold buffers
+     - routing.rst
+   * - ``signoff-1``
+     - 93183e1 configuration, route-4, gds-3
+     - whole sign-off run, both modes
+     - -58.3
+     - -2,058
+     - -83.2 (scan inputs)
+     - --
+     - drc, lvs, routing PASS
+     - SIGNOFF FAIL: slack, clocks, electrical, record
+     - routing.rst
+   * - ``views-3``
+     - 0046356 flow, route-4
+     - hand-off views, one session a corner
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Liberty, LEF, netlists, SDC, SPEF, GDS written
+     - this table

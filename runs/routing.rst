@@ -329,3 +329,12 @@ scan input hold: the first flop of the management chain is now clocked at about 
 while the input budget counts from the mean. The flow repairs hold in functional mode
 only, so it never sees these paths, and the scan inputs have no input buffer to carry a
 hold fix. Each miss is listed in signoff/pending with its figure.
+
+The run took 93 minutes (its routing check alone 5,575 s from the start) and ended with
+``SIGNOFF FAIL``: 25 checks passed, and slack, clocks, electrical and record failed. The
+record check fails because no run has been recorded with ``--record`` yet, which waits for
+settled figures. Its figures: 97,569 synthesized cells, die 61,589 um2, cell area
+19,297 um2, wire 1.263 m, 184.84 mW at TT, setup slack -58.3 ps, hold slack -83.2 ps. The
+run read the earlier pending list, whose rows did not carry sign-off's keys; the list now
+names every failing item by its key, so that a repeat would read OPEN rather than FAIL if
+nothing else changed. That repeat has not been run.

@@ -1,0 +1,233 @@
+source flow/common.tcl
+
+set start_time [clock seconds]
+read_corner_liberties
+read_db $build_dir/route/pie_routed.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/eco
+file mkdir $report_dir
+file delete -force {*}[glob -nocomplain $report_dir/*.rpt]
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set repair_rounds 1
+if {[info exists ::env(PIE_ECO_ROUNDS)]} {
+  set repair_rounds $::env(PIE_ECO_ROUNDS)
+}
+
+# Extraction
+define_process_corner -ext_model_index 0 nominal
+
+proc extract {name} {
+  # Extraction reorders every wire and drops the router's patches on the way, so the
+  # wires are copied first and put back afterwards, without the RC network.
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend copies $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::report_dir/$name.spef
+  foreach {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net destroyParasitics
+  }
+
+  # The file is read once for each corner. A single read left the fast corner's hold
+  # 6 ps away from the sign-off figure.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::report_dir/$name.spef
+  }
+}
+
+# Timing and electrical checks
+proc report_state {name} {
+  set timing $::report_dir/timing_$name.rpt
+  file delete -force $timing
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -corner $corner -group_path_count 1 -format end -digits 1 \
+        >> $timing
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators > $::report_dir/drv_$name.rpt
+
+  set channel [open $::report_dir/summary.rpt a]
+  foreach corner {slow fast} {
+    puts $channel [format "%-7s %-5s setup %8.1f ps   hold %8.1f ps" $name $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  puts $channel [format "%-7s max slew violators %d, max capacitance violators %d" $name \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $channel
+}
+
+# Pins, masters and positions on a net, to find the nets that the repair touched
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  extract round$round
+  if {$round == 1} {
+    report_state before
+  }
+
+  # Freeze the routed placement
+  set locked {}
+  set round_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+
+  # Repair on the extracted parasitics
+  # No estimate is loaded, so the EST-0027 warnings are expected. The SI hold checks
+  # stand whatever scan_en is, so the shift paths are repaired as well.
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  set_case_analysis 0 [get_ports scan_en]
+
+  # A trial stops here, with the new nets still unrouted, so its figures are optimistic
+  if {[info exists ::env(PIE_ECO_REPAIR_ONLY)] && $::env(PIE_ECO_REPAIR_ONLY)} {
+    report_state repaired
+    exit
+  }
+
+  # Legalize
+  # A resized cell can overlap its neighbours, so it is released to move with the new
+  # cells.
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $round_masters $name]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Wires of the changed nets
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      destroy_wire $net
+      incr changed
+    }
+  }
+  puts "ECO round $round: $changed nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_round$round.rpt
+
+  # Detailed route
+  # A pin whose access was computed with the old neighbours can be left without an
+  # access point (DRT-1231). The wire of its net is removed and the router runs again.
+  set drc_report $report_dir/route_drc_round$round.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $report_dir/detailed_route_round${round}_$attempt.log
+    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read [open $route_log]]]
+    if {$pins eq "" || $attempt == 4} {
+      fail "detailed route stopped: $message, see $route_log"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "no net for pin $pin from DRT-1231"
+      }
+      puts "DRT-1231 on $pin, routing [[$iterm getNet] getName] again"
+      destroy_wire [$iterm getNet]
+    }
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
+    set markers [regexp -all {violation type} [read [open $drc_report]]]
+  }
+  set channel [open $report_dir/summary.rpt a]
+  puts $channel "round $round: $changed nets routed again, router violations $markers"
+  close $channel
+  if {$markers > 0} {
+    break
+  }
+}
+
+write_db $build_dir/route/pie_eco.odb
+
+extract after
+report_state after
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+set channel [open $report_dir/summary.rpt a]
+puts $channel "cells added $added, resized $resized, removed $removed"
+puts $channel "router violations: $markers"
+puts $channel "run time [expr {([clock seconds] - $start_time) / 60}] min"
+close $channel
+tee -file $report_dir/utilization.rpt {report_design_area}
+
+if {$markers > 0} {
+  fail "$markers router violations, see $drc_report"
+}

@@ -12,69 +12,79 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of run `route-2` (commit 189593f's flow on
-the RTL of 1fa4c5a): the four tap regions with their facing buffer SRAMs on the west, the
-ten bank SRAMs in two rows in the centre, the stream pins on the east.
+The picture is the routed and filled database of run `route-4` (the RTL of bfdfaba): the
+four tap regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows
+in the centre, the stream pins on the east.
 
-The design is not signed off. The first full pass, on the RTL before the second review's
-fixes, has a global route with no overflow (`grt-6`), a detailed route with no router
-violations (`route-2`) and a GDS (`gds-1`); the whole sign-off run in both modes has not
-finished on it. The RTL has since changed for the second review (findings R12 to R15,
-commits aa0e3fa and bfdfaba), and that RTL has been taken through placement (`place-n10-5`) only.
+The design is not signed off. Every stage from synthesis to GDS and the hand-off views,
+the project's own checks and the whole sign-off run in both modes ran from an empty build
+folder (runs `place-n10-6` to `signoff-1`). On the extracted block setup misses by 58.3 ps,
+hold by 24.6 ps in functional mode and by 83.2 ps at the scan inputs, the slew limit is
+broken on up to 117 pins and the clock-pin slew on 163, and the core clock tree is 89 ps
+over its insertion limit. Each miss is listed in [signoff/pending](signoff/pending) with
+its figure. An ECO script for the routed database (`make eco`, not yet part of the flow)
+brought setup to -4.9 ps and hold to zero before routing (`eco-trial-1`); its detailed
+route ran out of memory beside the sign-off run (`eco-1`).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are listed in [runs/README.rst](runs/README.rst).
-Figures that rest on the SRAMs' typical-only timing views are estimates.
+Figures that rest on the SRAMs' typical-only timing views are estimates, and so is every
+timing figure here, since the SRAMs have no other views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run) | `bench-4` |
-| Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-4` |
-| Late or dropped descriptors at full load | none | none (workload run) | `bench-4` |
-| Coverage over all runs | 90% of lines and branches | 100% and 100% | `bench-4` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-4` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-5` |
-| Tap setup WNS at placement (estimate) | no worse than -75 ps | +710.5 ps | `place-n10-3` |
-| Core clock insertion at SS | at most 350 ps | 318.7 to 384.4 ps (trial tree, placement wires) | `cts-tree-f2` |
-| Core clock skew | at most 80 ps | 65.7 ps at SS, 50.6 ps at FF (trial tree) | `cts-tree-f2` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 223 ps, at most 51 ps | `cts-2` |
+| Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run) | `bench-7` |
+| Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-7` |
+| Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
+| Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `bench-7` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-6` |
+| Core setup, extracted, SS (estimate) | met | -58.3 ps, TNS -2,058 ps | `final-3` |
+| Hold, extracted, SS and FF (estimate) | met | -16.4 ps and -24.6 ps | `final-3` |
+| Core clock insertion at SS | at most 350 ps | 439.4 ps | `check-clocks-3` |
+| Core clock skew | at most 80 ps | 107.0 ps at SS, 73.4 ps at FF | `check-clocks-3` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 308.1 ps, at most 40.6 ps | `check-clocks-3` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 148.9 ps, 283.7 ps against 888 ps | `check-gray-3` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
-| Starting utilization | 52% | 51.85% | `place-n10-3` |
-| SLVT share | at most 28% of cells | 2.7% placed, 8.6% with the clock trees | `place-n10-3`, `cts-2` |
-| IR drop, own script on the placed database (estimate) | at most 3% | 2.10% VDD, 2.06% VSS | `ir-place-3` |
-| Cells | about 50,000 planned | 94,013 synthesized; 97,337 after the second review | `place-n10-3`, `place-n10-4` |
+| Starting utilization | 52% | 52.17% | `check-outline-3` |
+| SLVT share | at most 28% of cells | 6.80% after routing | `check-outline-3` |
+| IR drop, own script on the routed block (estimate) | at most 3% | 2.17% VDD, 1.87% VSS | `ir-route-3` |
+| Cells | about 50,000 planned | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Global route overflow | none | 0 | `grt-6` |
-| Setup at global route, SS (estimate) | met | -0.6 ps | `grt-6` |
-| Hold at global route, SS and FF (estimate) | met | -111.1 ps and -83.9 ps, 5,889 endpoints, mostly scan SI pins of chains stitched before the tree | `grt-6` |
-| Router violations after detailed route | none | 0 | `route-2` |
-| Die area | | 282.312 x 218.160 um (61,589 um2), 62% utilization after routing | `route-2` |
-| Extracted setup and hold, Gray-bus spread, sign-off DRC and LVS | specification's limits | not measured yet | |
+| Global route overflow | none | 0 | `grt-8` |
+| Router violations after detailed route | none | 0 | `route-4` |
+| Die area | | 282.312 x 218.160 um (61,589 um2), 60% utilization after routing | `route-4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed, slack, clocks, electrical and record failed | `signoff-1` |
+| Power at TT (estimate) | | 184.84 mW | `signoff-1` |
 
 ## RTL freeze
 
 The RTL is frozen at commit 1fa4c5a, the last change that the clock-tree runs called for
 (each bank's slot hits decoded ahead of the crossbar register). From there on an RTL
 change needs a reason from a report, a review finding or a failing test, written in its
-commit message. The second review's findings R12 to R15 changed the RTL at commit aa0e3fa
-under that rule.
+commit message. The second review's findings R12 to R15 changed the RTL at commits aa0e3fa
+and bfdfaba under that rule, and bfdfaba is the RTL of every run since `place-n10-5`.
 
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, the reference models, the cycle model that
 sized the banks, the constraints of both modes, synthesis, the floorplan with power grid,
-placement with scan stitched into 16 chains, the bench with full coverage and its mutants,
-the scan shift and four-state reset simulations, IR drop on the placed database, and the
-clock trees with their balance and repair. CI runs the sign-off's function checks on the
-RTL (bench, coverage, mutants), the flow through placement, the early sign-off run on the
-placed database, the floorplan and outline rules, and the two netlist simulations.
+placement with scan stitched into 16 chains, the clock trees with their balance, restitched
+chains and repair, global and detailed routing with no overflow or router violations, fill
+and GDS, the bench with coverage and mutants, the scan shift simulation on the routed
+netlist, the four-state reset simulation, the Gray-bus check, IR drop on the routed block,
+and each own layout check seen to fail on a database with one known fault. CI runs the
+sign-off's function checks on the RTL (bench, coverage, mutants), the flow through
+placement, the early sign-off run on the placed database, the floorplan and outline rules
+with their fault cases, and the two netlist simulations.
 
-Open, each with its figure in [signoff/pending](signoff/pending): the whole sign-off run
-in both modes on a routed database, and the RTL of aa0e3fa taken past placement; the core
-tree's insertion (the new tree misses 350 ps by 34 ps at SS on a trial); hold after the
-tree, which the restitched chains should shrink, and at the tap inputs. The size is about
-twice the planned 50,000 cells (see [runs/bank_count.rst](runs/bank_count.rst)).
+Open, each with its figure in [signoff/pending](signoff/pending): setup, hold and slew on
+the extracted block, which the ECO stage is meant to close; the core tree's insertion and
+skew, and the tap trees' insertion; the clock-pin slew at TT, the scan inputs' hold and
+their missing input buffers; and the first recorded sign-off run, which waits for settled
+figures. The size is about twice the planned
+50,000 cells (see [runs/bank_count.rst](runs/bank_count.rst)).
 
 ## Building
 
@@ -95,6 +105,7 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
     make check-floorplan check-outline check-clocks check-gray ir   # the project's own layout checks
+    make check-bad-inputs # each own layout check run on a database with one known fault
     make signoff          # everything from a clean checkout, every own check, and the whole sign-off run
     make ci               # the test command
 
