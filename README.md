@@ -102,6 +102,7 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make gds              # the GDS, streamed with the platform's layer map
     make final            # extracted timing at SS and FF
     make views            # hand-off views: Liberty per corner, LEF, netlists, SDC, SPEF, GDS
+    make eco              # repair and route again on the routed database (not yet in the flow)
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
     make check-floorplan check-outline check-clocks check-gray ir   # the project's own layout checks
@@ -111,7 +112,7 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage and
 mutants, the flow through placement, the early sign-off run on the placed database, the
-floorplan and outline rules, and the two netlist simulations. Each stage reruns when the
+floorplan and outline rules with their fault cases, and the two netlist simulations. Each stage reruns when the
 content of its inputs changes. `build/` holds every result and is never committed.
 
 ## Documents
