@@ -22,6 +22,7 @@ GLOBAL := $(PIE_BUILD)/place/pie_global.odb
 PLACE := $(PIE_BUILD)/place/pie_place.odb
 TREE := $(PIE_BUILD)/cts/pie_tree.odb
 RESTITCH := $(PIE_BUILD)/cts/pie_restitch.odb
+REPAIR := $(PIE_BUILD)/cts/pie_repair.odb
 CTS := $(PIE_BUILD)/cts/pie_cts.odb
 GRT := $(PIE_BUILD)/grt/pie_grt.odb
 ROUTED := $(PIE_BUILD)/route/pie_routed.odb
@@ -80,9 +81,16 @@ $(PIE_BUILD)/cts/restitch_inputs.sha: FORCE
 $(RESTITCH): $(TREE) $(PIE_BUILD)/cts/restitch_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/cts/scan_restitch.log flow/scan_restitch.tcl
 
-# Repair at SS and FF after the tree
-$(CTS): $(RESTITCH) $(PIE_BUILD)/cts/repair_inputs.sha
+# Port buffers, tie cells, and repair at SS and FF after the tree
+$(REPAIR): $(RESTITCH) $(PIE_BUILD)/cts/repair_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
+
+$(PIE_BUILD)/cts/scan_hold_inputs.sha: FORCE
+	$(call digest,flow/scan_hold.tcl $(SDC) $(FLOW_COMMON))
+
+# Hold repair under the scan constraints
+$(CTS): $(REPAIR) $(PIE_BUILD)/cts/scan_hold_inputs.sha
+	$(OPENROAD) -log $(PIE_BUILD)/cts/scan_hold.log flow/scan_hold.tcl
 
 # Timing of the repaired tree at SS and FF
 cts-report: $(CTS)

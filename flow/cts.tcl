@@ -78,10 +78,12 @@ detailed_placement
 # roots of all 200 trees, the global router kept dropping the rule one net at a time and
 # starting its overflow iterations again (run grt-2). The builder's own latency balance
 # is off (-no_insertion_delay), because it padded whole branches by up to 120 ps on its
-# estimates, and the balance below works on timed arrivals.
+# estimates, and the balance below works on timed arrivals. Leaf clusters are at most 20
+# sinks across 40 um: with 30 across 60, leaves of 31 flops gave clock-pin slews up to
+# 106 ps at TT against 60 (run signoff-1).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -no_insertion_delay -repair_clock_nets -apply_ndr none
 
 # Port buffers

@@ -1,0 +1,40 @@
+source flow/common.tcl
+
+read_corner_liberties
+read_db $build_dir/cts/pie_repair.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/cts
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Hold in shift
+# The functional constraints leave the scan inputs without a hold check, while in shift
+# each scan input is timed against the mean arrival of the test clock. In run signoff-1
+# scan_in[15] missed hold at the management chain's first flop by 83 ps at SS. Hold is
+# repaired here once more under the scan constraints, alone in its session, since
+# the two modes define different clocks on the same pins.
+set ::clock_tree_built 1
+read_sdc constraints/pie_scan.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc hold_summary {name} {
+  set channel [open $::report_dir/scan_mode_hold.rpt a]
+  foreach corner {slow fast} {
+    puts $channel [format "%-7s %-5s scan-mode hold WNS %8.1f ps" $name $corner \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  close $channel
+}
+file delete -force $report_dir/scan_mode_hold.rpt
+hold_summary before
+repair_timing -hold -hold_margin 0.020 -max_buffer_percent 5
+detailed_placement
+estimate_parasitics -placement
+hold_summary after
+report_checks -path_delay min -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/scan_mode_hold_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/scan_mode_hold_fast.rpt
+write_db $report_dir/pie_cts.odb
