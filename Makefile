@@ -26,12 +26,13 @@ REPAIR := $(PIE_BUILD)/cts/pie_repair.odb
 CTS := $(PIE_BUILD)/cts/pie_cts.odb
 GRT := $(PIE_BUILD)/grt/pie_grt.odb
 ROUTED := $(PIE_BUILD)/route/pie_routed.odb
+ECO := $(PIE_BUILD)/route/pie_eco.odb
 ROUTE := $(PIE_BUILD)/route/pie_final.odb
 GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
 VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all eco model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
+.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -117,8 +118,17 @@ $(ROUTED): $(GRT) $(PIE_BUILD)/route/inputs.sha
 $(PIE_BUILD)/route/fill_inputs.sha: FORCE
 	$(call digest,flow/fill.tcl flow/layout_image.py $(FLOW_COMMON))
 
+$(PIE_BUILD)/route/eco_inputs.sha: FORCE
+	$(call digest,flow/eco.tcl $(SDC) $(FLOW_COMMON))
+
+# Timing and slew repair on the extracted routed database, and a detailed route of the
+# nets that it changed
+$(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
+	@mkdir -p $(PIE_BUILD)/eco
+	$(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
+
 # Fill, the final database, its DEF and picture
-$(ROUTE): $(ROUTED) $(PIE_BUILD)/route/fill_inputs.sha
+$(ROUTE): $(ECO) $(PIE_BUILD)/route/fill_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
 
 $(PIE_BUILD)/final/inputs.sha: FORCE
@@ -152,14 +162,15 @@ $(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 
 views: $(VIEWS)
 
-# Timing and slew repair on the routed database, with its own detailed route; not yet part
-# of the flow. PIE_ECO_REPAIR_ONLY=1 stops before the route.
-eco: $(ROUTED)
-	@mkdir -p $(PIE_BUILD)/eco
-	$(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
+# The ECO's repair alone, on the routed database, without its detailed route: the new
+# nets have no wires, so its figures are optimistic
+eco-trial: $(ROUTED)
+	@mkdir -p $(PIE_BUILD)/eco_trial
+	PIE_ECO_REPAIR_ONLY=1 $(OPENROAD) -log $(PIE_BUILD)/eco_trial/eco.log flow/eco.tcl
 
 cts: $(CTS)
 grt: $(GRT)
+eco: $(ECO)
 route: $(ROUTE)
 gds: $(GDS)
 final: $(FINAL)

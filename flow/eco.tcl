@@ -4,7 +4,9 @@ set start_time [clock seconds]
 read_corner_liberties
 read_db $build_dir/route/pie_routed.odb
 set block [ord::get_db_block]
-set report_dir $build_dir/eco
+# A trial (PIE_ECO_REPAIR_ONLY=1) stops after the repair and keeps its reports apart
+set trial [expr {[info exists ::env(PIE_ECO_REPAIR_ONLY)] && $::env(PIE_ECO_REPAIR_ONLY)}]
+set report_dir $build_dir/[expr {$trial ? "eco_trial" : "eco"}]
 file mkdir $report_dir
 file delete -force {*}[glob -nocomplain $report_dir/*.rpt]
 
@@ -128,11 +130,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  # Hold keeps 5 ps for the step from this extraction to sign-off's own.
+  repair_timing -hold -hold_margin 0.005
   set_case_analysis 0 [get_ports scan_en]
 
   # A trial stops here, with the new nets still unrouted, so its figures are optimistic
-  if {[info exists ::env(PIE_ECO_REPAIR_ONLY)] && $::env(PIE_ECO_REPAIR_ONLY)} {
+  if {$trial} {
     report_state repaired
     exit
   }
@@ -205,6 +208,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   }
 }
 
+# The database is written under the stage's name only when the route is clean, so that a
+# failed ECO never stands as the stage's result.
+if {$markers > 0} {
+  write_db $report_dir/pie_eco_failed.odb
+  fail "$markers router violations after the ECO route, see $drc_report"
+}
 write_db $build_dir/route/pie_eco.odb
 
 extract after
@@ -228,6 +237,3 @@ puts $channel "run time [expr {([clock seconds] - $start_time) / 60}] min"
 close $channel
 tee -file $report_dir/utilization.rpt {report_design_area}
 
-if {$markers > 0} {
-  fail "$markers router violations, see $drc_report"
-}
