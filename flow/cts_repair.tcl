@@ -37,7 +37,9 @@ proc buffer_input_ports {} {
     if {!$logic} {
       continue
     }
-    set name [$bterm getName]
+    # Bus brackets are left out of the new names: the SPEF reader did not match
+    # inport_tap2_desc[3] with the name that the writer gave it (run final-4).
+    set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $master inport_$name]
     set buffered [odb::dbNet_create $block inport_net_$name]
     foreach iterm $loads {
