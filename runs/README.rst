@@ -559,3 +559,83 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - Liberty, LEF, netlists, SDC, SPEF, GDS written
      - this table
+   * - ``cts-8``
+     - 61a1a0e, place-n10-6
+     - clock trees of 20-sink leaves, restitch, port buffers, tie cells, repair
+     - -33.2 at SS (placement estimate)
+     - --
+     - -4.7 at FF (SRAM pin)
+     - --
+     - --
+     - 520 input buffers, 806 tie cells, 5,369 hold buffers
+     - routing.rst
+   * - ``scan-hold-1``
+     - 61a1a0e, cts-8
+     - hold repair under the scan constraints
+     - --
+     - --
+     - shift: -41.9 to +3.5 SS, -28.2 to 0.0 FF
+     - --
+     - --
+     - 27 hold buffers
+     - routing.rst
+   * - ``grt-9``
+     - 61a1a0e, scan-hold-1
+     - global route and repair
+     - -48.3
+     - --
+     - -2.3 at SS
+     - 0
+     - --
+     - --
+     - routing.rst
+   * - ``route-5``
+     - 61a1a0e, grt-9
+     - detailed route, fill
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 35,649 um2 cells, 60%
+     - routing.rst
+   * - ``final-4``
+     - 61a1a0e, route-5, gds-4
+     - extracted timing, GDS of 164 cells
+     - -45.5
+     - -1,632.5
+     - -5.7 SS, -20.5 FF
+     - --
+     - --
+     - 41 slew pins at SS
+     - routing.rst
+   * - ``check-clocks-4``, ``check-gray-4``, ``ir-route-4`` and the other own checks
+     - 0703403, route-5
+     - the project's own checks, 4 threads each
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clocks FAIL (core 468.2 ps, skew 87.3 ps); the rest PASS
+     - routing.rst
+   * - ``views-4``
+     - 0703403, route-5
+     - hand-off views, one session a corner
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Liberty, LEF, netlists, SDC, SPEF, GDS written
+     - this table
+   * - ``signoff-2``
+     - 0703403 configuration, route-5, gds-4
+     - whole sign-off run, both modes, recorded
+     - -45.5
+     - -1,633
+     - -96.1 (scan inputs, nets without parasitics)
+     - --
+     - drc, lvs, routing PASS
+     - SIGNOFF FAIL: power, ir, parasitics, slack, electrical, record; clocks OPEN
+     - routing.rst

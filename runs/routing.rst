@@ -338,3 +338,122 @@ settled figures. Its figures: 97,569 synthesized cells, die 61,589 um2, cell are
 run read the earlier pending list, whose rows did not carry sign-off's keys; the list now
 names every failing item by its key, so that a repeat would read OPEN rather than FAIL if
 nothing else changed. That repeat has not been run.
+
+The fourth pass: the first sign-off run's misses
+-------------------------------------------------
+
+Each change of this pass answers one item of ``signoff-1`` (commit 61a1a0e), and the flow
+was rebuilt from the clock tree on the placement of ``place-n10-6``:
+
+.. code-block:: text
+
+   miss in signoff-1                          change
+   port_buffers, 13 inputs unbuffered         a BUFx4 at every input with a load other than a
+                                              buffer (520 inputs, the descriptor buses among them)
+   slew up to 444 ps on two tie nets          repair_tie_fanout, one tie cell a load
+   setup -58.3 ps, hold -24.6 ps at FF        20 ps margins for setup and hold at the tree stage,
+                                              20 ps for setup at global route
+   scan_in hold -83.2 ps                      a hold repair under the scan constraints, in a
+                                              stage of its own after the functional repair
+   clock-pin slew 106.0 ps at TT              leaf clusters of 20 sinks across 40 um (were 30
+                                              across 60)
+
+``cts-8`` is the tree stage with the smaller clusters. The balance put the core groups at
+441.1 ps at SS and 313.7 ps at FF (427.1 and 300.2 ps in ``cts-6``), with 2,648 delay
+buffers, and the root chains brought the taps' latest pins to 266.5 to 268.2 ps at SS
+against the floor of 270 ps (management 403.9 ps), with 51 root buffers. The restitch left
+13 SI hold endpoints below zero at SS and 446 at FF (1,098 and 8,489 before). The repair
+placed the 520 input buffers and 806 tie cells (244 TIELO, 562 TIEHI), took setup from
+-112.6 to -32.6 ps with the margin counted (one path: a release-time compare into
+``tap_slice[3].u_release.request_held``), and placed 5,369 hold buffers. ``scan-hold-1``,
+the new stage, read the worst hold in shift at -41.9 ps at SS and -28.2 ps at FF before its
+repair and +3.5 and 0.0 ps after, with 27 buffers. Read on the repaired tree database, the
+timing was -33.2 ps of setup at SS and -4.7 ps of hold at FF (a bank SRAM write data pin).
+
+The setup path of ``cts-8`` shows where the miss comes from. The launch flop
+(``u_release_time.base_pair[43]``) is clocked at 427.0 ps with the late derate, the
+capture flop at 366.4 ps with the early one; without the derates the two lie about 23 ps
+apart. Each branch has seven BUFx2 delay buffers of the balance below the fifth level, and
+the 5% derates on the uncommon 230 ps of each branch cost about 40 ps, of which the
+reconvergence credit gives back 31.2 ps. The data path is 773 ps of a 40-bit time compare
+in SLVT cells already. A balance that puts its delay higher in the tree, where branches
+share it, would cut this loss; it is not tried yet.
+
+``grt-9`` reached no overflow; its repair left setup at -48.3 ps (``tap_slice[1].u_release``
+``.due_held[2]``) and hold at -2.3 ps at SS. ``route-5`` routed to no router violations in
+88 minutes (peak 23.6 GB): 1,265,637 um of wire and 1,481,721 vias, 60% utilization
+(35,649 um2 of cells). ``gds-4`` streamed 164 cells with no error. ``final-4`` read:
+
+.. code-block:: text
+
+   core setup, SS   -45.5 ps  u_record_builder.select_first[25]     TNS -1,632.5 ps
+   core hold,  SS   -5.7 ps   bank_slice[6].u_bank.queue_entry[38] SI
+   core hold,  FF   -20.5 ps  bank 6 SRAM write data input 33
+   tap hold,   FF   -8.6 ps   tap 2 buffer SRAM write address input 0
+   max slew         41 pins over the limit at SS, worst 373.9 ps against 320
+
+The tie nets are gone from the slew list. What is left are placement buffers whose routed
+wires are longer than the estimate, the worst a BUFx2 with 10 loads over 35 x 13 um.
+Setup improved by 12.8 ps and the FF hold by 4.1 ps on ``final-3``, but neither is met.
+
+The project's own checks on ``route-5`` (4 threads each, beside the sign-off run):
+
+.. code-block:: text
+
+   check-floorplan  PASS
+   check-outline    PASS  SLVT 7.55% of cells, starting utilization 52.17%
+   check-clocks     FAIL  core 380.9 to 468.2 ps at SS, skew 87.3 ps (limits 350 and 80);
+                          at FF 274.9 to 332.5 ps, skew 57.6 ps; taps 245.3 to 278.2 ps at
+                          SS, skew at most 32.8 ps; management 427.5 to 433.2 ps
+   check-gray       PASS  worst spread 125.8 ps (taps 0 and 1 time of day, SS), worst bit
+                          delay 278.7 ps against 888 ps, 32 buses and corners
+   ir               PASS  2.37% on VDD, 2.11% on VSS against 3%
+   scan-sim-route   PASS  16 chains, 27,555 flops, 4,628 shift cycles, 347 crossing flops take SI
+   reset-sim        PASS  control outputs known in 4,157 samples after every reset
+
+The tap trees now meet their insertion limit with the SRAM pins counted (278.2 ps against
+300; 308.1 ps in ``check-clocks-3``). The core skew fell from 107.0 to 87.3 ps, still over
+80, and the core insertion rose from 439.4 to 468.2 ps, since the smaller clusters add
+leaf buffers and the balance aims at the latest group.
+
+The second whole sign-off run
+-----------------------------
+
+``signoff-2`` is ``signoff run signoff/pie.toml --record`` on ``route-5`` and ``gds-4``, at
+8 cores, beside the own checks. It took 88 minutes and ended with ``SIGNOFF FAIL``: 22
+checks passed, clocks was OPEN (its only miss is on the pending list), and power, ir,
+parasitics, slack, electrical and record failed:
+
+.. code-block:: text
+
+   parasitics  1012 of 117,479 nets with no or partial parasitics, at SS, TT and FF
+   power, ir   the run stopped: the parasitics do not fit the layout (inport_reg_addr[1])
+   slack       setup/func/SS   -45.5 ps, 112 endpoints, TNS -1.633 ns
+               hold/func       -5.7 ps SS (4), -6.3 ps TT (31), -20.5 ps FF (922)
+               hold/scan       -96.1 ps SS, -85.2 ps TT, -78.5 ps FF, scan_in[4] to a bank 6 SI
+               output_hold/scan  -4.2 ps TT, -14.8 ps FF, scan_out[13]
+   electrical  slew            41 pins at SS, 12 at TT, 19 at FF over 320 ps, worst 373.9 ps
+               pending row     port_buffers now passes, so its pending row had to go
+   clocks      slew at TT      111.6 ps against 60 on 97 pins (163 in signoff-1), pending
+   record      16 figures written to runs/signoff.csv; the pending row had to go
+
+The new failures come from one fault of this pass. The input port buffers took their
+names from the ports, brackets and all (``inport_tap2_desc[3]``), and the parasitics
+written for the block do not match such names when they are read back: the 520 port nets
+and the 520 buffered nets went without parasitics (sign-off counted 1,012 nets with no or
+partial parasitics). The same happened in the flow's own
+readers (``final-4``, ``check-clocks-4`` and ``check-gray-4`` each logged the mismatch),
+so their figures leave those nets out; none of their worst paths runs through them. The
+scan-input hold, which ``scan-hold-1`` had repaired to +3.5 ps on the placement estimate,
+reads -96.1 ps here, on nets whose parasitics were dropped; whether the repair holds with
+them is not known until the next run. The flow now names these buffers without brackets
+(``inport_tap2_desc_3_``); this has not been run yet.
+
+What this pass closed: the input port buffers (port_buffers passes), the tie-cell slews,
+the tap insertion (278.2 ps against 300 with the SRAM pins counted) and the record (the
+first run written to runs/signoff.csv, by sign-off itself). The recorded figures are those of
+this run, including a hold slack of -96.1 ps read without the port nets' parasitics; the
+next run will move them, and the record check will then ask for a new ``--record``. The
+smaller leaf clusters did not cure the clock-pin slew at TT: the leaves that break it now
+span at most 9 x 10 um with 12 to 36 loads on a BUFx16f, and the cause is not found yet.
+Setup and the functional hold moved by 12.8 and 4.1 ps, and neither is met.

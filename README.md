@@ -12,19 +12,20 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of run `route-4` (the RTL of bfdfaba): the
+The picture is the routed and filled database of run `route-5` (the RTL of bfdfaba): the
 four tap regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows
 in the centre, the stream pins on the east.
 
-The design is not signed off. Every stage from synthesis to GDS and the hand-off views,
-the project's own checks and the whole sign-off run in both modes ran from an empty build
-folder (runs `place-n10-6` to `signoff-1`). On the extracted block setup misses by 58.3 ps,
-hold by 24.6 ps in functional mode and by 83.2 ps at the scan inputs, the slew limit is
-broken on up to 117 pins and the clock-pin slew on 163, and the core clock tree is 89 ps
-over its insertion limit. Each miss is listed in [signoff/pending](signoff/pending) with
-its figure. An ECO script for the routed database (`make eco`, not yet part of the flow)
-brought setup to -4.9 ps and hold to zero before routing (`eco-trial-1`); its detailed
-route ran out of memory beside the sign-off run (`eco-1`).
+The design is not signed off. The second whole sign-off run (`signoff-2`, on `route-5`)
+ended with SIGNOFF FAIL: on the extracted block setup misses by 45.5 ps, functional hold by
+20.5 ps at FF, 41 pins break the slew limit at SS and 97 clock pins the TT clock-slew
+limit, and the core clock tree is 118 ps over its insertion limit and 7 ps over its skew
+limit. The input buffers added in this pass kept the ports' bus brackets in their names,
+so sign-off read no parasitics on 1,012 nets, and its power and IR runs stopped; the
+flow now names them without brackets, which has not been run yet. Each miss is listed in
+[signoff/pending](signoff/pending) with its figure. The ECO stage on the extracted routed
+database (`make eco`, not yet read by the fill) took setup to -2.0 ps and hold to zero
+before its route (`eco-2`).
 
 ## Targets and results
 
@@ -40,23 +41,23 @@ timing figure here, since the SRAMs have no other views.
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `bench-7` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-6` |
-| Core setup, extracted, SS (estimate) | met | -58.3 ps, TNS -2,058 ps | `final-3` |
-| Hold, extracted, SS and FF (estimate) | met | -16.4 ps and -24.6 ps | `final-3` |
-| Core clock insertion at SS | at most 350 ps | 439.4 ps | `check-clocks-3` |
-| Core clock skew | at most 80 ps | 107.0 ps at SS, 73.4 ps at FF | `check-clocks-3` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 308.1 ps, at most 40.6 ps | `check-clocks-3` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 148.9 ps, 283.7 ps against 888 ps | `check-gray-3` |
+| Core setup, extracted, SS (estimate) | met | -45.5 ps, TNS -1,633 ps | `signoff-2` |
+| Hold, extracted, SS and FF (estimate) | met | -5.7 ps and -20.5 ps | `signoff-2` |
+| Core clock insertion at SS | at most 350 ps | 468.2 ps | `check-clocks-4` |
+| Core clock skew | at most 80 ps | 87.3 ps at SS, 57.6 ps at FF | `check-clocks-4` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 278.2 ps, at most 32.8 ps | `check-clocks-4` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 125.8 ps, 278.7 ps against 888 ps | `check-gray-4` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
-| Starting utilization | 52% | 52.17% | `check-outline-3` |
-| SLVT share | at most 28% of cells | 6.80% after routing | `check-outline-3` |
-| IR drop, own script on the routed block (estimate) | at most 3% | 2.17% VDD, 1.87% VSS | `ir-route-3` |
+| Starting utilization | 52% | 52.17% | `check-outline-4` |
+| SLVT share | at most 28% of cells | 7.55% after routing | `check-outline-4` |
+| IR drop, own script on the routed block (estimate) | at most 3% | 2.37% VDD, 2.11% VSS | `ir-route-4` |
 | Cells | about 50,000 planned | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Global route overflow | none | 0 | `grt-8` |
-| Router violations after detailed route | none | 0 | `route-4` |
-| Die area | | 282.312 x 218.160 um (61,589 um2), 60% utilization after routing | `route-4` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed, slack, clocks, electrical and record failed | `signoff-1` |
-| Power at TT (estimate) | | 184.84 mW | `signoff-1` |
+| Global route overflow | none | 0 | `grt-9` |
+| Router violations after detailed route | none | 0 | `route-5` |
+| Die area | | 282.312 x 218.160 um (61,589 um2), 60% utilization after routing | `signoff-2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; power, ir, parasitics, slack, electrical and record failed; clocks open | `signoff-2` |
+| Power at TT (estimate) | | 184.84 mW (`signoff-2` could not run it) | `signoff-1` |
 
 ## RTL freeze
 
@@ -80,10 +81,13 @@ placement, the early sign-off run on the placed database, the floorplan and outl
 with their fault cases, and the two netlist simulations.
 
 Open, each with its figure in [signoff/pending](signoff/pending): setup, hold and slew on
-the extracted block, which the ECO stage is meant to close; the core tree's insertion and
-skew, and the tap trees' insertion; the clock-pin slew at TT, the scan inputs' hold and
-their missing input buffers; and the first recorded sign-off run, which waits for settled
-figures. The size is about twice the planned
+the extracted block, which the ECO stage is meant to close once the fill reads it; the
+parasitics, power and IR runs that the bracketed buffer names stopped; the core tree's
+insertion and skew; the clock-pin slew at TT, whose cause is not found; and the scan
+inputs' hold, not yet read with parasitics. The first sign-off run is recorded in
+[runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes; its hold figure
+was read without the port nets' parasitics, so the next run must be recorded again. The
+size is about twice the planned
 50,000 cells (see [runs/bank_count.rst](runs/bank_count.rst)).
 
 ## Building
@@ -96,13 +100,15 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make model            # the models' own checks
     make bench            # sign-off's lock, design, bench, coverage and mutants checks on the RTL
     make place            # synthesis, floorplan and placement
-    make cts              # clock trees, balance, scan chains stitched again, repair at SS and FF
+    make cts              # clock trees, balance, scan chains stitched again, input buffers, tie cells,
+                          # repair at SS and FF, hold repair under the scan constraints
     make grt              # global route and repair; fails on overflow
     make route            # detailed route, then fill, the final database and DEF
     make gds              # the GDS, streamed with the platform's layer map
     make final            # extracted timing at SS and FF
     make views            # hand-off views: Liberty per corner, LEF, netlists, SDC, SPEF, GDS
-    make eco              # repair and route again on the routed database (not yet in the flow)
+    make eco              # repair on the extracted routed database and route its nets again (not yet read by the fill)
+    make eco-trial        # the ECO's repair alone, without its route
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
     make check-floorplan check-outline check-clocks check-gray ir   # the project's own layout checks
