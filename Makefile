@@ -122,14 +122,14 @@ $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 	$(call digest,flow/eco.tcl $(SDC) $(FLOW_COMMON))
 
 # Timing and slew repair on the extracted routed database, and a detailed route of the
-# nets that it changed. Not yet part of the flow: the fill reads the detailed route's
-# database until an ECO run has been seen to finish (run eco-1 ended for memory).
+# nets that it changed. It needs about 29 GB and 78 minutes at 8 threads (run eco-2), so
+# nothing large may run beside it.
 $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	@mkdir -p $(PIE_BUILD)/eco
 	$(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
 
 # Fill, the final database, its DEF and picture
-$(ROUTE): $(ROUTED) $(PIE_BUILD)/route/fill_inputs.sha
+$(ROUTE): $(ECO) $(PIE_BUILD)/route/fill_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
 
 $(PIE_BUILD)/final/inputs.sha: FORCE

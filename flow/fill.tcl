@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build_dir/route/pie_routed.odb
+read_db $build_dir/route/pie_eco.odb
 set report_dir $build_dir/route
 
 # Fill
