@@ -639,3 +639,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - drc, lvs, routing PASS
      - SIGNOFF FAIL: power, ir, parasitics, slack, electrical, record; clocks OPEN
      - routing.rst
+   * - ``eco-2``
+     - 0703403 flow/eco.tcl, route-5
+     - ECO repair and detailed route of 2,548 nets, to the end
+     - -40.5 (-2.0 before its route)
+     - --
+     - +2.0 SS, -5.0 FF
+     - --
+     - 0
+     - 1,085 cells added, 4 slew pins; 78 minutes, 29.1 GB
+     - routing.rst

@@ -457,3 +457,32 @@ next run will move them, and the record check will then ask for a new ``--record
 smaller leaf clusters did not cure the clock-pin slew at TT: the leaves that break it now
 span at most 9 x 10 um with 12 to 36 loads on a BUFx16f, and the cause is not found yet.
 Setup and the functional hold moved by 12.8 and 4.1 ps, and neither is met.
+
+The ECO stage run to its end
+----------------------------
+
+``eco-2`` is ``make eco`` on ``route-5``, started when the own checks were done and run
+beside the last 55 minutes of ``signoff-2``, at 8 threads with the highest kill priority.
+It ran to its end in 78 minutes, with a peak of 29.1 GB:
+
+.. code-block:: text
+
+   step                        setup SS   hold SS   hold FF   slew pins (SS)
+   route-5, extracted           -45.5      -5.7      -20.5        41
+   repair, before its route     -2.0       --        0.0          --
+   after its route              -40.5      +2.0      -5.0          4
+
+The repair inserted 6 buffers for slew, resized 97 cells for setup and placed 1,079 hold
+buffers; 2,548 nets were routed again. Pin access took 12.5 minutes and the detailed route
+33.6 minutes (its first iteration 10.5 minutes, up to 27.7 GB), ending with no router
+violation. The four slew pins left are 0.35 ps over. The setup figure after the route is
+on ``tap_slice[1].u_release.due_held[2]``, the path that the repair had brought to -2.0 ps
+with the nets it changed still unrouted, so their wires, which the repair could not see,
+cost about 38 ps; that path has not been read in detail yet. The figures come from the
+platform's extraction rules, on the same readers as ``final-4``, which missed the port
+buffers' nets (see ``signoff-2``).
+
+``eco-1`` had ended for memory at 28.7 GB beside a sign-off run and the own checks; this
+time the sign-off run was in its last checks and the own checks had finished. From commit
+2764bdf on, the fill reads the ECO's database, so ``make`` runs the stage. That flow has
+not been through sign-off yet.

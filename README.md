@@ -24,8 +24,9 @@ limit. The input buffers added in this pass kept the ports' bus brackets in thei
 so sign-off read no parasitics on 1,012 nets, and its power and IR runs stopped; the
 flow now names them without brackets, which has not been run yet. Each miss is listed in
 [signoff/pending](signoff/pending) with its figure. The ECO stage on the extracted routed
-database (`make eco`, not yet read by the fill) took setup to -2.0 ps and hold to zero
-before its route (`eco-2`).
+database (`make eco`) then ran to the end on `route-5` (`eco-2`): hold to +2.0 ps at SS and
+-5.0 ps at FF, slew pins from 41 to 4, but setup only to -40.5 ps, after -2.0 ps before its
+route. The fill now reads the ECO's database; that flow has not been through sign-off yet.
 
 ## Targets and results
 
@@ -81,7 +82,7 @@ placement, the early sign-off run on the placed database, the floorplan and outl
 with their fault cases, and the two netlist simulations.
 
 Open, each with its figure in [signoff/pending](signoff/pending): setup, hold and slew on
-the extracted block, which the ECO stage is meant to close once the fill reads it; the
+the extracted block, which the ECO stage narrows but does not close; the
 parasitics, power and IR runs that the bracketed buffer names stopped; the core tree's
 insertion and skew; the clock-pin slew at TT, whose cause is not found; and the scan
 inputs' hold, not yet read with parasitics. The first sign-off run is recorded in
@@ -103,11 +104,11 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make cts              # clock trees, balance, scan chains stitched again, input buffers, tie cells,
                           # repair at SS and FF, hold repair under the scan constraints
     make grt              # global route and repair; fails on overflow
-    make route            # detailed route, then fill, the final database and DEF
+    make route            # detailed route, the ECO, then fill, the final database and DEF
     make gds              # the GDS, streamed with the platform's layer map
     make final            # extracted timing at SS and FF
     make views            # hand-off views: Liberty per corner, LEF, netlists, SDC, SPEF, GDS
-    make eco              # repair on the extracted routed database and route its nets again (not yet read by the fill)
+    make eco              # repair on the extracted routed database and route its nets again (about 29 GB)
     make eco-trial        # the ECO's repair alone, without its route
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
