@@ -477,8 +477,12 @@ buffers; 2,548 nets were routed again. Pin access took 12.5 minutes and the deta
 33.6 minutes (its first iteration 10.5 minutes, up to 27.7 GB), ending with no router
 violation. The four slew pins left are 0.35 ps over. The setup figure after the route is
 on ``tap_slice[1].u_release.due_held[2]``, the path that the repair had brought to -2.0 ps
-with the nets it changed still unrouted, so their wires, which the repair could not see,
-cost about 38 ps; that path has not been read in detail yet. The figures come from the
+with the nets it changed still unrouted. Read after the route, it starts at
+``tap_slice[1].u_release.advanced``, clocked at 431.3 ps with the late derate, and ends on
+a flop clocked at 347.0 ps with the early one (reconvergence credit 17.6 ps); its 812 ps of
+data path are SLVT gates whose loads are at most 6.8 fF. So the 38 ps between the two
+readings are not plainly in the new wires of the data path, and where they come from is
+not found yet; the repair's own reading of this path was not saved. The figures come from the
 platform's extraction rules, on the same readers as ``final-4``, which missed the port
 buffers' nets (see ``signoff-2``).
 
