@@ -67,6 +67,48 @@ repair_tie_fanout TIELOx1_ASAP7_75t_$primary_vt/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_$primary_vt/H
 global_connect
 
+# Clock gates beside their root buffers
+# The tree stage puts each gate's root buffer at its registers, while the placer left a
+# few gates where their enable logic is. On run route-5 four ICGx1 cells drove 2.6 to
+# 8.6 um of wire to their root buffer, and the one in bank 6 gave 126 ps of slew and
+# 80 ps of delay at SS, so that its registers were clocked about 100 ps after the mean
+# (signoff-2, scan hold at scan_in[4]). Such a gate is moved onto its root buffer and
+# legalised with the repair's own placement; its feed buffer then drives the longer
+# wire.
+proc move_clock_gates {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [lindex $loads 0]
+    lassign [$inst getLocation] x y
+    lassign [$root getLocation] rx ry
+    if {abs($x - $rx) + abs($y - $ry) <= [dbu 2]} {
+      continue
+    }
+    $inst setLocation $rx $ry
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+puts "Repair: [move_clock_gates] clock gates moved onto their root buffers"
+
 # Repair after the tree
 # The constraints are read again so that port budgets follow the tree's latency. Setup
 # and hold are repaired at SS and FF at once. The SI hold checks stand whatever scan_en
@@ -74,9 +116,12 @@ global_connect
 # clock latency before this repair (flow/scan_restitch.tcl), which cut the hold buffers
 # of one tree from 14,142 to 8,627.
 #
-# Both repairs keep a margin of 20 ps. In run signoff-1, repaired here with none, the
-# routed block missed setup by 58 ps at SS and hold by up to 25 ps at FF, mostly on SI
-# pins, where the routed tree's arrivals had moved from the placement estimate.
+# Setup keeps a margin of 20 ps and hold one of 10 ps. In run signoff-1, repaired here
+# with none, the routed block missed setup by 58 ps at SS and hold by up to 25 ps at FF,
+# mostly on SI pins, where the routed tree's arrivals had moved from the placement
+# estimate. The margins are in the Liberty's unit, ps: up to run cts-8 they were written
+# as 0.020, which is 0.02 ps, so that no margin was kept. The ECO stage repairs hold
+# again on the extracted routed block.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -87,7 +132,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 0.020
-repair_timing -hold -hold_margin 0.020 -max_buffer_percent 30
+repair_timing -setup -repair_tns 100 -setup_margin 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 write_db $report_dir/pie_repair.odb

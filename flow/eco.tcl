@@ -128,10 +128,13 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   # stand whatever scan_en is, so the shift paths are repaired as well.
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  # Slew and capacitance keep 5% below the Liberty limits: in run eco-2, repaired to the
+  # limit, four pins came out of the ECO's route 0.35 ps over 320 ps at SS.
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -repair_tns 100 -setup_margin 0
-  # Hold keeps 5 ps for the step from this extraction to sign-off's own.
-  repair_timing -hold -hold_margin 0.005
+  # Hold keeps 5 ps for the step from this extraction to sign-off's own. The margin is
+  # in the Liberty's unit, ps (written as 0.005 up to run eco-2, which kept none).
+  repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports scan_en]
 
   # A trial stops here, with the new nets still unrouted, so its figures are optimistic

@@ -39,8 +39,10 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # in run grt-6 it made no progress in 45 minutes at 5,889 endpoints, so hold is repaired
 # after the tree and the misses left here go to the routed database's ECO.
 # A margin of 20 ps, as at the tree stage, for the step from this estimate to extraction.
+# The margin is in the Liberty's unit, ps (written as 0.020 up to run grt-9, which kept
+# none).
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 0.020
+repair_timing -setup -repair_tns 100 -setup_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

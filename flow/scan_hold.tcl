@@ -29,7 +29,9 @@ proc hold_summary {name} {
 }
 file delete -force $report_dir/scan_mode_hold.rpt
 hold_summary before
-repair_timing -hold -hold_margin 0.020 -max_buffer_percent 5
+# A margin of 20 ps, in the Liberty's unit (written as 0.020 up to run scan-hold-1, which
+# kept none): from this estimate to the routed block, scan_in[4] lost 96 ps (signoff-2).
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 detailed_placement
 estimate_parasitics -placement
 hold_summary after
