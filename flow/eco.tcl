@@ -274,8 +274,9 @@ if {$markers > 0} {
 }
 write_db $build_dir/route/pie_eco.odb
 
-extract after
-report_state after
+# The extracted timing after the ECO is the final stage's (flow/final_report.tcl, with
+# one parasitics read for each corner); reading it here as well took about ten minutes
+# of the 78 in run eco-2.
 
 set added 0
 set resized 0
