@@ -2,13 +2,21 @@ source flow/common.tcl
 
 set start_time [clock seconds]
 read_corner_liberties
-read_db $build_dir/route/pie_routed.odb
-set block [ord::get_db_block]
-# A trial (PIE_ECO_REPAIR_ONLY=1) stops after the repair and keeps its reports apart
+# A trial (PIE_ECO_REPAIR_ONLY=1) stops after the repair and keeps its reports apart.
+# A resumed run (PIE_ECO_RESUME=1) starts from the database that a run of this script
+# left when markers stood after its route, with that run's router report, and goes on
+# with the clean-up passes alone.
 set trial [expr {[info exists ::env(PIE_ECO_REPAIR_ONLY)] && $::env(PIE_ECO_REPAIR_ONLY)}]
+set resume [expr {[info exists ::env(PIE_ECO_RESUME)] && $::env(PIE_ECO_RESUME)}]
 set report_dir $build_dir/[expr {$trial ? "eco_trial" : "eco"}]
 file mkdir $report_dir
-file delete -force {*}[glob -nocomplain $report_dir/*.rpt]
+if {$resume} {
+  read_db $report_dir/pie_eco_failed.odb
+} else {
+  read_db $build_dir/route/pie_routed.odb
+  file delete -force {*}[glob -nocomplain $report_dir/*.rpt]
+}
+set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -146,11 +154,90 @@ proc destroy_wire {net} {
   }
 }
 
+# Detailed route
+# A pin whose access was computed with the old neighbours can be left without an
+# access point (DRT-1231). The wire of its net is removed and the router runs again.
+proc route_detailed {drc_report log_prefix} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log ${log_prefix}_$attempt.log
+    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read [open $route_log]]]
+    if {$pins eq "" || $attempt == 4} {
+      fail "detailed route stopped: $message, see $route_log"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "no net for pin $pin from DRT-1231"
+      }
+      puts "DRT-1231 on $pin, routing [[$iterm getNet] getName] again"
+      destroy_wire [$iterm getNet]
+    }
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
+    set markers [regexp -all {violation type} [read [open $drc_report]]]
+  }
+  return $markers
+}
+
+# Markers that the router's own iterations leave standing lie between nets that it
+# treats as finished. In run eco-3, after a DRT-1231 restart, 742 markers (355 shorts)
+# stood unchanged from the third iteration to the last. Each signal net named in the
+# report loses its wire and the router runs again, at most twice.
+proc route_clean {round {resumed 0}} {
+  set block [ord::get_db_block]
+  set drc_report $::report_dir/route_drc_round$round.rpt
+  if {$resumed} {
+    if {![file exists $drc_report]} {
+      fail "no router report $drc_report to resume from"
+    }
+    set markers [regexp -all {violation type} [read [open $drc_report]]]
+  } else {
+    set markers [route_detailed $drc_report $::report_dir/detailed_route_round$round]
+  }
+  for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
+    set names {}
+    foreach {match list} [regexp -all -inline {srcs:([^\n]*)} [read [open $drc_report]]] {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $list] {
+        dict set names $name 1
+      }
+    }
+    set cleared 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        fail "no net $name from the router's report $drc_report"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      destroy_wire $net
+      incr cleared
+    }
+    puts "ECO round $round, clean-up $pass: $markers markers, $cleared nets routed again"
+    set channel [open $::report_dir/summary.rpt a]
+    puts $channel "round $round: clean-up $pass after $markers router violations, $cleared nets routed again"
+    close $channel
+    file rename -force $drc_report $::report_dir/route_drc_round${round}_before_cleanup$pass.rpt
+    set markers [route_detailed $drc_report $::report_dir/detailed_route_round${round}_cleanup$pass]
+  }
+  return $markers
+}
+
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+if {$resume} {
+  set markers [route_clean 1 1]
+  set repair_rounds 0
+}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extract round$round
   if {$round == 1} {
@@ -231,33 +318,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   puts "ECO round $round: $changed nets to route again"
   global_route -end_incremental -congestion_report_file $report_dir/congestion_round$round.rpt
 
-  # Detailed route
-  # A pin whose access was computed with the old neighbours can be left without an
-  # access point (DRT-1231). The wire of its net is removed and the router runs again.
-  set drc_report $report_dir/route_drc_round$round.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $report_dir/detailed_route_round${round}_$attempt.log
-    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-    if {![catch {tee -file $route_log $command} message]} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read [open $route_log]]]
-    if {$pins eq "" || $attempt == 4} {
-      fail "detailed route stopped: $message, see $route_log"
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        fail "no net for pin $pin from DRT-1231"
-      }
-      puts "DRT-1231 on $pin, routing [[$iterm getNet] getName] again"
-      destroy_wire [$iterm getNet]
-    }
-  }
-  set markers 0
-  if {[file exists $drc_report]} {
-    set markers [regexp -all {violation type} [read [open $drc_report]]]
-  }
+  # Detailed route, and the clean-up passes when markers stay
+  set markers [route_clean $round]
   set channel [open $report_dir/summary.rpt a]
   puts $channel "round $round: $changed nets routed again, router violations $markers"
   close $channel
