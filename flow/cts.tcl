@@ -335,6 +335,41 @@ puts "Clock tree: [llength [dict keys $feeds]] gate feed buffers"
 global_connect
 detailed_placement
 
+# Clock gates back onto their root buffers
+# The legalizer parts each gate from the root buffer put on top of it, and where a gate
+# has no room it can go several um away: in run cts-8 the gate of bank 6 slot 2 drove
+# 8.6 um of wire with an ICGx1, and the balance aimed the whole core tree at its
+# registers (441.1 ps at SS). Each gate more than 2 um from its single root goes onto it
+# and is legalised again.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[lindex $loads 0] getLocation] rx ry
+  if {abs($x - $rx) + abs($y - $ry) > [dbu 2]} {
+    $inst setLocation $rx $ry
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+puts "Clock tree: $moved_gates clock gates moved back onto their root buffers"
+detailed_placement
+
 # Net that a register's clock pin reaches through tree buffers alone
 proc buffered_root {iterm} {
   set net [$iterm getNet]
