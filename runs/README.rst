@@ -649,3 +649,93 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - 0
      - 1,085 cells added, 4 slew pins; 78 minutes, 29.1 GB
      - routing.rst
+   * - ``cts-9``
+     - 779c91a, tree and restitch of cts-8
+     - repair after the tree with margins in ps, 11 clock gates onto their roots
+     - -33.1 at SS (placement estimate)
+     - --
+     - +10.0 margin met
+     - --
+     - --
+     - 520 input buffers, 806 tie cells, 10,357 hold buffers
+     - routing.rst
+   * - ``scan-hold-2``
+     - 779c91a, cts-9
+     - hold repair under the scan constraints, 20 ps margin
+     - --
+     - --
+     - shift: -44.0 to +20.0 SS, -27.4 to +19.1 FF
+     - --
+     - --
+     - 4,771 hold buffers
+     - routing.rst
+   * - ``grt-10``
+     - 779c91a, scan-hold-2
+     - global route and repair
+     - -50.9
+     - -1,722.4
+     - -0.7 SS, -9.1 FF
+     - 0
+     - --
+     - 36,367 um2 cells, 61%
+     - routing.rst
+   * - ``route-6``
+     - 779c91a, grt-10
+     - detailed route
+     - -40.3 (extracted in the ECO)
+     - --
+     - +6.5 SS, -9.4 FF
+     - --
+     - 0
+     - 52 slew pins; 92 minutes, 24.0 GB
+     - routing.rst
+   * - ``tree-gates-1``
+     - 7b10b4c and one tree-stage change, place-n10-6
+     - trial: tree with clock gates back on their roots, restitch, repair (separate folder)
+     - -21.7 at SS (placement estimate)
+     - --
+     - --
+     - --
+     - --
+     - core balance 414.4 ps SS (441.1 in cts-8), 1,906 delay buffers, 9,583 hold buffers
+     - routing.rst
+   * - ``eco-3``
+     - 7b10b4c, route-6
+     - ECO repair, 26 SRAM clock buffers, route of 666 nets: failed on 742 standing markers
+     - -6.7 before its route
+     - --
+     - --
+     - --
+     - 742
+     - 26 clock, 22 slew and 84 hold buffers; 74 minutes, 29.2 GB
+     - routing.rst
+   * - ``eco-3-resume``
+     - 0553f53 flow/eco.tcl, eco-3's database
+     - clean-up pass: 501 nets routed again
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 44 minutes, 25.6 GB
+     - routing.rst
+   * - ``final-5``
+     - 0553f53 flow, eco-3-resume, gds-5 (by hand, see the record)
+     - fill, GDS of 170 cells, extracted timing
+     - -48.6
+     - -1,179.8
+     - +6.4 SS, -7.6 FF
+     - --
+     - --
+     - 16 slew pins at SS
+     - routing.rst
+   * - ``check-clocks-5`` (route-6), ``check-clocks-6``, ``check-gray-5``, ``ir-route-5``, ``check-outline-5`` (final-5)
+     - 0553f53
+     - the project's own checks, 4 threads each
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clocks FAIL (core insertion 463.1 ps; skew 78.9 ps within 80); gray, IR, outline PASS
+     - routing.rst

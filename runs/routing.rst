@@ -490,3 +490,133 @@ buffers' nets (see ``signoff-2``).
 time the sign-off run was in its last checks and the own checks had finished. From commit
 2764bdf on, the fill reads the ECO's database, so ``make`` runs the stage. That flow has
 not been through sign-off yet.
+
+The fifth pass: margins, clock gates and SRAM clock buffers
+-----------------------------------------------------------
+
+This pass rebuilt the block from the repair after the tree (the tree and restitch of
+``cts-8`` stand), on commits 779c91a to 7b10b4c, at 8 threads. Its changes, each from a
+figure of ``signoff-2`` or ``eco-2``:
+
+- repair_timing reads its margins in the Liberty's time unit, ps. The margins written so
+  far (0.020 and 0.005) kept 0.02 and 0.005 ps, that is none, which the repair logs show
+  (scan-hold-1 ended at +0.025 ps on a margin meant to be 20 ps). The margins are now
+  20 ps for setup at the repair and the global route, 10 ps for hold at the repair,
+  20 ps for hold in shift and 5 ps for hold in the ECO.
+- Four clock gates of ``route-5`` drove 2.6 to 8.6 um of wire from an ICGx1 to their root
+  buffer; the one in bank 6 gave 126 ps of slew and 80 ps of delay at SS, so that its
+  registers were clocked about 100 ps after the mean, which is where scan_in[4] missed
+  hold by 96.1 ps in ``signoff-2``. The repair now moves every gate more than 2 um from its
+  single root buffer onto it (11 gates) and legalises them with its own placement. On
+  ``grt-10`` every gate is within 0.7 um of its root.
+- The clock-pin slew at TT was the SRAM clock pins: each takes 25 fF, and the tree hung
+  them on the leaf nets of their units (R9). Tap 2's leaf 23 carried both SRAM write clocks
+  and twenty registers (67 fF), and its far register read 111.6 ps at TT in ``signoff-2``; bank 4's SRAM read
+  92.9 ps on a leaf with eleven registers. The ECO gives each of the 26 SRAM clock pins a
+  buffer of the leaf's own master, fed from the leaf buffer's input and placed beside it.
+- The ECO's repair_design keeps 5% below the slew and capacitance limits (``eco-2`` left
+  four pins 0.35 ps over), and the ECO no longer extracts the block again after its route,
+  since the final stage does (about ten minutes).
+
+.. code-block:: text
+
+   run           stage                       setup SS   hold SS   hold FF   added
+   cts-9         repair after the tree        -33.1      +10.0     +10.0     520 port buffers, 806 ties,
+                 (placement estimate)                                         10,357 hold buffers (5,369 in cts-8)
+   scan-hold-2   hold in shift, 20 ps         --         -44.0 to +20.0 (SS), -27.4 to +19.1 (FF); 4,771 buffers
+   grt-10        global route and repair      -50.9      -0.7      -9.1      overflow 0
+   route-6       detailed route               --         --        --        0 router violations, 1,279,924 um,
+                                                                              1,536,579 vias, 92 minutes, 24.0 GB
+   route-6, extracted in the ECO              -40.3      +6.5      -9.4      52 slew pins
+
+``eco-3`` is the ECO stage on ``route-6`` (commit 7b10b4c). Its repair gave each of the 26
+SRAM clock pins its own buffer, inserted 22 buffers on 17 slew nets, brought setup from
+-37.7 ps to -6.7 ps at SS (before its route, with the changed nets unrouted) and placed 84
+hold buffers; 666 nets were to be routed again. The first detailed route stopped on
+DRT-1231 (no access point at ``bank_slice[7].u_bank.sweep_reach[23]_reg/SE``) 20 minutes
+in, as in ``eco-2``; the stage removed that net's wire and ran the router again, which took
+the markers from 2,663 to 874, 827 and 742, and then held 742 unchanged through iteration
+64 (355 shorts, 288 end-of-line keep-outs, 50 metal spacings, 34 end-of-line spacings, 9
+cut spacings, 6 cut shorts, all over the block). The stage then failed, as written, and
+kept its database as ``pie_eco_failed.odb``; 74 minutes, 29.2 GB.
+
+The stage now clears the wires of every signal net that the router's report names and
+routes again, at most twice (commit 0553f53). ``eco-3-resume`` runs that clean-up on the
+failed database (``PIE_ECO_RESUME=1``): 501 nets lost their wires, and the router's first
+two iterations read 3,605 and about 1,040 markers.
+
+The clean-up's router ran its pin access and all its iterations again (31 minutes for the
+route, 44 for the resumed run, 25.6 GB) and ended with no marker: 3,605, about 1,040, 7
+and 0. The clean ECO database was written at 15:30. The fill (``route-6-fill``), the GDS
+(``gds-5``: 170 cells, no errors) and the extracted final report (``final-5``) then ran by
+hand, with the stages' own commands, because the tree-stage change below had been
+committed a minute before and make would have started again from the tree (it did, and
+was stopped before the tree stage wrote anything):
+
+.. code-block:: text
+
+   run        setup SS          TNS SS       hold SS   hold FF                 slew pins SS
+   final-4    -45.5             -1,632.5     -5.7      -20.5                   41, worst 373.9 ps
+   final-5    -48.6             -1,179.8     +6.4      -7.6 (bank 8 SRAM       16, worst 339.5 ps
+              (tap 1 due_held)                          wd_in[102])             (A2 pins of one
+                                                                                group, _1150xx_)
+
+The ECO's repair again read far better before its route (-6.7 ps) than the extraction
+after it (-48.6 ps), on the same endpoint as in ``eco-2``, ``tap_slice[1].u_release.due_held[2]``;
+the cause is still not found. The sixteen slew pins are new: they were not among the 17
+nets that the ECO's repair_design buffered, so they come from the clean-up's new wires
+or from nets that the repair changed; not yet traced. Hold at SS is met for the first
+time on the extracted block; at FF one SRAM write-data pin misses by 7.6 ps.
+
+The own clock check on ``route-6`` before the ECO (``check-clocks-5``, 4 threads) read the
+core tree's skew as 78.9 ps at SS (87.3 in ``check-clocks-4``) and 54.1 ps at FF, both within
+80 ps, with insertion from 384.2 to 463.1 ps at SS, still 113 ps over 350; the tap trees
+stay within 290.3 ps and 37.6 ps. On the final database
+(4 threads each): ``check-clocks-6`` FAIL on the core insertion alone (384.2 to 463.1 ps at SS,
+skew 78.9 ps at SS and 54.2 ps at FF, SRAM pins counted; taps at most 287.3 ps and 35.7
+ps); ``check-gray-5`` PASS (spread at most 120.1 ps, bit delay at most 278.2 ps against
+888 ps); ``ir-route-5`` PASS (2.66% on VDD, 2.10% on VSS against 3%); ``check-outline-5``
+PASS (SLVT 7.28% of the standard cells, starting utilization 52.17%). The scan shift
+simulation, the reset simulation, the floorplan rules and the hand-off views were not run
+on this build. The core skew now meets its limit on the own check, so its pending row is
+gone; the insertion row stays.
+
+No whole sign-off run was made on this database in this session: it was ready at 15:41,
+and a whole run takes about 88 minutes. So the parasitics, power and IR runs that the
+port buffers' names stopped in ``signoff-2``, the SRAM clock buffers' effect on the TT
+clock-pin slew and the shift-mode hold at the scan inputs are all still to be read by
+sign-off; the figures in signoff/pending stay those of ``signoff-2``, with this pass's own
+figures beside them.
+
+The core tree's balance target: a trial
+---------------------------------------
+
+The balance of ``cts-8`` aimed every core group at the latest one, 441.1 ps at SS, and that
+latest group was the registers behind bank 6's stray clock gate (sub_queue 0, slot 2),
+already 8.6 um from its root buffer at the tree stage. So one gate set the insertion of the
+whole core tree, and with it the length of the delay chains that carry most of the setup
+loss (5% derate on each).
+
+``tree-gates-1`` is a trial of the tree stage in a separate checkout and build folder
+(commit 7b10b4c with one change to the tree stage, 4 threads, the placement of
+``place-n10-6``): after the gate trees are legalised, every gate more than 2 um from its
+single root buffer goes onto it and is legalised again (11 gates), before the macro pins
+are hung and the tree is balanced. Its restitch and repair ran after it in the same folder:
+
+.. code-block:: text
+
+                                      cts-8 / cts-9     tree-gates-1
+   core balance target, SS / FF       441.1 / 313.7     414.4 / 308.5 ps
+   delay buffers for balance          2,648             1,906
+   SI hold below 0 after restitch     13 SS, 446 FF     7 SS, 236 FF
+   repair: setup at SS                -33.1 ps          -21.7 ps
+   repair: hold buffers (10 ps)       10,357            9,583
+
+The latest group is now bank 6's sub_queue 1, slot 1. Its gates hang on
+``clkgate_feed_12``, a BUFx24 that drives 15 pins (six gates, the descriptor gate and
+eight delay chains), fed from the level-2 net ``clkbuf_2_2_1_core_clk`` (9 loads, 61 fF,
+75 ps to the feed's output at SS in ``signoff-2``). That net, and the trunk from the core
+clock's port buffer to the tree's root (``clkbuf_0_core_clk`` switches 68 ps after the port
+buffer at SS, with 109 ps of slew at its input at TT), are the next places to take
+insertion from; 414.4 ps is still 64 ps over the limit of 350. The tree-stage change is
+committed (fd5cbc5); it has not been through routing.

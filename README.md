@@ -12,21 +12,21 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of run `route-5` (the RTL of bfdfaba): the
-four tap regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows
-in the centre, the stream pins on the east.
+The picture is the routed and filled database of this pass (`route-6` with the ECO of
+`eco-3`, RTL of bfdfaba): the four tap regions with their facing buffer SRAMs on the west,
+the ten bank SRAMs in two rows in the centre, the stream pins on the east.
 
-The design is not signed off. The second whole sign-off run (`signoff-2`, on `route-5`)
-ended with SIGNOFF FAIL: on the extracted block setup misses by 45.5 ps, functional hold by
-20.5 ps at FF, 41 pins break the slew limit at SS and 97 clock pins the TT clock-slew
-limit, and the core clock tree is 118 ps over its insertion limit and 7 ps over its skew
-limit. The input buffers added in this pass kept the ports' bus brackets in their names,
-so sign-off read no parasitics on 1,012 nets, and its power and IR runs stopped; the
-flow now names them without brackets, which has not been run yet. Each miss is listed in
-[signoff/pending](signoff/pending) with its figure. The ECO stage on the extracted routed
-database (`make eco`) then ran to the end on `route-5` (`eco-2`): hold to +2.0 ps at SS and
--5.0 ps at FF, slew pins from 41 to 4, but setup only to -40.5 ps, after -2.0 ps before its
-route. The fill now reads the ECO's database; that flow has not been through sign-off yet.
+The design is not signed off. The last whole sign-off run (`signoff-2`, on `route-5`) ended
+with SIGNOFF FAIL, and each of its misses is in [signoff/pending](signoff/pending) with its
+figure. This pass found and fixed in the flow the causes of three of them: the port
+buffers' bracketed names (parasitics, power and IR runs), the clock gates left several um
+from their root buffers (scan-input hold, and the core tree's balance target), and the SRAM
+clock pins on register leaves (clock-pin slew at TT); it also found that the repair
+margins, written in ns, were 0.02 ps. On the rebuilt block the flow's own extraction reads
+setup -48.6 ps and hold +6.4 ps at SS and -7.6 ps at FF (`final-5`), and the own clock
+check reads the core skew within 80 ps (`check-clocks-6`). No whole sign-off run has read
+this build yet. The setup miss and the core tree's insertion (463 ps against 350) remain
+the main open items.
 
 ## Targets and results
 
@@ -42,20 +42,20 @@ timing figure here, since the SRAMs have no other views.
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `bench-7` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-6` |
-| Core setup, extracted, SS (estimate) | met | -45.5 ps, TNS -1,633 ps | `signoff-2` |
-| Hold, extracted, SS and FF (estimate) | met | -5.7 ps and -20.5 ps | `signoff-2` |
-| Core clock insertion at SS | at most 350 ps | 468.2 ps | `check-clocks-4` |
-| Core clock skew | at most 80 ps | 87.3 ps at SS, 57.6 ps at FF | `check-clocks-4` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 278.2 ps, at most 32.8 ps | `check-clocks-4` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 125.8 ps, 278.7 ps against 888 ps | `check-gray-4` |
+| Core setup, extracted, SS (estimate) | met | -45.5 ps, TNS -1,633 ps (sign-off); -48.6 ps, TNS -1,180 ps (flow's extraction) | `signoff-2`; `final-5` |
+| Hold, extracted, SS and FF (estimate) | met | -5.7 ps and -20.5 ps (sign-off); +6.4 ps and -7.6 ps (flow's extraction) | `signoff-2`; `final-5` |
+| Core clock insertion at SS | at most 350 ps | 463.1 ps | `check-clocks-6` |
+| Core clock skew | at most 80 ps | 78.9 ps at SS, 54.2 ps at FF | `check-clocks-6` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 287.3 ps, at most 35.7 ps | `check-clocks-6` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 120.1 ps, 278.2 ps against 888 ps | `check-gray-5` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
-| Starting utilization | 52% | 52.17% | `check-outline-4` |
-| SLVT share | at most 28% of cells | 7.55% after routing | `check-outline-4` |
-| IR drop, own script on the routed block (estimate) | at most 3% | 2.37% VDD, 2.11% VSS | `ir-route-4` |
+| Starting utilization | 52% | 52.17% | `check-outline-5` |
+| SLVT share | at most 28% of cells | 7.28% after routing | `check-outline-5` |
+| IR drop, own script on the routed block (estimate) | at most 3% | 2.66% VDD, 2.10% VSS | `ir-route-5` |
 | Cells | about 50,000 planned | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Global route overflow | none | 0 | `grt-9` |
-| Router violations after detailed route | none | 0 | `route-5` |
+| Global route overflow | none | 0 | `grt-10` |
+| Router violations after detailed route | none | 0, and 0 after the ECO's clean-up | `route-6`, `eco-3` |
 | Die area | | 282.312 x 218.160 um (61,589 um2), 60% utilization after routing | `signoff-2` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; power, ir, parasitics, slack, electrical and record failed; clocks open | `signoff-2` |
 | Power at TT (estimate) | | 184.84 mW (`signoff-2` could not run it) | `signoff-1` |
@@ -82,14 +82,15 @@ placement, the early sign-off run on the placed database, the floorplan and outl
 with their fault cases, and the two netlist simulations.
 
 Open, each with its figure in [signoff/pending](signoff/pending): setup, hold and slew on
-the extracted block, which the ECO stage narrows but does not close; the
-parasitics, power and IR runs that the bracketed buffer names stopped; the core tree's
-insertion and skew; the clock-pin slew at TT, whose cause is not found; and the scan
-inputs' hold, not yet read with parasitics. The first sign-off run is recorded in
+the extracted block, which the ECO stage narrows but does not close; the core tree's
+insertion (its skew, 78.9 ps at SS in `check-clocks-6`, is now within 80 ps and left the
+list); and three items whose causes
+this pass fixed in the flow but which no sign-off run has read yet: the parasitics, power
+and IR runs that the bracketed buffer names stopped, the clock-pin slew at TT, and the
+scan inputs' hold. The last recorded sign-off run is `signoff-2`, in
 [runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes; its hold figure
 was read without the port nets' parasitics, so the next run must be recorded again. The
-size is about twice the planned
-50,000 cells (see [runs/bank_count.rst](runs/bank_count.rst)).
+size is about twice the planned 50,000 cells (see the runs record Bank count).
 
 ## Building
 
