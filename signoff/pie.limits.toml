@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 50,000 cells, since synthesis settings alone move the count by half
+# Planned cells, corrected at ten banks to the first synthesis of the whole RTL
+# (about 97,600); the size check allows half as much again
 cells = 100000
 
 [limits]
@@ -75,3 +76,10 @@ min = 2.656
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 10
+
+# Outline of the frozen RTL at 52% starting utilization and 1.3:1
+# (die 282.312 x 218.160 um), within about 1.5% either way
+[[goal]]
+figure = "die_area_um2"
+min = 60700
+max = 62500
