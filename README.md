@@ -52,7 +52,7 @@ timing figure here, since the SRAMs have no other views.
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 7.28% after routing | `check-outline-5` |
 | IR drop, own script on the routed block (estimate) | at most 3% | 2.66% VDD, 2.10% VSS | `ir-route-5` |
-| Cells | about 50,000 planned | 97,587 synthesized | `place-n10-6` |
+| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
 | Global route overflow | none | 0 | `grt-10` |
 | Router violations after detailed route | none | 0, and 0 after the ECO's clean-up | `route-6`, `eco-3` |
