@@ -41,35 +41,132 @@ if {[llength $macro_clock_pins] != $expected} {
   fail "expected $expected macro clock pins (one on each bank SRAM, two on each tap SRAM), found [llength $macro_clock_pins]"
 }
 
-# Clock gates
-# Each gate goes to the centroid of the registers that it clocks, which is where its own
-# tree starts. Left beside their enable logic, gates sat up to 90 um from that point.
-foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} {
-    continue
+# Groups of at most size points, by halving along the longer side
+proc split_points {points size} {
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
   }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lsort -integer -index [expr {$width > $height ? 1 : 2}] $points]
+  set groups [expr {int(ceil($count / double($size)))}]
+  set left [expr {int(round($count * ($groups / 2) / double($groups)))}]
+  return [concat [split_points [lrange $ordered 0 [expr {$left - 1}]] $size] \
+    [split_points [lrange $ordered $left end] $size]]
+}
+
+proc place_at_centre {inst points} {
   set sum_x 0
   set sum_y 0
-  set count 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $points] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $points] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Leaf drivers
+# Most registers sit behind a clock gate of about 114 registers. With one gate each, the
+# gated registers came two stages below the free ones (feed, gate, root and leaf buffer
+# against one leaf buffer), and the balance padded every other group up to them (run
+# cts-9). Every register now hangs on a leaf driver of at most 20 registers, grouped by
+# location: a clone of its gate, or for a free register a buffer. The tree builder sees
+# only the clones' clock pins. The free leaf buffers join the builder's leaf nets after
+# the tree, beside the clones, so that every register of a domain sits at the same depth.
+# The clones are ICGx4 in SLVT, like the tree's buffers, and the gate's first clone is
+# the gate itself.
+set leaf_size 20
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gate_nets {}
+set clone_count 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$gated eq "NULL" || $clock eq "NULL"} {
+    continue
+  }
+  dict set gate_nets [$clock getName] 1
+  set points {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      lappend points [list $iterm $x $y]
     }
   }
-  if {$count > 0} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-      [expr {$sum_y / $count - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+  $inst swapMaster $gate_master
+  set index 0
+  foreach group [split_points $points $leaf_size] {
+    if {$index == 0} {
+      set clone $inst
+    } else {
+      set clone [odb::dbInst_create $block $gate_master [$inst getName]_clone$index]
+      foreach pin_name {CLK ENA SE} {
+        set input [[$inst findITerm $pin_name] getNet]
+        if {$input ne "NULL"} {
+          [$clone findITerm $pin_name] connect $input
+        }
+      }
+      set net [odb::dbNet_create $block [$gated getName]_clone$index]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach point $group {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+      incr clone_count
+    }
+    place_at_centre $clone $group
+    incr index
   }
 }
+puts "Clock tree: [llength $gates] clock gates, $clone_count clones added"
+
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set free_leaves {}
+dict for {clock_name -} $gate_nets {
+  set clock [$block findNet $clock_name]
+  set points {}
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isInputSignal] && ![string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+  }
+  foreach group [split_points $points $leaf_size] {
+    if {![llength $group]} {
+      continue
+    }
+    set index [llength $free_leaves]
+    set leaf [odb::dbInst_create $block $leaf_master clkleaf_$index]
+    set net [odb::dbNet_create $block clkleaf_net_$index]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach point $group {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $net
+    }
+    place_at_centre $leaf $group
+    lappend free_leaves [list $leaf $clock_name]
+  }
+}
+puts "Clock tree: [llength $free_leaves] leaf buffers for free registers"
+global_connect
 detailed_placement
 
 # Tree
@@ -78,13 +175,23 @@ detailed_placement
 # roots of all 200 trees, the global router kept dropping the rule one net at a time and
 # starting its overflow iterations again (run grt-2). The builder's own latency balance
 # is off (-no_insertion_delay), because it padded whole branches by up to 120 ps on its
-# estimates, and the balance below works on timed arrivals. Leaf clusters are at most 20
-# sinks across 40 um: with 30 across 60, leaves of 31 flops gave clock-pin slews up to
-# 106 ps at TT against 60 (run signoff-1).
+# estimates, and the balance below works on timed arrivals. Only the clock pins' nets are
+# listed, so the builder leaves the clones' and leaf buffers' nets alone. A leaf buffer
+# takes 10 sinks across 40 um. In the core tree each sink is a clone that drives 20
+# registers, and with 20 clones a leaf net reached 70 ps at SS (trial tree-clones-1).
+# In the tap trees the sinks are registers, and leaves of 31 registers across 60 um gave
+# clock-pin slews up to 106 ps at TT against 60 (run signoff-1).
+set root_nets {}
+foreach clock [all_clocks] {
+  set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend root_nets [[$bterm getNet] getName]
+  }
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -no_insertion_delay -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 \
+  -no_insertion_delay -repair_clock_nets -apply_ndr none -clk_nets $root_nets
 
 # Port buffers
 # The constraints drive every input with a BUFx2, which took 80 to 100 ps to drive the
@@ -116,258 +223,47 @@ foreach clock [all_clocks] {
   $buffer setPlacementStatus PLACED
 }
 
-# Loads below a net through buffers, with the buffers passed
-proc tree_below {net} {
-  set sinks {}
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match "BUF*" $name] || [string match "INV*" $name]} {
-      lappend buffers $inst
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lassign [tree_below [$output getNet]] below_sinks below_buffers
-        lappend sinks {*}$below_sinks
-        lappend buffers {*}$below_buffers
-      }
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return [list $sinks $buffers]
-}
+# Core trunk
+# The core clock pin lies on the west edge, 139 um from the root of the core tree in the
+# middle of the block, and that wire took 56 ps at SS on the placement estimate (run
+# tree-clones-1). It is routed at five times the minimum width, the next step of the
+# layers' width tables, which cuts its resistance to a fifth.
+create_ndr -name clock_trunk -spacing {M4:M7 0.072} -width {M4:M5 0.12 M6:M7 0.16}
+assign_ndr -ndr clock_trunk -net clkport_net_core_clk
 
-# Gate trees
-# The builder gave each gate three levels of buffers over a strip that is often 80 um
-# tall. Each gate gets a root buffer beside it instead, and one leaf buffer for every
-# group of about 24 registers, grouped by location. The root is put on top of the gate
-# for the legalizer to part them, because a gate against a macro edge has no room on
-# one side, and a root put there went 38 um away.
-set leaf_size 24
-set gate_count 0
+# Free leaf buffers onto the tree
+# Each joins the leaf net of the nearest clone of its own clock.
+set clones_by_clock {}
 foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  lassign [tree_below $gated] sinks buffers
-  foreach iterm $sinks {
-    $iterm disconnect
-  }
-  foreach buffer $buffers {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-  }
-  if {![llength $sinks]} {
-    continue
-  }
-
-  set points {}
-  set x_min 1e12
-  set x_max -1e12
-  set y_min 1e12
-  set y_max -1e12
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-    set x_min [expr {min($x_min, $x)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set y_max [expr {max($y_max, $y)}]
-  }
-  set groups [expr {max(1, int(ceil([llength $points] / double($leaf_size))))}]
-
-  # Groups by k-means, seeded evenly along the longer side
-  set axis [expr {($x_max - $x_min) > ($y_max - $y_min) ? 1 : 2}]
-  set ordered [lsort -real -index $axis $points]
-  set centres {}
-  for {set k 0} {$k < $groups} {incr k} {
-    set seed [lindex $ordered [expr {int(($k + 0.5) * [llength $ordered] / $groups)}]]
-    lappend centres [lrange $seed 1 2]
-  }
-  for {set pass 0} {$pass < 10} {incr pass} {
-    set members [lrepeat $groups {}]
-    foreach point $points {
-      lassign $point iterm x y
-      set best 0
-      set best_distance 1e18
-      for {set k 0} {$k < $groups} {incr k} {
-        lassign [lindex $centres $k] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    set centres {}
-    for {set k 0} {$k < $groups} {incr k} {
-      set sum_x 0.0
-      set sum_y 0.0
-      set group [lindex $members $k]
-      foreach point $group {
-        set sum_x [expr {$sum_x + [lindex $point 1]}]
-        set sum_y [expr {$sum_y + [lindex $point 2]}]
-      }
-      set size [expr {max(1, [llength $group])}]
-      lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
-    }
-  }
-
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] \
-    clkgate_root_$gate_count]
-  set root_net [odb::dbNet_create $block clkgate_net_$gate_count]
-  $root_net setSigType CLOCK
-  [$root findITerm A] connect $gated
-  [$root findITerm Y] connect $root_net
-  lassign [$inst getLocation] x y
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
-  for {set k 0} {$k < $groups} {incr k} {
-    set group [lindex $members $k]
-    if {![llength $group]} {
-      continue
-    }
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
-      clkgate_leaf_${gate_count}_$k]
-    set leaf_net [odb::dbNet_create $block clkgate_net_${gate_count}_$k]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $root_net
-    [$leaf findITerm Y] connect $leaf_net
-    lassign [lindex $centres $k] x y
-    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
-    $leaf setPlacementStatus PLACED
-    foreach point $group {
-      [lindex $point 0] connect $leaf_net
-    }
-  }
-  incr gate_count
-}
-puts "Clock tree: $gate_count gate trees rebuilt"
-
-# Gate feeds
-# A gate, its root and its leaf buffers come after the level where the registers' leaf
-# buffers sit, so the gated registers are the latest pins of the tree. The gates are
-# taken off the builder's leaf buffers and fed by buffers of their own from three levels
-# further up, one feed for the gates below each branch of the level above the leaves.
-set feed_levels 3
-set feeds {}
-foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set below $net
-  for {set level 0} {$level < $feed_levels} {incr level} {
-    set driver [balance_driver $net]
-    if {$driver eq "" || ![string match "clkbuf*" [[$driver getInst] getName]]} {
-      break
-    }
-    set above [[[$driver getInst] findITerm A] getNet]
-    set above_driver [balance_driver $above]
-    if {$above_driver eq "" || ![string match "clkbuf*" [[$above_driver getInst] getName]]} {
-      break
-    }
-    if {$level == 0} {
-      set below $above
-    }
-    set net $above
-  }
-  dict lappend feeds [list [$net getName] [$below getName]] $inst
-}
-set feed_count 0
-dict for {key gates} $feeds {
-  set net_name [lindex $key 0]
-  set sum_x 0
-  set sum_y 0
-  foreach inst $gates {
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] \
-    clkgate_feed_$feed_count]
-  set feed_net [odb::dbNet_create $block clkgate_feed_net_$feed_count]
-  $feed_net setSigType CLOCK
-  [$feed findITerm A] connect [$block findNet $net_name]
-  [$feed findITerm Y] connect $feed_net
-  $feed setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
-  $feed setPlacementStatus PLACED
-  foreach inst $gates {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
     set clock_pin [$inst findITerm CLK]
-    set old [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $feed_net
-
-    # Builder leaf buffers left without loads
-    while {$old ne "NULL" && [$old getName] ne $net_name} {
-      set loads 0
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      set driver [balance_driver $old]
-      if {$loads > 0 || $driver eq ""} {
-        break
-      }
-      set buffer [$driver getInst]
-      set next [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old
-      set old $next
+    if {[$clock_pin getNet] ne "NULL"} {
+      lassign [$clock_pin getAvgXY] found x y
+      dict lappend clones_by_clock [clock_root $clock_pin] [list [$clock_pin getNet] $x $y]
     }
   }
-  incr feed_count
 }
-puts "Clock tree: [llength [dict keys $feeds]] gate feed buffers"
+foreach entry $free_leaves {
+  lassign $entry leaf clock_name
+  set bterms [[$block findNet $clock_name] getBTerms]
+  if {![llength $bterms]} {
+    fail "leaf buffer [$leaf getName] has no clock port on $clock_name"
+  }
+  set port [[lindex $bterms 0] getName]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set best ""
+  set best_distance 0
+  foreach clone [dict get $clones_by_clock $port] {
+    lassign $clone net x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$leaf findITerm A] connect $best
+}
 global_connect
-detailed_placement
-
-# Clock gates back onto their root buffers
-# The legalizer parts each gate from the root buffer put on top of it, and where a gate
-# has no room it can go several um away: in run cts-8 the gate of bank 6 slot 2 drove
-# 8.6 um of wire with an ICGx1, and the balance aimed the whole core tree at its
-# registers (441.1 ps at SS). Each gate more than 2 um from its single root goes onto it
-# and is legalised again.
-set moved_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] != 1} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lassign [[lindex $loads 0] getLocation] rx ry
-  if {abs($x - $rx) + abs($y - $ry) > [dbu 2]} {
-    $inst setLocation $rx $ry
-    $inst setPlacementStatus PLACED
-    incr moved_gates
-  }
-}
-puts "Clock tree: $moved_gates clock gates moved back onto their root buffers"
 detailed_placement
 
 # Net that a register's clock pin reaches through tree buffers alone
@@ -406,8 +302,10 @@ foreach inst [$block getInsts] {
   lappend leaf_pins [list [$inst getName] [[buffered_root $clock_pin] getName] $clock_pin]
 }
 
-# Each macro clock pin joins the leaf net of the nearest register of its own slice (tap
-# or bank) that the same clock net drives through buffers alone.
+# Each macro clock pin gets a leaf buffer of its own beside the leaf buffer of the
+# nearest register of its own slice (tap or bank) that the same clock net drives through
+# buffers alone, fed from the same net. Hung on that register's leaf net, a pin of 25 fF
+# slowed the leaf's edges to 60 ps and more at TT (run signoff-2).
 set report [open $report_dir/macro_clock_pins.rpt w]
 foreach entry $macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -431,12 +329,23 @@ foreach entry $macro_clock_pins {
   if {$best eq ""} {
     fail "no register of $unit on $net_name for the clock pin $pin_name of $inst_name"
   }
-  set leaf_net [$best getNet]
-  [$inst findITerm $pin_name] connect $leaf_net
+  set leaf [[balance_driver [$best getNet]] getInst]
+  set name [string map {[ _ ] _ \\ {} . _} $inst_name]_$pin_name
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkmacro_$name]
+  set net [odb::dbNet_create $block clkmacro_net_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin_name] connect $net
+  lassign [$leaf getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts $report [format "%-50s %-5s %-28s %7.1f um from [[$best getInst] getName]" \
-    $inst_name $pin_name [$leaf_net getName] [um $best_distance]]
+    $inst_name $pin_name [[[$leaf findITerm A] getNet] getName] [um $best_distance]]
 }
 close $report
+global_connect
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

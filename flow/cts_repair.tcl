@@ -67,48 +67,6 @@ repair_tie_fanout TIELOx1_ASAP7_75t_$primary_vt/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_$primary_vt/H
 global_connect
 
-# Clock gates beside their root buffers
-# The tree stage puts each gate's root buffer at its registers, while the placer left a
-# few gates where their enable logic is. On run route-5 four ICGx1 cells drove 2.6 to
-# 8.6 um of wire to their root buffer, and the one in bank 6 gave 126 ps of slew and
-# 80 ps of delay at SS, so that its registers were clocked about 100 ps after the mean
-# (signoff-2, scan hold at scan_in[4]). Such a gate is moved onto its root buffer and
-# legalised with the repair's own placement; its feed buffer then drives the longer
-# wire.
-proc move_clock_gates {} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set root [lindex $loads 0]
-    lassign [$inst getLocation] x y
-    lassign [$root getLocation] rx ry
-    if {abs($x - $rx) + abs($y - $ry) <= [dbu 2]} {
-      continue
-    }
-    $inst setLocation $rx $ry
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
-  return $moved
-}
-puts "Repair: [move_clock_gates] clock gates moved onto their root buffers"
-
 # Repair after the tree
 # The constraints are read again so that port budgets follow the tree's latency. Setup
 # and hold are repaired at SS and FF at once. The SI hold checks stand whatever scan_en

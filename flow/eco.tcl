@@ -96,57 +96,6 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-# SRAM clock pins on buffers of their own
-# The tree stage hangs each SRAM clock pin on a leaf net of its unit (R9). An SRAM clock
-# pin takes 25 fF, so a leaf with one or two of them and twenty registers gave the
-# registers at its far end 110 ps of clock slew at TT (tap 2 leaf 23 in signoff-2, against
-# 60 ps), and an SRAM 93 ps (bank 4). Each such pin gets a buffer of the leaf's own master,
-# fed from the leaf buffer's input and placed beside it, so that the SRAM keeps the
-# leaf's latency and the leaf keeps only registers. The new buffers are left free for the
-# ECO's legalisation, and their nets are routed with the ECO's other changes.
-proc split_macro_clock_pins {} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pin_name {clk wclk rclk} {
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set leaf_net [$iterm getNet]
-      if {[llength [$leaf_net getITerms]] <= 2} {
-        continue
-      }
-      set driver ""
-      foreach other [$leaf_net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        fail "SRAM clock pin $pin_name of [$inst getName] is not on a buffered leaf"
-      }
-      set feed [[$driver findITerm A] getNet]
-      set name [string map {[ _ ] _ \\ {} . _} [$inst getName]]_$pin_name
-      set buffer [odb::dbInst_create $block [$driver getMaster] clkmacro_$name]
-      set net [odb::dbNet_create $block clkmacro_net_$name]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $iterm disconnect
-      $iterm connect $net
-      lassign [$driver getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr split
-    }
-  }
-  return $split
-}
-
 proc destroy_wire {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -261,10 +210,6 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     }
   }
 
-  if {$round == 1} {
-    puts "ECO: [split_macro_clock_pins] SRAM clock pins on buffers of their own"
-  }
-
   # Repair on the extracted parasitics
   # No estimate is loaded, so the EST-0027 warnings are expected. The SI hold checks
   # stand whatever scan_en is, so the shift paths are repaired as well.
@@ -278,6 +223,13 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   # in the Liberty's unit, ps (written as 0.005 up to run eco-2, which kept none).
   repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports scan_en]
+
+  # Worst setup paths with their clock trees, as the repair reads them
+  # In runs eco-2 and eco-3 the repair read -2.0 and -6.7 ps, and the extraction after
+  # the route -40.5 and -48.6 ps on the same endpoint. The final stage writes the same
+  # report on the routed block for the comparison.
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $report_dir/paths_setup_repaired_round$round.rpt
 
   # A trial stops here, with the new nets still unrouted, so its figures are optimistic
   if {$trial} {
