@@ -81,10 +81,12 @@ global_connect
 # as 0.020, which is 0.02 ps, so that no margin was kept. The ECO stage repairs hold
 # again on the extracted routed block.
 set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# The port budgets count from the register nearest the mean clock arrival, picked when
+# the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
+read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -4,12 +4,12 @@ read_corner_liberties
 read_db $build_dir/cts/pie_cts.odb
 set report_dir $build_dir/cts
 set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_sdc $func_sdc
 
 # Reports, each corner
-estimate_parasitics -placement
 file delete -force $report_dir/timing.rpt
 foreach corner {slow fast} {
   foreach delay {max min} {

@@ -19,7 +19,6 @@ if {$resume} {
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -190,6 +189,9 @@ if {$resume} {
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extract round$round
   if {$round == 1} {
+    # The port budgets count from the register nearest the mean clock arrival, picked
+    # when the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
+    read_sdc $func_sdc
     report_state before
   }
 

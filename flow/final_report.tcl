@@ -5,9 +5,6 @@ read_db $build_dir/route/pie_final.odb
 set report_dir $build_dir/final
 file mkdir $report_dir
 
-set ::clock_tree_built 1
-read_sdc $func_sdc
-
 # Extraction
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -15,6 +12,10 @@ write_spef $report_dir/pie.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/pie.spef
 }
+set ::clock_tree_built 1
+# The port budgets count from the register nearest the mean clock arrival, picked when
+# the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
+read_sdc $func_sdc
 
 # Timing, each corner
 file delete -force $report_dir/timing.rpt

@@ -8,7 +8,6 @@ file mkdir $report_dir
 file delete -force {*}[glob -nocomplain $report_dir/congestion*.rpt]
 
 set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -26,6 +25,9 @@ pin_access
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, picked when
+# the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
+read_sdc $func_sdc
 
 # Repair on the routed estimate, in functional mode as at the clock-tree stage
 unset_case_analysis [get_ports scan_en]

@@ -4,12 +4,12 @@ read_corner_liberties
 read_db $build_dir/grt/pie_grt.odb
 set report_dir $build_dir/grt
 set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -global_routing
+read_sdc $func_sdc
 
 # Reports, each corner, on the global routes kept in the database
-estimate_parasitics -global_routing
 file delete -force $report_dir/timing.rpt
 foreach corner {slow fast} {
   foreach delay {max min} {

@@ -13,11 +13,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # scan_in[15] missed hold at the management chain's first flop by 83 ps at SS. Hold is
 # repaired here once more under the scan constraints, alone in its session, since
 # the two modes define different clocks on the same pins.
+# The port budgets count from the register nearest the mean clock arrival, picked when
+# the constraints are read, so the parasitics come first. Picked without them, the
+# reference stood far from the routed mean: scan_in[2] read +20 ps here and -57.2 ps in
+# sign-off, with no hold buffer on its path (runs scan-hold-2, signoff-3).
 set ::clock_tree_built 1
-read_sdc constraints/pie_scan.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_sdc constraints/pie_scan.sdc
 
 proc hold_summary {name} {
   set channel [open $::report_dir/scan_mode_hold.rpt a]
