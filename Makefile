@@ -30,9 +30,9 @@ ECO := $(PIE_BUILD)/route/pie_eco.odb
 ROUTE := $(PIE_BUILD)/route/pie_final.odb
 GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
-VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_fast.lib
+VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
+.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -151,17 +151,28 @@ $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 $(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
 
-# Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF and GDS
+# Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF,
+# DEF and GDS from the slow session. The sessions run one after the other, since each
+# holds the extracted block (3.2 GB at 4 threads, run views-1).
 $(PIE_BUILD)/views/inputs.sha: FORCE
 	$(call digest,flow/views.tcl $(SDC) $(FLOW_COMMON))
-
-$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
-	PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
 
 $(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 	PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
 
+$(PIE_BUILD)/views/pie_typical.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_slow.lib
+	PIE_VIEW_CORNER=typical $(OPENROAD) -log $(PIE_BUILD)/views/views_typical.log flow/views.tcl
+
+$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_typical.lib
+	PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
+
 views: $(VIEWS)
+
+# The abstract and the timing models are committed under views/, and sign-off checks
+# that they equal the ones just built
+views-commit: $(VIEWS)
+	@mkdir -p views
+	cp $(PIE_BUILD)/views/pie.lef $(VIEWS) views/
 
 # The ECO's repair alone, on the routed database, without its detailed route: the new
 # nets have no wires, so its figures are optimistic
