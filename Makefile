@@ -213,7 +213,7 @@ bench:
 include flow/sim.mk
 include flow/checks.mk
 include flow/bad_inputs.mk
-OWN_CHECKS := check-floorplan check-outline check-clocks check-gray ir scan-sim-route reset-sim
+OWN_CHECKS := check-floorplan check-outline check-clocks check-gray check-views ir scan-sim-route reset-sim
 scan-sim: $(PLACE)
 scan-sim-route: $(ROUTE)
 reset-sim: $(SYNTH)

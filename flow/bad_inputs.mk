@@ -3,7 +3,7 @@
 PIE_BUILD ?= build/pie
 PIE_BAD_DIR ?= $(PIE_BUILD)/bad_inputs
 BAD_THREADS ?= 4
-BAD_CASES := outline floorplan clocks gray ir
+BAD_CASES := outline floorplan clocks gray ir views
 BAD_MUTATORS ?= tests/cases/bad_inputs
 
 # Good databases, only read
@@ -28,6 +28,8 @@ BAD_FAULT_gray := tap 1 write_pointer at slow: arrival spread [0-9.]+ ps over 40
 BAD_CLOSE_gray := ^FAIL: [0-9]+ Gray bus faults
 BAD_FAULT_ir := VDD +worst static drop [0-9.]+ mV, [0-9.]+% of 0\.70 V \(limit 3\.0%\), over the limit
 BAD_CLOSE_ir := ^FAIL: static IR drop over 3\.0% of the supply
+BAD_FAULT_views := ^  fast: \S+ (setup|hold|late) model .* over the 1\.0 ps bound|^  pin tap1_desc_valid: abstract
+BAD_CLOSE_views := ^FAIL: [0-9]+ view faults
 
 .PHONY: check-bad-inputs $(addprefix bad-input-,$(BAD_CASES))
 
@@ -72,3 +74,21 @@ bad-input-gray:
 
 bad-input-ir:
 	$(call bad_input,ir,$(BAD_ROUTE),flow/ir_drop.tcl,PIE_IR_ODB)
+
+# The views case reads the good database and flat port timing through links, and checks
+# a copy of the views with the fast model and one pin spoiled
+bad-input-views:
+	@mkdir -p $(PIE_BAD_DIR) $(BAD_SCRATCH)/route $(BAD_SCRATCH)/views
+	@rm -f $(PIE_BAD_DIR)/views_mutate.log $(PIE_BAD_DIR)/views_check.log
+	@ln -sfn $(abspath $(BAD_ROUTE)) $(BAD_SCRATCH)/route/pie_final.odb
+	@for corner in slow typical fast; do \
+	  ln -sfn $(abspath $(PIE_BUILD)/views/flat_ports_$$corner.rpt) $(BAD_SCRATCH)/views/flat_ports_$$corner.rpt; \
+	done
+	PIE_BAD_SOURCE=$(PIE_BUILD)/views $(BAD_OPENROAD) $(BAD_MUTATORS)/views.tcl > $(PIE_BAD_DIR)/views_mutate.log 2>&1 \
+	  || { tail -5 $(PIE_BAD_DIR)/views_mutate.log; echo "FAIL: bad input views, no fault made"; exit 1; }
+	@if PIE_CHECK_VIEWS=$(PIE_BAD_DIR)/views $(BAD_OPENROAD) flow/check_views.tcl > $(PIE_BAD_DIR)/views_check.log 2>&1; then \
+	  echo "FAIL: bad input views, flow/check_views.tcl passed on $(PIE_BAD_DIR)/views"; exit 1; fi
+	@grep -E -m 5 -- '$(BAD_FAULT_views)' $(PIE_BAD_DIR)/views_check.log \
+	  && grep -E -q -- '$(BAD_CLOSE_views)' $(PIE_BAD_DIR)/views_check.log \
+	  || { tail -5 $(PIE_BAD_DIR)/views_check.log; echo "FAIL: bad input views, flow/check_views.tcl did not report the fault"; exit 1; }
+	@echo "PASS: bad input views, flow/check_views.tcl reports the fault"

@@ -10,7 +10,7 @@ export PIE_BUILD PIE_THREADS PIE_CHECK_ODB
 CHECK_DIR = $(PIE_BUILD)/checks
 CHECK_OPENROAD = openroad -exit -no_init -threads $(PIE_THREADS)
 
-.PHONY: check-gray check-clocks check-outline
+.PHONY: check-gray check-clocks check-outline check-views
 
 check-gray:
 	@mkdir -p $(CHECK_DIR)
@@ -23,3 +23,8 @@ check-clocks:
 check-outline:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_OPENROAD) -log $(CHECK_DIR)/check_outline.log flow/check_outline.tcl
+
+# The hand-off views against the block, with the flat port timing that make views writes
+check-views:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_OPENROAD) -log $(CHECK_DIR)/check_views.log flow/check_views.tcl
