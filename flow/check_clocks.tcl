@@ -176,8 +176,8 @@ set skew_limit 80.0
 set extremes {}
 
 puts ""
-puts [format "%-6s %-9s %6s %6s %9s %9s %8s %9s %8s  %s" \
-  Corner Clock Pins Macros "Ins min" "Ins max" Skew "Ins limit" "Skew lim" Result]
+puts [format "%-6s %-9s %6s %6s %9s %9s %9s %8s %9s %8s  %s" \
+  Corner Clock Pins Macros "Ins min" "Ins mean" "Ins max" Skew "Ins limit" "Skew lim" Result]
 foreach scene {slow fast} {
   foreach clock $clock_ports {
     if {![info exists figures($scene,$clock)]} {
@@ -189,11 +189,15 @@ foreach scene {slow fast} {
     lassign [lindex $pins end] latest latest_pin
     set skew [expr {$latest - $earliest}]
     set macros 0
+    set total 0.0
     foreach entry $pins {
+      set total [expr {$total + [lindex $entry 0]}]
       if {[dict exists $is_macro_pin [lindex $entry 1]]} {
         incr macros
+        lappend macro_arrivals($scene,$clock) [lindex $entry 0]
       }
     }
+    set mean [expr {$total / [llength $pins]}]
     set result {}
     set limit "-"
     if {[dict exists $insertion_limit $clock]} {
@@ -213,12 +217,28 @@ foreach scene {slow fast} {
     if {[llength $result] == 0} {
       set result ok
     }
-    puts [format "%-6s %-9s %6d %6d %9.1f %9.1f %8.1f %9s %8.0f  %s" \
-      $scene $clock [llength $pins] $macros $earliest $latest $skew $limit $skew_limit [join $result {, }]]
+    puts [format "%-6s %-9s %6d %6d %9.1f %9.1f %9.1f %8.1f %9s %8.0f  %s" \
+      $scene $clock [llength $pins] $macros $earliest $mean $latest $skew $limit $skew_limit [join $result {, }]]
     lappend extremes [format "  %-6s %-9s earliest %7.1f %s" $scene $clock $earliest $earliest_pin]
     lappend extremes [format "  %-6s %-9s latest   %7.1f %s" $scene $clock $latest $latest_pin]
   }
 }
+# SRAM clock pins, which the top sees inside the models' clock-to-output
+puts ""
+puts "SRAM clock pins (ps from the clock port)"
+puts [format "%-6s %-9s %6s %9s %9s %9s" Corner Clock Pins "Ins min" "Ins mean" "Ins max"]
+foreach scene {slow fast} {
+  foreach clock $clock_ports {
+    if {![info exists macro_arrivals($scene,$clock)]} {
+      continue
+    }
+    set arrivals $macro_arrivals($scene,$clock)
+    puts [format "%-6s %-9s %6d %9.1f %9.1f %9.1f" $scene $clock [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
 puts ""
 puts "Earliest and latest clock pins (ps from the clock port, late arrivals with the derates of the constraints)"
 foreach line $extremes {
