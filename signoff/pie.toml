@@ -7,6 +7,15 @@ synth = "build/pie/synth/pie_synth.v"
 odb = "build/pie/route/pie_final.odb"
 gds = "build/pie/final/pie.gds"
 
+# Hand-off views, copied from the build by make views-commit
+[[rebuilt]]
+committed = "views/pie.lef"
+built = "build/pie/views/pie.lef"
+
+[[rebuilt]]
+committed = "views/pie_*.lib"
+built = "build/pie/views/pie_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pie_func.sdc"]
