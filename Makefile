@@ -32,7 +32,7 @@ GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
 VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit \
+.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -173,6 +173,12 @@ views: $(VIEWS)
 views-commit: $(VIEWS)
 	@mkdir -p views
 	cp $(PIE_BUILD)/views/pie.lef $(VIEWS) views/
+
+# Tables of doc/integration.rst from the own checks' reports, each named by the run
+# that made it
+INTEGRATION_RUNS ?= clocks=check-clocks-7 gray=check-gray-5 views=check-views-1 scan=cts-8 lef=views-1
+integration-doc:
+	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 
 # The ECO's repair alone, on the routed database, without its detailed route: the new
 # nets have no wires, so its figures are optimistic

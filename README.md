@@ -108,15 +108,32 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make route            # detailed route, the ECO, then fill, the final database and DEF
     make gds              # the GDS, streamed with the platform's layer map
     make final            # extracted timing at SS and FF
-    make views            # hand-off views: Liberty per corner, LEF, netlists, SDC, SPEF, GDS
+    make views            # hand-off views in build/pie/views: Liberty at SS, TT and FF, LEF,
+                          # netlists, SDC of both modes, SPEF, DEF and GDS
+    make views-commit     # copies the LEF and the Liberty files from the build into views/
+    make check-views      # the views against the routed block, report in build/pie/checks
+    make integration-doc  # the tables of doc/integration.rst from the own checks' reports
     make eco              # repair on the extracted routed database and route its nets again (about 29 GB)
     make eco-trial        # the ECO's repair alone, without its route
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
-    make check-floorplan check-outline check-clocks check-gray ir   # the project's own layout checks
+    make check-floorplan check-outline check-clocks check-gray check-views ir   # the project's own checks
     make check-bad-inputs # each own layout check run on a database with one known fault
     make signoff          # everything from a clean checkout, every own check, and the whole sign-off run
     make ci               # the test command
+
+The stages take `PIE_THREADS` from flow/config.mk, so a run with fewer threads gives it on
+make's command line (`make views PIE_THREADS=4`).
+
+## Hand-off views
+
+`make views` writes the hand-off views of the routed block into `build/pie/views/`, each
+timing model in an openroad session of its own. The abstract (`pie.lef`) and the timing
+models (`pie_slow.lib`, `pie_typical.lib`, `pie_fast.lib`) are small and are committed under
+[views/](views), and each sign-off run checks that they equal the ones just built. After a
+new routed database, `make views views-commit` renews them. The netlists, SPEF, DEF, GDS
+and the SDC of both modes stay in the build folder. How a chip uses the block is in
+[doc/integration.rst](doc/integration.rst).
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage and
 mutants, the flow through placement, the early sign-off run on the placed database, the
@@ -128,3 +145,4 @@ content of its inputs changes. `build/` holds every result and is never committe
 - [doc/specification.rst](doc/specification.rst): operation, sizes and margins, floorplan and clocking.
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome where requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the review findings R1 to R15 and what covers each.
+- [doc/integration.rst](doc/integration.rst): views, clocks, port timing, reset, scan, power, pins and limits for the chip.
