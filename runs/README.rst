@@ -739,3 +739,53 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - clocks FAIL (core insertion 463.1 ps; skew 78.9 ps within 80); gray, IR, outline PASS
      - routing.rst
+   * - ``views-1``
+     - c900d39, final-5
+     - hand-off views, one session a corner, 4 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Liberty SS, TT, FF, LEF, netlists, SDC, SPEF, DEF, GDS; 7.5, 6.3, 6.5 minutes, 3.2 GB
+     - views.rst
+   * - ``check-views-1``
+     - 03772c9, views-1
+     - views against the block
+     - --
+     - --
+     - --
+     - --
+     - --
+     - PASS: models within 0.00 ps of flat timing at 805 ports, abstract equal; 16 s, 0.8 GB
+     - views.rst
+   * - ``bad-input-views-1``
+     - 03772c9, views-1
+     - views check on a spoiled fast model and pin
+     - --
+     - --
+     - --
+     - --
+     - --
+     - failed as it should, 1,611 faults; 17 s
+     - views.rst
+   * - ``check-clocks-7``
+     - c806487, final-5
+     - own clock check with mean insertion and SRAM pins
+     - --
+     - --
+     - --
+     - --
+     - --
+     - FAIL on core insertion 463.1 ps at SS, as check-clocks-6; 5.9 minutes, 4.5 GB
+     - views.rst
+   * - ``signoff-rebuilt-1``
+     - dab13d8, views-1
+     - sign-off's lock and rebuilt checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - rebuilt PASS, 4 of 4; lock N/A (no ../shared beside the work tree)
+     - views.rst
