@@ -30,9 +30,9 @@ ECO := $(PIE_BUILD)/route/pie_eco.odb
 ROUTE := $(PIE_BUILD)/route/pie_final.odb
 GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
-VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_fast.lib
+VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views \
+.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -151,17 +151,34 @@ $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 $(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
 
-# Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF and GDS
+# Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF,
+# DEF and GDS from the slow session. The sessions run one after the other, since each
+# holds the extracted block (3.2 GB at 4 threads, run views-1).
 $(PIE_BUILD)/views/inputs.sha: FORCE
 	$(call digest,flow/views.tcl $(SDC) $(FLOW_COMMON))
-
-$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
-	PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
 
 $(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 	PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
 
+$(PIE_BUILD)/views/pie_typical.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_slow.lib
+	PIE_VIEW_CORNER=typical $(OPENROAD) -log $(PIE_BUILD)/views/views_typical.log flow/views.tcl
+
+$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_typical.lib
+	PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
+
 views: $(VIEWS)
+
+# The abstract and the timing models are committed under views/, and sign-off checks
+# that they equal the ones just built
+views-commit: $(VIEWS)
+	@mkdir -p views
+	cp $(PIE_BUILD)/views/pie.lef $(VIEWS) views/
+
+# Tables of doc/integration.rst from the own checks' reports, each named by the run
+# that made it
+INTEGRATION_RUNS ?= clocks=check-clocks-7 gray=check-gray-5 views=check-views-1 scan=cts-8 lef=views-1
+integration-doc:
+	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 
 # The ECO's repair alone, on the routed database, without its detailed route: the new
 # nets have no wires, so its figures are optimistic
@@ -202,7 +219,7 @@ bench:
 include flow/sim.mk
 include flow/checks.mk
 include flow/bad_inputs.mk
-OWN_CHECKS := check-floorplan check-outline check-clocks check-gray ir scan-sim-route reset-sim
+OWN_CHECKS := check-floorplan check-outline check-clocks check-gray check-views ir scan-sim-route reset-sim
 scan-sim: $(PLACE)
 scan-sim-route: $(ROUTE)
 reset-sim: $(SYNTH)
