@@ -787,5 +787,25 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - --
      - --
-     - rebuilt PASS, 4 of 4; lock N/A (no ../shared beside the work tree)
+     - rebuilt PASS, 4 of 4; lock N/A in that separate work tree
      - views.rst
+   * - ``tree-clones-0``, ``-0b``, ``-1``, ``-3`` (trials)
+     - c0cdbc0 flow with tree-stage changes, place-n10-6
+     - tree stage with a per-group dump before the balance (separate folders, 4 to 6 threads)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - core balance 449.8 (clones raised onto leaf nets), stopped at 9,802 clones, 360.6 (leaf buffers of 20 sinks), 369.2 ps SS (6 sinks)
+     - routing.rst
+   * - ``tree-clones-2`` (trial)
+     - 5a4a84e tree stage, place-n10-6
+     - tree stage: gate clones and free leaf buffers of 20 registers, leaf buffers of 10 sinks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - core groups 277 to 352 ps SS before the balance, balance 349.7 SS / 254.8 FF, 2,282 delay buffers
+     - routing.rst

@@ -620,3 +620,67 @@ clock's port buffer to the tree's root (``clkbuf_0_core_clk`` switches 68 ps aft
 buffer at SS, with 109 ps of slew at its input at TT), are the next places to take
 insertion from; 414.4 ps is still 64 ps over the limit of 350. The tree-stage change is
 committed (fd5cbc5); it has not been through routing.
+
+The sixth pass: one depth for every register
+--------------------------------------------
+
+We read the core tree's arrivals per leaf group on the placed database before the
+balance, and its structure was the cause of both the insertion and the padding. A gated
+register sat below a feed buffer, the gate (ICGx1), the gate's root buffer and a leaf
+buffer, while a free register sat below one leaf buffer, so the gated groups came last
+and the balance padded every other group up to them. About 20,700 of the core's 25,400
+registers are behind one of 187 gates (entry, slot, descriptor, record and counter
+gates of about 114 registers each).
+
+The tree stage now gives every register a leaf driver of at most 20 registers, grouped
+by halving the gate's registers along the longer side of their box. A gated register's
+leaf driver is a clone of its gate (ICGx4 in SLVT, with the gate's ENA and SE nets), and
+a free register's is a BUFx16f. The tree builder sees only the clones' clock pins
+(``-clk_nets`` with the clock pins' nets, so it builds nothing below a clone), and after
+the tree each free leaf buffer joins the leaf net of the nearest clone of its own clock.
+The SRAM clock pins get their own buffers here, beside the nearest register's leaf
+buffer of their own slice, instead of in the ECO, so that the ECO changes no clock net.
+The core trunk from the west-edge pin to the root (139 um, 56 ps at SS on the
+estimate) gets a non-default rule of five times the minimum width.
+
+Each trial ran the tree stage of the day's script on the placed database of
+``place-n10-6`` at 4 to 6 threads, in a folder of its own, with a per-pin dump of the
+arrivals at SS and FF before the balance:
+
+.. code-block:: text
+
+   trial            leaf drivers                       core groups before balance, SS   balance target SS / FF
+   cts-9            one gate, feed, root, leaves       --                               441.1 / 313.7 ps
+   tree-gates-1     as cts-9, gates on their roots     --                               414.4 / 308.5 ps
+   tree-clones-0    clones raised onto leaf nets       free 290-482, gated 284-517      449.8 / 343.2 ps
+   tree-clones-0b   a clone for each leaf and gate     (9,802 clones, stopped)          --
+   tree-clones-1    clones and free leaf buffers,      free 259-349, gated 267-363      360.6 / 268.9 ps
+                    leaf buffers of 20 sinks
+   tree-clones-2    as 1, leaf buffers of 10 sinks     free 277-340, gated 288-352      349.7 / 254.8 ps
+   tree-clones-3    as 1, leaf buffers of 6 sinks      --                               369.2 / 279.3 ps
+
+In ``tree-clones-0`` each clone hung one level up, on the net above its builder leaf
+buffer, and one BUFx16f there drove 51 clock pins over 27 x 47 um: 206 ps from its input
+to the gates at SS. ``tree-clones-0b`` handed all registers to the builder and cloned a
+gate for each leaf's share of it, which gave 9,802 clones, because a bank's slot
+registers are placed bit by bit across the slots. In ``tree-clones-1`` the latest groups
+were tap 3's release entries and the counter gate, whose arrival broke down as follows:
+
+.. code-block:: text
+
+   clkport_core_clk/A      9.0 ps    port buffer, 139 um of trunk to the root
+   clkbuf_0_core_clk/A    65.4
+   clkbuf_1_0_0/A        108.2       two tree levels
+   clkbuf_3_0_0/A        161.8
+   clkbuf_leaf_64/A      241.8       level 3 net over 85 x 69 um
+   gate_clone5/CLK       311.5       leaf net of 29 clones
+   register CLK          361.2       clone, 19 registers over 15 x 33 um
+
+So the leaf buffers now take 10 sinks (``tree-clones-2``), which took the latest group
+to 351.8 ps; at 6 sinks the tree got a level deeper (``tree-clones-3``).
+
+The delay chains of the balance are 2,282 buffers in ``tree-clones-2`` against 1,906 in
+``tree-gates-1``, since there are 1,569 groups against about 500; each chain is one or
+two buffers, so the derate acts on less of each path. The trunk's wide rule does not show
+in the placement estimate. The committed tree stage (5a4a84e) is ``tree-clones-2`` with
+the wide trunk, and it is the tree of this pass's build (``cts-10``).

@@ -44,4 +44,4 @@ pins added, and fails on the core tree's insertion as before (463.1 ps at SS aga
 
 ``signoff-rebuilt-1`` (``signoff run signoff/pie.toml --only lock,rebuilt``, 5 s) compared
 the committed views with the built ones: 4 of 4 equal. The lock check had nothing to
-compare from this work tree, which has no ``../shared/lock`` beside it.
+compare from that separate work tree, which has no copy of the locked limits beside it.
