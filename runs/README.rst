@@ -809,3 +809,33 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - core groups 277 to 352 ps SS before the balance, balance 349.7 SS / 254.8 FF, 2,282 delay buffers
      - routing.rst
+   * - ``signoff-3``
+     - 7ed6567, final-5
+     - whole sign-off run in both modes, with --record, 8 jobs, 107 minutes
+     - -48.6 SS
+     - -1,180
+     - -7.6 FF func; -57.2 SS, -50.5 FF scan
+     - --
+     - drc PASS
+     - power 189.31 mW TT, IR 1.80% VDD / 1.37% VSS; 22 checks passed; slack failed; clocks and electrical open
+     - routing.rst
+   * - ``cts-10``
+     - 4e746bd, place-n10-6
+     - tree (gate clones and free leaf buffers), restitch, repair
+     - -21.5 SS (placement estimate)
+     - --
+     - +10.0 (repair margin)
+     - --
+     - --
+     - 907 clones, 237 free leaf buffers, core balance 348.9 SS / 254.8 FF, 2,507 balance and 53 root delay buffers, SI hold below 0 after restitch 2 SS / 35 FF, 7,427 hold buffers
+     - routing.rst
+   * - ``scan-hold-3``
+     - 4e746bd, cts-10
+     - shift-mode hold repair, constraints read after the estimate
+     - --
+     - --
+     - -132.2 to +26.4 SS, -62.9 to +18.8 FF
+     - --
+     - --
+     - 4,945 hold buffers
+     - routing.rst

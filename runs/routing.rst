@@ -621,6 +621,38 @@ buffer at SS, with 109 ps of slew at its input at TT), are the next places to ta
 insertion from; 414.4 ps is still 64 ps over the limit of 350. The tree-stage change is
 committed (fd5cbc5); it has not been through routing.
 
+The third whole sign-off run
+----------------------------
+
+``signoff-3`` ran ``signoff run signoff/pie.toml --record -j 8`` on the database of
+``final-5`` (commit 7ed6567, the locked limits copied in), 107 minutes. It ended with
+SIGNOFF FAIL: 22 checks passed, and power, IR and parasitics failed only because their
+pending rows no longer failed, so those rows are gone. The bracket-free port buffer names
+let the parasitics match every net, and power and IR ran for the first time on a routed
+build:
+
+.. code-block:: text
+
+   power at TT, workload activity      189.31 mW (estimate)
+   IR drop, bump model                 1.80% VDD, 1.37% VSS
+   setup, func SS                      -48.6 ps, 56 endpoints, TNS -1.18 ns
+   hold, func FF                       -7.6 ps, 10 endpoints (SS and TT met)
+   hold, scan SS / TT / FF             -57.2 / -50.2 / -50.5 ps, 7 / 7 / 17 endpoints
+   output hold, scan                   met (was -14.8 ps at FF in signoff-2)
+   clock-pin slew at TT                92.2 ps on 56 of 27,555 pins (111.6 ps on 97)
+   slew over 320 ps, SS / TT / FF      10 / 9 / 16 pins, worst 339.5 ps
+
+The setup and func hold figures equal the flow's own extraction of ``final-5`` to the
+tenth of a ps. The scan hold misses are scan_in[2] and scan_in[5] into bank SI pins, and
+their paths have no hold buffer at all, although the shift-hold stage had read +20.0 ps
+on them. The cause is the order of the stage scripts. The port budgets count from the
+register nearest the mean clock arrival, which the constraints pick when they are read,
+and every stage read them before its parasitics. On the shift-hold database of ``cts-9``
+the same repair reads +20.0 ps in the old order and -26.1 ps with the estimate first,
+with a different reference register (``bank_slice[3].u_bank.fifo_count[0]`` against
+``sweep_time[19]``). Every stage now reads the constraints after its parasitics
+(commit 4e746bd).
+
 The sixth pass: one depth for every register
 --------------------------------------------
 
