@@ -15,13 +15,14 @@ sdc = ["constraints/pie_func.sdc"]
 name = "scan"
 sdc = ["constraints/pie_scan.sdc"]
 
-# Ordering, ageing, tap reset and time-of-day load, judged against the hops the bench sent
+# Ordering, ageing, tap reset, time-of-day load and the catch-up after a stall, judged
+# against the hops the bench sent
 [[extra_bench]]
 top = "pie_tb"
 files = ["model/pie_model_pkg.sv", "tb/pie_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=sweep_stall", "+test=release_order", "+test=tap_reset_replay", "+test=tod_load_traffic",
-            "+test=offset_limit", "+test=stall_recovery"]
+            "+test=offset_limit", "+test=stall_recovery", "+test=catch_up"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -211,6 +211,7 @@ module pie_tb;
   longint tod_at_rise [4];
   bit tod_ok_at_rise [4];
   bit tod_unsettled = 1'b0;
+  bit taps_parked = 1'b0;
 
   // Management time keeping
   longint mgmt_phase_fs;
@@ -1143,6 +1144,7 @@ module pie_tb;
     end
   endtask
 
+  // A parked tap clock stops low and comes back on its own edge grid
   task automatic tap_clock_process(input int tap);
     longint index;
     longint edge_time;
@@ -1150,6 +1152,11 @@ module pie_tb;
     index = 0;
     last_time = 0;
     forever begin
+      if (taps_parked) begin
+        wait (!taps_parked);
+        last_time = now_fs();
+        while (tap_edge_fs(tap, 2 * index) <= last_time) index++;
+      end
       edge_time = tap_edge_fs(tap, 2 * index);
       wait_fs(edge_time - last_time);
       last_time = edge_time;
@@ -3341,6 +3348,114 @@ module pie_tb;
     if (counters.late[1] + counters.late[3] == 0) fail("bench: the stall refused no head of bank 1");
   endtask
 
+  // After a stall of STALL_CYCLES the release time must be back on the time of day well
+  // before CATCH_UP_CYCLES: the jumps of 64 take about 50 cycles for the lag, the steps of
+  // two at most 192 more, and bank 1 drains in a few tens. Meanwhile tap 0 holds one head,
+  // due just after the stall, at a chosen prefetch place, and every descriptor of tap 2 due
+  // from CATCH_UP_CYCLES on must be on time. The head's place is the count of tap 0's
+  // releases since its last clear, modulo 4, so singles on tap 0 first set that count.
+  localparam longint STALL_CYCLES = 3000;
+  localparam longint CATCH_UP_CYCLES = 700;
+  localparam int CHECKED_SIGHTINGS = 8;
+
+  task automatic catch_up_round(input int place);
+    logic [31:0] accepted [4];
+    logic [31:0] late [4];
+    logic [31:0] count;
+    logic [31:0] other;
+    longint start;
+    longint stall_end;
+    int flow_id;
+    int extra;
+
+    // Head place of tap 0
+    reg_read(ADDR_ACCEPTED, count);
+    extra = (place - int'(count % 4) + 4) % 4;
+    signature_mode = SIGNATURE_BANK;
+    target_bank = 2;
+    for (int single = 0; single < extra; single++) begin
+      void'(sight_at_release(0, new_flow(), bench_tod + 100 + 8 * single));
+    end
+    wait_tod(bench_tod + 300);
+    for (int tap = 0; tap < 4; tap++) begin
+      reg_read(ADDR_ACCEPTED + 12'(16 * tap), accepted[tap]);
+      reg_read(ADDR_LATE + 12'(16 * tap), late[tap]);
+    end
+    if (accepted[0] % 4 != 32'(place)) begin
+      fail($sformatf("bench: tap 0 released %0d descriptors, so its head is not at place %0d", accepted[0], place));
+    end
+    start = bench_tod + 1500;
+    stall_end = start + STALL_CYCLES;
+
+    // Bank 1: records to fill the stream path, inserts that spend its credits, and the head
+    // that the stall refuses
+    target_bank = 1;
+    for (int pair = 0; pair < 10; pair++) begin
+      flow_id = new_flow();
+      void'(sight_at_release(1, flow_id, start - 700 + 4 * pair));
+      void'(sight_at_release(3, flow_id, start - 200 + 4 * pair));
+    end
+    for (int single = 0; single < 16; single++) begin
+      void'(sight_at_release(1 + 2 * (single % 2), new_flow(), start - 150 + 3 * single));
+    end
+    void'(sight_at_release(3, new_flow(), start - 10));
+
+    // Waiting head on tap 0, and the sightings on tap 2 that must be on time
+    target_bank = 2;
+    void'(sight_at_release(0, new_flow(), stall_end + 40));
+    for (int single = 0; single < CHECKED_SIGHTINGS; single++) begin
+      target_bank = 3 + single % (bank_count - 3);
+      void'(sight_at_release(2, new_flow(), stall_end + CATCH_UP_CYCLES + 40 * single));
+    end
+    signature_mode = SIGNATURE_RANDOM;
+
+    wait_tod(start - 250);
+    ready_mode = READY_STALL;
+    wait_tod(stall_end);
+    ready_mode = READY_ALWAYS;
+    wait_followups_sent(20000);
+    wait_quiet(200, 20000);
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(ADDR_ACCEPTED + 12'(16 * 2), count);
+      if (count - accepted[2] == 32'(CHECKED_SIGHTINGS)) break;
+    end
+
+    // Checks
+    if (count - accepted[2] != 32'(CHECKED_SIGHTINGS)) begin
+      fail($sformatf("tap 2 released %0d descriptors after the stall, expected %0d", count - accepted[2],
+                     CHECKED_SIGHTINGS));
+    end
+    reg_read(ADDR_LATE + 12'(16 * 2), count);
+    if (count != late[2]) begin
+      fail($sformatf("head of tap 0 at place %0d: %0d of %0d descriptors due %0d cycles or more after a stall of %0d cycles were late",
+                     place, count - late[2], CHECKED_SIGHTINGS, CATCH_UP_CYCLES, STALL_CYCLES));
+    end
+    reg_read(ADDR_LATE + 12'(16 * 1), count);
+    reg_read(ADDR_LATE + 12'(16 * 3), other);
+    if (count == late[1] && other == late[3]) fail("bench: the stall refused no head of bank 1");
+  endtask
+
+  task automatic test_catch_up();
+    counters_t counters;
+    truth_start(WINDOW_RESET, 0);
+    wait_quiet(100, 20000);
+
+    // The time of day starts at 0 on the core reset and is never loaded, so release times
+    // carry bit 20 only after 2^20 cycles. The tap clocks stop for that stretch, which more
+    // than halves its simulation time.
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    taps_parked = 1'b1;
+    wait_tod((64'd1 << 20) + 200);
+    taps_parked = 1'b0;
+    wait_fs(40 * TAP_PERIOD_FS);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
+
+    for (int place = 0; place < 4; place++) catch_up_round(place);
+    stop_and_drain(200);
+    truth_missing();
+    check_counters(1'b1, 1'b0, counters);
+  endtask
+
   function automatic void finish_run();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -3352,8 +3467,11 @@ module pie_tb;
 
   // Watchdog
   initial begin
-    wait_ns(120000.0);
-    $display("ERROR [%s] watchdog: the run did not finish in 120 us of simulated time", test_name);
+    real limit_ns;
+    wait (bench_started);
+    limit_ns = test_name == "catch_up" ? 1000000.0 : 120000.0;
+    wait_ns(limit_ns - $realtime);
+    $display("ERROR [%s] watchdog: the run did not finish in %0.0f us of simulated time", test_name, limit_ns / 1000.0);
     $display("BENCH FAIL");
     $finish;
   end
@@ -3365,7 +3483,7 @@ module pie_tb;
     string test_names [$];
     test_names = '{"workload", "latency", "contention", "stall", "wrap", "flush", "offsets", "registers",
                    "reset_core", "reset_tap", "reset_mgmt", "reset_all", "sweep_stall", "release_order",
-                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery"};
+                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery", "catch_up"};
     for (int tap = 0; tap < 4; tap++) begin
       tap_mode[tap] = NODRIVE;
       fill_percent[tap] = 0;
@@ -3547,6 +3665,14 @@ module pie_tb;
     wait (bench_started);
     if (test_name == "stall_recovery") begin
       test_stall_recovery();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "catch_up") begin
+      test_catch_up();
       finish_run();
     end
   end
