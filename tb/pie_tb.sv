@@ -3441,8 +3441,8 @@ module pie_tb;
     wait_quiet(100, 20000);
 
     // The time of day starts at 0 on the core reset and is never loaded, so release times
-    // carry bit 20 only after 2^20 cycles. The tap clocks stop for that stretch, which more
-    // than halves its simulation time.
+    // carry bit 20 only after 2^20 cycles. The tap clocks stop for that stretch, which saves
+    // about a third of its simulation time.
     for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
     taps_parked = 1'b1;
     wait_tod((64'd1 << 20) + 200);
