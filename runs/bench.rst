@@ -154,3 +154,120 @@ Survivors left:
 
 The extra bench counts in coverage and mutants only, so the figure at a release, from the
 twelve runs alone, stays at 90% of all mutants.
+
+Fourth round of tests
+---------------------
+
+Run ``bench-8``: ``signoff run signoff/pie.toml --only lock,design,bench,coverage,mutants
+-j 4`` at commit 09c0fd6, on the RTL of the third round, with one more run in the extra bench.
+It passed the twelve runs and the seven extra ones.
+
+========================================  ===================  ===================
+Figure                                    ``bench-7``          ``bench-8``
+========================================  ===================  ===================
+runs passed                               12 and 6 extra       12 and 7 extra
+throughput                                2.6565 G/s           2.6565 G/s
+latency                                   10 cycles            10 cycles
+lines covered                             729 of 729           729 of 729
+branches covered                          267 of 268           267 of 268
+mutants caught, all modules               29 of 30             30 of 30
+mutants caught, control logic             19 of 20             19 of 20
+========================================  ===================  ===================
+
+Two mutants were proved equivalent, as before, and the branch still missed is the catch-up
+arm of ``after_low`` (``rtl/pie_release.sv`` line 70). The one survivor is bank 3's
+``read_phase`` reset value, which we now list as equivalent under legal inputs (below).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 796 s
+   mutants all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   mutants control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   0,all,caught,pie_tb.test=catch_up,"rtl/pie_release.sv:255: tap_slice[0].u_release.queue_release[100] stuck at 0 ..."
+
+Catch-up after a stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new run ``catch_up`` answers bit 20 of tap 0's head release time stuck at 0. That bit
+feeds only the clear test of the jump by 64, so the mutant blocks every jump while tap 0's
+head sits in prefetch entry 2 with bit 20 of its R set, and the release time then closes the
+lag after a stall at one cycle per cycle instead of 63. The time of day cannot be moved to
+bit 20 by a legal input, because a time-of-day load changes only the reported adjustment
+(specification, section Time-of-day load). The run therefore idles until the count passes
+2^20, with the tap clocks stopped, which the interface specification allows. That took the
+run from 48 s to 32 s on a loaded machine, and it took 24 s in the mutants check, so it stays
+in the extra bench and out of the twelve, whose budget is 40 s together. In the mutants
+check it runs only for the mutants that the earlier runs leave. Its watchdog is 1 ms of
+simulated time instead of 120 us.
+
+After the idle stretch it stalls the stream four times for 3,000 cycles, with the refused
+head of bank 1 holding the release time, as in ``stall_recovery``. Tap 0 holds one head due
+40 cycles after the stall, and singles on tap 0 first set the count of its releases so that
+this head sits in each of the four prefetch places in turn. Tap 2 sends eight descriptors due
+700 to 980 cycles after the stall, and every one must be released and on time. The lag of
+about 3,000 cycles takes about 50 cycles of jumps, at most 192 cycles of steps of two and a
+few tens for the drain of bank 1 (specification, section Release compare bounds), so 700
+leaves a wide margin. A scratch copy of the bench with the bound at 300 also passed on the
+design.
+
+The check was seen to fail on hand-made copies of the RTL, kept outside the repository, each
+with bit 20 of tap 0's head R cleared in the clear test while the head is in one entry:
+
+=================  ==========================================
+RTL                ``catch_up``
+=================  ==========================================
+design             passes, LATE on tap 2 unchanged
+cleared, entry 2   fails at place 2, 8 of 8 descriptors late
+cleared, entry 0   fails at place 0, 8 of 8 descriptors late
+=================  ==========================================
+
+.. code-block:: text
+
+   ERROR 950042.668 ns [catch_up] head of tap 0 at place 2: 8 of 8 descriptors due 700 cycles
+         or more after a stall of 3000 cycles were late
+
+The mutants check gave the same error for mutant 0. Weak spots of the run: only tap 0 holds
+the waiting head, only tap 2 is checked, and the run reaches bit 20 of the count but no
+higher bit.
+
+Bank 3's read_phase reset value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We found no legal stimulus that shows this mutant at the ports, and the following reasoning
+says there is none. Let the bank's registered reset ``reset_q`` be high in cycles k to
+k + n - 1. At the end of cycle k the bank sets ``clearing`` and ``op_address`` 0, and the
+mutant also sets ``read_phase``. In every later reset cycle the clear writes zero to
+address 0. In cycle k + n, the first out of reset, ``clearing`` still enables the SRAM,
+which reads address 0 and writes it to zero again, and the mutant's ``read_phase`` sets
+``write_sweep`` for cycle k + n + 1. There the write enable is already high through
+``clearing``, the write data does not depend on ``write_sweep``, and the one term it adds is
+an EXPIRED event, which needs the word read in cycle k + n to be valid. With n of 2 or more
+that word was zeroed in cycle k + 1, so no output changes, and from cycle k + n + 2 on both
+copies hold the same state. A pin reset of the minimum 4 cycles reaches the bank as n of 3
+or more, because only the first edge may miss the pin. Only a pin pulse that a single core
+edge catches (n = 1) shows the change.
+
+A scratch bench compared the design with a hand copy of the mutant over 60 core resets on
+each of two seeds. Before each reset a descriptor left a stale entry at bank 3's address 0,
+so that the extra sweep write had a valid word to retire. The resets were of 1 to 6 edges,
+of the 4-edge minimum, of 5 to 35 edges followed within 2 to 200 cycles by a minimum reset
+inside the table clear, and of random length overlapping a management reset or a tap reset.
+EXPIRED, the end counters and every record check matched line for line in the 108 resets of
+2 edges or more, and EXPIRED read one higher on the copy after each of the 12 one-edge
+resets. The design itself also read EXPIRED 1 to 3 after 6 of those 12 one-edge resets, a
+further effect of resets below the minimum that we did not trace.
+
+Release time step assertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assertion that the release time steps by at most 2 or by exactly 64
+(``rtl/pie_release_time.sv`` line 172) compares ``release_base`` with ``base_last``, its
+value of the cycle before, and is skipped only while ``reset_q`` is high. After a single
+cycle of ``reset_q``, ``base_last`` still holds the time before the reset in the first cycle
+that is checked, so a one-edge core reset fires it. Two cycles or more load the reset value
+into ``base_last`` first. With the RTL frozen the assertion stays as it is, and this gap
+stands: it is wrong across a reset of one edge, below the specification's minimum. Skipping
+the check also in the cycle after ``reset_q`` falls would close it without loosening it in
+normal operation. In the scratch bench above, with assertions on, it held through more than 120 resets of 2
+edges or more on two seeds, and the first one-edge reset fired it at 1,159 ns. The bench drives only resets
+of legal length, so no run reaches it.
