@@ -40,25 +40,26 @@ timing figure here, since the SRAMs have no other views.
 | Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-7` |
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | `bench-7` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-8` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-6` |
-| Core setup, extracted, SS (estimate) | met | -45.5 ps, TNS -1,633 ps (sign-off); -48.6 ps, TNS -1,180 ps (flow's extraction) | `signoff-2`; `final-5` |
-| Hold, extracted, SS and FF (estimate) | met | -5.7 ps and -20.5 ps (sign-off); +6.4 ps and -7.6 ps (flow's extraction) | `signoff-2`; `final-5` |
-| Core clock insertion at SS | at most 350 ps | 463.1 ps | `check-clocks-6` |
+| Core setup, extracted, SS (estimate) | met | -48.6 ps, TNS -1,180 ps (sign-off, equal to the flow's extraction) | `signoff-3` on `final-5` |
+| Hold, extracted, func (estimate) | met | met at SS and TT, -7.6 ps at FF (10 endpoints) | `signoff-3` |
+| Hold, extracted, scan (estimate) | met | -57.2 ps at SS, -50.2 ps at TT, -50.5 ps at FF, scan inputs to bank SI pins | `signoff-3` |
+| Core clock insertion at SS | at most 350 ps | 463.1 ps (mean 436.8 ps); 348.9 ps on the placement estimate of the new tree | `check-clocks-7`; `cts-10` |
 | Core clock skew | at most 80 ps | 78.9 ps at SS, 54.2 ps at FF | `check-clocks-6` |
 | Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 287.3 ps, at most 35.7 ps | `check-clocks-6` |
 | Gray bus spread and bit delay | at most 400 ps, one launching period | 120.1 ps, 278.2 ps against 888 ps | `check-gray-5` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 7.28% after routing | `check-outline-5` |
-| IR drop, own script on the routed block (estimate) | at most 3% | 2.66% VDD, 2.10% VSS | `ir-route-5` |
+| IR drop on the routed block (estimate) | at most 3% | 1.80% VDD, 1.37% VSS (sign-off); 2.66% and 2.10% (own script) | `signoff-3`; `ir-route-5` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Global route overflow | none | 0 | `grt-10` |
+| Global route overflow | none | 0 | `grt-11` |
 | Router violations after detailed route | none | 0, and 0 after the ECO's clean-up | `route-6`, `eco-3` |
-| Die area | | 282.312 x 218.160 um (61,589 um2), 60% utilization after routing | `signoff-2` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; power, ir, parasitics, slack, electrical and record failed; clocks open | `signoff-2` |
-| Power at TT (estimate) | | 184.84 mW (`signoff-2` could not run it) | `signoff-1` |
+| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um), 60% utilization after routing | `signoff-3` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; slack failed; clocks and electrical open; power, IR and parasitics failed only on pending rows that now pass (removed) | `signoff-3` |
+| Power at TT (estimate) | | 189.31 mW | `signoff-3` |
 
 ## RTL freeze
 
