@@ -133,7 +133,7 @@ $(ROUTE): $(ECO) $(PIE_BUILD)/route/fill_inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
 
 $(PIE_BUILD)/final/inputs.sha: FORCE
-	$(call digest,flow/gds.py flow/final_report.tcl $(FLOW_COMMON))
+	$(call digest,flow/gds.py flow/final_report.tcl flow/setup_causes.py $(FLOW_COMMON))
 
 $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 	$(PYTHON_EXE) flow/gds.py $(PIE_BUILD)/route/pie_final.def $@ \
@@ -150,6 +150,8 @@ $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 # Extracted timing at SS and FF
 $(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
+	$(PYTHON) flow/setup_causes.py $(PIE_BUILD)/final/paths_setup_clock_slow.rpt \
+	  > $(PIE_BUILD)/final/setup_causes.rpt
 
 # Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF,
 # DEF and GDS from the slow session. The sessions run one after the other, since each

@@ -29,8 +29,8 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} \
     -digits 1 > $report_dir/paths_hold_$corner.rpt
 }
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-  -digits 1 > $report_dir/paths_setup_clock_slow.rpt
+report_checks -path_delay max -corner slow -group_path_count 400 -endpoint_path_count 1 \
+  -slack_max 0 -format full_clock_expanded -digits 1 > $report_dir/paths_setup_clock_slow.rpt
 report_tns > $report_dir/tns.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/drv.rpt
 report_clock_skew -digits 1 > $report_dir/skew.rpt
