@@ -653,6 +653,23 @@ with a different reference register (``bank_slice[3].u_bank.fifo_count[0]`` agai
 ``sweep_time[19]``). Every stage now reads the constraints after its parasitics
 (commit 4e746bd).
 
+The 56 failing setup endpoints all lie in the release units, and ``flow/setup_causes.py``
+(now run by the final stage on its failing paths) sorts them by cause on ``final-5``. Every
+one is launched by the shared release time's ``base_pair`` registers, whose clock arrives
+at 434.4 ps behind 128.7 ps of balance chain, and captured between 350 and 382 ps. In 47
+the clock skew after the reconvergence credit (20 to 66 ps) alone is more than the miss,
+and in the other 9 (tap 3) the data path of 830 to 850 ps is the larger term:
+
+.. code-block:: text
+
+     slack  launch capture  crpr   skew    data cells  endpoint
+     -48.6   434.4   351.4  17.8   65.2   826.5    21  tap_slice[1].u_release.due_held[2]
+     -40.3   434.4   373.5  32.1   28.8   849.0    23  tap_slice[3].u_release.request_held
+     -24.0   434.4   368.6  17.8   48.0   813.5    23  tap_slice[0].u_release.request_held
+
+So the tree is the larger cause, and the logic of the release compare leaves about 40 ps
+of the period for the clock once the uncertainty and setup time are taken.
+
 The sixth pass: one depth for every register
 --------------------------------------------
 
