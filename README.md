@@ -12,21 +12,23 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of this pass (`route-6` with the ECO of
+The picture is the routed and filled database of `final-5` (`route-6` with the ECO of
 `eco-3`, RTL of bfdfaba): the four tap regions with their facing buffer SRAMs on the west,
 the ten bank SRAMs in two rows in the centre, the stream pins on the east.
 
-The design is not signed off. The last whole sign-off run (`signoff-2`, on `route-5`) ended
-with SIGNOFF FAIL, and each of its misses is in [signoff/pending](signoff/pending) with its
-figure. This pass found and fixed in the flow the causes of three of them: the port
-buffers' bracketed names (parasitics, power and IR runs), the clock gates left several um
-from their root buffers (scan-input hold, and the core tree's balance target), and the SRAM
-clock pins on register leaves (clock-pin slew at TT); it also found that the repair
-margins, written in ns, were 0.02 ps. On the rebuilt block the flow's own extraction reads
-setup -48.6 ps and hold +6.4 ps at SS and -7.6 ps at FF (`final-5`), and the own clock
-check reads the core skew within 80 ps (`check-clocks-6`). No whole sign-off run has read
-this build yet. The setup miss and the core tree's insertion (463 ps against 350) remain
-the main open items.
+The design is not signed off. The last whole sign-off run (`signoff-3`, on `final-5`)
+ended with SIGNOFF FAIL, and each of its misses is in [signoff/pending](signoff/pending)
+with its figure and cause. It confirmed the fifth pass's fixes: parasitics, power and IR
+now run and pass (189.31 mW at TT, 1.80% of IR drop on VDD), and scan output hold is met.
+It left setup (-48.6 ps), hold at FF (-7.6 ps) and in shift (-57.2 ps), 16 slew pins and
+the clock-pin slew at TT (92.2 ps against 60). This pass (the sixth) went after their
+causes in the flow. The core clock tree now puts every register on a leaf driver of at
+most 20 registers at one depth, a clone of its clock gate or a buffer, and the core tree
+balances at 348.9 ps at SS on the placement estimate (`cts-10`) against 463.1 ps routed
+before. Every stage now reads the constraints after its parasitics, since the port
+budgets' reference register was picked on a tree without wires, which hid the shift-mode
+hold misses. The sixth pass's build had reached detailed routing when this was written,
+and no sign-off run has read it yet.
 
 ## Targets and results
 
@@ -82,16 +84,17 @@ sign-off's function checks on the RTL (bench, coverage, mutants), the flow throu
 placement, the early sign-off run on the placed database, the floorplan and outline rules
 with their fault cases, and the two netlist simulations.
 
-Open, each with its figure in [signoff/pending](signoff/pending): setup, hold and slew on
-the extracted block, which the ECO stage narrows but does not close; the core tree's
-insertion (its skew, 78.9 ps at SS in `check-clocks-6`, is now within 80 ps and left the
-list); and three items whose causes
-this pass fixed in the flow but which no sign-off run has read yet: the parasitics, power
-and IR runs that the bracketed buffer names stopped, the clock-pin slew at TT, and the
-scan inputs' hold. The last recorded sign-off run is `signoff-2`, in
-[runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes; its hold figure
-was read without the port nets' parasitics, so the next run must be recorded again. The
-size is about twice the planned 50,000 cells (see the runs record Bank count).
+Open, each with its figure in [signoff/pending](signoff/pending): setup at SS, which the
+release units' compare logic (830 to 850 ps of the 888 ps period) and the clock skew
+between the shared release time and the release units decide; hold at FF on SRAM write
+data and in shift at the scan inputs; slew on the loads of one placement buffer; the
+clock-pin slew at TT; and the core tree's insertion. The last recorded sign-off run is
+`signoff-3`, in [runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes.
+The synthesized size, 97,587 cells, is now the planned size (see the specification,
+section Planned size). Two gaps of the bench stand as listed in the runs record Bench:
+bank 3's `read_phase` reset-value mutant survives and is equivalent under every legal
+reset, and the release time's step assertion fires on a core reset of one edge, below the
+specification's minimum.
 
 ## Building
 
