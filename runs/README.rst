@@ -839,3 +839,23 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - 4,945 hold buffers
      - routing.rst
+   * - ``grt-11``
+     - 4e746bd, cts-10
+     - global route and repair
+     - -32.9 SS
+     - -946
+     - +18.9 SS, -8.0 FF
+     - 0
+     - --
+     - worst setup at tap_slice[0].u_release.request_held; 27 minutes
+     - routing.rst
+   * - ``route-7``
+     - 4e746bd, grt-11
+     - detailed route
+     - -27.7 SS (extracted in the ECO)
+     - --
+     - +16.1 SS, -7.8 FF
+     - --
+     - 0
+     - 1,287,317 um, 1,531,291 vias, 110 slew pins; 92 minutes, 24.5 GB
+     - routing.rst

@@ -733,3 +733,35 @@ The delay chains of the balance are 2,282 buffers in ``tree-clones-2`` against 1
 two buffers, so the derate acts on less of each path. The trunk's wide rule does not show
 in the placement estimate. The committed tree stage (5a4a84e) is ``tree-clones-2`` with
 the wide trunk, and it is the tree of this pass's build (``cts-10``).
+
+The sixth pass's build ran under ``make`` from the tree stage on, at 8 threads (commit
+4e746bd and the final stage of c1b9571). The tree and its repair (``cts-10``) placed 907
+clones and 237 free leaf buffers, balanced the core at 348.9 ps at SS and 254.8 ps at FF on
+the placement estimate with 2,507 delay buffers, and needed 7,427 hold buffers at the
+repair against 10,357 in ``cts-9``. The shift-hold repair, with the constraints now read
+after the estimate, started from -132.2 ps at SS and placed 4,945 buffers
+(``scan-hold-3``). Global route and detailed route compare with the fifth pass as follows:
+
+.. code-block:: text
+
+                                    fifth pass             sixth pass
+   repair, setup at SS (estimate)   -33.1 ps (cts-9)       -21.5 ps (cts-10)
+   hold buffers, repair / shift     10,357 / 4,771         7,427 / 4,945
+   global route, setup at SS        -50.9 ps (grt-10)      -32.9 ps (grt-11)
+   global route, hold SS / FF       -0.7 / -9.1 ps         +18.9 / -8.0 ps
+   detailed route, markers          0 (route-6)            0 (route-7)
+   extracted setup at SS            -40.3 ps               -27.7 ps
+   extracted hold SS / FF           +6.5 / -9.4 ps         +16.1 / -7.8 ps
+   slew pins before the ECO         52                     110
+
+The worst setup paths at global route are still the release compare, now with the
+launch and capture clocks 6.6 ps apart on the global-route estimate (322.7 and 316.1 ps,
+u_release_time.base_pair[44] to tap_slice[0].u_release.request_held), so the miss left is
+the data path of 832 ps and the 5% derate on the clock paths below their common point.
+The slew pins are headed by the same group as in ``final-5``: the A2 pins of 49 AO21 cells
+on one placement buffer's net, 369 ps at SS before the ECO. So that net is not an effect
+of the ECO's reroute, as ``final-5`` suggested, and it is not traced yet.
+
+The ECO's repair (``eco-4``) read setup +0.1 ps at SS before its route, with 55 cells
+resized, 29 buffers on 23 slew nets and 133 hold buffers (+5.1 ps), and routed 569 nets
+again.
