@@ -43,7 +43,10 @@ def analyse(block):
             break
 
     # The launch register's clock pin ends the launch clock; its output starts the data
-    start = next(i for i, point in enumerate(launch) if point[2].endswith("/CLK") or point[2].endswith("/clk"))
+    starts = [i for i, point in enumerate(launch) if re.search(r"/(CLK|clk|rclk|wclk)$", point[2])]
+    if not starts:
+        raise ValueError(f"no launch clock pin in the path to {endpoint}")
+    start = starts[0]
     launch_latency = launch[start][1]
     data = launch[start + 1:]
     data_delay = data[-1][1] - launch_latency if data else 0.0
