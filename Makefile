@@ -32,7 +32,7 @@ GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
 VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PIE_BUILD)/views/pie_fast.lib
 
-.PHONY: all eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
+.PHONY: all clock-image eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -242,3 +242,8 @@ ci: bench global early check-floorplan scan-sim reset-sim
 
 clean:
 	rm -rf $(PIE_BUILD)
+
+# Picture of the routed block's clock cells (runs/clock_tree.png)
+clock-image: $(ROUTE)
+	$(OPENROAD) -log $(PIE_BUILD)/route/clock_image.log flow/clock_image.tcl
+	$(PYTHON_EXE) flow/clock_image.py $(PIE_BUILD)/route/clock_cells.csv $(PIE_BUILD)/route/clock_tree.png
