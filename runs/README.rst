@@ -859,3 +859,33 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - 0
      - 1,287,317 um, 1,531,291 vias, 110 slew pins; 92 minutes, 24.5 GB
      - routing.rst
+   * - ``eco-4``
+     - 4e746bd, route-7
+     - ECO repair and route of 569 nets, no clock net changed
+     - +0.1 before its route
+     - --
+     - +5.1 SS before its route
+     - --
+     - 0
+     - 29 slew buffers, 133 hold buffers, 52 cells resized (162 added in all); 58 minutes, 31.7 GB
+     - routing.rst
+   * - ``final-6``
+     - c1b9571 final stage, eco-4 (fill 1 minute, GDS of 167 cells with 0 errors)
+     - fill, GDS, extracted timing
+     - -27.1 SS
+     - -394.4
+     - +17.6 SS, -4.7 FF
+     - --
+     - --
+     - 43 failing endpoints, all release units; 31 slew pins (29 on one net); 122,871 standard cells
+     - routing.rst
+   * - ``check-clocks-8``, ``check-gray-6``, ``check-outline-6`` (final-6)
+     - c1b9571
+     - the project's own checks, 4 threads each
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clocks FAIL: core insertion 364.3 ps at SS (mean 339.2), skew 57.3 SS / 63.8 FF; gray PASS (spread 119.6 ps, delay 291.3 ps); outline PASS (SLVT 7.22%)
+     - routing.rst
