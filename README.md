@@ -12,23 +12,29 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of `final-5` (`route-6` with the ECO of
-`eco-3`, RTL of bfdfaba): the four tap regions with their facing buffer SRAMs on the west,
-the ten bank SRAMs in two rows in the centre, the stream pins on the east.
+The picture is the routed and filled database of the sixth pass (`route-7` with the ECO
+of `eco-4`, RTL of bfdfaba): the four tap regions with their facing buffer SRAMs on the
+west, the ten bank SRAMs in two rows in the centre, the stream pins on the east. The
+clock cells of the same database are in [runs/clock_tree.png](runs/clock_tree.png) (tree
+buffers red, gate clones blue, leaf buffers green, balance and root delay buffers
+orange).
 
 The design is not signed off. The last whole sign-off run (`signoff-3`, on `final-5`)
 ended with SIGNOFF FAIL, and each of its misses is in [signoff/pending](signoff/pending)
 with its figure and cause. It confirmed the fifth pass's fixes: parasitics, power and IR
 now run and pass (189.31 mW at TT, 1.80% of IR drop on VDD), and scan output hold is met.
 It left setup (-48.6 ps), hold at FF (-7.6 ps) and in shift (-57.2 ps), 16 slew pins and
-the clock-pin slew at TT (92.2 ps against 60). This pass (the sixth) went after their
-causes in the flow. The core clock tree now puts every register on a leaf driver of at
-most 20 registers at one depth, a clone of its clock gate or a buffer, and the core tree
-balances at 348.9 ps at SS on the placement estimate (`cts-10`) against 463.1 ps routed
-before. Every stage now reads the constraints after its parasitics, since the port
-budgets' reference register was picked on a tree without wires, which hid the shift-mode
-hold misses. The sixth pass's build had reached detailed routing when this was written,
-and no sign-off run has read it yet.
+the clock-pin slew at TT (92.2 ps against 60).
+
+The sixth pass went after their causes in the flow and was built to GDS under `make`
+(commit 4e746bd and later). The core clock tree now puts every register on a leaf driver
+of at most 20 registers at one depth, a clone of its clock gate or a buffer, and every
+stage reads the constraints after its parasitics, since the port budgets' reference
+register had been picked on a tree without wires, which hid the shift-hold misses. The
+flow's own extraction of the new build reads setup -27.1 ps (TNS -394 ps) and hold
++17.6 ps at SS and -4.7 ps at FF (`final-6`), and the own clock check reads the core
+insertion at 307.0 to 364.3 ps at SS with 57.3 ps of skew (`check-clocks-8`), against 463.1
+and 78.9 ps before. No sign-off run has read this build yet.
 
 ## Targets and results
 
@@ -44,21 +50,21 @@ timing figure here, since the SRAMs have no other views.
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-8` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-6` |
-| Core setup, extracted, SS (estimate) | met | -48.6 ps, TNS -1,180 ps (sign-off, equal to the flow's extraction) | `signoff-3` on `final-5` |
-| Hold, extracted, func (estimate) | met | met at SS and TT, -7.6 ps at FF (10 endpoints) | `signoff-3` |
+| Core setup, extracted, SS (estimate) | met | -48.6 ps, TNS -1,180 ps (sign-off, equal to the flow's extraction); -27.1 ps, TNS -394 ps (flow's extraction of the sixth pass) | `signoff-3` on `final-5`; `final-6` |
+| Hold, extracted, func (estimate) | met | met at SS and TT, -7.6 ps at FF (10 endpoints); +17.6 ps at SS and -4.7 ps at FF (flow's extraction) | `signoff-3`; `final-6` |
 | Hold, extracted, scan (estimate) | met | -57.2 ps at SS, -50.2 ps at TT, -50.5 ps at FF, scan inputs to bank SI pins | `signoff-3` |
-| Core clock insertion at SS | at most 350 ps | 463.1 ps (mean 436.8 ps); 348.9 ps on the placement estimate of the new tree | `check-clocks-7`; `cts-10` |
-| Core clock skew | at most 80 ps | 78.9 ps at SS, 54.2 ps at FF | `check-clocks-6` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 287.3 ps, at most 35.7 ps | `check-clocks-6` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 120.1 ps, 278.2 ps against 888 ps | `check-gray-5` |
+| Core clock insertion at SS | at most 350 ps | 364.3 ps (mean 339.2 ps), 463.1 ps in the fifth pass | `check-clocks-8` on `final-6` |
+| Core clock skew | at most 80 ps | 57.3 ps at SS, 63.8 ps at FF | `check-clocks-8` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 299.9 ps, at most 20.1 ps | `check-clocks-8` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 119.6 ps, 291.3 ps against 888 ps | `check-gray-6` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
-| SLVT share | at most 28% of cells | 7.28% after routing | `check-outline-5` |
+| SLVT share | at most 28% of cells | 7.22% after routing | `check-outline-6` |
 | IR drop on the routed block (estimate) | at most 3% | 1.80% VDD, 1.37% VSS (sign-off); 2.66% and 2.10% (own script) | `signoff-3`; `ir-route-5` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
 | Global route overflow | none | 0 | `grt-11` |
-| Router violations after detailed route | none | 0, and 0 after the ECO's clean-up | `route-6`, `eco-3` |
+| Router violations after detailed route | none | 0, and 0 after the ECO | `route-7`, `eco-4` |
 | Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um), 60% utilization after routing | `signoff-3` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; slack failed; clocks and electrical open; power, IR and parasitics failed only on pending rows that now pass (removed) | `signoff-3` |
 | Power at TT (estimate) | | 189.31 mW | `signoff-3` |
