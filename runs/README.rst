@@ -889,3 +889,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - clocks FAIL: core insertion 364.3 ps at SS (mean 339.2), skew 57.3 SS / 63.8 FF; gray PASS (spread 119.6 ps, delay 291.3 ps); outline PASS (SLVT 7.22%)
      - routing.rst
+   * - ``ir-route-6``, ``scan-sim-route-2`` (final-6); ``ci-dry-6``
+     - c1b9571 and the ICGx4 model; ce2c5cf for the CI run
+     - own IR check, scan shift simulation on the routed netlist; .ci/run in a clean clone with an empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - IR PASS (2.35% VDD, 1.94% VSS); scan shift PASS (16 chains, 27,555 flops, 347 crossing flops take SI); CI PASS in 57 minutes beside the detailed route
+     - routing.rst

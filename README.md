@@ -60,7 +60,7 @@ timing figure here, since the SRAMs have no other views.
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 7.22% after routing | `check-outline-6` |
-| IR drop on the routed block (estimate) | at most 3% | 1.80% VDD, 1.37% VSS (sign-off); 2.66% and 2.10% (own script) | `signoff-3`; `ir-route-5` |
+| IR drop on the routed block (estimate) | at most 3% | 1.80% VDD, 1.37% VSS (sign-off, fifth pass); 2.35% and 1.94% (own script, sixth pass) | `signoff-3`; `ir-route-6` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,587 synthesized | `place-n10-6` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
 | Global route overflow | none | 0 | `grt-11` |
