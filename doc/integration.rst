@@ -6,7 +6,7 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-5``.
+routed and filled database of run ``final-6``.
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -41,8 +41,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-5`` in run ``views-1``, and checked
-against the block in run ``check-views-1`` (``make check-views``).
+corner reads it. The views were built from ``final-6`` in run ``views-2``, and checked
+against the block in run ``check-views-2`` (``make check-views``).
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,15 +57,16 @@ give the block's timing without them. The chip applies its own uncertainty, and 
 derates reach the clock-to-output arcs but not the setup and hold margins. The port table
 below therefore gives the slack that the block leaves both ways, and the chip must keep the
 smaller figure. The difference is largest for input hold at FF, where the tap descriptors
-keep 4.7 ps under the block's constraints and the models read 31.4 ps (``check-views-1``).
+keep as little as 1.1 ps under the block's constraints (tap 3) and the models read 29.2 ps
+(``check-views-2``).
 
 The writer builds an output's table from its driver's delay over the load alone, so the
 tables left out the wire inside the block, and read up to 35 ps over flat timing at SS in
 ``views-1``. ``flow/views.tcl`` moves each table to the flat arrival at 10 fF plus the pin's
 own capacitance, which the timer adds to the chip's load. At other loads the tables follow
 the driver's slope. An output has a single table, the late arrival, which the timer also
-reads for hold. The early arrival lies up to 31.4 ps before it at SS, 22.3 ps at TT and
-17.9 ps at FF (``check-views-1``), so output hold at the chip reads optimistic by that much.
+reads for hold. The early arrival lies up to 31.7 ps before it at SS, 23.4 ps at TT and
+19.2 ps at FF (``check-views-2``), so output hold at the chip reads optimistic by that much.
 The views check confirms that this is less than the output hold slack that the block leaves
 under its own constraints.
 
@@ -95,23 +96,23 @@ misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-7`` (check_clocks.log).
+From run ``check-clocks-8`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      25465  18         384.2     436.8      463.1     78.9
-core_clk  FF      25465  18         277.2     303.8      331.4     54.2
-mgmt_clk  SS      84     0          425.8     428.6      431.8     6.0
-mgmt_clk  FF      84     0          259.0     261.8      264.7     5.6
-tap0_clk  SS      508    2          262.5     280.2      287.3     24.8
-tap0_clk  FF      508    2          165.7     175.4      180.8     15.1
-tap1_clk  SS      508    2          258.3     279.4      283.2     25.0
-tap1_clk  FF      508    2          162.1     175.1      178.9     16.8
-tap2_clk  SS      508    2          246.5     272.4      282.2     35.7
-tap2_clk  FF      508    2          159.1     171.3      180.2     21.0
-tap3_clk  SS      508    2          257.3     267.1      282.7     25.4
-tap3_clk  FF      508    2          163.6     172.9      181.3     17.6
+core_clk  SS      25465  18         307.0     339.2      364.3     57.3
+core_clk  FF      25465  18         210.2     239.6      273.9     63.8
+mgmt_clk  SS      84     0          426.0     428.6      432.0     6.0
+mgmt_clk  FF      84     0          259.1     261.7      264.8     5.7
+tap0_clk  SS      508    2          283.0     290.6      299.9     16.9
+tap0_clk  FF      508    2          177.7     181.6      195.6     17.9
+tap1_clk  SS      508    2          261.6     267.7      277.9     16.3
+tap1_clk  FF      508    2          165.2     169.7      178.0     12.8
+tap2_clk  SS      508    2          263.6     276.9      283.7     20.1
+tap2_clk  FF      508    2          168.2     174.0      186.6     18.4
+tap3_clk  SS      508    2          276.3     285.2      295.3     19.0
+tap3_clk  FF      508    2          174.1     184.0      196.2     22.1
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -123,21 +124,21 @@ the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-7`` (check_clocks.log).
+From run ``check-clocks-8`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         422.0     436.7      453.1     31.1
-core_clk  FF      18         292.6     307.1      322.0     29.4
-tap0_clk  SS      2          278.1     278.2      278.4     0.3
-tap0_clk  FF      2          179.8     180.0      180.1     0.3
-tap1_clk  SS      2          264.6     266.2      267.8     3.2
-tap1_clk  FF      2          166.6     168.4      170.2     3.6
-tap2_clk  SS      2          254.0     259.0      263.9     9.9
-tap2_clk  FF      2          164.9     170.3      175.7     10.8
-tap3_clk  SS      2          266.7     267.2      267.7     1.0
-tap3_clk  FF      2          170.6     171.2      171.9     1.3
+core_clk  SS      18         322.4     339.2      353.7     31.3
+core_clk  FF      18         227.4     243.8      258.5     31.1
+tap0_clk  SS      2          295.9     297.9      299.9     4.0
+tap0_clk  FF      2          191.0     193.3      195.6     4.6
+tap1_clk  SS      2          274.2     276.1      277.9     3.7
+tap1_clk  FF      2          174.1     176.1      178.0     3.9
+tap2_clk  SS      2          273.0     278.3      283.7     10.7
+tap2_clk  FF      2          175.3     181.0      186.6     11.3
+tap3_clk  SS      2          292.2     292.7      293.3     1.1
+tap3_clk  FF      2          186.8     187.5      188.2     1.4
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -150,8 +151,8 @@ neighbours balance their trees with ours. At the chip, an input with budget B th
 arrives at most M + B after the clock edge at the block's pin, where M is the mean clock
 arrival in the table, and no earlier than M. An output with budget B changes no earlier
 than M and settles no later than M + T - B, where T is the period. For example, ``rec_tready`` at SS may arrive up to
-355 ps after the mean core arrival of 394.8 ps, that is 750 ps after the edge at
-``core_clk`` (``check-views-1``).
+355 ps after the mean core arrival of 303.2 ps, that is 658 ps after the edge at
+``core_clk`` (``check-views-2``).
 
 The table gives the worst slack of each group. "Setup" and "Hold" are flat timing under the
 block's constraints (derates and uncertainty, without the port driver), and "Model" is the
@@ -159,36 +160,36 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-1`` (check_views.rpt).
+From run ``check-views-2`` (check_views.rpt).
 
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
-Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                  Model setup (ps)  Model hold (ps)
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
-SS      1 input      core_clk  355 / 0                394.8            53.4             ``rec_tready``      114.6           ``rec_tready``      138.0             172.6
-TT      1 input      core_clk  355 / 0                317.9            145.5            ``rec_tready``      81.9            ``rec_tready``      218.5             128.9
-FF      1 input      core_clk  355 / 0                277.8            180.1            ``rec_tready``      62.5            ``rec_tready``      247.7             104.0
-SS      273 outputs  core_clk  445 / 0                394.8            106.3            ``rec_tvalid``      92.3            ``rec_tdata[9]``    148.0             124.7
-TT      273 outputs  core_clk  445 / 0                317.9            173.4            ``rec_tvalid``      67.4            ``rec_tdata[9]``    212.0             92.9
-FF      273 outputs  core_clk  445 / 0                277.8            219.7            ``rec_tvalid``      48.2            ``rec_tdata[9]``    256.0             69.8
-SS      46 inputs    mgmt_clk  4000 / 0               394.3            5281.1           ``reg_req``         38.2            ``reg_wdata[7]``    5637.0            90.7
-TT      46 inputs    mgmt_clk  4000 / 0               296.9            5411.2           ``reg_req``         16.3            ``reg_wdata[7]``    5752.2            57.9
-FF      46 inputs    mgmt_clk  4000 / 0               242.9            5475.9           ``reg_req``         5.8             ``reg_wdata[7]``    5809.2            41.0
-SS      33 outputs   mgmt_clk  4000 / 0               394.3            5544.3           ``reg_rdata[28]``   92.7            ``reg_rdata[12]``   5851.7            124.6
-TT      33 outputs   mgmt_clk  4000 / 0               296.9            5592.3           ``reg_rdata[28]``   65.5            ``reg_rdata[0]``    5897.4            89.2
-FF      33 outputs   mgmt_clk  4000 / 0               242.9            5621.4           ``reg_rdata[28]``   47.3            ``reg_rdata[0]``    5925.1            66.5
-SS      113 inputs   tap0_clk  680 / 0                256.1            606.7            ``tap0_desc[107]``  32.2            ``tap0_desc[125]``  683.2             70.6
-TT      113 inputs   tap0_clk  680 / 0                195.1            661.7            ``tap0_desc[63]``   15.9            ``tap0_desc[104]``  730.1             46.8
-FF      113 inputs   tap0_clk  680 / 0                161.8            687.9            ``tap0_desc[63]``   4.7             ``tap0_desc[104]``  752.0             31.4
-SS      113 inputs   tap1_clk  680 / 0                253.1            595.3            ``tap1_desc[66]``   36.5            ``tap1_desc[51]``   672.0             74.5
-TT      113 inputs   tap1_clk  680 / 0                193.2            652.1            ``tap1_desc[66]``   19.4            ``tap1_desc[53]``   720.7             49.9
-FF      113 inputs   tap1_clk  680 / 0                160.6            680.4            ``tap1_desc[66]``   8.4             ``tap1_desc[53]``   744.8             34.8
-SS      113 inputs   tap2_clk  680 / 0                245.6            595.5            ``tap2_desc[62]``   33.4            ``tap2_desc[127]``  671.6             70.9
-TT      113 inputs   tap2_clk  680 / 0                187.8            651.2            ``tap2_desc[9]``    17.0            ``tap2_desc[127]``  719.3             47.2
-FF      113 inputs   tap2_clk  680 / 0                156.6            678.7            ``tap2_desc[9]``    5.6             ``tap2_desc[127]``  742.6             31.9
-SS      113 inputs   tap3_clk  680 / 0                242.3            601.0            ``tap3_desc[123]``  36.7            ``tap3_desc[37]``   676.5             73.1
-TT      113 inputs   tap3_clk  680 / 0                187.8            656.3            ``tap3_desc[123]``  16.7            ``tap3_desc[122]``  724.4             47.1
-FF      113 inputs   tap3_clk  680 / 0                158.6            682.7            ``tap3_desc[28]``   5.1             ``tap3_desc[122]``  746.6             31.9
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
+======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
+Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                 Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
+======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
+SS      1 input      core_clk  355 / 0                303.2            60.8             ``rec_tready``     124.6           ``rec_tready``       135.7             173.8
+TT      1 input      core_clk  355 / 0                246.2            144.3            ``rec_tready``     91.0            ``rec_tready``       210.8             131.7
+FF      1 input      core_clk  355 / 0                217.0            183.6            ``rec_tready``     66.9            ``rec_tready``       245.8             103.0
+SS      273 outputs  core_clk  445 / 0                303.2            135.6            ``rec_tvalid``     86.8            ``rec_tdata[30]``    176.0             118.3
+TT      273 outputs  core_clk  445 / 0                246.2            207.3            ``rec_tvalid``     59.6            ``rec_tdata[30]``    244.3             84.9
+FF      273 outputs  core_clk  445 / 0                217.0            247.8            ``rec_tvalid``     42.9            ``rec_tdata[30]``    282.8             64.3
+SS      46 inputs    mgmt_clk  4000 / 0               394.4            5191.1           ``reg_req``        124.4           ``reg_addr[9]``      5551.2            181.0
+TT      46 inputs    mgmt_clk  4000 / 0               296.8            5347.3           ``reg_req``        82.8            ``reg_wdata[28]``    5691.3            128.0
+FF      46 inputs    mgmt_clk  4000 / 0               242.7            5430.4           ``reg_req``        56.5            ``reg_addr[5]``      5765.5            94.1
+SS      33 outputs   mgmt_clk  4000 / 0               394.4            5558.6           ``reg_ack``        90.3            ``reg_rdata[17]``    5865.4            121.6
+TT      33 outputs   mgmt_clk  4000 / 0               296.8            5599.4           ``reg_ack``        63.0            ``reg_rdata[17]``    5904.2            86.6
+FF      33 outputs   mgmt_clk  4000 / 0               242.7            5624.4           ``reg_ack``        45.3            ``reg_rdata[17]``    5928.0            64.4
+SS      113 inputs   tap0_clk  680 / 0                262.2            598.8            ``tap0_desc[62]``  35.7            ``tap0_desc[101]``   676.4             74.6
+TT      113 inputs   tap0_clk  680 / 0                199.9            653.1            ``tap0_desc[62]``  20.3            ``tap0_desc[127]``   722.2             51.5
+FF      113 inputs   tap0_clk  680 / 0                165.9            681.6            ``tap0_desc[62]``  8.2             ``tap0_desc[127]``   746.5             35.3
+SS      113 inputs   tap1_clk  680 / 0                242.0            595.8            ``tap1_desc[66]``  37.0            ``tap1_desc[24]``    671.1             73.4
+TT      113 inputs   tap1_clk  680 / 0                185.6            652.4            ``tap1_desc[66]``  20.4            ``tap1_desc[24]``    720.0             49.9
+FF      113 inputs   tap1_clk  680 / 0                155.2            681.3            ``tap1_desc[66]``  7.5             ``tap1_desc[24]``    745.0             33.2
+SS      113 inputs   tap2_clk  680 / 0                251.5            594.0            ``tap2_desc[25]``  36.6            ``tap2_desc[65]``    670.2             74.1
+TT      113 inputs   tap2_clk  680 / 0                192.0            648.9            ``tap2_desc[25]``  22.0            ``tap2_desc[65]``    717.1             52.1
+FF      113 inputs   tap2_clk  680 / 0                159.7            678.1            ``tap2_desc[25]``  10.3            ``tap2_desc[75]``    742.2             36.5
+SS      113 inputs   tap3_clk  680 / 0                259.5            581.4            ``tap3_desc[64]``  35.1            ``tap3_desc_valid``  659.6             73.4
+TT      113 inputs   tap3_clk  680 / 0                200.5            647.7            ``tap3_desc[64]``  18.5            ``tap3_desc_valid``  717.5             49.3
+FF      113 inputs   tap3_clk  680 / 0                168.9            681.1            ``tap3_desc[64]``  1.1             ``tap3_desc[127]``   746.6             29.2
+======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
 
 .. end ports
 
@@ -204,43 +205,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-5`` (check_gray.log).
+From run ``check-gray-6`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  33.3         84.6                111.6               1505         1393.4     ok
-SS      0    read pointer   43.5         89.8                124.3               888          763.7      ok
-SS      0    drop count     29.1         77.6                106.1               1505         1398.9     ok
-SS      0    time of day    116.6        162.9               278.2               888          609.8      ok
-SS      1    write pointer  28.4         84.8                110.7               1505         1394.3     ok
-SS      1    read pointer   37.3         86.6                123.6               888          764.4      ok
-SS      1    drop count     31.2         76.9                108.7               1505         1396.3     ok
-SS      1    time of day    120.1        159.5               278.2               888          609.8      ok
-SS      2    write pointer  20.9         87.7                111.1               1505         1393.9     ok
-SS      2    read pointer   33.1         91.7                124.2               888          763.8      ok
-SS      2    drop count     53.9         75.9                114.4               1505         1390.6     ok
-SS      2    time of day    86.9         137.8               229.3               888          658.7      ok
-SS      3    write pointer  28.5         88.2                115.5               1505         1389.5     ok
-SS      3    read pointer   38.9         86.2                125.1               888          762.9      ok
-SS      3    drop count     47.0         79.0                125.9               1505         1379.1     ok
-SS      3    time of day    97.3         84.8                185.6               888          702.4      ok
-FF      0    write pointer  21.0         43.9                59.7                1505         1445.3     ok
-FF      0    read pointer   24.6         46.4                66.0                888          822.0      ok
-FF      0    drop count     16.7         39.7                55.8                1505         1449.2     ok
-FF      0    time of day    63.0         93.3                151.1               888          736.9      ok
-FF      1    write pointer  16.7         43.9                58.9                1505         1446.1     ok
-FF      1    read pointer   21.4         44.8                65.8                888          822.2      ok
-FF      1    drop count     17.7         39.6                57.2                1505         1447.8     ok
-FF      1    time of day    66.3         90.1                151.3               888          736.7      ok
-FF      2    write pointer  12.4         45.3                59.3                1505         1445.7     ok
-FF      2    read pointer   19.1         47.3                65.9                888          822.1      ok
-FF      2    drop count     27.9         38.9                57.2                1505         1447.8     ok
-FF      2    time of day    48.6         70.1                119.0               888          769.0      ok
-FF      3    write pointer  18.1         45.9                61.5                1505         1443.5     ok
-FF      3    read pointer   21.3         44.6                65.9                888          822.1      ok
-FF      3    drop count     22.9         40.9                63.7                1505         1441.3     ok
-FF      3    time of day    43.0         43.3                85.6                888          802.4      ok
+SS      0    write pointer  22.7         85.8                108.4               1505         1396.6     ok
+SS      0    read pointer   37.4         94.7                131.0               888          757.0      ok
+SS      0    drop count     29.9         76.7                106.2               1505         1398.8     ok
+SS      0    time of day    118.7        159.9               290.9               888          597.1      ok
+SS      1    write pointer  30.0         84.9                112.8               1505         1392.2     ok
+SS      1    read pointer   41.7         87.4                125.3               888          762.7      ok
+SS      1    drop count     35.6         75.6                111.2               1505         1393.8     ok
+SS      1    time of day    119.6        159.4               291.3               888          596.7      ok
+SS      2    write pointer  22.7         87.2                110.1               1505         1394.9     ok
+SS      2    read pointer   31.3         92.3                124.5               888          763.5      ok
+SS      2    drop count     47.3         74.3                121.2               1505         1383.8     ok
+SS      2    time of day    93.9         132.3               235.7               888          652.3      ok
+SS      3    write pointer  27.5         87.9                114.4               1505         1390.6     ok
+SS      3    read pointer   39.6         85.2                124.8               888          763.2      ok
+SS      3    drop count     30.8         75.0                105.7               1505         1399.3     ok
+SS      3    time of day    112.6        85.5                208.7               888          679.3      ok
+FF      0    write pointer  13.5         44.3                57.6                1505         1447.4     ok
+FF      0    read pointer   22.1         49.0                69.2                888          818.8      ok
+FF      0    drop count     17.2         39.2                55.7                1505         1449.3     ok
+FF      0    time of day    58.7         87.6                160.9               888          727.1      ok
+FF      1    write pointer  18.4         44.0                60.2                1505         1444.8     ok
+FF      1    read pointer   24.7         45.1                66.6                888          821.4      ok
+FF      1    drop count     17.4         38.9                56.2                1505         1448.8     ok
+FF      1    time of day    59.6         87.1                161.3               888          726.7      ok
+FF      2    write pointer  13.3         45.2                58.8                1505         1446.2     ok
+FF      2    read pointer   17.4         47.7                66.1                888          821.9      ok
+FF      2    drop count     22.6         38.1                60.3                1505         1444.7     ok
+FF      2    time of day    46.1         69.9                122.6               888          765.4      ok
+FF      3    write pointer  16.5         45.7                61.0                1505         1444.0     ok
+FF      3    read pointer   21.7         44.2                65.9                888          822.1      ok
+FF      3    drop count     15.2         38.5                53.7                1505         1451.3     ok
+FF      3    time of day    46.9         43.8                96.2                888          791.8      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -295,7 +296,7 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-8`` (scan_chains.txt).
+From run ``cts-10`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
@@ -328,12 +329,13 @@ Power and IR drop
 -----------------
 
 The block drew 184.84 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-1``, on ``route-4``). Sign-off has not measured the power of ``final-5`` yet (see
-Known limits). The ten bank SRAMs are counted at 6 mW each and the eight register files at
+``signoff-1``, on ``route-4``), and 189.31 mW on ``final-5`` (run ``signoff-3``). Sign-off has
+not measured the power of ``final-6`` yet. The ten bank SRAMs are counted at 6 mW each and the eight register files at
 2 mW each, as the locked limits set them.
 
-The static drop was 2.66% of 0.7 V on VDD and 2.10% on VSS, against 3% (run ``ir-route-5``,
-on ``final-5``). It rests on this feed model, which the chip must match.
+The static drop was 2.35% of 0.7 V on VDD and 1.94% on VSS, against 3% (run ``ir-route-6``,
+on ``final-6``). Sign-off read 1.80% and 1.37% on ``final-5`` (``signoff-3``). Both rest on
+this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
   of VDD, which gives 24 bumps for each rail over the block.
@@ -353,7 +355,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-1`` (pie.lef).
+From run ``views-2`` (pie.lef).
 
 Block 282.312 x 218.160 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -406,7 +408,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-1`` (pie.lef).
+From run ``views-2`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
@@ -438,42 +440,30 @@ Known limits
 The block is not signed off. Each item below is a row of the sign-off's pending list, with
 its key in parentheses, followed by the limits of the views themselves.
 
-* Setup in mode ``func`` at SS misses by 45.5 ps, with a total of -1.633 ns over 112
-  endpoints, in sign-off's own run (``signoff-2``). Most of it is the 5% derate on the
-  seven-buffer balance chains of the core tree. On ``final-5`` the flow's extraction reads
-  -48.6 ps and -1.180 ns (``pie:slack:setup/func/SS``).
-* Hold in mode ``func`` missed by 5.7 ps at SS, 6.3 ps at TT and 20.5 ps at FF in
-  ``signoff-2``. On ``final-5`` the flow's extraction reads +6.4 ps at SS and -7.6 ps at FF,
-  at a bank 8 SRAM write data pin (``pie:slack:hold/func/*``).
-* Hold in scan shift missed by up to 96.1 ps at SS from ``scan_in[4]`` into bank 6 in
-  ``signoff-2``. Its cause, a clock gate 8.6 um from its root buffer, is fixed, and shift
-  hold was repaired to +20.0 ps at SS and +19.1 ps at FF at placement (``scan-hold-2``).
-  Sign-off has not read it again (``pie:slack:hold/scan/*``).
-* Output hold in scan shift missed by 4.2 ps at TT and 14.8 ps at FF at ``scan_out[13]`` in
-  ``signoff-2``, before the same repair (``pie:slack:output_hold/scan/*``).
-* Sign-off found no parasitics on the nets of the 520 input port buffers in ``signoff-2``,
-  whose names kept the ports' brackets. The names are fixed since ``route-6``, and the
-  flow's own reader matches every net of ``final-5`` (``pie:parasitics:*``).
-* The power run stopped on the same naming fault in ``signoff-2``. The last power figure is
-  184.84 mW at TT from ``signoff-1`` (``pie:power:run``).
-* The IR run stopped on the same fault in ``signoff-2``. The project's own IR check reads
-  2.66% on VDD and 2.10% on VSS on ``final-5`` (``ir-route-5``) (``pie:ir:run``).
-* Sixteen pins at SS exceed the 320 ps slew limit on ``final-5``, the worst at 339.5 ps, on
-  the A2 pins of one group of cells. ``signoff-2`` counted 41 at SS, 12 at TT and 19 at FF
+* Setup in mode ``func`` at SS misses by 48.6 ps, with a total of -1.18 ns over 56
+  endpoints, in sign-off's run on ``final-5`` (``signoff-3``). On ``final-6`` the flow's
+  extraction reads -27.1 ps and -0.394 ns over 43 endpoints, all in the release units
+  (``pie:slack:setup/func/SS``).
+* Hold in mode ``func`` misses by 7.6 ps at FF at a bank 8 SRAM write data pin in
+  ``signoff-3``, and by 4.7 ps at the same pin on ``final-6`` in the flow's extraction
+  (``pie:slack:hold/func/*``).
+* Hold in scan shift missed by up to 57.2 ps at SS from ``scan_in[2]`` into bank 5 in
+  ``signoff-3``. The flow had picked the port budgets' reference register before its
+  parasitics. That is fixed, and shift hold was repaired again (``scan-hold-3``), which
+  sign-off has not read yet (``pie:slack:hold/scan/*``).
+* 31 pins exceed the 320 ps slew limit on ``final-6``, 29 of them on one net at 369 ps.
+  ``signoff-3`` counted 10 at SS, 9 at TT and 16 at FF on ``final-5``
   (``pie:electrical:slew/*``).
-* The clock-pin slew at TT was 111.6 ps against 60 ps on 97 of 27,555 pins in ``signoff-2``,
-  caused by the SRAM clock pins on the register leaves. Each SRAM clock pin now has its own
-  buffer (``eco-3``), which sign-off has not read yet (``pie:clocks:slew/*``).
-* The core tree's insertion is 463.1 ps at SS against 350 ps on ``final-5``
-  (``check-clocks-6``). A trial of the tree stage brought the balance target from 441.1 to
-  414.4 ps (``tree-gates-1``), not yet routed (``clock_insertion``).
-* The block has 97,569 synthesized cells against the 50,000 planned, with ten banks and
-  12-entry queues (``signoff-2``) (``cell_count``).
+* The clock-pin slew at TT was 92.2 ps against 60 ps on 56 of 27,555 pins in ``signoff-3``.
+  The tree of ``final-6`` drives every register from a leaf driver of at most 20, which
+  sign-off has not read yet (``pie:clocks:slew/*``).
+* The core tree's insertion is 364.3 ps at SS against 350 ps on ``final-6``
+  (``check-clocks-8``) (``clock_insertion``).
 
 The views add these limits.
 
 * The timing models leave out derates and uncertainty, and an output's clock-to-output is
-  the late arrival at hold too (see What the timing models contain, and ``check-views-1``).
+  the late arrival at hold too (see What the timing models contain, and ``check-views-2``).
 * The models cover mode ``func`` only. Scan shift at the chip is timed flat or with
   ``pie_scan.sdc``.
 * One SPEF serves every corner, since the platform's extraction rules hold one corner.
