@@ -178,7 +178,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-7 gray=check-gray-5 views=check-views-1 scan=cts-8 lef=views-1
+INTEGRATION_RUNS ?= clocks=check-clocks-8 gray=check-gray-6 views=check-views-2 scan=cts-10 lef=views-2
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

@@ -899,3 +899,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - IR PASS (2.35% VDD, 1.94% VSS); scan shift PASS (16 chains, 27,555 flops, 347 crossing flops take SI); CI PASS in 57 minutes beside the detailed route
      - routing.rst
+   * - ``views-2``, ``check-views-2`` (final-6)
+     - c1b9571 and later, final-6
+     - hand-off views, one session a corner, 4 threads; views against the block; make views-commit
+     - --
+     - --
+     - --
+     - --
+     - --
+     - views written (the LEF unchanged, the three models renewed); check PASS; about 13 minutes
+     - views.rst

@@ -45,3 +45,15 @@ pins added, and fails on the core tree's insertion as before (463.1 ps at SS aga
 ``signoff-rebuilt-1`` (``signoff run signoff/pie.toml --only lock,rebuilt``, 5 s) compared
 the committed views with the built ones: 4 of 4 equal. The lock check had nothing to
 compare from that separate work tree, which has no copy of the locked limits beside it.
+
+Views of the sixth pass
+-----------------------
+
+``views-2`` (``make views PIE_THREADS=4``) wrote the views of ``final-6`` in about 13
+minutes, and ``make views-commit`` copied them into views/. The abstract came out equal to
+that of ``views-1``, since the outline and pins did not change, and the three timing models
+were renewed. ``check-views-2`` passes. At FF the tap descriptors keep as little as 1.1 ps
+of input hold under the block's constraints (tap 3), against 4.7 ps on ``final-5``, and an
+output's late table reads hold up to 31.7 ps late at SS, 23.4 ps at TT and 19.2 ps at FF.
+The integration notes' tables were generated again from these reports and from
+``check-clocks-8``, ``check-gray-6`` and the chains of ``cts-10``.
