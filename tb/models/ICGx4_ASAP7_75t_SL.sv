@@ -1,4 +1,4 @@
-// Simulation model of the latch-based clock gate, the size that the tree stage clones
+// The clone size of the clock gate, which behaves as ICGx1_ASAP7_75t_L
 module ICGx4_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
@@ -6,12 +6,6 @@ module ICGx4_ASAP7_75t_SL (
   output logic GCLK
 );
 
-  logic enable_latch;
-
-  always_latch
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
