@@ -32,6 +32,10 @@ GDS := $(PIE_BUILD)/final/pie.gds
 FINAL := $(PIE_BUILD)/final/timing.rpt
 VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PIE_BUILD)/views/pie_fast.lib
 
+# Each stage's wall time and peak memory go into a table in the build folder
+STAGE_TIMES := $(PIE_BUILD)/stage_times.csv
+STAGE := flow/stage_time.sh $(STAGE_TIMES)
+
 .PHONY: all clock-image eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
@@ -47,13 +51,13 @@ $(PIE_BUILD)/synth/inputs.sha: FORCE
 	$(call digest,$(RTL) flow/synth.tcl flow/settings.tcl flow/config.mk design.json)
 
 $(SYNTH): $(PIE_BUILD)/synth/inputs.sha
-	TMPDIR=/tmp yosys -q -l $(PIE_BUILD)/synth/synth.log -c flow/synth.tcl
+	$(STAGE) synth env TMPDIR=/tmp yosys -q -l $(PIE_BUILD)/synth/synth.log -c flow/synth.tcl
 
 $(PIE_BUILD)/floorplan/inputs.sha: FORCE
 	$(call digest,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(FLOW_COMMON))
 
 $(FLOORPLAN): $(SYNTH) $(PIE_BUILD)/floorplan/inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
+	$(STAGE) floorplan $(OPENROAD) -log $(PIE_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
 $(PIE_BUILD)/place/inputs.sha: FORCE
 	$(call digest,flow/place.tcl flow/scan.tcl $(SDC) $(FLOW_COMMON))
@@ -61,7 +65,7 @@ $(PIE_BUILD)/place/inputs.sha: FORCE
 # The placement stage checks the constraints, macros and supplies before global
 # placement, writes the global database, then stitches scan, repairs and legalizes.
 $(PLACE): $(FLOORPLAN) $(PIE_BUILD)/place/inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/place/place.log flow/place.tcl
+	$(STAGE) place $(OPENROAD) -log $(PIE_BUILD)/place/place.log flow/place.tcl
 
 $(GLOBAL): $(PLACE)
 
@@ -70,7 +74,7 @@ $(PIE_BUILD)/cts/inputs.sha: FORCE
 
 # Clock trees, with the SRAM clock pins on leaf nets, and their balance
 $(TREE): $(PLACE) $(PIE_BUILD)/cts/inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/cts/cts.log flow/cts.tcl
+	$(STAGE) tree $(OPENROAD) -log $(PIE_BUILD)/cts/cts.log flow/cts.tcl
 
 $(PIE_BUILD)/cts/repair_inputs.sha: FORCE
 	$(call digest,flow/cts_repair.tcl $(SDC) $(FLOW_COMMON))
@@ -80,18 +84,18 @@ $(PIE_BUILD)/cts/restitch_inputs.sha: FORCE
 
 # Scan chains stitched again by falling clock latency
 $(RESTITCH): $(TREE) $(PIE_BUILD)/cts/restitch_inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/cts/scan_restitch.log flow/scan_restitch.tcl
+	$(STAGE) restitch $(OPENROAD) -log $(PIE_BUILD)/cts/scan_restitch.log flow/scan_restitch.tcl
 
 # Port buffers, tie cells, and repair at SS and FF after the tree
 $(REPAIR): $(RESTITCH) $(PIE_BUILD)/cts/repair_inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
+	$(STAGE) tree_repair $(OPENROAD) -log $(PIE_BUILD)/cts/cts_repair.log flow/cts_repair.tcl
 
 $(PIE_BUILD)/cts/scan_hold_inputs.sha: FORCE
 	$(call digest,flow/scan_hold.tcl $(SDC) $(FLOW_COMMON))
 
 # Hold repair under the scan constraints
 $(CTS): $(REPAIR) $(PIE_BUILD)/cts/scan_hold_inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/cts/scan_hold.log flow/scan_hold.tcl
+	$(STAGE) scan_hold $(OPENROAD) -log $(PIE_BUILD)/cts/scan_hold.log flow/scan_hold.tcl
 
 # Timing of the repaired tree at SS and FF
 cts-report: $(CTS)
@@ -102,7 +106,7 @@ $(PIE_BUILD)/grt/inputs.sha: FORCE
 
 # Global route and repair; the stage fails on overflow
 $(GRT): $(CTS) $(PIE_BUILD)/grt/inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/grt/grt.log flow/global_route.tcl
+	$(STAGE) global_route $(OPENROAD) -log $(PIE_BUILD)/grt/grt.log flow/global_route.tcl
 
 # Timing on the global route at SS and FF
 grt-report: $(GRT)
@@ -113,7 +117,7 @@ $(PIE_BUILD)/route/inputs.sha: FORCE
 
 # Detailed route, saved before the fill
 $(ROUTED): $(GRT) $(PIE_BUILD)/route/inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/route/route.log flow/detail_route.tcl
+	$(STAGE) detail_route $(OPENROAD) -log $(PIE_BUILD)/route/route.log flow/detail_route.tcl
 
 $(PIE_BUILD)/route/fill_inputs.sha: FORCE
 	$(call digest,flow/fill.tcl flow/layout_image.py $(FLOW_COMMON))
@@ -126,18 +130,18 @@ $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 # nothing large may run beside it.
 $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	@mkdir -p $(PIE_BUILD)/eco
-	PIE_ECO_ROUND=1 $(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
-	PIE_ECO_ROUND=2 $(OPENROAD) -log $(PIE_BUILD)/eco/eco_round2.log flow/eco.tcl
+	$(STAGE) eco_round1 env PIE_ECO_ROUND=1 $(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
+	$(STAGE) eco_round2 env PIE_ECO_ROUND=2 $(OPENROAD) -log $(PIE_BUILD)/eco/eco_round2.log flow/eco.tcl
 
 # Fill, the final database, its DEF and picture
 $(ROUTE): $(ECO) $(PIE_BUILD)/route/fill_inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
+	$(STAGE) fill $(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
 
 $(PIE_BUILD)/final/inputs.sha: FORCE
 	$(call digest,flow/gds.py flow/final_report.tcl flow/setup_causes.py $(FLOW_COMMON))
 
 $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
-	$(PYTHON_EXE) flow/gds.py $(PIE_BUILD)/route/pie_final.def $@ \
+	$(STAGE) gds $(PYTHON_EXE) flow/gds.py $(PIE_BUILD)/route/pie_final.def $@ \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -150,7 +154,7 @@ $(GDS): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 
 # Extracted timing at SS and FF
 $(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
-	$(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
+	$(STAGE) final_report $(OPENROAD) -log $(PIE_BUILD)/final/final.log flow/final_report.tcl
 	$(PYTHON) flow/setup_causes.py $(PIE_BUILD)/final/paths_setup_clock_slow.rpt \
 	  > $(PIE_BUILD)/final/setup_causes.rpt
 
@@ -161,13 +165,13 @@ $(PIE_BUILD)/views/inputs.sha: FORCE
 	$(call digest,flow/views.tcl $(SDC) $(FLOW_COMMON))
 
 $(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
-	PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
+	$(STAGE) views_slow env PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
 
 $(PIE_BUILD)/views/pie_typical.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_slow.lib
-	PIE_VIEW_CORNER=typical $(OPENROAD) -log $(PIE_BUILD)/views/views_typical.log flow/views.tcl
+	$(STAGE) views_typical env PIE_VIEW_CORNER=typical $(OPENROAD) -log $(PIE_BUILD)/views/views_typical.log flow/views.tcl
 
 $(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_typical.lib
-	PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
+	$(STAGE) views_fast env PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
 
 views: $(VIEWS)
 
@@ -231,14 +235,18 @@ reset-sim: $(SYNTH)
 # run starts once the views are built, and the own checks run beside it at 4 threads
 # each; every own check runs even when an earlier one fails, and the target fails if any
 # of them or the sign-off run did. The sign-off run's output is printed when it ends and
-# kept in build/pie/signoff.out.
-SIGNOFF_JOBS ?= 8
+# kept in build/pie/signoff.out. SIGNOFF_FLAGS passes --record or --release to it. Each
+# stage's wall time and peak memory are in build/pie/stage_times.csv.
+SIGNOFF_JOBS ?= 11
+SIGNOFF_FLAGS ?=
 signoff: $(GDS) $(FINAL) $(VIEWS)
 	@status=0; \
-	signoff run signoff/pie.toml --out $(PIE_BUILD)/signoff -j $(SIGNOFF_JOBS) > $(PIE_BUILD)/signoff.out 2>&1 & \
+	PIE_THREADS=$(SIGNOFF_JOBS) $(STAGE) signoff signoff run signoff/pie.toml --out $(PIE_BUILD)/signoff -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) > $(PIE_BUILD)/signoff.out 2>&1 & \
 	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PIE_THREADS=4 || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	  PIE_THREADS=4 $(STAGE) own_$$check $(MAKE) --no-print-directory $$check PIE_THREADS=4 \
+	    || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	wait $$signoff_pid || status=1; \
 	cat $(PIE_BUILD)/signoff.out; \
