@@ -334,7 +334,12 @@ foreach round $rounds {
   # limit, four pins came out of the ECO's route 0.35 ps over 320 ps at SS.
   repair_design -slew_margin 5 -cap_margin 5
   split_slow_nets $round
-  repair_timing -setup -repair_tns 100 -setup_margin 0
+  # Setup keeps 25 ps in each round. The repair reads the nets that it makes without
+  # wires, and their route took that back: run eco-4 read +0.1 ps after its repair and
+  # sign-off -27.1 ps on the same block (signoff-4), and the first round of run eco-5 read
+  # +0.1 ps after its repair and -25.8 ps on the extraction of its route. The margin is in
+  # the Liberty's unit, ps.
+  repair_timing -setup -repair_tns 100 -setup_margin 25
   # Hold keeps 5 ps for the step from this extraction to sign-off's own. The margin is
   # in the Liberty's unit, ps (written as 0.005 up to run eco-2, which kept none).
   repair_timing -hold -hold_margin 5
