@@ -159,18 +159,18 @@ $(FINAL): $(ROUTE) $(PIE_BUILD)/final/inputs.sha
 	  > $(PIE_BUILD)/final/setup_causes.rpt
 
 # Hand-off views: timing models, one session a corner, then LEF, netlists, SDC, SPEF,
-# DEF and GDS from the slow session. The sessions run one after the other, since each
-# holds the extracted block (3.2 GB at 4 threads, run views-1).
+# DEF and GDS from the slow session. The three sessions share no file, so make -j3 runs
+# them side by side; each holds the extracted block (3.2 GB at 4 threads, run views-1).
 $(PIE_BUILD)/views/inputs.sha: FORCE
 	$(call digest,flow/views.tcl $(SDC) $(FLOW_COMMON))
 
 $(PIE_BUILD)/views/pie_slow.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 	$(STAGE) views_slow env PIE_VIEW_CORNER=slow $(OPENROAD) -log $(PIE_BUILD)/views/views_slow.log flow/views.tcl
 
-$(PIE_BUILD)/views/pie_typical.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_slow.lib
+$(PIE_BUILD)/views/pie_typical.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 	$(STAGE) views_typical env PIE_VIEW_CORNER=typical $(OPENROAD) -log $(PIE_BUILD)/views/views_typical.log flow/views.tcl
 
-$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha | $(PIE_BUILD)/views/pie_typical.lib
+$(PIE_BUILD)/views/pie_fast.lib: $(GDS) $(FINAL) $(PIE_BUILD)/views/inputs.sha
 	$(STAGE) views_fast env PIE_VIEW_CORNER=fast $(OPENROAD) -log $(PIE_BUILD)/views/views_fast.log flow/views.tcl
 
 views: $(VIEWS)
