@@ -70,6 +70,41 @@ module pie_release #(
     return (a[23] ^ b[23]) ? below[0] : ~same[0] & ~below[0];
   endfunction
 
+  // a == b + c (mod 2^40) without a carry chain. If the sum equals a, the carry into each
+  // bit is a ^ b ^ c there, and the carry out follows from that bit alone: b & c, or
+  // (b | c) & ~a. The sum equals a exactly when every bit agrees with the carry so formed.
+  function automatic logic equals_sum(input logic [39:0] a, input logic [39:0] b,
+                                      input logic [39:0] c);
+    logic [39:0] carry;
+    carry = {(b[38:0] & c[38:0]) | ((b[38:0] | c[38:0]) & ~a[38:0]), 1'b0};
+    return &(~(a ^ b ^ c ^ carry));
+  endfunction
+
+  // after(a, b + c) for c = -negated_c, without forming b + c. One row of full adders
+  // gives a - b - c = a + ~b + 1 + negated_c as s + e, and only the carry into the top bit
+  // (a prefix tree) and a zero test (as in equals_sum) are needed from that sum.
+  function automatic logic after_sum(input logic [39:0] a, input logic [39:0] b,
+                                     input logic [39:0] negated_c);
+    logic [39:0] s;
+    logic [39:0] e;
+    logic [63:0] generate_bits;
+    logic [63:0] propagate_bits;
+    logic        zero;
+    s = a ^ ~b ^ negated_c;
+    e = {(a[38:0] & ~b[38:0]) | (a[38:0] & negated_c[38:0]) | (~b[38:0] & negated_c[38:0]),
+         1'b1};
+    generate_bits  = {25'h0, s[38:0] & e[38:0]};
+    propagate_bits = {25'h1ff_ffff, s[38:0] | e[38:0]};
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        generate_bits[i]  = generate_bits[2*i+1] | (propagate_bits[2*i+1] & generate_bits[2*i]);
+        propagate_bits[i] = propagate_bits[2*i+1] & propagate_bits[2*i];
+      end
+    end
+    zero = &(~(s ^ e ^ {s[38:0] | e[38:0], 1'b0}));
+    return ~(s[39] ^ e[39] ^ generate_bits[0]) & ~zero;
+  endfunction
+
   logic reset_q;
   logic flush;
   logic advanced;
@@ -145,12 +180,12 @@ module pie_release #(
                              read_data[127:96]};
   assign bank_product     = 20'(read_data[111:96]) * 20'(NUM_BANKS);
 
-  // The incoming entry is judged on its raw stamp against bases that already hold the
-  // offset, which keeps the subtractor off the path from the buffer read. The bases come
-  // from registers early in the cycle.
-  logic [39:0] time_base;
-  logic [39:0] next_base;
-  logic [39:0] second_base;
+  // The incoming entry is judged on its raw stamp against the bases plus the offset, which
+  // keeps the subtractor off the path from the buffer read. The sums are never formed:
+  // equals_sum and after_sum compare against them without a carry chain, so the bases,
+  // which come from the advance register's multiplexers, reach the flags through a few
+  // gates.
+  logic [39:0] negated_offset;
   logic        incoming_first;
   logic        incoming_second;
   logic        incoming_held;
@@ -158,15 +193,13 @@ module pie_release #(
   logic        incoming_exact_held;
   logic        incoming_exact_advanced;
 
-  assign time_base   = release_base + 40'(offset_q);
-  assign next_base   = release_base_next + 40'(offset_q);
-  assign second_base = release_base_second + 40'(offset_q);
+  assign negated_offset = -40'(offset_q);
 
-  assign incoming_first          = read_data[39:0] == next_base;
-  assign incoming_second         = read_data[39:0] == second_base;
-  assign incoming_exact_held     = read_data[39:0] == time_base;
+  assign incoming_first          = equals_sum(read_data[39:0], release_base_next, 40'(offset_q));
+  assign incoming_second         = equals_sum(read_data[39:0], release_base_second, 40'(offset_q));
+  assign incoming_exact_held     = equals_sum(read_data[39:0], release_base, 40'(offset_q));
   assign incoming_exact_advanced = catch_up ? incoming_second : incoming_first;
-  assign incoming_held           = ~after(read_data[39:0], time_base);
+  assign incoming_held           = ~after_sum(read_data[39:0], release_base, negated_offset);
   assign incoming_advanced       = incoming_held | incoming_first
                                  | (catch_up & incoming_second);
 
