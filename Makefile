@@ -36,7 +36,7 @@ VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PI
 STAGE_TIMES := $(PIE_BUILD)/stage_times.csv
 STAGE := flow/stage_time.sh $(STAGE_TIMES)
 
-.PHONY: all clock-image eco eco-trial model bench synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
+.PHONY: all clock-image eco eco-trial model bench equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -252,7 +252,21 @@ signoff: $(GDS) $(FINAL) $(VIEWS)
 	cat $(PIE_BUILD)/signoff.out; \
 	exit $$status
 
-ci: bench global early check-floorplan scan-sim reset-sim
+# The release unit's compares without the sums, against the frozen RTL; and the same
+# proof on a copy with the zero test left out, which must fail
+equiv-release:
+	OUT=$(PIE_BUILD)/equiv tests/equiv/release_sum.sh
+
+bad-input-equiv-release:
+	@if OUT=$(PIE_BUILD)/equiv_bad BAD=1 tests/equiv/release_sum.sh > /dev/null 2>&1; then \
+	  echo "FAIL: the equivalence run passed on a release unit without its zero test"; exit 1; \
+	else \
+	  grep -q "unproven \$$equiv cells" $(PIE_BUILD)/equiv_bad/release_sum.log || \
+	    { echo "FAIL: the equivalence run on the bad input stopped without its verdict"; exit 1; }; \
+	  echo "bad input caught: without the zero test, equivalences stay unproven"; \
+	fi
+
+ci: bench global early check-floorplan scan-sim reset-sim equiv-release bad-input-equiv-release
 	$(MAKE) --no-print-directory check-outline PIE_CHECK_ODB=$(PLACE)
 	$(MAKE) --no-print-directory bad-input-outline bad-input-floorplan
 
