@@ -3435,6 +3435,65 @@ module pie_tb;
     if (count == late[1] && other == late[3]) fail("bench: the stall refused no head of bank 1");
   endtask
 
+  // Late arrivals while the release time crosses 8192 - 64, the first cycle in which bit 13
+  // of its count rises. Tap 2 runs at offset 255, so each of its descriptors reaches its
+  // release unit about 200 cycles late; those stamped from about 8240 to 8450 arrive with
+  // R - 64 below 8192 and the release time at or above it. The compare of an arriving
+  // entry then meets a borrow across bit 13, which the shorter runs never reach, since the
+  // count starts at 0 after a core reset and is never loaded. Every tap 2 descriptor must
+  // be released, and late; the other taps stay on time.
+  task automatic test_late_boundary();
+    counters_t counters;
+    logic [7:0] offsets [4];
+    logic [31:0] late_before [4];
+    logic [31:0] late_after [4];
+    longint driven_before [4];
+    longint sent;
+    strict = 1'b1;
+    bank_order_check = 1'b0;
+    start_up(WINDOW_RESET, 0);
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    hops_min = 2;
+    hops_max = 2;
+    gap_min = 300;
+    gap_max = 340;
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    wait_quiet(100, 20000);
+    offsets = '{8'd0, 8'd0, 8'd255, 8'd0};
+    for (int tap = 0; tap < 4; tap++) set_offset(tap, offsets[tap]);
+    for (int tap = 0; tap < 4; tap++) begin
+      reg_read(ADDR_LATE + 12'(16 * tap), late_before[tap]);
+      driven_before[tap] = driven_sure[tap];
+    end
+    if (bench_tod > 8050) begin
+      fail($sformatf("bench: the set-up ran to time %0d, past the start of the late phase at 8100", bench_tod));
+    end
+    wait_tod(8100);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
+    set_fill(25);
+    wait_fs(500 * TAP_PERIOD_FS);
+    set_fill(0);
+    note($sformatf("late phase ended at time %0d", bench_tod));
+    wait_followups_sent(20000);
+    wait_core(400);
+    for (int tap = 0; tap < 4; tap++) begin
+      reg_read(ADDR_LATE + 12'(16 * tap), late_after[tap]);
+      sent = driven_sure[tap] - driven_before[tap];
+      note($sformatf("tap %0d offset %0d: %0d of %0d descriptors late", tap, offsets[tap],
+                     late_after[tap] - late_before[tap], sent));
+      if (sent < 20) fail("bench: too few descriptors in the late phase");
+      if (offsets[tap] == 8'd255 && longint'(late_after[tap] - late_before[tap]) != sent) begin
+        fail($sformatf("tap %0d at offset 255 released %0d of %0d descriptors late, expected all", tap,
+                       late_after[tap] - late_before[tap], sent));
+      end
+      if (offsets[tap] == 8'd0 && late_after[tap] != late_before[tap]) begin
+        fail($sformatf("tap %0d at offset 0 released %0d descriptors late", tap, late_after[tap] - late_before[tap]));
+      end
+    end
+    stop_and_drain(200);
+    check_counters(1'b1, 1'b0, counters);
+  endtask
+
   task automatic test_catch_up();
     counters_t counters;
     truth_start(WINDOW_RESET, 0);
@@ -3483,7 +3542,7 @@ module pie_tb;
     string test_names [$];
     test_names = '{"workload", "latency", "contention", "stall", "wrap", "flush", "offsets", "registers",
                    "reset_core", "reset_tap", "reset_mgmt", "reset_all", "sweep_stall", "release_order",
-                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery", "catch_up"};
+                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery", "catch_up", "late_boundary"};
     for (int tap = 0; tap < 4; tap++) begin
       tap_mode[tap] = NODRIVE;
       fill_percent[tap] = 0;
@@ -3673,6 +3732,14 @@ module pie_tb;
     wait (bench_started);
     if (test_name == "catch_up") begin
       test_catch_up();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "late_boundary") begin
+      test_late_boundary();
       finish_run();
     end
   end
