@@ -89,7 +89,14 @@ paths that start at the advance register): each compare against the common relea
 was made for both members of its pair, and the advance register picked the results.
 Yosys proved it equivalent to the frozen module and sign-off's bench checks passed, but
 at placement setup fell from +1.9 ps to -66.6 ps on the paths from the tap buffers' read
-data (`place-n10-7`), so commit b63153b reverted it.
+data (`place-n10-7`), so commit b63153b reverted it. Commit bd75ea9 changed the release
+unit again, with global route `grt-13` as its reason (setup at SS failed by 32.4 ps on 45
+release-unit flags, about 500 ps of each path in the 40-bit sum of the release base and
+the offset): the compares against that sum now form no sum, with the registers unchanged.
+Yosys proves the module equivalent to the frozen one (`make equiv-release`, in CI), and a
+trial build met setup at the tree stage and at global route (+20.1 ps at SS, `grt-14`),
+where the committed RTL read -32.4 ps. See [runs/routing.rst](runs/routing.rst), section
+Eighth pass.
 
 ## What is closed and what is open
 
@@ -102,7 +109,8 @@ netlist, the four-state reset simulation, the Gray-bus check, IR drop on the rou
 and each own layout check seen to fail on a database with one known fault. CI runs the
 sign-off's function checks on the RTL (bench, coverage, mutants), the flow through
 placement, the early sign-off run on the placed database, the floorplan and outline rules
-with their fault cases, and the two netlist simulations.
+with their fault cases, the two netlist simulations, and the release unit's equivalence
+proof against the frozen RTL with its bad input.
 
 Open, each with its figure in [signoff/pending](signoff/pending): setup at SS, which the
 release units' compare logic (820 to 850 ps of the 888 ps period) and the 5% derate on
@@ -143,11 +151,15 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
     make check-floorplan check-outline check-clocks check-gray check-views ir   # the project's own checks
     make check-bad-inputs # each own layout check run on a database with one known fault
-    make signoff          # everything from a clean checkout, every own check, and the whole sign-off run
+    make equiv-release    # the release unit proven equivalent to the frozen RTL (Yosys), and
+                          # make bad-input-equiv-release, the same proof failing on a broken copy
+    make signoff          # everything from a clean checkout, every own check, and the whole sign-off run;
+                          # SIGNOFF_FLAGS="--release --record" passes flags to the sign-off run
     make ci               # the test command
 
 The stages take `PIE_THREADS` from flow/config.mk, so a run with fewer threads gives it on
-make's command line (`make views PIE_THREADS=4`).
+make's command line (`make views PIE_THREADS=4`). Each stage appends its wall time and peak
+memory to `build/pie/stage_times.csv`.
 
 ## Hand-off views
 
@@ -161,7 +173,8 @@ and the SDC of both modes stay in the build folder. How a chip uses the block is
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage and
 mutants, the flow through placement, the early sign-off run on the placed database, the
-floorplan and outline rules with their fault cases, and the two netlist simulations. Each stage reruns when the
+floorplan and outline rules with their fault cases, the two netlist simulations, and the
+release unit's equivalence proof with its bad input. Each stage reruns when the
 content of its inputs changes. `build/` holds every result and is never committed.
 
 ## Documents
