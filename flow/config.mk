@@ -1,7 +1,7 @@
 # Flow settings, read by make and by the stage scripts through the environment
 
 # Threads for each stage
-export PIE_THREADS = 8
+export PIE_THREADS = 14
 
 # Floorplan: starting utilization, and outline width over height
 export PIE_UTILIZATION = 0.52
