@@ -1049,3 +1049,53 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - the new session's path runs through extraction, constraints and the whole repair (one net split, no slew pin left); 10 minutes, 5.5 GB
      - routing.rst
+   * - ``route-9``
+     - 104d3bf flow (seventh pass, second build), grt-13
+     - detailed route; 96 minutes
+     - -19.3 SS (extracted in the ECO)
+     - --
+     - +17.9 SS, -4.0 FF (extracted in the ECO)
+     - --
+     - 0
+     - 168 slew pins before the ECO; worst setup at tap_slice[2].u_release.due_advanced[2]
+     - routing.rst
+   * - ``eco-6``
+     - 104d3bf, route-9
+     - ECO round 1, stopped in its detailed route when the machine was shut down; no database kept
+     - +7.6 SS after the repair (new nets without wires)
+     - --
+     - --
+     - --
+     - --
+     - 197 cells resized, 116 hold buffers, 3 nets split with 14 buffers
+     - routing.rst
+   * - ``place-n10-8``
+     - bd75ea9 (release unit without sums), build folder of its own, 4 threads
+     - synthesis, floorplan and placement; 27 minutes
+     - +2.5 SS, ideal clocks
+     - 0
+     - --
+     - --
+     - --
+     - 97,769 cells; 40 endpoints under 10 ps (161 on the frozen RTL)
+     - routing.rst
+   * - ``cts-13``
+     - bd75ea9, place-n10-8
+     - tree, restitch, repair and shift-mode hold repair; 29 minutes
+     - +20.2 SS (placement estimate)
+     - 0
+     - 7,590 hold buffers at the repair, 4,939 in shift
+     - --
+     - --
+     - core balance 344.1 SS / 255.4 FF, 2,632 balance delay buffers
+     - routing.rst
+   * - ``grt-14``
+     - bd75ea9, cts-13
+     - global route and repair; 33 minutes
+     - +20.1 SS
+     - 0
+     - +16.1 SS, -17.6 FF (bank 3 SRAM wd_in[101])
+     - 0
+     - --
+     - worst setup at a record builder register
+     - routing.rst
