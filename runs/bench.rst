@@ -271,3 +271,44 @@ the check also in the cycle after ``reset_q`` falls would close it without loose
 normal operation. In the scratch bench above, with assertions on, it held through more than 120 resets of 2
 edges or more on two seeds, and the first one-edge reset fired it at 1,159 ns. The bench drives only resets
 of legal length, so no run reaches it.
+
+Fifth round: the release unit without sums
+------------------------------------------
+
+Run ``bench-9``: ``signoff run signoff/pie.toml --only lock,design,bench,coverage,mutants
+-j 4`` at commit 1d0c261, on the RTL of commit bd75ea9 (the release unit's compares formed
+without the base-plus-offset sums) with the extra run ``late_boundary``. The earlier run on
+that RTL without ``late_boundary`` gave the same figures.
+
+========================================  ===================  ===================
+Figure                                    ``bench-8``          ``bench-9``
+========================================  ===================  ===================
+runs passed                               12 and 7 extra       12 and 8 extra
+throughput                                2.6565 G/s           2.6565 G/s
+latency                                   10 cycles            10 cycles
+lines covered                             729 of 729           750 of 750
+branches covered                          267 of 268           266 of 268
+mutants caught, all modules               30 of 30             30 of 30
+mutants caught, control logic             19 of 20             17 of 20
+mutants, own bench alone (all, control)   not read             90%, 85%
+========================================  ===================  ===================
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 251 s
+   PASS  coverage     3 of 3 items passed, 259 s
+   PASS  mutants      2 of 2 items passed, 802 s
+   branches: 99.254 % (at least 90), 266 of 268 covered; not rtl/pie_release.sv:56 (cond_then), rtl/pie_release.sv:70 (cond_then)
+   mutants control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The branch newly missed is the top-bit arm of ``after`` (``rtl/pie_release.sv`` line 56).
+Since commit bd75ea9 that function serves only the two assertions on the head's release
+time; the arriving stamp's order test, which reached that arm before, now uses
+``after_sum``, which has no branch. No time in a run reaches bit 39, so the assertions never
+take the arm.
+
+The mutant draw follows the RTL, so it differs from ``bench-8``'s. The three survivors of
+the control draw are bank 3's ``read_phase`` reset value (above, equivalent under legal
+inputs by reasoning) and two in the new order test, mutants 105 and 108, listed as misses
+with their reasoning in runs/routing.rst, section Eighth pass. ``late_boundary`` passes on
+the design (tap 2: 231 of 231 descriptors late, the other taps none) and does not kill 105.
