@@ -311,4 +311,4 @@ The mutant draw follows the RTL, so it differs from ``bench-8``'s. The three sur
 the control draw are bank 3's ``read_phase`` reset value (above, equivalent under legal
 inputs by reasoning) and two in the new order test, mutants 105 and 108, listed as misses
 with their reasoning in runs/routing.rst, section Eighth pass. ``late_boundary`` passes on
-the design (tap 2: 231 of 231 descriptors late, the other taps none) and does not kill 105.
+the design (tap 2: 231 of 231 descriptors counted late, the other taps none) and does not kill 105.
