@@ -1099,3 +1099,33 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - worst setup at a record builder register
      - routing.rst
+   * - ``synth-n10-4``, ``place-n10-9``, ``cts-14``, ``scan-hold-6``, ``grt-15`` (release build)
+     - 587bc1c, clean checkout, empty build folder, 14 threads
+     - synthesis to global route; 65 minutes for the eight stages, at most 4.3 GB
+     - +2.5 at placement, +20.1 at global route, SS
+     - 0
+     - 7,590 hold buffers at the repair, 4,939 in shift; +16.1 SS, -17.6 FF at global route
+     - 0
+     - --
+     - equal to place-n10-8, cts-13 and grt-14 figure for figure
+     - routing.rst
+   * - ``route-10``
+     - 587bc1c, grt-15
+     - detailed route; 102 minutes, 23.4 GB at 14 threads
+     - -29.2 SS (extracted in the ECO)
+     - --
+     - +13.6 SS, -6.3 FF (extracted in the ECO)
+     - --
+     - 0
+     - 131 slew pins before the ECO; worst setup at u_record_builder.select_second[41]
+     - routing.rst
+   * - ``eco-7``
+     - 587bc1c, route-10
+     - ECO round 1: repair, then a detailed route that kept 1,307 markers for sixty iterations, and a clean-up pass; stopped before it ended
+     - +25.3 SS after the repair (new nets without wires)
+     - --
+     - +5.0 FF after the repair, 150 hold buffers
+     - --
+     - 1,307 after the third attempt
+     - 80 cells resized, 6 cloned, 57 repair_design buffers, 2 nets split; no database written
+     - routing.rst

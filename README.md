@@ -29,18 +29,30 @@ buffers, and clock-pin slew at TT up to 136.1 ps on scattered bank 6 clone group
 Power at TT was 190.69 mW and IR passed. The own clock check put the core insertion at
 307.0 to 364.3 ps at SS (`check-clocks-8`), 14.3 ps over its limit.
 
-The seventh pass answers those readings in the flow (commits 370cb66 and 53207ca): leaf
+The seventh pass answered those readings in the flow (commits 370cb66 and 53207ca): leaf
 groups of at most 30 um, free leaf buffers placed by distance and load, crowded core tree
 nets split, gate clones of ICGx5, scan inputs repaired 60 ps beyond their budget, and an
 ECO that splits the nets that its repair leaves over the slew limit and repairs a second
-time on its own route. An RTL change for the release paths (a20681b) was proven
-equivalent and passed the bench, but made setup worse at placement and was reverted.
-No sign-off run has read the seventh pass yet. Its first build (ICGx4 clones) was
-routed with no marker (`route-8`); the own clock check reads its core tree at 305.6 to
-357.7 ps at SS with 52.1 ps of skew (`check-clocks-9`), still 7.7 ps over, and its ECO's
-first round left setup at -25.8 ps on 30 endpoints before the second round stopped on a
-tool error (`eco-5`), since mended by running each round in a session of its own. The
-second build (ICGx5 clones, the committed flow) has reached global route (`grt-13`).
+time on its own route, each round in a session of its own. Its second build was routed
+(`route-9`, setup -19.3 ps at SS on a release-unit flag in the ECO's extraction) and its
+ECO was stopped, with its build folder, when the machine was shut down (`eco-6`).
+
+The eighth pass changed the release unit's compares (commit bd75ea9, a change after
+freeze with global route `grt-13` as its reason; see RTL freeze): each compare against the
+release base plus a tap's offset is formed without the sum, and Yosys proves the module
+equivalent to the frozen one in CI. Setup at SS then met at the tree stage and at global
+route (+20.1 ps, `grt-14`) where the frozen RTL read -32.4 ps.
+
+The release build (the ninth pass) started from a clean checkout of commit 587bc1c with
+an empty build folder, at 14 threads a stage: synthesis to global route repeated the
+eighth pass's trial figure for figure in 65 minutes, detailed routing took 102 minutes
+with no router violation (`route-10`), and the ECO's extraction of it read setup -29.2
+ps at SS on a record builder register, hold -6.3 ps at FF and 131 slew pins. The ECO's
+first round repaired that on its own view (+25.3 ps), but its detailed route kept 1,307
+markers through sixty iterations, a fault not yet traced, and the run was stopped in its
+clean-up pass (`eco-7`). No sign-off run has read the eighth pass, and release 1.0 is
+not made: the release build goes on from the routed database once the ECO's route is
+mended.
 The runs are in [runs/README.rst](runs/README.rst) and [runs/routing.rst](runs/routing.rst).
 
 ## Targets and results
@@ -56,7 +68,7 @@ timing figure here, since the SRAMs have no other views.
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-8` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +1.9 ps | `place-n10-6` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (eighth pass; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-9` |
 | Core setup, extracted, SS (estimate) | met | -27.1 ps, TNS -394 ps, 43 endpoints (sign-off, equal to the flow's extraction of the sixth pass); -48.6 ps in the fifth | `signoff-4` on `final-6`; `signoff-3` |
 | Hold, extracted, func (estimate) | met | met at SS and TT, -4.7 ps at FF (1 endpoint, bank 8 SRAM wd_in[102]) | `signoff-4` |
 | Hold, extracted, scan (estimate) | met | -41.6 ps at SS, -37.4 ps at TT, -38.3 ps at FF, scan inputs to their chains' first flops | `signoff-4` |
@@ -68,10 +80,10 @@ timing figure here, since the SRAMs have no other views.
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 7.22% after routing | `check-outline-6` |
 | IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.39% VSS (sign-off, sixth pass); 2.35% and 1.94% (own script) | `signoff-4`; `ir-route-6` |
-| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,587 synthesized | `place-n10-6` |
+| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (eighth pass; 97,587 on the frozen RTL) | `synth-n10-4` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Global route overflow | none | 0 | `grt-11` |
-| Router violations after detailed route | none | 0, and 0 after the ECO | `route-7`, `eco-4` |
+| Global route overflow | none | 0 | `grt-15` |
+| Router violations after detailed route | none | 0 after detailed route (`route-10`); 1,307 in the ECO's route, not finished (`eco-7`); 0 after the sixth pass's ECO (`eco-4`) | `route-10`, `eco-7` |
 | Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um), 60% utilization after routing | `signoff-3` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack, clocks and electrical fail only on rows of the pending list | `signoff-4` |
 | Power at TT (estimate) | | 190.69 mW (SRAMs 147.54 mW as their views and the configuration state them) | `signoff-4` |
@@ -116,7 +128,8 @@ Open, each with its figure in [signoff/pending](signoff/pending): setup at SS, w
 release units' compare logic (820 to 850 ps of the 888 ps period) and the 5% derate on
 the clock paths below their common point decide; hold at FF on one SRAM write-data pin
 and in shift at the scan inputs; slew on the loads of two placement buffers and at two
-scan outputs; the clock-pin slew at TT; and the core tree's insertion. The last recorded sign-off run is
+scan outputs; the clock-pin slew at TT; and the core tree's insertion. The ECO's detailed route on the eighth pass's routed block keeps
+1,307 router markers (`eco-7`), a fault not yet traced, so that pass has no final database. The last recorded sign-off run is
 `signoff-4`, in [runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes.
 The synthesized size, 97,587 cells, is now the planned size (see the specification,
 section Planned size). Two gaps of the bench stand as listed in the runs record Bench:
