@@ -22,7 +22,14 @@ set round 1
 if {[info exists ::env(PIE_ECO_ROUND)]} {
   set round $::env(PIE_ECO_ROUND)
 }
-set last_round 2
+# The release build runs one round: the first round's route in run eco-7 took over two
+# hours without ending clean, and a whole sign-off run must follow it in the same
+# session. make still calls the second round, which then only says so.
+set last_round 1
+if {$round > $last_round} {
+  puts "ECO round $round not run: the ECO has $last_round round"
+  exit
+}
 set report_dir $build_dir/[expr {$trial ? "eco_trial" : "eco"}]
 file mkdir $report_dir
 if {$resume} {
@@ -39,6 +46,12 @@ set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The router's iterations in each attempt, and the reach of the rip-up around changed
+# cells and around markers. In run eco-7 the count of markers stood still from the fifth
+# iteration to the sixty-fifth, so more than 30 serve nothing; a clean-up pass follows.
+set route_end_iter 30
+set change_halo [dbu 0.3]
+set marker_halo [dbu 1.0]
 
 # Extraction
 define_process_corner -ext_model_index 0 nominal
@@ -215,6 +228,126 @@ proc split_slow_nets {round} {
   close $channel
 }
 
+# Neighbourhoods of the changes
+# In run eco-7 the route of 598 changed nets stopped twice with DRT-1231 on pins that the
+# repair had not touched, beside new or moved cells, and then kept 1,307 markers from its
+# fifth iteration to its sixty-fifth, most of them shorts and end-of-line keep-outs on M2
+# and M3 where new cells stood among wires that had been kept. A kept wire keeps its way
+# into its pin, which a new neighbour can leave without room. So the wires of every signal
+# net with a pin on a cell within `halo` of a changed cell, and of every signal net with a
+# wire or via on M1 to M3 over such an area, are removed too, and the router lays them
+# again from their guides. Clock nets keep their wires (the ECO changes no clock net); a
+# DRT-1231 on one of their pins still removes that net's wire, as below.
+proc box_keys {xl yl xh yh bin} {
+  set keys {}
+  for {set i [expr {max(0, $xl) / $bin}]} {$i <= max(0, $xh) / $bin} {incr i} {
+    for {set j [expr {max(0, $yl) / $bin}]} {$j <= max(0, $yh) / $bin} {incr j} {
+      lappend keys $i,$j
+    }
+  }
+  return $keys
+}
+
+proc box_hits {index bin xl yl xh yh} {
+  foreach key [box_keys $xl $yl $xh $yh $bin] {
+    if {![dict exists $index $key]} {
+      continue
+    }
+    foreach box [dict get $index $key] {
+      lassign $box bxl byl bxh byh
+      if {$xl <= $bxh && $xh >= $bxl && $yl <= $byh && $yh >= $byl} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Signal nets near the boxes (database units), without their wires afterwards
+proc ripup_near {boxes halo} {
+  set block [ord::get_db_block]
+  set bin [dbu 2]
+  set index [dict create]
+  foreach box $boxes {
+    lassign $box xl yl xh yh
+    set grown [list [expr {$xl - $halo}] [expr {$yl - $halo}] [expr {$xh + $halo}] \
+      [expr {$yh + $halo}]]
+    foreach key [box_keys {*}$grown $bin] {
+      dict lappend index $key $grown
+    }
+  }
+  set nets [dict create]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {![box_hits $index $bin [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set near_pins [dict size $nets]
+  set low_layers {M1 M2 M3 V1 V2}
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set layer ""
+            set via [$shape getVia]
+            if {$via ne "NULL"} {
+              set layer [[$via getBottomLayer] getName]
+            }
+          } else {
+            set layer [[$via getBottomLayer] getName]
+          }
+          if {$layer ni {M1 M2}} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ni $low_layers} {
+          continue
+        }
+        if {[box_hits $index $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    if {$hit} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set removed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      destroy_wire $net
+      incr removed
+    }
+  }
+  puts "ECO: [llength $boxes] areas, $cells cells within [expr {$halo / double([dbu 1])}] um, $near_pins nets on their pins, [expr {[dict size $nets] - $near_pins}] nets by wires, $removed wires removed"
+  return $removed
+}
+
 # Detailed route
 # A pin whose access was computed with the old neighbours can be left without an
 # access point (DRT-1231). The wire of its net is removed and the router runs again.
@@ -222,7 +355,8 @@ proc route_detailed {drc_report log_prefix} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     set route_log ${log_prefix}_$attempt.log
-    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+    set command [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $::route_end_iter]
     if {![catch {tee -file $route_log $command} message]} {
       break
     }
@@ -268,13 +402,22 @@ proc route_clean {round {resumed 0}} {
         dict set names $name 1
       }
     }
-    set cleared 0
+    set boxes {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} \
+      [read [open $drc_report]]] {
+      lappend boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    }
+    if {[llength $boxes] != $markers} {
+      fail "router report $drc_report: $markers markers but [llength $boxes] boxes read"
+    }
+    set cleared [ripup_near $boxes $::marker_halo]
     foreach name [dict keys $names] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         fail "no net $name from the router's report $drc_report"
       }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
       }
       destroy_wire $net
@@ -311,8 +454,10 @@ foreach round $rounds {
   # Freeze the routed placement
   set locked {}
   set round_masters [dict create]
+  set round_locations [dict create]
   foreach inst [$block getInsts] {
     dict set round_masters [$inst getName] [[$inst getMaster] getName]
+    dict set round_locations [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked [$inst getName]
@@ -389,6 +534,22 @@ foreach round $rounds {
     }
   }
   puts "ECO round $round: $changed nets to route again"
+
+  # Cells added, resized or moved in this round, and the nets around them
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_masters $name] ||
+        [dict get $round_masters $name] ne [[$inst getMaster] getName] ||
+        [dict get $round_locations $name] ne [$inst getLocation]} {
+      set bbox [$inst getBBox]
+      lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  set near [ripup_near $boxes $change_halo]
+  set channel [open $report_dir/summary.rpt a]
+  puts $channel "round $round: [llength $boxes] cells added, resized or moved; $near more nets near them routed again"
+  close $channel
   global_route -end_incremental -congestion_report_file $report_dir/congestion_round$round.rpt
   if {$changed == 0} {
     set channel [open $report_dir/summary.rpt a]
