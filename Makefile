@@ -119,8 +119,21 @@ $(PIE_BUILD)/route/inputs.sha: FORCE
 $(ROUTED): $(GRT) $(PIE_BUILD)/route/inputs.sha
 	$(STAGE) detail_route $(OPENROAD) -log $(PIE_BUILD)/route/route.log flow/detail_route.tcl
 
+# PIE_ECO chooses the fill stage's input: the ECO's database (yes) or the routed one (no).
+# The release build of the tenth pass runs without the ECO: the ECO's route of run eco-8
+# had not ended after an hour, and the whole sign-off run must follow in the same session.
+PIE_ECO ?= no
+ifeq ($(PIE_ECO),yes)
+FILL_INPUT := $(ECO)
+else
+FILL_INPUT := $(ROUTED)
+endif
+export PIE_ECO
+
 $(PIE_BUILD)/route/fill_inputs.sha: FORCE
-	$(call digest,flow/fill.tcl flow/layout_image.py $(FLOW_COMMON))
+	@mkdir -p $(@D)
+	@{ sha256sum flow/fill.tcl flow/layout_image.py $(FLOW_COMMON); echo "eco=$(PIE_ECO)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 	$(call digest,flow/eco.tcl flow/geometry.tcl $(SDC) $(FLOW_COMMON))
@@ -134,7 +147,7 @@ $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	$(STAGE) eco_round2 env PIE_ECO_ROUND=2 $(OPENROAD) -log $(PIE_BUILD)/eco/eco_round2.log flow/eco.tcl
 
 # Fill, the final database, its DEF and picture
-$(ROUTE): $(ECO) $(PIE_BUILD)/route/fill_inputs.sha
+$(ROUTE): $(FILL_INPUT) $(PIE_BUILD)/route/fill_inputs.sha
 	$(STAGE) fill $(OPENROAD) -log $(PIE_BUILD)/route/fill.log flow/fill.tcl
 
 $(PIE_BUILD)/final/inputs.sha: FORCE

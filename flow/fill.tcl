@@ -1,6 +1,11 @@
 source flow/common.tcl
 
-read_db $build_dir/route/pie_eco.odb
+# The ECO's database, or the routed one where make runs without the ECO (PIE_ECO=no)
+if {[info exists ::env(PIE_ECO)] && $::env(PIE_ECO) eq "no"} {
+  read_db $build_dir/route/pie_routed.odb
+} else {
+  read_db $build_dir/route/pie_eco.odb
+}
 set report_dir $build_dir/route
 
 # Fill
