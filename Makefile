@@ -196,7 +196,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-8 gray=check-gray-6 views=check-views-2 scan=cts-10 lef=views-2
+INTEGRATION_RUNS ?= clocks=check-clocks-10 gray=check-gray-7 views=check-views-3 scan=cts-15 lef=views-5
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

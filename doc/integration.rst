@@ -6,7 +6,8 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-6``.
+routed and filled database of run ``final-7``, the release build of the tenth pass, routed
+without the ECO (see Known limits).
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -41,8 +42,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-6`` in run ``views-2``, and checked
-against the block in run ``check-views-2`` (``make check-views``).
+corner reads it. The views were built from ``final-7`` in run ``views-5``, and checked
+against the block in run ``check-views-3`` (``make check-views``).
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,16 +58,17 @@ give the block's timing without them. The chip applies its own uncertainty, and 
 derates reach the clock-to-output arcs but not the setup and hold margins. The port table
 below therefore gives the slack that the block leaves both ways, and the chip must keep the
 smaller figure. The difference is largest for input hold at FF, where the tap descriptors
-keep as little as 1.1 ps under the block's constraints (tap 3) and the models read 29.2 ps
-(``check-views-2``).
+miss by 5.6 ps under the block's constraints without the port driver (tap 3,
+``tap3_desc[60]``) and the models read 20.8 ps (``check-views-3``); with the port driver,
+sign-off reads tap 3 at +1.6 ps (``signoff-5``).
 
 The writer builds an output's table from its driver's delay over the load alone, so the
 tables left out the wire inside the block, and read up to 35 ps over flat timing at SS in
 ``views-1``. ``flow/views.tcl`` moves each table to the flat arrival at 10 fF plus the pin's
 own capacitance, which the timer adds to the chip's load. At other loads the tables follow
 the driver's slope. An output has a single table, the late arrival, which the timer also
-reads for hold. The early arrival lies up to 31.7 ps before it at SS, 23.4 ps at TT and
-19.2 ps at FF (``check-views-2``), so output hold at the chip reads optimistic by that much.
+reads for hold. The early arrival lies up to 30.5 ps before it at SS, 22.9 ps at TT and
+18.7 ps at FF (``check-views-3``), so output hold at the chip reads optimistic by that much.
 The views check confirms that this is less than the output hold slack that the block leaves
 under its own constraints.
 
@@ -96,49 +98,49 @@ misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-8`` (check_clocks.log).
+From run ``check-clocks-10`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      25465  18         307.0     339.2      364.3     57.3
-core_clk  FF      25465  18         210.2     239.6      273.9     63.8
-mgmt_clk  SS      84     0          426.0     428.6      432.0     6.0
-mgmt_clk  FF      84     0          259.1     261.7      264.8     5.7
-tap0_clk  SS      508    2          283.0     290.6      299.9     16.9
-tap0_clk  FF      508    2          177.7     181.6      195.6     17.9
-tap1_clk  SS      508    2          261.6     267.7      277.9     16.3
-tap1_clk  FF      508    2          165.2     169.7      178.0     12.8
-tap2_clk  SS      508    2          263.6     276.9      283.7     20.1
-tap2_clk  FF      508    2          168.2     174.0      186.6     18.4
-tap3_clk  SS      508    2          276.3     285.2      295.3     19.0
-tap3_clk  FF      508    2          174.1     184.0      196.2     22.1
+core_clk  SS      25465  18         310.4     333.1      356.8     46.5
+core_clk  FF      25465  18         216.2     237.9      268.7     52.6
+mgmt_clk  SS      84     0          428.5     431.7      437.8     9.3
+mgmt_clk  FF      84     0          261.8     264.9      270.6     8.8
+tap0_clk  SS      508    2          259.4     277.0      288.6     29.2
+tap0_clk  FF      508    2          163.9     175.7      190.0     26.1
+tap1_clk  SS      508    2          263.0     275.1      287.4     24.4
+tap1_clk  FF      508    2          166.5     180.1      194.0     27.5
+tap2_clk  SS      508    2          271.5     282.8      293.9     22.5
+tap2_clk  FF      508    2          174.4     182.4      199.6     25.2
+tap3_clk  SS      508    2          260.9     272.7      287.8     26.9
+tap3_clk  FF      508    2          164.4     177.0      188.0     23.6
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
 
 The SRAM clock pins are included above: the ten bank SRAMs and the read clocks of the eight
 register files on the core tree, and each tap's two write clocks on its own tree. Each has
-a buffer of its own beside the leaf buffer of its slice (``eco-3``), so its arrival follows
-the slice's registers.
+a leaf buffer of its own beside the leaf buffer of its slice, placed in the clock tree
+stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-8`` (check_clocks.log).
+From run ``check-clocks-10`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         322.4     339.2      353.7     31.3
-core_clk  FF      18         227.4     243.8      258.5     31.1
-tap0_clk  SS      2          295.9     297.9      299.9     4.0
-tap0_clk  FF      2          191.0     193.3      195.6     4.6
-tap1_clk  SS      2          274.2     276.1      277.9     3.7
-tap1_clk  FF      2          174.1     176.1      178.0     3.9
-tap2_clk  SS      2          273.0     278.3      283.7     10.7
-tap2_clk  FF      2          175.3     181.0      186.6     11.3
-tap3_clk  SS      2          292.2     292.7      293.3     1.1
-tap3_clk  FF      2          186.8     187.5      188.2     1.4
+core_clk  SS      18         311.6     330.2      343.2     31.6
+core_clk  FF      18         224.2     238.6      262.1     37.9
+tap0_clk  SS      2          281.1     284.8      288.6     7.5
+tap0_clk  FF      2          181.7     185.9      190.0     8.3
+tap1_clk  SS      2          276.3     276.8      277.4     1.1
+tap1_clk  FF      2          176.7     177.4      178.0     1.3
+tap2_clk  SS      2          282.8     286.6      290.4     7.6
+tap2_clk  FF      2          184.8     188.1      191.4     6.6
+tap3_clk  SS      2          280.2     284.0      287.8     7.6
+tap3_clk  FF      2          180.0     184.0      188.0     8.0
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -151,8 +153,8 @@ neighbours balance their trees with ours. At the chip, an input with budget B th
 arrives at most M + B after the clock edge at the block's pin, where M is the mean clock
 arrival in the table, and no earlier than M. An output with budget B changes no earlier
 than M and settles no later than M + T - B, where T is the period. For example, ``rec_tready`` at SS may arrive up to
-355 ps after the mean core arrival of 303.2 ps, that is 658 ps after the edge at
-``core_clk`` (``check-views-2``).
+355 ps after the mean core arrival of 297.1 ps, that is 652 ps after the edge at
+``core_clk`` (``check-views-3``).
 
 The table gives the worst slack of each group. "Setup" and "Hold" are flat timing under the
 block's constraints (derates and uncertainty, without the port driver), and "Model" is the
@@ -160,36 +162,36 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-2`` (check_views.rpt).
+From run ``check-views-3`` (check_views.rpt).
 
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
-Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                 Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
-SS      1 input      core_clk  355 / 0                303.2            60.8             ``rec_tready``     124.6           ``rec_tready``       135.7             173.8
-TT      1 input      core_clk  355 / 0                246.2            144.3            ``rec_tready``     91.0            ``rec_tready``       210.8             131.7
-FF      1 input      core_clk  355 / 0                217.0            183.6            ``rec_tready``     66.9            ``rec_tready``       245.8             103.0
-SS      273 outputs  core_clk  445 / 0                303.2            135.6            ``rec_tvalid``     86.8            ``rec_tdata[30]``    176.0             118.3
-TT      273 outputs  core_clk  445 / 0                246.2            207.3            ``rec_tvalid``     59.6            ``rec_tdata[30]``    244.3             84.9
-FF      273 outputs  core_clk  445 / 0                217.0            247.8            ``rec_tvalid``     42.9            ``rec_tdata[30]``    282.8             64.3
-SS      46 inputs    mgmt_clk  4000 / 0               394.4            5191.1           ``reg_req``        124.4           ``reg_addr[9]``      5551.2            181.0
-TT      46 inputs    mgmt_clk  4000 / 0               296.8            5347.3           ``reg_req``        82.8            ``reg_wdata[28]``    5691.3            128.0
-FF      46 inputs    mgmt_clk  4000 / 0               242.7            5430.4           ``reg_req``        56.5            ``reg_addr[5]``      5765.5            94.1
-SS      33 outputs   mgmt_clk  4000 / 0               394.4            5558.6           ``reg_ack``        90.3            ``reg_rdata[17]``    5865.4            121.6
-TT      33 outputs   mgmt_clk  4000 / 0               296.8            5599.4           ``reg_ack``        63.0            ``reg_rdata[17]``    5904.2            86.6
-FF      33 outputs   mgmt_clk  4000 / 0               242.7            5624.4           ``reg_ack``        45.3            ``reg_rdata[17]``    5928.0            64.4
-SS      113 inputs   tap0_clk  680 / 0                262.2            598.8            ``tap0_desc[62]``  35.7            ``tap0_desc[101]``   676.4             74.6
-TT      113 inputs   tap0_clk  680 / 0                199.9            653.1            ``tap0_desc[62]``  20.3            ``tap0_desc[127]``   722.2             51.5
-FF      113 inputs   tap0_clk  680 / 0                165.9            681.6            ``tap0_desc[62]``  8.2             ``tap0_desc[127]``   746.5             35.3
-SS      113 inputs   tap1_clk  680 / 0                242.0            595.8            ``tap1_desc[66]``  37.0            ``tap1_desc[24]``    671.1             73.4
-TT      113 inputs   tap1_clk  680 / 0                185.6            652.4            ``tap1_desc[66]``  20.4            ``tap1_desc[24]``    720.0             49.9
-FF      113 inputs   tap1_clk  680 / 0                155.2            681.3            ``tap1_desc[66]``  7.5             ``tap1_desc[24]``    745.0             33.2
-SS      113 inputs   tap2_clk  680 / 0                251.5            594.0            ``tap2_desc[25]``  36.6            ``tap2_desc[65]``    670.2             74.1
-TT      113 inputs   tap2_clk  680 / 0                192.0            648.9            ``tap2_desc[25]``  22.0            ``tap2_desc[65]``    717.1             52.1
-FF      113 inputs   tap2_clk  680 / 0                159.7            678.1            ``tap2_desc[25]``  10.3            ``tap2_desc[75]``    742.2             36.5
-SS      113 inputs   tap3_clk  680 / 0                259.5            581.4            ``tap3_desc[64]``  35.1            ``tap3_desc_valid``  659.6             73.4
-TT      113 inputs   tap3_clk  680 / 0                200.5            647.7            ``tap3_desc[64]``  18.5            ``tap3_desc_valid``  717.5             49.3
-FF      113 inputs   tap3_clk  680 / 0                168.9            681.1            ``tap3_desc[64]``  1.1             ``tap3_desc[127]``   746.6             29.2
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
+Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                  Model setup (ps)  Model hold (ps)
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
+SS      1 input      core_clk  355 / 0                297.1            63.0             ``rec_tready``      104.9           ``rec_tready``      137.1             151.9
+TT      1 input      core_clk  355 / 0                242.7            145.8            ``rec_tready``      94.1            ``rec_tready``      211.9             134.8
+FF      1 input      core_clk  355 / 0                215.1            198.0            ``rec_tready``      76.4            ``rec_tready``      259.4             113.3
+SS      273 outputs  core_clk  445 / 0                297.1            139.6            ``rec_tvalid``      94.8            ``rec_tdata[149]``  179.8             129.1
+TT      273 outputs  core_clk  445 / 0                242.7            231.5            ``rec_tvalid``      49.8            ``rec_tdata[23]``   267.3             75.5
+FF      273 outputs  core_clk  445 / 0                215.1            275.2            ``rec_tvalid``      30.4            ``rec_tdata[23]``   308.9             52.2
+SS      46 inputs    mgmt_clk  4000 / 0               398.1            5216.7           ``reg_req``         114.5           ``reg_wdata[6]``    5576.0            171.0
+TT      46 inputs    mgmt_clk  4000 / 0               300.2            5355.0           ``reg_req``         78.7            ``reg_wdata[6]``    5699.0            123.4
+FF      46 inputs    mgmt_clk  4000 / 0               246.2            5426.7           ``reg_req``         52.8            ``reg_wdata[6]``    5762.3            90.3
+SS      33 outputs   mgmt_clk  4000 / 0               398.1            5515.7           ``reg_rdata[27]``   94.0            ``reg_rdata[20]``   5824.5            124.5
+TT      33 outputs   mgmt_clk  4000 / 0               300.2            5573.4           ``reg_rdata[27]``   64.1            ``reg_rdata[20]``   5879.4            87.2
+FF      33 outputs   mgmt_clk  4000 / 0               246.2            5606.9           ``reg_rdata[27]``   46.3            ``reg_rdata[9]``    5911.3            65.0
+SS      113 inputs   tap0_clk  680 / 0                253.2            602.1            ``tap0_desc[79]``   41.1            ``tap0_desc[98]``   677.5             78.4
+TT      113 inputs   tap0_clk  680 / 0                194.0            657.7            ``tap0_desc[55]``   21.3            ``tap0_desc[98]``   726.2             51.5
+FF      113 inputs   tap0_clk  680 / 0                162.0            685.7            ``tap0_desc[55]``   6.7             ``tap0_desc[98]``   749.9             33.0
+SS      113 inputs   tap1_clk  680 / 0                246.8            569.5            ``tap1_desc[56]``   36.3            ``tap1_desc[127]``  647.4             73.6
+TT      113 inputs   tap1_clk  680 / 0                192.6            636.5            ``tap1_desc[56]``   19.8            ``tap1_desc[127]``  706.4             50.2
+FF      113 inputs   tap1_clk  680 / 0                163.7            670.8            ``tap1_desc[56]``   7.2             ``tap1_desc[127]``  736.7             33.9
+SS      113 inputs   tap2_clk  680 / 0                253.3            542.3            ``tap2_desc[26]``   38.0            ``tap2_desc[1]``    622.0             76.0
+TT      113 inputs   tap2_clk  680 / 0                196.3            622.1            ``tap2_desc[26]``   22.7            ``tap2_desc[1]``    693.1             53.4
+FF      113 inputs   tap2_clk  680 / 0                165.6            663.8            ``tap2_desc[26]``   9.5             ``tap2_desc[96]``   730.4             36.0
+SS      113 inputs   tap3_clk  680 / 0                246.2            601.2            ``tap3_desc[125]``  23.5            ``tap3_desc[45]``   676.7             60.5
+TT      113 inputs   tap3_clk  680 / 0                191.0            657.8            ``tap3_desc[125]``  7.1             ``tap3_desc[45]``   725.7             37.3
+FF      113 inputs   tap3_clk  680 / 0                161.5            686.1            ``tap3_desc[60]``   -5.6            ``tap3_desc[45]``   749.9             20.8
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
 
 .. end ports
 
@@ -205,43 +207,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-6`` (check_gray.log).
+From run ``check-gray-7`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  22.7         85.8                108.4               1505         1396.6     ok
-SS      0    read pointer   37.4         94.7                131.0               888          757.0      ok
-SS      0    drop count     29.9         76.7                106.2               1505         1398.8     ok
-SS      0    time of day    118.7        159.9               290.9               888          597.1      ok
-SS      1    write pointer  30.0         84.9                112.8               1505         1392.2     ok
-SS      1    read pointer   41.7         87.4                125.3               888          762.7      ok
-SS      1    drop count     35.6         75.6                111.2               1505         1393.8     ok
-SS      1    time of day    119.6        159.4               291.3               888          596.7      ok
-SS      2    write pointer  22.7         87.2                110.1               1505         1394.9     ok
-SS      2    read pointer   31.3         92.3                124.5               888          763.5      ok
-SS      2    drop count     47.3         74.3                121.2               1505         1383.8     ok
-SS      2    time of day    93.9         132.3               235.7               888          652.3      ok
-SS      3    write pointer  27.5         87.9                114.4               1505         1390.6     ok
-SS      3    read pointer   39.6         85.2                124.8               888          763.2      ok
-SS      3    drop count     30.8         75.0                105.7               1505         1399.3     ok
-SS      3    time of day    112.6        85.5                208.7               888          679.3      ok
-FF      0    write pointer  13.5         44.3                57.6                1505         1447.4     ok
-FF      0    read pointer   22.1         49.0                69.2                888          818.8      ok
-FF      0    drop count     17.2         39.2                55.7                1505         1449.3     ok
-FF      0    time of day    58.7         87.6                160.9               888          727.1      ok
-FF      1    write pointer  18.4         44.0                60.2                1505         1444.8     ok
-FF      1    read pointer   24.7         45.1                66.6                888          821.4      ok
-FF      1    drop count     17.4         38.9                56.2                1505         1448.8     ok
-FF      1    time of day    59.6         87.1                161.3               888          726.7      ok
-FF      2    write pointer  13.3         45.2                58.8                1505         1446.2     ok
-FF      2    read pointer   17.4         47.7                66.1                888          821.9      ok
-FF      2    drop count     22.6         38.1                60.3                1505         1444.7     ok
-FF      2    time of day    46.1         69.9                122.6               888          765.4      ok
-FF      3    write pointer  16.5         45.7                61.0                1505         1444.0     ok
-FF      3    read pointer   21.7         44.2                65.9                888          822.1      ok
-FF      3    drop count     15.2         38.5                53.7                1505         1451.3     ok
-FF      3    time of day    46.9         43.8                96.2                888          791.8      ok
+SS      0    write pointer  30.6         85.5                110.4               1505         1394.6     ok
+SS      0    read pointer   35.8         87.9                123.7               888          764.3      ok
+SS      0    drop count     30.7         76.1                106.1               1505         1398.9     ok
+SS      0    time of day    169.3        140.3               307.6               888          580.4      ok
+SS      1    write pointer  27.0         85.1                109.5               1505         1395.5     ok
+SS      1    read pointer   40.9         87.2                128.3               888          759.7      ok
+SS      1    drop count     37.0         75.7                105.7               1505         1399.3     ok
+SS      1    time of day    169.4        140.0               307.4               888          580.6      ok
+SS      2    write pointer  33.5         86.9                118.1               1505         1386.9     ok
+SS      2    read pointer   31.4         94.5                126.9               888          761.1      ok
+SS      2    drop count     41.1         73.5                113.9               1505         1391.1     ok
+SS      2    time of day    139.1        88.6                230.5               888          657.5      ok
+SS      3    write pointer  28.8         85.7                113.3               1505         1391.7     ok
+SS      3    read pointer   42.9         85.0                126.8               888          761.2      ok
+SS      3    drop count     36.6         75.6                103.6               1505         1401.4     ok
+SS      3    time of day    131.4        88.6                222.7               888          665.3      ok
+FF      0    write pointer  18.4         44.5                58.7                1505         1446.3     ok
+FF      0    read pointer   20.2         45.4                65.6                888          822.4      ok
+FF      0    drop count     17.6         38.9                55.8                1505         1449.2     ok
+FF      0    time of day    83.5         76.2                158.2               888          729.8      ok
+FF      1    write pointer  17.3         44.1                58.6                1505         1446.4     ok
+FF      1    read pointer   22.6         45.1                67.9                888          820.1      ok
+FF      1    drop count     24.7         39.0                55.5                1505         1449.5     ok
+FF      1    time of day    83.6         76.0                158.1               888          729.9      ok
+FF      2    write pointer  19.0         44.9                62.3                1505         1442.7     ok
+FF      2    read pointer   17.2         48.9                67.1                888          820.9      ok
+FF      2    drop count     22.3         37.7                59.6                1505         1445.4     ok
+FF      2    time of day    67.6         45.5                112.4               888          775.6      ok
+FF      3    write pointer  17.1         44.3                60.3                1505         1444.7     ok
+FF      3    read pointer   24.3         43.9                66.9                888          821.1      ok
+FF      3    drop count     26.8         39.0                54.9                1505         1450.1     ok
+FF      3    time of day    59.4         45.4                104.2               888          783.8      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -296,7 +298,7 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-10`` (scan_chains.txt).
+From run ``cts-15`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
@@ -328,13 +330,13 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 184.84 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-1``, on ``route-4``), and 189.31 mW on ``final-5`` (run ``signoff-3``). Sign-off has
-not measured the power of ``final-6`` yet. The ten bank SRAMs are counted at 6 mW each and the eight register files at
-2 mW each, as the locked limits set them.
+The block drew 193.22 mW at TT on the bench's workload in sign-off's power check (run
+``signoff-5``, on ``final-7``; 190.69 mW on ``final-6`` in ``signoff-4``). The ten bank SRAMs
+are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
+set them.
 
-The static drop was 2.35% of 0.7 V on VDD and 1.94% on VSS, against 3% (run ``ir-route-6``,
-on ``final-6``). Sign-off read 1.80% and 1.37% on ``final-5`` (``signoff-3``). Both rest on
+The static drop was 1.74% of 0.7 V on VDD and 1.67% on VSS, against 3% (run ``ir-route-7``,
+on ``final-7``). Sign-off read 1.65% and 1.84% (``signoff-5``). Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -355,7 +357,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-2`` (pie.lef).
+From run ``views-5`` (pie.lef).
 
 Block 282.312 x 218.160 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -408,7 +410,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-2`` (pie.lef).
+From run ``views-5`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
@@ -437,33 +439,31 @@ one changes the IR figure.
 Known limits
 ------------
 
-The block is not signed off. Each item below is a row of the sign-off's pending list, with
-its key in parentheses, followed by the limits of the views themselves.
+The block is not signed off: release 1.0 is the routed block without the ECO, whose
+detailed route did not end (runs ``eco-7`` and ``eco-8``). Each item below is a row of the
+sign-off's pending list, with its key in parentheses, from sign-off's run ``signoff-5`` on
+``final-7``, followed by the limits of the views themselves.
 
-* Setup in mode ``func`` at SS misses by 48.6 ps, with a total of -1.18 ns over 56
-  endpoints, in sign-off's run on ``final-5`` (``signoff-3``). On ``final-6`` the flow's
-  extraction reads -27.1 ps and -0.394 ns over 43 endpoints, all in the release units
+* Setup in mode ``func`` at SS misses by 19.7 ps, -193 ps in all over 29 endpoints, the
+  record builder's select registers and one bank 6 entry gate's clones
   (``pie:slack:setup/func/SS``).
-* Hold in mode ``func`` misses by 7.6 ps at FF at a bank 8 SRAM write data pin in
-  ``signoff-3``, and by 4.7 ps at the same pin on ``final-6`` in the flow's extraction
-  (``pie:slack:hold/func/*``).
-* Hold in scan shift missed by up to 57.2 ps at SS from ``scan_in[2]`` into bank 5 in
-  ``signoff-3``. The flow had picked the port budgets' reference register before its
-  parasitics. That is fixed, and shift hold was repaired again (``scan-hold-3``), which
-  sign-off has not read yet (``pie:slack:hold/scan/*``).
-* 31 pins exceed the 320 ps slew limit on ``final-6``, 29 of them on one net at 369 ps.
-  ``signoff-3`` counted 10 at SS, 9 at TT and 16 at FF on ``final-5``
-  (``pie:electrical:slew/*``).
-* The clock-pin slew at TT was 92.2 ps against 60 ps on 56 of 27,555 pins in ``signoff-3``.
-  The tree of ``final-6`` drives every register from a leaf driver of at most 20, which
-  sign-off has not read yet (``pie:clocks:slew/*``).
-* The core tree's insertion is 364.3 ps at SS against 350 ps on ``final-6``
-  (``check-clocks-8``) (``clock_insertion``).
+* Hold in mode ``func`` misses by 5.9 ps at FF at a bank 3 SRAM write data pin, 15
+  endpoints at FF, all inside the block; SS and TT meet (``pie:slack:hold/func/*``). The
+  tap inputs meet hold in sign-off (tap 3 by 1.6 ps at FF), but the views check, which
+  leaves out the port driver, reads tap 3 at -5.6 ps at FF (``check-views-3``).
+* Hold in scan shift misses by up to 46.1 ps at FF from the scan inputs into their
+  chains' first flops, 20 endpoints at FF (``pie:slack:hold/scan/*``).
+* 96 pins at SS, 39 at TT and 48 at FF exceed the 320 ps slew limit, worst 375.5 ps, on
+  loads of placement buffers (``pie:electrical:slew/*``).
+* The clock-pin slew at TT is 64.96 ps against 60 ps on 18 of 27,555 pins
+  (``pie:clocks:slew/*``).
+* The core tree's insertion is 356.8 ps at SS against 350 ps (``check-clocks-10``)
+  (``clock_insertion``).
 
 The views add these limits.
 
 * The timing models leave out derates and uncertainty, and an output's clock-to-output is
-  the late arrival at hold too (see What the timing models contain, and ``check-views-2``).
+  the late arrival at hold too (see What the timing models contain, and ``check-views-3``).
 * The models cover mode ``func`` only. Scan shift at the chip is timed flat or with
   ``pie_scan.sdc``.
 * One SPEF serves every corner, since the platform's extraction rules hold one corner.
