@@ -1129,3 +1129,83 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - 1,307 after the third attempt
      - 80 cells resized, 6 cloned, 57 repair_design buffers, 2 nets split; no database written
      - routing.rst
+   * - ``synth-n10-5``, ``place-n10-10``, ``cts-15``, ``scan-hold-7``, ``grt-16`` (release build, tenth pass)
+     - b401a8e (flow of 587bc1c), clean checkout, empty build folder, 14 threads
+     - synthesis to global route; 73 minutes for the eight stages, at most 4.3 GB
+     - +2.5 at placement, +20.1 at global route, SS
+     - 0
+     - 7,590 hold buffers at the repair, 4,939 in shift
+     - 0
+     - --
+     - equal to the ninth pass figure for figure
+     - routing.rst
+   * - ``route-11``
+     - b401a8e, grt-16
+     - detailed route; 117.8 minutes, 23.4 GB at 14 threads
+     - -19.7 SS (extracted, final-7)
+     - -193.0
+     - +13.7 SS, -5.9 FF (bank 3 SRAM wd_in[101])
+     - --
+     - 0
+     - 105 slew pins; route-10 read -29.2 ps on the same endpoint from the same global route
+     - routing.rst
+   * - ``eco-8``
+     - 631ae17, route-11
+     - ECO round 1 with the neighbourhood rip-up: repair, then a detailed route; stopped in its second attempt's third iteration when the sign-off run began
+     - +25.2 SS after the repair (new nets without wires)
+     - --
+     - +5.0 FF after the repair, 128 hold buffers
+     - --
+     - DRT-1231 on out_desc[38]_reg/SE in the first attempt (as in eco-7); 35,498 and 11,210 markers after the second attempt's first two iterations
+     - 86 cells resized, 4 cloned, 52 repair_design buffers, 2 nets split, 565 changed nets and 4,949 more wires removed; no database written
+     - routing.rst
+   * - ``final-7``
+     - 5cab4c3 (PIE_ECO=no), route-11
+     - fill, GDS, extracted timing at SS and FF; 9 minutes
+     - -19.7 SS at u_record_builder.select_second[41], 29 endpoints, all clock skew by the flow's sort
+     - -193.0
+     - -5.9 FF (bank 3 SRAM wd_in[101])
+     - --
+     - --
+     - 105 slew pins at the flow's corners
+     - routing.rst
+   * - ``views-5``
+     - 5cab4c3, final-7
+     - hand-off views, one session a corner, make -j3 views; make views-commit (commit 0ceb036, cca2a0c on main)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the three timing models renewed, the LEF unchanged; 6.5 minutes
+     - views.rst
+   * - ``check-floorplan``, ``check-outline-7``, ``check-clocks-10``, ``check-gray-7``, ``check-views-3``, ``ir-route-7``, ``scan-sim-route-3``, ``reset-sim-2`` (own checks of make signoff)
+     - cca2a0c (0ceb036 in the work tree), final-7
+     - the own checks that make signoff runs beside the sign-off run, 4 threads each, 38 minutes in all
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all pass but check-clocks: core insertion 310.4 to 356.8 ps at SS (mean 333.1, skew 46.5; FF 216.2 to 268.7, skew 52.6), taps at most 293.9 ps and skew at most 29.2 ps; Gray spread 169.4 ps, bit delay 307.6 ps; views within 1.0 ps of flat timing at each corner, tap 3 input hold at FF -5.6 ps under the block's constraints; IR 1.74% VDD, 1.67% VSS; 16 chains of 27,555 flops shift over 4,628 cycles; reset simulation passes; SLVT 6.45%
+     - routing.rst
+   * - ``signoff-5``
+     - cca2a0c (0ceb036 in the work tree), final-7
+     - whole sign-off run in both modes, make signoff SIGNOFF_FLAGS=--record, 8 jobs beside the own checks; 102.7 minutes, 13.6 GB
+     - -19.7 SS (29 endpoints)
+     - -193.0
+     - -5.9 FF func (15 endpoints); -44.7 SS, -41.9 TT, -46.1 FF scan (5, 5, 20 endpoints)
+     - --
+     - drc, lvs and routing PASS
+     - SIGNOFF OPEN: 26 passed, open slack, clocks, electrical; 96/39/48 slew pins at SS/TT/FF; clock-pin slew 64.96 ps at TT on 18 pins; power 193.22 mW; IR 1.65% VDD, 1.84% VSS; runs/signoff.csv written
+     - routing.rst
+   * - ``signoff-release-1``
+     - cca2a0c (0ceb036 in the work tree), final-7
+     - signoff run signoff/pie.toml --release, its own output folder, 4 jobs beside signoff-5
+     - as signoff-5
+     - --
+     - as signoff-5
+     - --
+     - drc PASS
+     - SIGNOFF FAIL: 27 passed (record among them, against signoff-5's figures), failed slack, clocks, electrical on the same items as signoff-5; 114 minutes, 14.0 GB; at a release only the own bench counts for mutants: 90% all (survivors 0, 25, 29), 85% control (103, 105, 108), both at their bars
+     - routing.rst

@@ -12,47 +12,40 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of the sixth pass (`route-7` with the ECO
-of `eco-4`, RTL of bfdfaba): the four tap regions with their facing buffer SRAMs on the
+The picture is the routed and filled database of release 1.0 (`final-7`, the tenth pass,
+routed without the ECO): the four tap regions with their facing buffer SRAMs on the
 west, the ten bank SRAMs in two rows in the centre, the stream pins on the east. The
-clock cells of the same database are in [runs/clock_tree.png](runs/clock_tree.png) (tree
-buffers red, gate clones blue, leaf buffers green, balance and root delay buffers
-orange).
+clock cells in [runs/clock_tree.png](runs/clock_tree.png) are those of the sixth pass
+(tree buffers red, gate clones blue, leaf buffers green, balance and root delay buffers
+orange); the picture was not drawn again for the release build.
 
-The design is not signed off. The last whole sign-off run (`signoff-4`, on `final-6`,
-the sixth pass) ended with SIGNOFF OPEN: 26 checks passed, and slack, clocks and
-electrical failed only on rows of [signoff/pending](signoff/pending), each with its
-figure and cause. It read setup at SS at -27.1 ps (43 release-unit and record-builder
-endpoints), hold at FF at -4.7 ps (one SRAM write-data pin), shift hold at the scan
-inputs at -41.6 ps, 29 slew pins on two placement buffers' nets and two scan output
-buffers, and clock-pin slew at TT up to 136.1 ps on scattered bank 6 clone groups.
-Power at TT was 190.69 mW and IR passed. The own clock check put the core insertion at
-307.0 to 364.3 ps at SS (`check-clocks-8`), 14.3 ps over its limit.
+Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
+built by `make signoff` from a clean checkout with an empty build folder, and read by
+two whole sign-off runs side by side, `signoff-5` (with `--record`) and
+`signoff-release-1` (with `--release`). `signoff-5` ended SIGNOFF OPEN: 26 checks
+passed, and slack, clocks and electrical failed only on rows of
+[signoff/pending](signoff/pending): setup -19.7 ps at SS on 29 record-builder endpoints,
+hold -5.9 ps at FF on 15 endpoints (bank SRAM write data), shift hold at the scan inputs
+-46.1 ps, 96 slew pins at SS, and clock-pin slew at TT 64.96 ps on 18 of 27,555 pins
+against 60 ps (136.05 ps on 318 pins in the sixth pass). DRC, LVS, routing, power
+(193.22 mW at TT), IR (1.84%), equivalence, bench, coverage and mutants passed. The own
+clock check reads the core tree's insertion at 356.8 ps at SS against 350 ps
+(`check-clocks-10`).
 
-The seventh pass answered those readings in the flow (commits 370cb66 and 53207ca): leaf
-groups of at most 30 um, free leaf buffers placed by distance and load, crowded core tree
-nets split, gate clones of ICGx5, scan inputs repaired 60 ps beyond their budget, and an
-ECO that splits the nets that its repair leaves over the slew limit and repairs a second
-time on its own route, each round in a session of its own. Its second build was routed
-(`route-9`, setup -19.3 ps at SS on a release-unit flag in the ECO's extraction) and its
-ECO was stopped, with its build folder, when the machine was shut down (`eco-6`).
-
-The eighth pass changed the release unit's compares (commit bd75ea9, a change after
-freeze with global route `grt-13` as its reason; see RTL freeze): each compare against the
-release base plus a tap's offset is formed without the sum, and Yosys proves the module
-equivalent to the frozen one in CI. Setup at SS then met at the tree stage and at global
-route (+20.1 ps, `grt-14`) where the frozen RTL read -32.4 ps.
-
-The release build (the ninth pass) started from a clean checkout of commit 587bc1c with
-an empty build folder, at 14 threads a stage: synthesis to global route repeated the
-eighth pass's trial figure for figure in 65 minutes, detailed routing took 102 minutes
-with no router violation (`route-10`), and the ECO's extraction of it read setup -29.2
-ps at SS on a record builder register, hold -6.3 ps at FF and 131 slew pins. The ECO's
-first round repaired that on its own view (+25.3 ps), but its detailed route kept 1,307
-markers through sixty iterations, a fault not yet traced, and the run was stopped in its
-clean-up pass (`eco-7`). No sign-off run has read the eighth pass, and release 1.0 is
-not made: the release build goes on from the routed database once the ECO's route is
-mended.
+How the block got here, pass by pass, is in [runs/routing.rst](runs/routing.rst). The
+sixth pass was the last one that an ECO closed and sign-off read before the release
+(`signoff-4`: setup -27.1 ps at SS on release-unit paths, hold -4.7 ps at FF, scan-input
+hold -41.6 ps, 29 slew pins, clock-pin slew 136.1 ps at TT). The seventh pass bounded
+the tree's leaf groups, repaired the scan inputs beyond their budget and split slow nets
+in the ECO; the eighth pass changed the release unit's compares (commit bd75ea9, proven
+equivalent to the frozen module), which met setup at global route (+20.1 ps, `grt-14`).
+The ninth and tenth passes were release builds from a clean checkout. In both, routing
+took 20 to 30 ps from the record builder's paths, and the ECO's detailed route on the
+routed block did not end: it kept 1,307 markers for sixty iterations in the ninth pass
+(`eco-7`), and with its neighbours' wires removed as well it reopened 35,498 and was at
+10,415 after three iterations in the tenth (`eco-8`). Since a whole sign-off run had to
+follow in the same session, release 1.0 is the routed block without the ECO
+(`PIE_ECO=no`, commit 5cab4c3).
 The runs are in [runs/README.rst](runs/README.rst) and [runs/routing.rst](runs/routing.rst).
 
 ## Targets and results
@@ -68,25 +61,25 @@ timing figure here, since the SRAMs have no other views.
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-8` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (eighth pass; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-9` |
-| Core setup, extracted, SS (estimate) | met | -27.1 ps, TNS -394 ps, 43 endpoints (sign-off, equal to the flow's extraction of the sixth pass); -48.6 ps in the fifth | `signoff-4` on `final-6`; `signoff-3` |
-| Hold, extracted, func (estimate) | met | met at SS and TT, -4.7 ps at FF (1 endpoint, bank 8 SRAM wd_in[102]) | `signoff-4` |
-| Hold, extracted, scan (estimate) | met | -41.6 ps at SS, -37.4 ps at TT, -38.3 ps at FF, scan inputs to their chains' first flops | `signoff-4` |
-| Core clock insertion at SS | at most 350 ps | 364.3 ps (mean 339.2 ps), 463.1 ps in the fifth pass | `check-clocks-8` on `final-6` |
-| Core clock skew | at most 80 ps | 57.3 ps at SS, 63.8 ps at FF | `check-clocks-8` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 299.9 ps, at most 20.1 ps | `check-clocks-8` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 119.6 ps, 291.3 ps against 888 ps | `check-gray-6` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (release build; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-10` |
+| Core setup, extracted, SS (estimate) | met | -19.7 ps, TNS -193 ps, 29 endpoints in the record builder (release 1.0, routed without the ECO; equal to the flow's extraction); -27.1 ps in the sixth pass after its ECO | `signoff-5` on `final-7`; `signoff-4` |
+| Hold, extracted, func (estimate) | met | met at SS and TT, -5.9 ps at FF (15 endpoints, bank SRAM write data pins) | `signoff-5` |
+| Hold, extracted, scan (estimate) | met | -44.7 ps at SS, -41.9 ps at TT, -46.1 ps at FF, scan inputs to their chains' first flops | `signoff-5` |
+| Core clock insertion at SS | at most 350 ps | 356.8 ps (310.4 to 356.8, mean 333.1 ps, SRAM clock pins included); 364.3 ps in the sixth pass, 463.1 ps in the fifth | `check-clocks-10` on `final-7` |
+| Core clock skew | at most 80 ps | 46.5 ps at SS, 52.6 ps at FF | `check-clocks-10` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 293.9 ps, at most 29.2 ps | `check-clocks-10` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 169.4 ps, 307.6 ps against 888 ps (time of day into taps 1 and 0, SS) | `check-gray-7` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
-| SLVT share | at most 28% of cells | 7.22% after routing | `check-outline-6` |
-| IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.39% VSS (sign-off, sixth pass); 2.35% and 1.94% (own script) | `signoff-4`; `ir-route-6` |
-| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (eighth pass; 97,587 on the frozen RTL) | `synth-n10-4` |
+| SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
+| IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.84% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-5`; `ir-route-7` |
+| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (release build; 97,587 on the frozen RTL) | `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
-| Global route overflow | none | 0 | `grt-15` |
-| Router violations after detailed route | none | 0 after detailed route (`route-10`); 1,307 in the ECO's route, not finished (`eco-7`); 0 after the sixth pass's ECO (`eco-4`) | `route-10`, `eco-7` |
-| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um), 60% utilization after routing | `signoff-3` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack, clocks and electrical fail only on rows of the pending list | `signoff-4` |
-| Power at TT (estimate) | | 190.69 mW (SRAMs 147.54 mW as their views and the configuration state them) | `signoff-4` |
+| Global route overflow | none | 0 | `grt-16` |
+| Router violations after detailed route | none | 0 after detailed route (`route-11`, the release); the ECO's route did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`); 0 after the sixth pass's ECO (`eco-4`) | `route-11`, `eco-8` |
+| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-5` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack, clocks and electrical fail only on rows of the pending list; the release run fails on the same three | `signoff-5`; `signoff-release-1` |
+| Power at TT (estimate) | | 193.22 mW on the workload | `signoff-5` |
 
 ## RTL freeze
 
@@ -118,24 +111,57 @@ placement with scan stitched into 16 chains, the clock trees with their balance,
 chains and repair, global and detailed routing with no overflow or router violations, fill
 and GDS, the bench with coverage and mutants, the scan shift simulation on the routed
 netlist, the four-state reset simulation, the Gray-bus check, IR drop on the routed block,
-and each own layout check seen to fail on a database with one known fault. CI runs the
-sign-off's function checks on the RTL (bench, coverage, mutants), the flow through
-placement, the early sign-off run on the placed database, the floorplan and outline rules
-with their fault cases, the two netlist simulations, and the release unit's equivalence
-proof against the frozen RTL with its bad input.
+the hand-off views with their check, and each own layout check seen to fail on a database
+with one known fault. In `signoff-5` every check but slack, clocks and electrical passed,
+DRC and LVS included. CI runs the sign-off's function checks on the RTL (bench, coverage,
+mutants), the flow through placement, the early sign-off run on the placed database, the
+floorplan and outline rules with their fault cases, the two netlist simulations, and the
+release unit's equivalence proof against the frozen RTL with its bad input.
 
-Open, each with its figure in [signoff/pending](signoff/pending): setup at SS, which the
-release units' compare logic (820 to 850 ps of the 888 ps period) and the 5% derate on
-the clock paths below their common point decide; hold at FF on one SRAM write-data pin
-and in shift at the scan inputs; slew on the loads of two placement buffers and at two
-scan outputs; the clock-pin slew at TT; and the core tree's insertion. The ECO's detailed route on the eighth pass's routed block keeps
-1,307 router markers (`eco-7`), a fault not yet traced, so that pass has no final database. The last recorded sign-off run is
-`signoff-4`, in [runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes.
-The synthesized size, 97,587 cells, is now the planned size (see the specification,
-section Planned size). Two gaps of the bench stand as listed in the runs record Bench:
-bank 3's `read_phase` reset-value mutant survives and is equivalent under every legal
-reset, and the release time's step assertion fires on a core reset of one edge, below the
-specification's minimum.
+Open, each with its figure, cause and attempts in [signoff/pending](signoff/pending):
+setup at SS in the record builder (-19.7 ps), which routing takes from paths that met at
+global route; hold at FF on bank SRAM write data pins (-5.9 ps) and in shift at the scan
+inputs (-46.1 ps); 96 slew pins at SS on placement buffers' loads; the clock-pin slew at
+TT on 18 pins (64.96 ps against 60); and the core tree's insertion (356.8 ps against
+350, own check). All but the last are what the ECO repairs on the routed block, and its
+detailed route did not end in either release build (`eco-7`, `eco-8`): that is the first
+item of the next pass (see runs/routing.rst, Tenth pass). The last recorded sign-off run
+is `signoff-5`, in [runs/signoff.csv](runs/signoff.csv), which `signoff run --record`
+writes. Two gaps of the bench stand as listed in the runs record Bench: bank 3's
+`read_phase` reset-value mutant survives and is equivalent under every legal reset, and
+the release time's step assertion fires on a core reset of one edge, below the
+specification's minimum; mutants 105 and 108 in the release unit's carry logic survive
+too (runs/bench.rst, bench-9).
+
+## Release 1.0
+
+Release 1.0 is commit cca2a0c: RTL, constraints, flow and the committed views of the
+build below. The commits after it change only documents and records.
+
+- Build: `make signoff` from a clean checkout with an empty build folder, 14 threads a
+  stage, on this machine. The stages through detailed routing ran from a work tree of
+  commit b401a8e, whose inputs to those stages equal cca2a0c's (the commits between
+  touch only the ECO, the fill stage's choice of input and the views); fill, GDS, the
+  final report and the views ran from commit 5cab4c3 with `PIE_ECO=no`, and the views
+  were committed by `make views-commit` (cca2a0c). Wall time per stage is in
+  runs/routing.rst, Tenth pass: about 73 minutes to global route, 118 for detailed
+  routing, 16 for fill, GDS, final report and views, 103 for the sign-off run.
+- Sign-off: `make signoff SIGNOFF_FLAGS=--record` ran the own checks and the whole
+  sign-off run `signoff-5` (SIGNOFF OPEN), and `signoff run signoff/pie.toml --release`
+  ran beside it on the same build (`signoff-release-1`, SIGNOFF FAIL: 27 passed, failed slack, clocks and electrical, the
+  same items as `signoff-5`, since at a release an open item fails). sign-off does not
+  take `--release` and `--record` in one run, so the two ran side by side.
+- Not signed off. Open: the rows of [signoff/pending](signoff/pending), listed above,
+  each with its figure, cause and attempts, and the own clock check's core insertion.
+  Nothing is waived.
+- Rebuild: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of cca2a0c, then
+  `signoff run signoff/pie.toml --release --out build/pie/signoff_release`. Every stage
+  before detailed routing repeats its figures exactly at a fixed thread count; the
+  detailed router at 14 threads does not (two routes of one global route read -29.2 and
+  -19.7 ps at the same endpoint, `route-10` and `route-11`), so a rebuild can differ
+  there by some ps.
+- Hand-off: the views under [views/](views) and in `build/pie/views/` after `make
+  views`, and [doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -150,7 +176,8 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make cts              # clock trees, balance, scan chains stitched again, input buffers, tie cells,
                           # repair at SS and FF, hold repair under the scan constraints
     make grt              # global route and repair; fails on overflow
-    make route            # detailed route, the ECO, then fill, the final database and DEF
+    make route            # detailed route, then fill, the final database and DEF; with PIE_ECO=yes
+                          # the ECO runs between them (its route did not end in eco-7 and eco-8)
     make gds              # the GDS, streamed with the platform's layer map
     make final            # extracted timing at SS and FF
     make views            # hand-off views in build/pie/views: Liberty at SS, TT and FF, LEF,
