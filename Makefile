@@ -119,10 +119,10 @@ $(PIE_BUILD)/route/inputs.sha: FORCE
 $(ROUTED): $(GRT) $(PIE_BUILD)/route/inputs.sha
 	$(STAGE) detail_route $(OPENROAD) -log $(PIE_BUILD)/route/route.log flow/detail_route.tcl
 
-# PIE_ECO chooses the fill stage's input: the ECO's database (yes) or the routed one (no).
-# The release build of the tenth pass runs without the ECO: the ECO's route of run eco-8
-# had not ended after an hour, and the whole sign-off run must follow in the same session.
-PIE_ECO ?= no
+# PIE_ECO chooses the fill stage's input: the ECO's database (yes, the default) or the
+# routed one (no). Release 1.0 was built with no, since the ECO's route of run eco-8 had
+# not ended after an hour; from the eleventh pass the ECO routes the whole block again.
+PIE_ECO ?= yes
 ifeq ($(PIE_ECO),yes)
 FILL_INPUT := $(ECO)
 else
@@ -138,13 +138,13 @@ $(PIE_BUILD)/route/fill_inputs.sha: FORCE
 $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 	$(call digest,flow/eco.tcl flow/geometry.tcl $(SDC) $(FLOW_COMMON))
 
-# Timing and slew repair on the extracted routed database, and a detailed route of the
-# nets that it changed. It needs about 29 GB and 78 minutes at 8 threads (run eco-2), so
-# nothing large may run beside it.
+# Timing and slew repair on the extracted routed database, in two sessions (scan-mode
+# hold, then the functional repair), and a detailed route of the whole block from its
+# guides. The route needs about 25 GB, so nothing large may run beside it.
 $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	@mkdir -p $(PIE_BUILD)/eco
-	$(STAGE) eco_round1 env PIE_ECO_ROUND=1 $(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
-	$(STAGE) eco_round2 env PIE_ECO_ROUND=2 $(OPENROAD) -log $(PIE_BUILD)/eco/eco_round2.log flow/eco.tcl
+	$(STAGE) eco_scan env PIE_ECO_PHASE=scan $(OPENROAD) -log $(PIE_BUILD)/eco/eco_scan.log flow/eco.tcl
+	$(STAGE) eco_func env PIE_ECO_PHASE=func $(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
 
 # Fill, the final database, its DEF and picture
 $(ROUTE): $(FILL_INPUT) $(PIE_BUILD)/route/fill_inputs.sha
@@ -204,7 +204,8 @@ integration-doc:
 # nets have no wires, so its figures are optimistic
 eco-trial: $(ROUTED)
 	@mkdir -p $(PIE_BUILD)/eco_trial
-	PIE_ECO_REPAIR_ONLY=1 $(OPENROAD) -log $(PIE_BUILD)/eco_trial/eco.log flow/eco.tcl
+	PIE_ECO_REPAIR_ONLY=1 PIE_ECO_PHASE=scan $(OPENROAD) -log $(PIE_BUILD)/eco_trial/eco_scan.log flow/eco.tcl
+	PIE_ECO_REPAIR_ONLY=1 PIE_ECO_PHASE=func $(OPENROAD) -log $(PIE_BUILD)/eco_trial/eco.log flow/eco.tcl
 
 cts: $(CTS)
 grt: $(GRT)

@@ -9,36 +9,36 @@ read_corner_liberties
 # with the clean-up passes alone.
 set trial [expr {[info exists ::env(PIE_ECO_REPAIR_ONLY)] && $::env(PIE_ECO_REPAIR_ONLY)}]
 set resume [expr {[info exists ::env(PIE_ECO_RESUME)] && $::env(PIE_ECO_RESUME)}]
-# Two rounds, each in a session of its own (PIE_ECO_ROUND, 1 or 2; make runs both). The
-# repair reads the nets that it has made or changed without wires (EST-0027), so its own
-# figures are optimistic: in run eco-4 it read setup at +0.1 ps and hold at +5.1 ps, and
-# the extraction after its route read -27.1 ps (release units, through its own
-# rebuffer21574) and -4.7 ps at FF (bank 8 SRAM wd_in[102]), with 31 slew pins. The
-# second round extracts the first round's route and repairs what that left. Run in the
-# first round's session, it stopped at its setup repair (RSZ-0074, a net whose global
-# route after the first round reached one of its two pins, run eco-5), so it starts
-# afresh from the first round's database. A round that changes no net routes nothing.
+# Two sessions, given in PIE_ECO_PHASE, and one round. The first session (scan) extracts
+# the routed block and repairs hold under the scan constraints; the second (func, the
+# default) repairs setup, hold and slew under the functional constraints on the same
+# extraction, legalizes the new and resized cells, and routes the block again. The two
+# modes define different clocks on the same pins, and a session cannot unload its
+# constraints, so each mode has a session of its own, as in flow/scan_hold.tcl.
+# The repair reads the nets that it has made or changed without wires (EST-0027), so its
+# own figures are optimistic: in run eco-4 it read setup at +0.1 ps and hold at +5.1 ps,
+# and the extraction after its route -27.1 ps (release units, through its own
+# rebuffer21574) and -4.7 ps at FF (bank 8 SRAM wd_in[102]), with 31 slew pins. A second
+# round that extracted the first one's route stopped at its setup repair (RSZ-0074, run
+# eco-5), and a second round does not fit into one session beside the sign-off run, so
+# the ECO has one round.
+set phase func
+if {[info exists ::env(PIE_ECO_PHASE)]} {
+  set phase $::env(PIE_ECO_PHASE)
+}
+if {$phase ni {scan func}} {
+  fail "unknown ECO phase $phase"
+}
 set round 1
-if {[info exists ::env(PIE_ECO_ROUND)]} {
-  set round $::env(PIE_ECO_ROUND)
-}
-# The release build runs one round: the first round's route in run eco-7 took over two
-# hours without ending clean, and a whole sign-off run must follow it in the same
-# session. make still calls the second round, which then only says so.
-set last_round 1
-if {$round > $last_round} {
-  puts "ECO round $round not run: the ECO has $last_round round"
-  exit
-}
 set report_dir $build_dir/[expr {$trial ? "eco_trial" : "eco"}]
 file mkdir $report_dir
 if {$resume} {
   read_db $report_dir/pie_eco_failed.odb
-} elseif {$round == 1} {
+} elseif {$phase eq "scan"} {
   read_db $build_dir/route/pie_routed.odb
   file delete -force {*}[glob -nocomplain $report_dir/*.rpt]
 } else {
-  read_db $report_dir/pie_eco_round[expr {$round - 1}].odb
+  read_db $report_dir/pie_eco_scan.odb
 }
 set block [ord::get_db_block]
 
@@ -46,11 +46,11 @@ set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router's iterations in each attempt, and the reach of the rip-up around changed
-# cells and around markers. In run eco-7 the count of markers stood still from the fifth
-# iteration to the sixty-fifth, so more than 30 serve nothing; a clean-up pass follows.
+# The router's iterations in each attempt, and the reach of the rip-up around markers.
+# In run eco-7 the count of markers stood still from the fifth iteration to the
+# sixty-fifth, and the whole route of route-11 ended clean in its eighth, so more than 30
+# serve nothing; a clean-up pass follows.
 set route_end_iter 30
-set change_halo [dbu 0.3]
 set marker_halo [dbu 1.0]
 
 # Extraction
@@ -228,16 +228,11 @@ proc split_slow_nets {round} {
   close $channel
 }
 
-# Neighbourhoods of the changes
-# In run eco-7 the route of 598 changed nets stopped twice with DRT-1231 on pins that the
-# repair had not touched, beside new or moved cells, and then kept 1,307 markers from its
-# fifth iteration to its sixty-fifth, most of them shorts and end-of-line keep-outs on M2
-# and M3 where new cells stood among wires that had been kept. A kept wire keeps its way
-# into its pin, which a new neighbour can leave without room. So the wires of every signal
-# net with a pin on a cell within `halo` of a changed cell, and of every signal net with a
-# wire or via on M1 to M3 over such an area, are removed too, and the router lays them
-# again from their guides. Clock nets keep their wires (the ECO changes no clock net); a
-# DRT-1231 on one of their pins still removes that net's wire, as below.
+# Neighbourhoods of markers
+# Markers that stand after a route lie between nets that the router treats as finished.
+# The wires of every signal net with a pin on a cell within `halo` of a marker, and of
+# every signal net with a wire or via on M1 to M3 over such an area, are removed, and the
+# router lays them again from their guides (flow/eco.tcl, route_clean).
 proc box_keys {xl yl xh yh bin} {
   set keys {}
   for {set i [expr {max(0, $xl) / $bin}]} {$i <= max(0, $xh) / $bin} {incr i} {
@@ -438,28 +433,66 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-set markers 0
-set rounds [list $round]
-if {$resume} {
-  set markers [route_clean $round 1]
-  set rounds {}
-}
-foreach round $rounds {
-  extract round$round
-  # The port budgets count from the register nearest the mean clock arrival, picked
-  # when the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
-  read_sdc $func_sdc
-  report_state [expr {$round == 1 ? "before" : "before_round$round"}]
-
-  # Freeze the routed placement
-  set locked {}
-  set round_masters [dict create]
-  set round_locations [dict create]
+# Hold under the scan constraints
+# Sign-off read the scan inputs' hold at -44.7 ps at SS, -41.9 ps at TT and -46.1 ps at
+# FF on the routed block (signoff-5, first flops of their chains), after the shift-hold
+# stage had repaired them 60 ps beyond their budget on the placement estimate: the routed
+# tree clocks those flops up to 52 ps later than the register that the port budgets count
+# from. Here the same constraints are read on the extraction of the routed block, so the
+# repair sees the routed clock arrivals. New cells stay PLACED and every other cell is
+# LOCKED, so that legalization in the second session moves only the new and resized ones.
+if {$phase eq "scan" && !$resume} {
+  extract round1
+  # The port budgets count from the register nearest the mean clock arrival, picked when
+  # the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
+  read_sdc constraints/pie_scan.sdc
+  report_state scan_before
   foreach inst [$block getInsts] {
-    dict set round_masters [$inst getName] [[$inst getMaster] getName]
-    dict set round_locations [$inst getName] [$inst getLocation]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  # A margin of 10 ps, in the Liberty's unit: the ECO's repair read hold at +5.1 ps at FF
+  # and sign-off -4.7 ps on the same pin after its route (eco-4, signoff-4), 9.8 ps apart,
+  # and the block is routed again after this repair.
+  repair_timing -hold -hold_margin 10
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_scan.rpt
+  report_state scan_repaired
+  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $report_dir/paths_scan_hold_repaired.rpt
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]]} {
+      incr added
+    }
+  }
+  set channel [open $report_dir/summary.rpt a]
+  puts $channel "scan: $added hold buffers under the scan constraints"
+  close $channel
+  write_db $report_dir/pie_eco_scan.odb
+  exit
+}
+
+set markers 0
+if {$resume} {
+  set markers [route_clean $round 1]
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $report_dir/round1.spef
+  }
+  # The port budgets count from the register nearest the mean clock arrival, picked when
+  # the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
+  read_sdc $func_sdc
+  report_state before
+
+  # The routed placement stays frozen: the first session LOCKED every cell that was
+  # placed, and its hold buffers are PLACED.
+  set round_masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
       lappend locked [$inst getName]
     }
   }
@@ -479,15 +512,19 @@ foreach round $rounds {
   # limit, four pins came out of the ECO's route 0.35 ps over 320 ps at SS.
   repair_design -slew_margin 5 -cap_margin 5
   split_slow_nets $round
-  # Setup keeps 25 ps in each round. The repair reads the nets that it makes without
-  # wires, and their route took that back: run eco-4 read +0.1 ps after its repair and
-  # sign-off -27.1 ps on the same block (signoff-4), and the first round of run eco-5 read
-  # +0.1 ps after its repair and -25.8 ps on the extraction of its route. The margin is in
-  # the Liberty's unit, ps.
-  repair_timing -setup -repair_tns 100 -setup_margin 25
-  # Hold keeps 5 ps for the step from this extraction to sign-off's own. The margin is
-  # in the Liberty's unit, ps (written as 0.005 up to run eco-2, which kept none).
-  repair_timing -hold -hold_margin 5
+  # Setup keeps 30 ps. The repair reads the nets that it makes without wires, and their
+  # route took that back: run eco-4 read +0.1 ps after its repair and sign-off -27.1 ps
+  # on the same block (signoff-4), and the first round of run eco-5 read +0.1 ps after its
+  # repair and -25.8 ps on the extraction of its route. The block is then routed again,
+  # and two routes of one global route read the same endpoint 9.5 ps apart (route-10,
+  # route-11), so 25 ps, the margin up to eco-8, is raised to 30. The margin is in the
+  # Liberty's unit, ps.
+  repair_timing -setup -repair_tns 100 -setup_margin 30
+  # Hold keeps 10 ps for the step from this extraction to sign-off's own: the repair read
+  # +5.1 ps at FF and sign-off -4.7 ps on the same pin after the ECO's route (eco-4,
+  # signoff-4), 9.8 ps apart. The margin is in the Liberty's unit, ps (written as 0.005
+  # up to run eco-2, which kept none; 5 ps up to eco-8).
+  repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports scan_en]
 
   # Worst setup paths with their clock trees, as the repair reads them
@@ -513,15 +550,13 @@ foreach round $rounds {
     }
   }
   detailed_placement
-  foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
   check_placement -verbose
 
-  # Wires of the changed nets
   set changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -529,43 +564,38 @@ foreach round $rounds {
     }
     set name [$net getName]
     if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-      destroy_wire $net
       incr changed
     }
   }
-  puts "ECO round $round: $changed nets to route again"
 
-  # Cells added, resized or moved in this round, and the nets around them
-  set boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $round_masters $name] ||
-        [dict get $round_masters $name] ne [[$inst getMaster] getName] ||
-        [dict get $round_locations $name] ne [$inst getLocation]} {
-      set bbox [$inst getBBox]
-      lappend boxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  # The whole block is routed again from its guides
+  # Routing only the changed nets (eco-7, 598 nets) left 1,307 markers that sixty
+  # iterations did not mend, and routing their neighbours' nets as well (eco-8) reopened
+  # 35,498; both stopped first with DRT-1231 on a pin that the repair had not touched. A
+  # detailed route of the whole block from its global route has ended clean in every
+  # pass (route-11: eight iterations), so every wire is removed, clock nets' too, and the
+  # router lays the block again from the guides: those of the unchanged nets are the
+  # global route's, and the incremental global route gives the changed nets theirs. The
+  # clock nets keep their cells and guides, so their route repeats that of route-11 up to
+  # the router's own variation.
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      destroy_wire $net
+      incr removed
     }
   }
-  set near [ripup_near $boxes $change_halo]
+  puts "ECO round $round: $changed nets changed, $removed wires removed"
   set channel [open $report_dir/summary.rpt a]
-  puts $channel "round $round: [llength $boxes] cells added, resized or moved; $near more nets near them routed again"
+  puts $channel "round $round: $changed nets changed; all $removed wires removed, the block routed again"
   close $channel
   global_route -end_incremental -congestion_report_file $report_dir/congestion_round$round.rpt
-  if {$changed == 0} {
-    set channel [open $report_dir/summary.rpt a]
-    puts $channel "round $round: no net changed, nothing routed"
-    close $channel
-    break
-  }
 
   # Detailed route, and the clean-up passes when markers stay
   set markers [route_clean $round]
   set channel [open $report_dir/summary.rpt a]
-  puts $channel "round $round: $changed nets routed again, router violations $markers"
+  puts $channel "round $round: router violations $markers"
   close $channel
-  if {$markers > 0} {
-    break
-  }
 }
 
 # The database is written under the stage's name only when the route is clean, so that a
@@ -574,11 +604,8 @@ if {$markers > 0} {
   write_db $report_dir/pie_eco_failed.odb
   fail "$markers router violations after the ECO route, see $report_dir/route_drc_round*.rpt"
 }
-if {$round < $last_round} {
-  write_db $report_dir/pie_eco_round$round.odb
-} else {
-  write_db $build_dir/route/pie_eco.odb
-}
+check_antennas -report_file $report_dir/antenna.rpt
+write_db $build_dir/route/pie_eco.odb
 
 # The extracted timing after the ECO is the final stage's (flow/final_report.tcl, with
 # one parasitics read for each corner); reading it here as well took about ten minutes
