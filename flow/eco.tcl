@@ -446,6 +446,22 @@ if {$phase eq "scan" && !$resume} {
   # The port budgets count from the register nearest the mean clock arrival, picked when
   # the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
   read_sdc constraints/pie_scan.sdc
+
+  # Clock gates in shift
+  # The constraints hold scan_en at 1, which holds every clock gate's SE at 1 as well, and
+  # OpenSTA then passes no rising edge through the gate: the gated registers are left
+  # without a clock in this session, while sign-off times them. The shift-hold stage read
+  # scan_in[4] to u_regs.late_count[91]_reg/SI as unconstrained, where sign-off read -44.7
+  # ps at SS (signoff-5). So the case is moved from the port to the scan flops' SE pins,
+  # the gates' SE is left free, and the gates' enables, which SE overrides in shift, get no
+  # hold check. The port budgets' reference was picked before that, among the free
+  # registers only, 9 ps earlier than sign-off's at SS, which makes the scan inputs' hold
+  # here that much more pessimistic.
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] \
+    -filter "lib_pin_name == SE"]
+  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] \
+    -filter "lib_pin_name == ENA"]
   report_state scan_before
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
