@@ -3494,6 +3494,80 @@ module pie_tb;
     check_counters(1'b1, 1'b0, counters);
   endtask
 
+  // A stopped tap clock holds the descriptors of its last edges in the ingress pipeline with
+  // the stamps they were captured with. Once the clock runs again they reach their release
+  // units long after their release times, and each must be released at once, and late.
+  // The stops start just below 8192 and 16384 and last until the release time is well
+  // past them, so the compare of an arriving entry borrows across bit 13 or bit 14.
+  localparam longint STOP_CYCLES = 400;
+
+  task automatic tap_stop_round(input longint stop_tod);
+    logic [31:0] late_before [4];
+    logic [31:0] late_after [4];
+    longint stop_fs;
+    longint last_rise;
+    longint capture_fs;
+    int flow_id;
+    for (int tap = 0; tap < 4; tap++) reg_read(ADDR_LATE + 12'(16 * tap), late_before[tap]);
+    if (bench_tod > stop_tod - 80) begin
+      fail($sformatf("bench: the run reached time %0d, past the set-up of the stop at %0d", bench_tod, stop_tod));
+    end
+    wait_tod(stop_tod - 60);
+
+    // A parked clock stops after its next falling edge. The stop is set in mid-cycle, away
+    // from every core edge.
+    stop_fs = now_fs() + (stop_tod - bench_tod) * CORE_PERIOD_FS + CORE_HALF_FS / 2;
+
+    // Held: the descriptors of the last three edges and the one waiting at the pins, each
+    // the first sighting of a hop that the next tap closes after the stop. Nothing else may
+    // sit in the buffer, because its assertions allow the core to read at most two entries
+    // between two edges of the tap clock.
+    for (int tap = 0; tap < 4; tap++) begin
+      last_rise = tap_rise_index[tap];
+      while (tap_edge_fs(tap, 2 * last_rise + 1) <= stop_fs) last_rise++;
+      for (longint index = last_rise - 2; index <= last_rise + 1; index++) begin
+        flow_id = new_flow();
+        capture_fs = tap_edge_fs(tap, 2 * index);
+        schedule(tap, capture_fs, flow_id);
+        schedule((tap + 1) % 4, capture_fs + (STOP_CYCLES + 200) * CORE_PERIOD_FS, flow_id);
+      end
+    end
+
+    // Stop and restart
+    wait_until_fs(stop_fs);
+    taps_parked = 1'b1;
+    wait_tod(stop_tod + STOP_CYCLES);
+    taps_parked = 1'b0;
+    wait_followups_sent(20000);
+    wait_quiet(200, 20000);
+
+    // Checks
+    for (int tap = 0; tap < 4; tap++) begin
+      reg_read(ADDR_LATE + 12'(16 * tap), late_after[tap]);
+      note($sformatf("tap %0d stopped at time %0d for %0d cycles: %0d of 4 held descriptors released late", tap,
+                     stop_tod, STOP_CYCLES, late_after[tap] - late_before[tap]));
+      if (late_after[tap] - late_before[tap] != 32'd4) begin
+        fail($sformatf("tap %0d stopped at time %0d with 4 descriptors in its pipeline, but %0d were released late",
+                       tap, stop_tod, late_after[tap] - late_before[tap]));
+      end
+    end
+  endtask
+
+  task automatic test_tap_clock_stop();
+    counters_t counters;
+    logic [7:0] offsets [4];
+    truth_start(WINDOW_RESET, 0);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    offsets = '{8'd0, 8'd20, 8'd36, 8'd48};
+    for (int tap = 0; tap < 4; tap++) set_offset(tap, offsets[tap]);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
+    tap_stop_round(8192 - 12);
+    tap_stop_round(16384 - 12);
+    stop_and_drain(200);
+    truth_missing();
+    check_counters(1'b1, 1'b0, counters);
+  endtask
+
   task automatic test_catch_up();
     counters_t counters;
     truth_start(WINDOW_RESET, 0);
@@ -3542,7 +3616,8 @@ module pie_tb;
     string test_names [$];
     test_names = '{"workload", "latency", "contention", "stall", "wrap", "flush", "offsets", "registers",
                    "reset_core", "reset_tap", "reset_mgmt", "reset_all", "sweep_stall", "release_order",
-                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery", "catch_up", "late_boundary"};
+                   "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery", "catch_up", "late_boundary",
+                   "tap_clock_stop"};
     for (int tap = 0; tap < 4; tap++) begin
       tap_mode[tap] = NODRIVE;
       fill_percent[tap] = 0;
@@ -3740,6 +3815,14 @@ module pie_tb;
     wait (bench_started);
     if (test_name == "late_boundary") begin
       test_late_boundary();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "tap_clock_stop") begin
+      test_tap_clock_stop();
       finish_run();
     end
   end
