@@ -140,7 +140,7 @@ $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 
 # Timing and slew repair on the extracted routed database, in two sessions (scan-mode
 # hold, then the functional repair), and a detailed route of the whole block from its
-# guides. The route needs about 25 GB, so nothing large may run beside it.
+# guides. It took 85 minutes and 29.2 GB at 14 threads (eco-10), so nothing large may run beside it.
 $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	@mkdir -p $(PIE_BUILD)/eco
 	$(STAGE) eco_scan env PIE_ECO_PHASE=scan $(OPENROAD) -log $(PIE_BUILD)/eco/eco_scan.log flow/eco.tcl
@@ -196,7 +196,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-10 gray=check-gray-7 views=check-views-3 scan=cts-15 lef=views-5
+INTEGRATION_RUNS ?= clocks=check-clocks-11 gray=check-gray-8 views=check-views-4 scan=cts-15 lef=views-6
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

@@ -1209,3 +1209,73 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - drc PASS
      - SIGNOFF FAIL: 27 passed (record among them, against signoff-5's figures), failed slack, clocks, electrical on the same items as signoff-5; 114 minutes, 14.0 GB; at a release only the own bench counts for mutants: 90% all (survivors 0, 25, 29), 85% control (103, 105, 108), both at their bars
      - routing.rst
+   * - ``eco-9``
+     - 53be899, route-11
+     - ECO in two sessions (scan-mode hold, then the functional repair) and a detailed route of the whole block; stopped in its route's first iteration
+     - --
+     - --
+     - scan-mode hold +14.2 SS before any repair, 3 buffers
+     - --
+     - --
+     - the scan-mode session left the gated registers without a clock (scan_en held at 1 holds the gates' SE), so it saw none of sign-off's scan-input misses; stopped, fixed in 216b86a
+     - routing.rst
+   * - ``eco-10``
+     - 216b86a, route-11
+     - ECO: scan-mode hold with the flops' SE held at 1, functional repair, every wire removed, detailed route of the whole block from its guides; eco_scan 5.7 min (4.7 GB), eco_func 79.2 min (29.2 GB), 14 threads
+     - +30.1 SS after the repair (new nets without wires)
+     - --
+     - scan mode -53.7 SS / -54.1 FF before, +14.2 / +10.0 after 606 buffers; func +10.0 FF after 37 buffers
+     - --
+     - 0 markers after 6 iterations (50,765 after the first), 59.3 min of detailed route, no antenna violation
+     - 137 cells resized, 7 cloned, 10 pin swaps, 52 repair_design buffers on 43 nets, 2 nets split; 822 cells legalized; 123,453 wires removed
+     - routing.rst
+   * - ``final-8``
+     - 216b86a (PIE_ECO=yes), eco-10
+     - fill, GDS, extracted timing at SS and FF; 8.8 minutes
+     - -9.5 SS at bank_slice[6] entry_gate.gate_clone8/ENA, 16 endpoints (12 bank 6 gate clones, 4 record builder selects), all clock skew by the flow's sort
+     - -97.1
+     - +20.6 SS, -6.3 FF (bank 9 SRAM wd_in[7]), 2 endpoints
+     - --
+     - --
+     - 47 slew pins, worst 338.9 ps at SS on _105663_/A2 (net11881, 59 loads of place11881)
+     - routing.rst
+   * - ``views-6``
+     - 216b86a, final-8
+     - hand-off views, one session a corner, make -j3 views; make views-commit (commit abe7046)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the three timing models renewed, the LEF unchanged; 7.0 minutes
+     - views.rst
+   * - ``scan-hold-trial-1``
+     - 216b86a, cts-15 (pie_repair.odb)
+     - the shift-hold stage with the SE case moved to the flops, 4 threads, nothing written
+     - --
+     - --
+     - scan mode: -193.9 SS before; stopped at -155.3 on u_regs.reg_rdata[24]_reg/SI with RSZ-0060 after 6,350 buffers
+     - --
+     - --
+     - the stage as built reaches +19.5 SS with 4,939 buffers; the stage is left unchanged
+     - routing.rst
+   * - ``check-floorplan``, ``check-outline-8``, ``check-clocks-11``, ``check-gray-8``, ``check-views-4``, ``ir-route-8``, ``scan-sim-route-4``, ``reset-sim-3`` (own checks of make signoff)
+     - abe7046, final-8
+     - the own checks that make signoff runs beside the sign-off run, 4 threads each, 30 minutes in all
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all pass but check-clocks: core insertion 310.5 to 356.8 ps at SS (mean 332.8, skew 46.3; FF 215.9 to 268.8, skew 52.9), taps at most 294.4 ps and skew at most 29.1 ps; Gray spread 154.3 ps, bit delay 292.5 ps; views within 1.0 ps of flat timing, tap 3 input hold at FF +3.8 ps; IR 1.74% VDD, 1.67% VSS; 16 chains of 27,555 flops shift over 4,628 cycles; reset simulation passes
+     - routing.rst
+   * - ``signoff-6``
+     - abe7046, final-8
+     - whole sign-off run in both modes, make signoff SIGNOFF_FLAGS=--record PIE_ECO=yes, 8 jobs beside the own checks; 89.5 minutes, 13.2 GB
+     - -9.5 SS (16 endpoints)
+     - -97.1
+     - -6.3 FF func and scan (2 endpoints, bank 9 SRAM wd_in[7]); scan inputs met, scan hold +20.6 SS, +15.5 TT
+     - --
+     - drc, lvs and routing PASS
+     - SIGNOFF OPEN: 26 passed, open slack, clocks, electrical; 27/19/45 slew pins at SS/TT/FF; clock-pin slew 63.39 ps at TT on 16 pins; power 193.25 mW; IR 1.64% VDD, 1.84% VSS; mutants 100% all, 90% control; runs/signoff.csv written
+     - routing.rst

@@ -312,3 +312,47 @@ the control draw are bank 3's ``read_phase`` reset value (above, equivalent unde
 inputs by reasoning) and two in the new order test, mutants 105 and 108, listed as misses
 with their reasoning in runs/routing.rst, section Eighth pass. ``late_boundary`` passes on
 the design (tap 2: 231 of 231 descriptors counted late, the other taps none) and does not kill 105.
+
+Sixth round: a stopped tap clock
+--------------------------------
+
+Mutant 105 (release unit of tap 2, bit 14 of the compare's propagate term stuck at 1)
+only shows when an entry reaches its release unit more than 64 cycles after its stamp,
+with the stamp just below an odd multiple of 8192 and the release time past it. With the
+tap clocks running that never happens, so the new run ``tap_clock_stop`` (commit ceb86ed)
+stops all four tap clocks just below time 8192 and again just below 16384 for 400 cycles,
+with three descriptors in each ingress pipeline and one waiting at the pins, each the
+first sighting of a hop that the next tap closes after the restart. It checks that each
+tap's LATE counter rises by exactly 4, that every hop is reported with its delay, and that
+ACCEPTED and DROPPED agree with what was sent.
+
+Each survivor was reproduced by hand in a scratch copy of the RTL and then on sign-off's
+own mutated netlist with its mutant switch, with the bench built by Verilator (about 1.5 s
+of CPU for the new run on the design):
+
+.. code-block:: text
+
+   mutant  where                                   caught by        message on the mutant
+   0       tap 0 head release, bit 20 stuck at 0   catch_up         8 of 8 descriptors due 700 cycles or
+                                                                    more after a stall were late
+   25      tap 3 catch-up select inverted          offset_limit     104 of 130 descriptors late at offset 52
+   29      tap 2 release_base_clear[1] at 0        stall_recovery   hop never reported (8 errors)
+   105     tap 2 propagate bit 14 at 1             tap_clock_stop   0 of 4 held descriptors released late
+   103     bank 3 read_phase reset value           none             equivalent under every legal reset
+   108     tap 0 generate bit 35 at 0              none             differs only from time 2^34, about
+                                                                    15.3 s after a core reset
+
+Mutant 103 differs only after an internal core reset of exactly one cycle, below the
+specification's minimum pulse; a below-minimum pulse catches it on the netlist but fires
+the release time's step assertion on the design, so it stays a miss (see the Fourth round
+above). Mutant 108 needs a time of day of 2^34 cycles, which no run can reach, since the
+internal count runs free from zero at a core reset and a load of the time of day changes
+only the adjustment that the record builder adds.
+
+The first three were already caught by extra runs. At a release, though, sign-off counts
+only the runs of the design's own bench (the twelve in design.json) for mutants, which is
+why ``signoff-release-1`` listed 0, 25 and 29 as survivors. Moving ``offset_limit``,
+``stall_recovery`` and ``tap_clock_stop`` into that list would count them at a release as
+well; it changes design.json, which is an input of synthesis, so it waits for the next
+build from synthesis. ``catch_up`` takes about 35 s of CPU against the bench's 40 s limit
+and would stay an extra run.

@@ -12,12 +12,24 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of release 1.0 (`final-7`, the tenth pass,
-routed without the ECO): the four tap regions with their facing buffer SRAMs on the
-west, the ten bank SRAMs in two rows in the centre, the stream pins on the east. The
-clock cells in [runs/clock_tree.png](runs/clock_tree.png) are those of the sixth pass
-(tree buffers red, gate clones blue, leaf buffers green, balance and root delay buffers
-orange); the picture was not drawn again for the release build.
+The picture is the routed and filled database of the eleventh pass (`final-8`, the
+release build's route with the ECO `eco-10`): the four tap regions with their facing
+buffer SRAMs on the west, the ten bank SRAMs in two rows in the centre, the stream pins on
+the east. The clock cells of the same database are in
+[runs/clock_tree.png](runs/clock_tree.png) (tree buffers red, gate clones blue, leaf
+buffers green, balance and root delay buffers orange).
+
+The latest sign-off run is `signoff-6` (commit abe7046, the flow of 216b86a), on the
+eleventh pass: the routed block of release 1.0 with the ECO, which now repairs scan-mode
+hold, setup, hold and slew on the extracted block and routes the whole block again. It
+ended SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical failed only on rows
+of [signoff/pending](signoff/pending): setup -9.5 ps at SS on 16 endpoints (bank 6 entry
+gate enables and record builder selects), hold -6.3 ps at FF on two bank 9 SRAM write
+data pins (in both modes), 27 slew pins at SS, and clock-pin slew at TT 63.39 ps on 16
+pins. The scan inputs' hold, -46.1 ps in `signoff-5`, is met: the flow had timed shift
+with every clock gate blocked, so it never saw the gated first flops (runs/routing.rst,
+Eleventh pass). The own clock check still reads the core insertion at 356.8 ps
+(`check-clocks-11`).
 
 Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
 built by `make signoff` from a clean checkout with an empty build folder, and read by
@@ -60,26 +72,26 @@ timing figure here, since the SRAMs have no other views.
 | Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-7` |
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | `bench-8` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 18 of 20 with the extra bench runs; 27 and 17 by the design's own bench alone, which is what a release counts | `signoff-6` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (release build; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-10` |
-| Core setup, extracted, SS (estimate) | met | -19.7 ps, TNS -193 ps, 29 endpoints in the record builder (release 1.0, routed without the ECO; equal to the flow's extraction); -27.1 ps in the sixth pass after its ECO | `signoff-5` on `final-7`; `signoff-4` |
-| Hold, extracted, func (estimate) | met | met at SS and TT, -5.9 ps at FF (15 endpoints, bank SRAM write data pins) | `signoff-5` |
-| Hold, extracted, scan (estimate) | met | -44.7 ps at SS, -41.9 ps at TT, -46.1 ps at FF, scan inputs to their chains' first flops | `signoff-5` |
-| Core clock insertion at SS | at most 350 ps | 356.8 ps (310.4 to 356.8, mean 333.1 ps, SRAM clock pins included); 364.3 ps in the sixth pass, 463.1 ps in the fifth | `check-clocks-10` on `final-7` |
-| Core clock skew | at most 80 ps | 46.5 ps at SS, 52.6 ps at FF | `check-clocks-10` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 293.9 ps, at most 29.2 ps | `check-clocks-10` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 169.4 ps, 307.6 ps against 888 ps (time of day into taps 1 and 0, SS) | `check-gray-7` |
+| Core setup, extracted, SS (estimate) | met | -9.5 ps, TNS -97.1 ps, 16 endpoints (bank 6 entry gate enables, record builder selects), after the ECO; -19.7 ps on 29 in release 1.0 without it | `signoff-6` on `final-8`; `signoff-5` |
+| Hold, extracted, func (estimate) | met | met at SS and TT, -6.3 ps at FF (2 endpoints, bank 9 SRAM write data pins); -5.9 ps on 15 in release 1.0 | `signoff-6`; `signoff-5` |
+| Hold, extracted, scan (estimate) | met | +20.6 ps at SS, +15.5 ps at TT, -6.3 ps at FF on the same two SRAM pins; the scan inputs met (-46.1 ps in release 1.0) | `signoff-6`; `signoff-5` |
+| Core clock insertion at SS | at most 350 ps | 356.8 ps (310.5 to 356.8, mean 332.8 ps, SRAM clock pins included); 364.3 ps in the sixth pass, 463.1 ps in the fifth | `check-clocks-11` on `final-8` |
+| Core clock skew | at most 80 ps | 46.3 ps at SS, 52.9 ps at FF | `check-clocks-11` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 294.4 ps, at most 29.1 ps | `check-clocks-11` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 154.3 ps, 292.5 ps against 888 ps (time of day into tap 0, SS) | `check-gray-8` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
-| IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.84% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-5`; `ir-route-7` |
+| IR drop on the routed block (estimate) | at most 3% | 1.64% VDD, 1.84% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-6`; `ir-route-8` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (release build; 97,587 on the frozen RTL) | `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
 | Global route overflow | none | 0 | `grt-16` |
-| Router violations after detailed route | none | 0 after detailed route (`route-11`, the release); the ECO's route did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`); 0 after the sixth pass's ECO (`eco-4`) | `route-11`, `eco-8` |
-| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-5` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack, clocks and electrical fail only on rows of the pending list; the release run fails on the same three | `signoff-5`; `signoff-release-1` |
-| Power at TT (estimate) | | 193.22 mW on the workload | `signoff-5` |
+| Router violations after detailed route | none | 0 after the ECO's route of the whole block (`eco-10`) and after `route-11`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `eco-10`, `route-11` |
+| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-6` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack, clocks and electrical fail only on rows of the pending list (release 1.0: the same, and the release run fails on the same three) | `signoff-6`; `signoff-5`, `signoff-release-1` |
+| Power at TT (estimate) | | 193.25 mW on the workload | `signoff-6` |
 
 ## RTL freeze
 
@@ -112,31 +124,38 @@ chains and repair, global and detailed routing with no overflow or router violat
 and GDS, the bench with coverage and mutants, the scan shift simulation on the routed
 netlist, the four-state reset simulation, the Gray-bus check, IR drop on the routed block,
 the hand-off views with their check, and each own layout check seen to fail on a database
-with one known fault. In `signoff-5` every check but slack, clocks and electrical passed,
+with one known fault. In `signoff-5` and `signoff-6` every check but slack, clocks and electrical passed,
 DRC and LVS included. CI runs the sign-off's function checks on the RTL (bench, coverage,
 mutants), the flow through placement, the early sign-off run on the placed database, the
 floorplan and outline rules with their fault cases, the two netlist simulations, and the
 release unit's equivalence proof against the frozen RTL with its bad input.
 
-Open, each with its figure, cause and attempts in [signoff/pending](signoff/pending):
-setup at SS in the record builder (-19.7 ps), which routing takes from paths that met at
-global route; hold at FF on bank SRAM write data pins (-5.9 ps) and in shift at the scan
-inputs (-46.1 ps); 96 slew pins at SS on placement buffers' loads; the clock-pin slew at
-TT on 18 pins (64.96 ps against 60); and the core tree's insertion (356.8 ps against
-350, own check). All but the last are what the ECO repairs on the routed block, and its
-detailed route did not end in either release build (`eco-7`, `eco-8`): that is the first
-item of the next pass (see runs/routing.rst, Tenth pass). The last recorded sign-off run
-is `signoff-5`, in [runs/signoff.csv](runs/signoff.csv), which `signoff run --record`
-writes. Two gaps of the bench stand as listed in the runs record Bench: bank 3's
-`read_phase` reset-value mutant survives and is equivalent under every legal reset, and
-the release time's step assertion fires on a core reset of one edge, below the
-specification's minimum; mutants 105 and 108 in the release unit's carry logic survive
-too (runs/bench.rst, bench-9).
+Open, each with its figure, cause and attempts in [signoff/pending](signoff/pending),
+as `signoff-6` read the eleventh pass: setup at SS (-9.5 ps on 16 endpoints), where the
+capture clock of bank 6's entry gate clones arrives 52 to 62 ps before the launch clock
+and the ECO's slew buffers took back what its setup repair read without wires; hold at FF
+on two bank 9 SRAM write data pins (-6.3 ps, in both modes); 27 slew pins at SS, most on
+one placement buffer's net of 59 loads; the clock-pin slew at TT on 16 pins (63.39 ps
+against 60); and the core tree's insertion (356.8 ps against 350, own check). The ECO
+routes the whole block again after its repair, clock nets included, which moved these
+endpoints by more than its margins; the next step is to keep the clock nets' wires and to
+give the repair's new nets an estimate (runs/routing.rst, Eleventh pass). The last
+recorded sign-off run is `signoff-6`, in [runs/signoff.csv](runs/signoff.csv), which
+`signoff run --record` writes. Two gaps of the bench stand as listed in the runs record
+Bench: bank 3's `read_phase` reset-value mutant (103) survives and is equivalent under
+every legal reset, and the release time's step assertion fires on a core reset of one
+edge, below the specification's minimum. Mutant 108 in the release unit's carry logic
+survives too, since it differs only from a time of day of 2^34 cycles. At a release only
+the twelve runs of the design's own bench count for mutants, so the extra runs that catch
+mutants 0, 25, 29 and 105 do not count there until they join that list, which changes
+design.json, an input of synthesis (runs/bench.rst, Sixth round).
 
 ## Release 1.0
 
 Release 1.0 is commit cca2a0c: RTL, constraints, flow and the committed views of the
-build below. The commits after it change only documents and records.
+build below. Up to commit 21a15b4 the commits after it change only documents and records;
+from 53be899 on, the ECO and its default (`PIE_ECO=yes`) change, so release 1.0 is rebuilt
+from its own commit, where the default was no.
 
 - Build: `make signoff` from a clean checkout with an empty build folder, 14 threads a
   stage, on this machine. The stages through detailed routing ran from a work tree of
@@ -176,8 +195,8 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make cts              # clock trees, balance, scan chains stitched again, input buffers, tie cells,
                           # repair at SS and FF, hold repair under the scan constraints
     make grt              # global route and repair; fails on overflow
-    make route            # detailed route, then fill, the final database and DEF; with PIE_ECO=yes
-                          # the ECO runs between them (its route did not end in eco-7 and eco-8)
+    make route            # detailed route, the ECO, then fill, the final database and DEF;
+                          # PIE_ECO=no fills the routed database without the ECO, as release 1.0 did
     make gds              # the GDS, streamed with the platform's layer map
     make final            # extracted timing at SS and FF
     make views            # hand-off views in build/pie/views: Liberty at SS, TT and FF, LEF,
@@ -185,7 +204,8 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make views-commit     # copies the LEF and the Liberty files from the build into views/
     make check-views      # the views against the routed block, report in build/pie/checks
     make integration-doc  # the tables of doc/integration.rst from the own checks' reports
-    make eco              # repair on the extracted routed database and route its nets again (about 29 GB)
+    make eco              # scan-mode hold, then setup, hold and slew repair on the extracted routed
+                          # database, and a detailed route of the whole block (about 30 GB, 85 min)
     make eco-trial        # the ECO's repair alone, without its route
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
@@ -194,7 +214,7 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make equiv-release    # the release unit proven equivalent to the frozen RTL (Yosys), and
                           # make bad-input-equiv-release, the same proof failing on a broken copy
     make signoff          # everything from a clean checkout, every own check, and the whole sign-off run;
-                          # SIGNOFF_FLAGS="--release --record" passes flags to the sign-off run
+                          # SIGNOFF_FLAGS=--record (or --release) passes a flag to the sign-off run
     make ci               # the test command
 
 The stages take `PIE_THREADS` from flow/config.mk, so a run with fewer threads gives it on
