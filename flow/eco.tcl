@@ -15,10 +15,11 @@ set resume [expr {[info exists ::env(PIE_ECO_RESUME)] && $::env(PIE_ECO_RESUME)}
 # extraction, legalizes the new and resized cells, and routes the block again. The two
 # modes define different clocks on the same pins, and a session cannot unload its
 # constraints, so each mode has a session of its own, as in flow/scan_hold.tcl.
-# The repair reads the nets that it has made or changed without wires (EST-0027), so its
-# own figures are optimistic: in run eco-4 it read setup at +0.1 ps and hold at +5.1 ps,
-# and the extraction after its route -27.1 ps (release units, through its own
-# rebuffer21574) and -4.7 ps at FF (bank 8 SRAM wd_in[102]), with 31 slew pins. A second
+# Up to run eco-10 the repair read the nets that it had made or changed without wires
+# (EST-0027), so its own figures were optimistic: in run eco-4 it read setup at +0.1 ps
+# and hold at +5.1 ps, and the extraction after its route -27.1 ps (release units,
+# through its own rebuffer21574) and -4.7 ps at FF (bank 8 SRAM wd_in[102]), with 31 slew
+# pins. Since eco-11 those nets read a placement estimate (read_extraction below). A second
 # round that extracted the first one's route stopped at its setup repair (RSZ-0074, run
 # eco-5), and a second round does not fit into one session beside the sign-off run, so
 # the ECO has one round.
@@ -77,10 +78,27 @@ proc extract {name} {
     $net destroyParasitics
   }
 
-  # The file is read once for each corner. A single read left the fast corner's hold
-  # 6 ps away from the sign-off figure.
+  read_extraction $::report_dir/$name.spef
+}
+
+# Parasitics for the repair: the extraction, over a placement estimate
+# The placement estimate is made first and the extraction read over it, so that every
+# net that the extraction holds reads its routed wires, and the estimate becomes the
+# source from which the repair rebuilds the parasitics of each net that it makes or
+# changes. With the extraction alone, a net that the repair splits keeps the extracted
+# network of its old loads, its new loads read no wire, and a new net reads none at
+# all (EST-0027). On final-8, one buffer put in front of the worst setup endpoint
+# (bank 6's entry_gate.gate_clone8/ENA, behind the ECO's own load_slew34550 and
+# wire34549) read -5.7 ps that way and -28.2 ps over the estimate: the 21.4 ps between
+# them is the wire from wire34549 to the new load, which the extraction alone drops.
+# That is how eco-10's setup repair read +30 ps where final-8 read -9.5 ps. The file is
+# read once for each corner; a single read left the fast corner's hold 6 ps away from
+# the sign-off figure.
+proc read_extraction {spef} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $::report_dir/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -147,10 +165,23 @@ proc split_buffer {name master input output x y} {
 # the loads of a net with several are split by location into groups of at most 12 within
 # 20 um, each with a buffer of its own at its centre, and a net with one load or one port
 # gets a buffer halfway along it. New nets are routed again with the rest of the changes.
+#
+# The nets are picked 20% below the cells' Liberty limit of 320 ps, since the route after
+# the ECO lays every net again and two routes of one net differ that much: between
+# route-11 and final-8, net11881 (place11881, BUFx10, 59 loads over 27 x 33 um, pins and
+# cells unchanged) went from 314.8 to 339.0 ps at its farthest load at SS (its M3 from 97
+# to 104 um), and net17448 (place17448, BUFx10, 76 loads) from 264.9 to 324.9 ps (its M2
+# from 37 to 44 um, its M4 from 16 to 8 um), 23% more. Neither was split in eco-10, which
+# split only the pins over the limit itself. The lower limit is set for this report
+# alone, and the Liberty's limit is set back for the rest of the session.
+set split_slew_limit 256.0
+set liberty_slew_limit 320.0
 proc split_slow_nets {round} {
   set block [ord::get_db_block]
   set file $::report_dir/drv_split_round$round.rpt
+  set_max_transition $::split_slew_limit [current_design]
   report_check_types -max_slew -violators > $file
+  set_max_transition $::liberty_slew_limit [current_design]
   set nets {}
   set channel [open $file]
   while {[gets $channel line] >= 0} {
@@ -494,9 +525,7 @@ set markers 0
 if {$resume} {
   set markers [route_clean $round 1]
 } else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $report_dir/round1.spef
-  }
+  read_extraction $report_dir/round1.spef
   # The port budgets count from the register nearest the mean clock arrival, picked when
   # the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
   read_sdc $func_sdc
@@ -520,7 +549,8 @@ if {$resume} {
   }
 
   # Repair on the extracted parasitics
-  # No estimate is loaded, so the EST-0027 warnings are expected. The SI hold checks
+  # Nets that the repair makes or changes read the placement estimate (read_extraction
+  # above), the others their extraction. The SI hold checks
   # stand whatever scan_en is, so the shift paths are repaired as well.
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
@@ -528,13 +558,14 @@ if {$resume} {
   # limit, four pins came out of the ECO's route 0.35 ps over 320 ps at SS.
   repair_design -slew_margin 5 -cap_margin 5
   split_slow_nets $round
-  # Setup keeps 30 ps. The repair reads the nets that it makes without wires, and their
-  # route took that back: run eco-4 read +0.1 ps after its repair and sign-off -27.1 ps
+  # Setup keeps 30 ps. Up to eco-10 the repair read the nets that it made without wires,
+  # and their route took that back: run eco-4 read +0.1 ps after its repair and sign-off -27.1 ps
   # on the same block (signoff-4), and the first round of run eco-5 read +0.1 ps after its
   # repair and -25.8 ps on the extraction of its route. The block is then routed again,
   # and two routes of one global route read the same endpoint 9.5 ps apart (route-10,
-  # route-11), so 25 ps, the margin up to eco-8, is raised to 30. The margin is in the
-  # Liberty's unit, ps.
+  # route-11), so 25 ps, the margin up to eco-8, is raised to 30. The estimate on the new
+  # nets should take most of that difference away; the margin stays until a run has
+  # measured what is left. The margin is in the Liberty's unit, ps.
   repair_timing -setup -repair_tns 100 -setup_margin 30
   # Hold keeps 10 ps for the step from this extraction to sign-off's own: the repair read
   # +5.1 ps at FF and sign-off -4.7 ps on the same pin after the ECO's route (eco-4,
@@ -550,7 +581,7 @@ if {$resume} {
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -digits 1 > $report_dir/paths_setup_repaired_round$round.rpt
 
-  # A trial stops here, with the new nets still unrouted, so its figures are optimistic
+  # A trial stops here, with the new nets still unrouted and read on their estimate
   if {$trial} {
     report_state repaired
     exit
