@@ -183,12 +183,20 @@ proc split_slow_nets {round} {
   report_check_types -max_slew -violators > $file
   set_max_transition $::liberty_slew_limit [current_design]
   set nets {}
+  set ports 0
   set channel [open $file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] == 0 && [llength [get_ports -quiet $pin_name]] == 1} {
+        # A port has no Liberty limit, only the lower one set for this report, and its
+        # slew is that of the constraints' external load; its driver's pin is listed
+        # on its own line when that is over.
+        incr ports
+        continue
+      }
       if {[llength $pin] == 0} {
-        fail "slew report names $pin_name, which is no pin"
+        fail "slew report names $pin_name, which is neither pin nor port"
       }
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
@@ -253,9 +261,9 @@ proc split_slow_nets {round} {
     }
   }
   global_connect
-  puts "ECO round $round: [dict size $nets] nets over the slew limit after the repair, $buffers buffers added to split them"
+  puts "ECO round $round: [dict size $nets] nets over $::split_slew_limit ps after the repair, $buffers buffers added to split them; $ports ports over it left alone"
   set channel [open $::report_dir/summary.rpt a]
-  puts $channel "round $round: [dict size $nets] nets over the slew limit after repair_design, $buffers split buffers"
+  puts $channel "round $round: [dict size $nets] nets over $::split_slew_limit ps after repair_design, $buffers split buffers; $ports ports over it left alone"
   close $channel
 }
 
