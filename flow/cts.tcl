@@ -367,6 +367,12 @@ foreach inst [$block getInsts] {
 # nearest register of its own slice (tap or bank) that the same clock net drives through
 # buffers alone, fed from the same net. Hung on that register's leaf net, a pin of 25 fF
 # slowed the leaf's edges to 60 ps and more at TT (run signoff-2).
+# The buffer stands beside the macro's clock pin, so that the wire from the net above
+# carries the distance and the buffer drives only the pin. Beside the leaf buffer, bank
+# 4's buffer stood 43.4 um from its SRAM's pin, which then read 87.0 ps at TT on the
+# routed block (final-8) and 92.5 ps on the tree's estimate (cts-15); beside the pins,
+# every SRAM clock pin read 15 to 17 ps on the same estimate, and the core groups were
+# balanced to 344.7 ps at SS against 344.1 (trial tree-macro-1).
 set report [open $report_dir/macro_clock_pins.rpt w]
 foreach entry $macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -398,8 +404,7 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   [$inst findITerm $pin_name] connect $net
-  lassign [$leaf getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - [dbu 1]}] $pin_y
   $buffer setPlacementStatus PLACED
   puts $report [format "%-50s %-5s %-28s %7.1f um from [[$best getInst] getName]" \
     $inst_name $pin_name [[[$leaf findITerm A] getNet] getName] [um $best_distance]]

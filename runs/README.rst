@@ -1271,7 +1271,7 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - routing.rst
    * - ``signoff-6``
      - abe7046, final-8
-     - whole sign-off run in both modes, make signoff SIGNOFF_FLAGS=--record PIE_ECO=yes, 8 jobs beside the own checks; 89.5 minutes, 13.2 GB
+     - whole sign-off run in both modes, make signoff SIGNOFF_FLAGS=--record PIE_ECO=yes, 11 jobs (the Makefile's default) beside the own checks; 89.5 minutes, 13.2 GB
      - -9.5 SS (16 endpoints)
      - -97.1
      - -6.3 FF func and scan (2 endpoints, bank 9 SRAM wd_in[7]); scan inputs met, scan hold +20.6 SS, +15.5 TT

@@ -408,3 +408,57 @@ ICGx8DC or ICGx6p67DC 6.3 ps later, since the stronger gates load the leaf nets 
 Balanced, ``tree-split-h`` placed 2,185 delay buffers and put the core pins between
 319.5 and 347.9 ps (``cts-10``: 306.5 to 348.9). What ``tree-split-k2`` gives after the
 balance, the route and extraction is the seventh pass's to show.
+
+Twelfth pass: the clock pins over the slew limit
+------------------------------------------------
+
+Sign-off read 16 register clock pins over 60 ps at TT on ``final-8`` (``signoff-6``,
+worst 63.39 ps). Read pin by pin at TT on that block's extraction (every register and
+SRAM clock pin over 55 ps, with its net), they hang on gate clones of banks 3, 6, 7
+and 8, each an ICGx5 driving 19 registers spread over 17 to 28 um by 15 to 26 um, with
+74 to 82 um of wire, most of it on M3 and M4; the clone stands at its registers' centre
+(``entry_gate.gate_clone2`` of bank 3: at 256.6, 165.6 um, loads' centre 255.9, 166.2,
+loads from x 234.9 to 262.5). The clone's own output edge is 38 to 45 ps, and the wire
+to the farthest registers adds up to 20 ps. The tree's placement estimate saw none of
+this: on the same tree (``cts-15``) it put every register clock pin under 50 ps, and 99%
+of them under 41.1 ps.
+
+The same reading found bank 4's SRAM clock pin at 87.0 ps at TT, which sign-off's count
+of register pins leaves out. Its leaf buffer stood beside the leaf buffer of the nearest
+bank 4 register on the same net, 43.4 um from the pin, and drove 46 um of M3 to it.
+
+Trials on the placed database of this build (``place`` of the eleventh pass), the tree
+stage alone at 2 threads, each judged on the tree's own estimate at SS (the balance's
+latest core group) and at TT (clock-pin slews):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from ``cts-15``
+     - Core groups balanced to (SS)
+     - Clock pins at TT (estimate)
+   * - ``cts-15``
+     - none: leaf drivers of at most 20 registers within 30 um
+     - 344.1 ps, 2,632 delay buffers
+     - registers under 50 ps; SRAM pins 16.0 to 92.5 ps (bank 4)
+   * - ``tree-leaf-16``
+     - clone and leaf groups of at most 16 registers within 26 um
+     - 367.1 ps in the balance's fourth round, where it was stopped
+     - not read
+   * - ``tree-leaf-14``
+     - groups of at most 14 within 22 um, and the SRAM buffers beside their pins
+     - 393.5 ps in the balance's fourth round, where it was stopped
+     - not read
+   * - ``tree-macro-1``
+     - the SRAM clock pins' buffers beside their pins, nothing else
+     - 344.7 ps, 2,659 delay buffers
+     - registers at most 45.5 ps; SRAM pins 15.3 to 17.2 ps
+
+Smaller groups put more clones on every leaf net above them, and the latest core group
+came 23 and 49 ps later, so the insertion limit rules them out. The SRAM buffers beside
+their pins cost nothing measurable, and the tree stage takes that change (flow/cts.tcl);
+it enters the block with the next build from the tree. For the 16 register pins the
+estimate gives no measure, so the next attempt has to be judged on a routed tree: a
+second clone for the widest groups only, or a stronger gate for them alone (every clone
+as ICGx8DC made the latest group 6.3 ps later in the seventh pass's trials).
