@@ -47,8 +47,12 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# Synthesis reads only the top and the file list of design.json (flow/synth.tcl), so only
+# those enter its digest; the bench's runs and the rest are sign-off's.
 $(PIE_BUILD)/synth/inputs.sha: FORCE
-	$(call digest,$(RTL) flow/synth.tcl flow/settings.tcl flow/config.mk design.json)
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print(json.dumps({key: d[key] for key in ("top", "files")}, sort_keys=True))' > $(@D)/design_keys.json
+	$(call digest,$(RTL) flow/synth.tcl flow/settings.tcl flow/config.mk $(@D)/design_keys.json)
 
 $(SYNTH): $(PIE_BUILD)/synth/inputs.sha
 	$(STAGE) synth env TMPDIR=/tmp yosys -q -l $(PIE_BUILD)/synth/synth.log -c flow/synth.tcl

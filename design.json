@@ -100,7 +100,10 @@
       "+test=reset_mgmt",
       "+test=reset_tap",
       "+test=stall",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=offset_limit",
+      "+test=stall_recovery",
+      "+test=tap_clock_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -356,3 +356,28 @@ why ``signoff-release-1`` listed 0, 25 and 29 as survivors. Moving ``offset_limi
 well; it changes design.json, which is an input of synthesis, so it waits for the next
 build from synthesis. ``catch_up`` takes about 35 s of CPU against the bench's 40 s limit
 and would stay an extra run.
+
+Seventh round: three runs into the design's own bench
+-----------------------------------------------------
+
+``offset_limit``, ``stall_recovery`` and ``tap_clock_stop`` move from the extra bench of
+signoff/pie.toml into design.json's bench, so that a release counts the mutants that they
+catch (25, 29 and 105). Each run of the design's bench was timed once on signoff-6's
+Verilator build, one after another, on a machine busy with a detailed route:
+
+.. code-block:: text
+
+   workload 1.3 s   latency 0.4      contention 0.7   flush 9.6      offsets 1.1
+   registers 0.9    reset_all 1.9    reset_core 1.6   reset_mgmt 0.9 reset_tap 1.7
+   stall 0.7        wrap 1.0         offset_limit 0.2 stall_recovery 1.6
+   tap_clock_stop 1.0
+
+The twelve took 21.8 s together and the fifteen take 24.6 s, under the 40 s that the
+bench may take in all; each of the three ended BENCH PASS. ``catch_up`` (about 35 s alone)
+stays an extra run, and so does mutant 0, which only it catches, at a release.
+
+Synthesis read design.json whole into its digest, so any change to the bench would have
+rebuilt the block from synthesis. It reads only the top and the file list, and since this
+round only those two keys enter the digest (Makefile). That change of the digest itself
+rebuilds synthesis once. No sign-off run has read the fifteen runs yet: the gate-level
+simulations of the three new runs and the release's mutant count wait for the next build.
