@@ -174,7 +174,17 @@ proc split_buffer {name master input output x y} {
 # from 37 to 44 um, its M4 from 16 to 8 um), 23% more. Neither was split in eco-10, which
 # split only the pins over the limit itself. The lower limit is set for this report
 # alone, and the Liberty's limit is set back for the rest of the session.
+#
+# The lower limit holds only for nets of more than 12 loads, whose groups each take
+# several loads; the rest are split only over the Liberty's limit, as up to eco-10. In
+# eco-11 the lower limit held for every net, and 83 of the 119 nets it split had 12 loads
+# or fewer: a group of one or two loads gets a buffer at those loads, so the driver still
+# drives the whole distance, now to the buffers. All 27 slew pins of final-9 lay on ten
+# such nets (flops' QN, INVx1, AO21x1 and BUFx2 drivers, 1 to 9 loads), and its worst
+# setup path ran through one (bank 4's entry gate enable: AO21x1, 6 loads, 5 buffers,
+# 152.6 ps to the buffers). Both BUFx10 nets above were split and left no pin over.
 set split_slew_limit 256.0
+set split_min_loads 13
 set liberty_slew_limit 320.0
 proc split_slow_nets {round} {
   set block [ord::get_db_block]
@@ -198,8 +208,10 @@ proc split_slow_nets {round} {
       if {[llength $pin] == 0} {
         fail "slew report names $pin_name, which is neither pin nor port"
       }
+      regexp {^\S+\s+[0-9.]+\s+([0-9.]+)} $line -> slew
       set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ($slew > $::liberty_slew_limit
+          || [$net getITermCount] - 1 >= $::split_min_loads)} {
         dict set nets [$net getName] $net
       }
     } elseif {[regexp {VIOLATED} $line]} {
@@ -562,9 +574,13 @@ if {$resume} {
   # stand whatever scan_en is, so the shift paths are repaired as well.
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  # Slew and capacitance keep 5% below the Liberty limits: in run eco-2, repaired to the
-  # limit, four pins came out of the ECO's route 0.35 ps over 320 ps at SS.
-  repair_design -slew_margin 5 -cap_margin 5
+  # Slew keeps 20% below the Liberty limit, since the route after the ECO lays every net
+  # again and the slew at a net's farthest load moved by up to 23% between two routes of
+  # the same pins (net17448, route-11 to final-8); the nets of more than 12 loads are
+  # split after it as well (split_slow_nets). Capacitance keeps 5%: in run eco-2,
+  # repaired to the limit, four pins came out of the ECO's route 0.35 ps over 320 ps at
+  # SS. Up to eco-11 the slew margin was 5%.
+  repair_design -slew_margin 20 -cap_margin 5
   split_slow_nets $round
   # Setup keeps 30 ps. Up to eco-10 the repair read the nets that it made without wires,
   # and their route took that back: run eco-4 read +0.1 ps after its repair and sign-off -27.1 ps
