@@ -144,7 +144,7 @@ $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 
 # Timing and slew repair on the extracted routed database, in two sessions (scan-mode
 # hold, then the functional repair), and a detailed route of the whole block from its
-# guides. It took 85 minutes and 29.2 GB at 14 threads (eco-10), so nothing large may run beside it.
+# guides. It took 90 minutes and 29.4 GB at 14 threads (eco-11), so nothing large may run beside it.
 $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	@mkdir -p $(PIE_BUILD)/eco
 	$(STAGE) eco_scan env PIE_ECO_PHASE=scan $(OPENROAD) -log $(PIE_BUILD)/eco/eco_scan.log flow/eco.tcl
@@ -200,12 +200,12 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-11 gray=check-gray-8 views=check-views-4 scan=cts-15 lef=views-6
+INTEGRATION_RUNS ?= clocks=check-clocks-12 gray=check-gray-9 views=check-views-5 scan=cts-15 lef=views-7
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 
 # The ECO's repair alone, on the routed database, without its detailed route: the new
-# nets have no wires, so its figures are optimistic
+# nets read only their placement estimate, so its figures are not the routed block's
 eco-trial: $(ROUTED)
 	@mkdir -p $(PIE_BUILD)/eco_trial
 	PIE_ECO_REPAIR_ONLY=1 PIE_ECO_PHASE=scan $(OPENROAD) -log $(PIE_BUILD)/eco_trial/eco_scan.log flow/eco.tcl
