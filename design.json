@@ -100,10 +100,7 @@
       "+test=reset_mgmt",
       "+test=reset_tap",
       "+test=stall",
-      "+test=wrap",
-      "+test=offset_limit",
-      "+test=stall_recovery",
-      "+test=tap_clock_stop"
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

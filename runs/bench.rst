@@ -357,13 +357,14 @@ well; it changes design.json, which is an input of synthesis, so it waits for th
 build from synthesis. ``catch_up`` takes about 35 s of CPU against the bench's 40 s limit
 and would stay an extra run.
 
-Seventh round: three runs into the design's own bench
------------------------------------------------------
+Seventh round: three runs into the design's own bench, tried
+------------------------------------------------------------
 
-``offset_limit``, ``stall_recovery`` and ``tap_clock_stop`` move from the extra bench of
-signoff/pie.toml into design.json's bench, so that a release counts the mutants that they
-catch (25, 29 and 105). Each run of the design's bench was timed once on signoff-6's
-Verilator build, one after another, on a machine busy with a detailed route:
+``offset_limit``, ``stall_recovery`` and ``tap_clock_stop`` were moved from the extra bench
+of signoff/pie.toml into design.json's bench (commit c06fbb2), so that a release would
+count the mutants that they catch (25, 29 and 105). Each run of the design's bench was
+timed once on signoff-6's Verilator build, one after another, on a machine busy with a
+detailed route:
 
 .. code-block:: text
 
@@ -372,12 +373,17 @@ Verilator build, one after another, on a machine busy with a detailed route:
    stall 0.7        wrap 1.0         offset_limit 0.2 stall_recovery 1.6
    tap_clock_stop 1.0
 
-The twelve took 21.8 s together and the fifteen take 24.6 s, under the 40 s that the
-bench may take in all; each of the three ended BENCH PASS. ``catch_up`` (about 35 s alone)
-stays an extra run, and so does mutant 0, which only it catches, at a release.
+The twelve took 21.8 s together and the fifteen 24.6 s, under the 40 s that the bench may
+take in all, and each of the three ended BENCH PASS. A local run of ``.ci/run`` on that
+commit then failed in sign-off's design check: the design's bench may hold at most 12
+runs (``bench/runs: 15 runs (at most 12)``). The same run counted, by the design's own
+bench alone, 96.7% of all mutants (29 of 30, mutant 0 left) and 90% of the control set
+(103 and 108 left), against 90% and 85% with the twelve. The move is taken back, and the
+three stay extra runs; a release still counts 0, 25, 29 and 105 as survivors. Folding
+them into runs that the twelve already have, or merging two of the twelve, would let a
+release count them; neither is done here.
 
 Synthesis read design.json whole into its digest, so any change to the bench would have
-rebuilt the block from synthesis. It reads only the top and the file list, and since this
-round only those two keys enter the digest (Makefile). That change of the digest itself
-rebuilds synthesis once. No sign-off run has read the fifteen runs yet: the gate-level
-simulations of the three new runs and the release's mutant count wait for the next build.
+rebuilt the block from synthesis. It reads only the top and the file list, and only
+those two keys enter the digest now (Makefile); that change of the digest rebuilds
+synthesis once.
