@@ -6,8 +6,8 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-8``, the eleventh pass: the release build's
-route with the ECO ``eco-10`` (see Known limits).
+routed and filled database of run ``final-9``, the twelfth pass: the release build's
+route with the ECO ``eco-11`` (see Known limits).
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -42,8 +42,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-8`` in run ``views-6``, and checked
-against the block in run ``check-views-4`` (``make check-views``).
+corner reads it. The views were built from ``final-9`` in run ``views-7``, and checked
+against the block in run ``check-views-5`` (``make check-views``).
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,17 +58,17 @@ give the block's timing without them. The chip applies its own uncertainty, and 
 derates reach the clock-to-output arcs but not the setup and hold margins. The port table
 below therefore gives the slack that the block leaves both ways, and the chip must keep the
 smaller figure. The difference is largest for input hold at FF, where the tap descriptors
-keep 3.8 ps under the block's constraints without the port driver (tap 3,
-``tap3_desc[10]``) and the models read 30.3 ps (``check-views-4``); with the port driver,
-no input is among sign-off's hold misses (``signoff-6``).
+keep 3.6 ps under the block's constraints without the port driver (tap 3,
+``tap3_desc[60]``) and the models read 30.4 ps (``check-views-5``); with the port driver,
+sign-off reads no hold miss at all (``signoff-7``).
 
 The writer builds an output's table from its driver's delay over the load alone, so the
 tables left out the wire inside the block, and read up to 35 ps over flat timing at SS in
 ``views-1``. ``flow/views.tcl`` moves each table to the flat arrival at 10 fF plus the pin's
 own capacitance, which the timer adds to the chip's load. At other loads the tables follow
 the driver's slope. An output has a single table, the late arrival, which the timer also
-reads for hold. The early arrival lies up to 30.5 ps before it at SS, 23.0 ps at TT and
-18.7 ps at FF (``check-views-4``), so output hold at the chip reads optimistic by that much.
+reads for hold. The early arrival lies up to 30.8 ps before it at SS, 23.3 ps at TT and
+19.0 ps at FF (``check-views-5``), so output hold at the chip reads optimistic by that much.
 The views check confirms that this is less than the output hold slack that the block leaves
 under its own constraints.
 
@@ -98,23 +98,23 @@ misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-11`` (check_clocks.log).
+From run ``check-clocks-12`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      25465  18         310.5     332.8      356.8     46.3
-core_clk  FF      25465  18         215.9     237.6      268.8     52.9
-mgmt_clk  SS      84     0          428.4     431.3      436.6     8.2
-mgmt_clk  FF      84     0          261.9     264.7      269.8     7.9
-tap0_clk  SS      508    2          259.8     277.4      288.9     29.1
-tap0_clk  FF      508    2          164.1     175.9      190.2     26.1
-tap1_clk  SS      508    2          263.9     275.9      288.6     24.6
-tap1_clk  FF      508    2          167.2     180.5      194.9     27.7
-tap2_clk  SS      508    2          271.5     282.8      294.4     22.9
-tap2_clk  FF      508    2          174.3     182.3      200.1     25.9
-tap3_clk  SS      508    2          260.9     272.7      288.4     27.5
-tap3_clk  FF      508    2          164.4     177.0      188.6     24.2
+core_clk  SS      25465  18         310.0     333.5      358.8     48.8
+core_clk  FF      25465  18         216.1     238.2      270.5     54.4
+mgmt_clk  SS      84     0          428.2     431.4      436.6     8.4
+mgmt_clk  FF      84     0          261.7     264.7      269.8     8.2
+tap0_clk  SS      508    2          259.2     276.9      288.3     29.1
+tap0_clk  FF      508    2          163.8     175.7      189.9     26.1
+tap1_clk  SS      508    2          263.1     275.1      287.7     24.6
+tap1_clk  FF      508    2          166.7     180.1      194.3     27.6
+tap2_clk  SS      508    2          271.9     282.7      293.7     21.8
+tap2_clk  FF      508    2          174.6     182.3      199.3     24.7
+tap3_clk  SS      508    2          261.3     272.8      287.7     26.4
+tap3_clk  FF      508    2          164.5     176.8      187.4     22.9
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -126,21 +126,21 @@ stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-11`` (check_clocks.log).
+From run ``check-clocks-12`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         311.4     329.8      342.9     31.5
-core_clk  FF      18         223.3     238.2      261.8     38.5
-tap0_clk  SS      2          281.4     285.1      288.9     7.5
-tap0_clk  FF      2          181.8     186.0      190.2     8.4
-tap1_clk  SS      2          276.6     277.4      278.2     1.6
-tap1_clk  FF      2          176.7     177.6      178.5     1.8
-tap2_clk  SS      2          282.7     286.5      290.3     7.6
-tap2_clk  FF      2          184.7     188.0      191.3     6.6
-tap3_clk  SS      2          280.1     284.3      288.4     8.3
-tap3_clk  FF      2          179.8     184.2      188.6     8.8
+core_clk  SS      18         310.7     330.6      343.9     33.2
+core_clk  FF      18         224.0     238.9      262.6     38.6
+tap0_clk  SS      2          280.8     284.6      288.3     7.5
+tap0_clk  FF      2          181.6     185.8      189.9     8.3
+tap1_clk  SS      2          275.7     276.5      277.2     1.5
+tap1_clk  FF      2          176.2     177.1      177.9     1.7
+tap2_clk  SS      2          281.8     286.6      291.4     9.6
+tap2_clk  FF      2          183.9     188.2      192.4     8.5
+tap3_clk  SS      2          279.2     283.4      287.7     8.5
+tap3_clk  FF      2          178.5     182.9      187.4     8.9
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -153,8 +153,8 @@ neighbours balance their trees with ours. At the chip, an input with budget B th
 arrives at most M + B after the clock edge at the block's pin, where M is the mean clock
 arrival in the table, and no earlier than M. An output with budget B changes no earlier
 than M and settles no later than M + T - B, where T is the period. For example, ``rec_tready`` at SS may arrive up to
-355 ps after the mean core arrival of 296.8 ps, that is 652 ps after the edge at
-``core_clk`` (``check-views-4``).
+355 ps after the mean core arrival of 297.5 ps, that is 652 ps after the edge at
+``core_clk`` (``check-views-5``).
 
 The table gives the worst slack of each group. "Setup" and "Hold" are flat timing under the
 block's constraints (derates and uncertainty, without the port driver), and "Model" is the
@@ -162,35 +162,35 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-4`` (check_views.rpt).
+From run ``check-views-5`` (check_views.rpt).
 
 ======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
 Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                 Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
 ======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
-SS      1 input      core_clk  355 / 0                296.8            62.5             ``rec_tready``     103.3           ``rec_tready``       136.6             150.1
-TT      1 input      core_clk  355 / 0                242.4            145.2            ``rec_tready``     94.1            ``rec_tready``       211.3             134.7
-FF      1 input      core_clk  355 / 0                214.8            197.8            ``rec_tready``     76.9            ``rec_tready``       259.2             113.9
-SS      273 outputs  core_clk  445 / 0                296.8            122.8            ``rec_tvalid``     95.3            ``rec_tdata[149]``   163.8             129.9
-TT      273 outputs  core_clk  445 / 0                242.4            215.1            ``rec_tvalid``     51.0            ``rec_tdata[23]``    251.7             76.8
-FF      273 outputs  core_clk  445 / 0                214.8            259.5            ``rec_tvalid``     31.7            ``rec_tdata[23]``    293.9             53.8
-SS      46 inputs    mgmt_clk  4000 / 0               397.8            5220.8           ``reg_req``        115.8           ``reg_wdata[6]``     5579.9            172.3
-TT      46 inputs    mgmt_clk  4000 / 0               299.9            5359.9           ``reg_req``        79.6            ``reg_wdata[6]``     5703.6            124.3
-FF      46 inputs    mgmt_clk  4000 / 0               246.0            5432.6           ``reg_req``        53.4            ``reg_wdata[6]``     5767.9            91.0
-SS      33 outputs   mgmt_clk  4000 / 0               397.8            5516.6           ``reg_rdata[27]``  94.3            ``reg_rdata[9]``     5825.3            124.8
-TT      33 outputs   mgmt_clk  4000 / 0               299.9            5574.0           ``reg_rdata[27]``  64.2            ``reg_rdata[9]``     5880.0            87.2
-FF      33 outputs   mgmt_clk  4000 / 0               246.0            5607.5           ``reg_rdata[27]``  46.3            ``reg_rdata[9]``     5911.9            65.1
-SS      113 inputs   tap0_clk  680 / 0                253.7            601.7            ``tap0_desc[79]``  41.9            ``tap0_desc[49]``    677.2             79.6
-TT      113 inputs   tap0_clk  680 / 0                194.3            658.2            ``tap0_desc[55]``  22.2            ``tap0_desc[103]``   726.7             52.4
-FF      113 inputs   tap0_clk  680 / 0                162.2            686.0            ``tap0_desc[55]``  7.4             ``tap0_desc[103]``   750.3             33.7
-SS      113 inputs   tap1_clk  680 / 0                247.8            569.9            ``tap1_desc[56]``  38.3            ``tap1_desc[114]``   647.9             75.3
-TT      113 inputs   tap1_clk  680 / 0                193.3            637.0            ``tap1_desc[56]``  22.5            ``tap1_desc_valid``  706.9             53.0
-FF      113 inputs   tap1_clk  680 / 0                164.3            671.2            ``tap1_desc[56]``  9.6             ``tap1_desc_valid``  737.1             36.4
-SS      113 inputs   tap2_clk  680 / 0                253.2            541.6            ``tap2_desc[26]``  38.1            ``tap2_desc[1]``     621.3             76.1
-TT      113 inputs   tap2_clk  680 / 0                196.2            621.6            ``tap2_desc[26]``  22.8            ``tap2_desc[1]``     692.6             53.4
-FF      113 inputs   tap2_clk  680 / 0                165.6            663.5            ``tap2_desc[26]``  9.4             ``tap2_desc[96]``    730.2             35.9
-SS      113 inputs   tap3_clk  680 / 0                246.0            595.3            ``tap3_desc[45]``  35.0            ``tap3_desc[121]``   671.5             72.1
-TT      113 inputs   tap3_clk  680 / 0                190.8            656.0            ``tap3_desc[45]``  17.5            ``tap3_desc[121]``   724.6             47.6
-FF      113 inputs   tap3_clk  680 / 0                161.5            685.9            ``tap3_desc[60]``  3.8             ``tap3_desc[10]``    749.8             30.3
+SS      1 input      core_clk  355 / 0                297.5            61.4             ``rec_tready``     105.1           ``rec_tready``       135.6             152.1
+TT      1 input      core_clk  355 / 0                243.0            141.6            ``rec_tready``     96.0            ``rec_tready``       207.8             136.7
+FF      1 input      core_clk  355 / 0                215.4            193.7            ``rec_tready``     77.3            ``rec_tready``       255.2             113.7
+SS      273 outputs  core_clk  445 / 0                297.5            137.1            ``rec_tvalid``     94.6            ``rec_tdata[149]``   177.4             129.9
+TT      273 outputs  core_clk  445 / 0                243.0            231.5            ``rec_tvalid``     48.7            ``rec_tdata[23]``    267.2             74.5
+FF      273 outputs  core_clk  445 / 0                215.4            274.8            ``rec_tvalid``     29.5            ``rec_tdata[23]``    308.5             51.4
+SS      46 inputs    mgmt_clk  4000 / 0               397.9            5217.1           ``reg_req``        116.1           ``reg_wdata[6]``     5576.4            172.5
+TT      46 inputs    mgmt_clk  4000 / 0               300.0            5354.5           ``reg_req``        79.8            ``reg_wdata[6]``     5698.5            124.5
+FF      46 inputs    mgmt_clk  4000 / 0               246.1            5425.8           ``reg_req``        53.7            ``reg_wdata[6]``     5761.5            91.3
+SS      33 outputs   mgmt_clk  4000 / 0               397.9            5516.7           ``reg_rdata[27]``  94.0            ``reg_rdata[9]``     5825.4            124.4
+TT      33 outputs   mgmt_clk  4000 / 0               300.0            5574.3           ``reg_rdata[27]``  63.8            ``reg_rdata[9]``     5880.2            86.8
+FF      33 outputs   mgmt_clk  4000 / 0               246.1            5607.8           ``reg_rdata[27]``  45.9            ``reg_rdata[9]``     5912.2            64.6
+SS      113 inputs   tap0_clk  680 / 0                253.2            602.0            ``tap0_desc[79]``  41.9            ``tap0_desc[49]``    677.4             80.5
+TT      113 inputs   tap0_clk  680 / 0                194.0            657.8            ``tap0_desc[55]``  22.7            ``tap0_desc[103]``   726.3             52.9
+FF      113 inputs   tap0_clk  680 / 0                162.0            685.7            ``tap0_desc[55]``  7.8             ``tap0_desc[103]``   749.9             34.1
+SS      113 inputs   tap1_clk  680 / 0                246.9            570.3            ``tap1_desc[56]``  38.2            ``tap1_desc[114]``   648.2             75.2
+TT      113 inputs   tap1_clk  680 / 0                192.7            637.2            ``tap1_desc[56]``  22.2            ``tap1_desc_valid``  707.1             52.7
+FF      113 inputs   tap1_clk  680 / 0                163.8            671.4            ``tap1_desc[56]``  9.3             ``tap1_desc_valid``  737.3             36.1
+SS      113 inputs   tap2_clk  680 / 0                253.2            542.1            ``tap2_desc[26]``  38.1            ``tap2_desc[1]``     621.7             76.1
+TT      113 inputs   tap2_clk  680 / 0                196.2            621.7            ``tap2_desc[26]``  22.7            ``tap2_desc[1]``     692.7             53.4
+FF      113 inputs   tap2_clk  680 / 0                165.6            663.4            ``tap2_desc[26]``  8.8             ``tap2_desc[79]``    730.0             35.2
+SS      113 inputs   tap3_clk  680 / 0                246.4            600.3            ``tap3_desc[6]``   35.2            ``tap3_desc[121]``   676.3             72.4
+TT      113 inputs   tap3_clk  680 / 0                191.0            658.5            ``tap3_desc[60]``  17.6            ``tap3_desc[121]``   726.2             47.7
+FF      113 inputs   tap3_clk  680 / 0                161.5            686.2            ``tap3_desc[60]``  3.6             ``tap3_desc[5]``     750.0             30.4
 ======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
 
 .. end ports
@@ -207,43 +207,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-8`` (check_gray.log).
+From run ``check-gray-9`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  29.1         85.5                110.2               1505         1394.8     ok
-SS      0    read pointer   37.1         87.1                124.1               888          763.9      ok
-SS      0    drop count     31.0         76.1                106.2               1505         1398.8     ok
-SS      0    time of day    154.3        140.4               292.5               888          595.5      ok
-SS      1    write pointer  26.8         84.8                109.3               1505         1395.7     ok
-SS      1    read pointer   40.3         87.0                127.5               888          760.5      ok
-SS      1    drop count     38.1         75.7                107.7               1505         1397.3     ok
-SS      1    time of day    153.7        140.2               291.7               888          596.3      ok
-SS      2    write pointer  35.2         86.5                120.3               1505         1384.7     ok
-SS      2    read pointer   30.6         93.8                125.9               888          762.1      ok
-SS      2    drop count     41.6         73.5                114.3               1505         1390.7     ok
-SS      2    time of day    138.0        89.5                230.0               888          658.0      ok
-SS      3    write pointer  28.2         85.7                112.8               1505         1392.2     ok
-SS      3    read pointer   43.5         85.0                127.3               888          760.7      ok
-SS      3    drop count     38.2         75.7                104.1               1505         1400.9     ok
-SS      3    time of day    130.1        89.4                222.1               888          665.9      ok
-FF      0    write pointer  17.7         44.5                58.6                1505         1446.4     ok
-FF      0    read pointer   20.9         45.0                65.8                888          822.2      ok
-FF      0    drop count     17.8         38.9                55.9                1505         1449.1     ok
-FF      0    time of day    74.5         76.3                149.2               888          738.8      ok
-FF      1    write pointer  17.2         43.9                58.4                1505         1446.6     ok
-FF      1    read pointer   22.3         45.0                67.5                888          820.5      ok
-FF      1    drop count     24.5         39.0                55.7                1505         1449.3     ok
-FF      1    time of day    74.6         76.1                149.0               888          739.0      ok
-FF      2    write pointer  19.4         44.6                63.1                1505         1441.9     ok
-FF      2    read pointer   16.6         48.6                66.5                888          821.5      ok
-FF      2    drop count     22.5         37.7                59.8                1505         1445.2     ok
-FF      2    time of day    67.0         45.8                112.0               888          776.0      ok
-FF      3    write pointer  16.8         44.3                60.0                1505         1445.0     ok
+SS      0    write pointer  29.5         85.6                109.8               1505         1395.2     ok
+SS      0    read pointer   35.7         88.0                123.5               888          764.5      ok
+SS      0    drop count     30.2         76.2                105.5               1505         1399.5     ok
+SS      0    time of day    191.6        140.6               323.5               888          564.5      ok
+SS      1    write pointer  27.0         85.1                109.5               1505         1395.5     ok
+SS      1    read pointer   40.7         87.1                128.0               888          760.0      ok
+SS      1    drop count     39.8         75.7                108.4               1505         1396.6     ok
+SS      1    time of day    191.7        140.4               323.4               888          564.6      ok
+SS      2    write pointer  34.1         86.5                118.7               1505         1386.3     ok
+SS      2    read pointer   30.7         94.7                126.6               888          761.4      ok
+SS      2    drop count     42.2         73.5                115.0               1505         1390.0     ok
+SS      2    time of day    172.5        88.7                256.7               888          631.3      ok
+SS      3    write pointer  28.4         85.7                113.1               1505         1391.9     ok
+SS      3    read pointer   43.4         85.0                127.3               888          760.7      ok
+SS      3    drop count     36.8         75.6                104.1               1505         1400.9     ok
+SS      3    time of day    164.3        88.7                248.4               888          639.6      ok
+FF      0    write pointer  17.8         44.5                58.4                1505         1446.6     ok
+FF      0    read pointer   20.2         45.5                65.5                888          822.5      ok
+FF      0    drop count     17.3         38.9                55.5                1505         1449.5     ok
+FF      0    time of day    97.3         76.5                169.7               888          718.3      ok
+FF      1    write pointer  17.3         44.1                58.6                1505         1446.4     ok
+FF      1    read pointer   22.5         45.0                67.7                888          820.3      ok
+FF      1    drop count     25.0         39.0                55.6                1505         1449.4     ok
+FF      1    time of day    97.4         76.3                169.6               888          718.4      ok
+FF      2    write pointer  19.2         44.6                62.5                1505         1442.5     ok
+FF      2    read pointer   16.2         49.1                67.0                888          821.0      ok
+FF      2    drop count     22.8         37.7                60.1                1505         1444.9     ok
+FF      2    time of day    69.7         45.5                112.2               888          775.8      ok
+FF      3    write pointer  16.9         44.3                60.2                1505         1444.8     ok
 FF      3    read pointer   24.5         43.9                67.2                888          820.8      ok
-FF      3    drop count     28.1         39.0                55.1                1505         1449.9     ok
-FF      3    time of day    59.1         45.8                104.1               888          783.9      ok
+FF      3    drop count     26.6         39.0                55.1                1505         1449.9     ok
+FF      3    time of day    61.6         45.4                106.9               888          781.1      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -330,13 +330,13 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 193.25 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-6``, on ``final-8``; 193.22 mW on ``final-7`` in ``signoff-5``). The ten bank SRAMs
+The block drew 193.32 mW at TT on the bench's workload in sign-off's power check (run
+``signoff-7``, on ``final-9``; 193.22 mW on ``final-7`` in ``signoff-5``). The ten bank SRAMs
 are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
 set them.
 
-The static drop was 1.74% of 0.7 V on VDD and 1.67% on VSS, against 3% (run ``ir-route-8``,
-on ``final-8``). Sign-off read 1.64% and 1.84% (``signoff-6``). Both rest on
+The static drop was 1.74% of 0.7 V on VDD and 1.67% on VSS, against 3% (run ``ir-route-9``,
+on ``final-9``). Sign-off read 1.65% and 1.86% (``signoff-7``). Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -357,7 +357,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-6`` (pie.lef).
+From run ``views-7`` (pie.lef).
 
 Block 282.312 x 218.160 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -410,7 +410,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-6`` (pie.lef).
+From run ``views-7`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
@@ -440,27 +440,24 @@ Known limits
 ------------
 
 The block is not signed off. Each item below is a row of the sign-off's pending list, with
-its key in parentheses, from sign-off's run ``signoff-6`` on ``final-8``, followed by the
-limits of the views themselves. Release 1.0 (``final-7``, routed without the ECO) had the
-same rows, with the figures that the README gives (``signoff-5``).
+its key in parentheses, from sign-off's run ``signoff-7`` on ``final-9``, followed by the
+limits of the views themselves. Release 1.0 (``final-7``, routed without the ECO) had more
+rows, with the figures that the README gives (``signoff-5``); hold now meets in both modes.
 
-* Setup in mode ``func`` at SS misses by 9.5 ps, -97.1 ps in all over 16 endpoints, the
-  enables of twelve bank 6 entry gate clones and four record builder select registers
+* Setup in mode ``func`` at SS misses by 15.0 ps, -39.1 ps in all over 5 endpoints, the
+  enables of four bank 4 entry gate clones and one of bank 7
   (``pie:slack:setup/func/SS``).
-* Hold misses by 6.3 ps at FF at two bank 9 SRAM write data pins, inside the block, in
-  both modes; SS and TT meet, and so do the tap inputs and the scan inputs
-  (``pie:slack:hold/func/*``, ``pie:slack:hold/scan/*``).
-* 27 pins at SS, 19 at TT and 45 at FF exceed the 320 ps slew limit, worst 338.9 ps at FF,
-  most of them loads of one placement buffer (``pie:electrical:slew/*``).
-* The clock-pin slew at TT is 63.39 ps against 60 ps on 16 of 27,555 pins
+* 27 pins at SS exceed the 320 ps slew limit, worst 385.3 ps, all on nets that the ECO
+  split; none at TT or FF (``pie:electrical:slew/*``).
+* The clock-pin slew at TT is 65.58 ps against 60 ps on 15 of 27,555 pins
   (``pie:clocks:slew/*``).
-* The core tree's insertion is 356.8 ps at SS against 350 ps (``check-clocks-11``)
+* The core tree's insertion is 358.8 ps at SS against 350 ps (``check-clocks-12``)
   (``clock_insertion``).
 
 The views add these limits.
 
 * The timing models leave out derates and uncertainty, and an output's clock-to-output is
-  the late arrival at hold too (see What the timing models contain, and ``check-views-4``).
+  the late arrival at hold too (see What the timing models contain, and ``check-views-5``).
 * The models cover mode ``func`` only. Scan shift at the chip is timed flat or with
   ``pie_scan.sdc``.
 * One SPEF serves every corner, since the platform's extraction rules hold one corner.

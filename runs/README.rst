@@ -1279,3 +1279,113 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - drc, lvs and routing PASS
      - SIGNOFF OPEN: 26 passed, open slack, clocks, electrical; 27/19/45 slew pins at SS/TT/FF; clock-pin slew 63.39 ps at TT on 16 pins; power 193.25 mW; IR 1.64% VDD, 1.84% VSS; mutants 100% all, 90% control; runs/signoff.csv written
      - routing.rst
+   * - ``eco-11`` (first start)
+     - 3873a99, route-11
+     - ECO as eco-10 with the repair reading a placement estimate under the extraction and a split of every net over 256 ps; stopped 18 minutes in
+     - --
+     - --
+     - scan mode +14.2 SS / +10.0 FF after 606 buffers
+     - --
+     - --
+     - the split's report named the port scan_out[0] (582 ps on the constraints' external load), which the script did not expect and failed on; fixed in 62c5ba9
+     - routing.rst
+   * - ``eco-11``
+     - 62c5ba9, route-11
+     - ECO: scan-mode hold, functional repair over a placement estimate, split at 256 ps, every wire removed, detailed route of the whole block; eco_scan 7.4 min (5.0 GB), eco_func 82.5 min (29.4 GB), 14 threads
+     - +30.1 SS on the repair's view (253 endpoints from -18.5)
+     - --
+     - scan mode -53.7 SS / -54.1 FF before, +14.2 / +10.0 after 606 buffers; func -6.1 FF before, +10.0 after 6 buffers
+     - --
+     - 0 markers after 6 iterations (51,000 after the first), 62.1 min of detailed route, no antenna violation
+     - 52 repair_design buffers on 43 nets; 122 nets split by 497 buffers; 77 resizes, 3 buffers, 1 clone, 3 pin swaps; 1,258 cells legalized; 577 cells added in all
+     - routing.rst
+   * - ``final-9``
+     - 62c5ba9 (PIE_ECO=yes), eco-11
+     - fill, GDS, extracted timing at SS and FF
+     - -15.0 SS at bank_slice[4] entry_gate.gate_clone3/ENA, 5 endpoints (bank 4 and 7 entry gate clones), all clock skew by the flow's sort
+     - -39.1
+     - +19.3 SS, +5.6 FF (bank 0 SRAM wd_in[39])
+     - --
+     - --
+     - 27 slew pins, worst 385.3 ps at SS on eco_split_1_113/A, all on ten nets of 1 to 9 loads that the split took
+     - routing.rst
+   * - ``views-7``
+     - 62c5ba9, final-9
+     - hand-off views, one session a corner, make -j3 views; make views-commit (commit e3ed563)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the three timing models renewed, the LEF unchanged; 8.3 minutes
+     - views.rst
+   * - ``tree-leaf-16``, ``tree-leaf-14`` (trials)
+     - 62c5ba9, place of the eleventh pass
+     - the tree stage with clone and leaf groups of at most 16 registers within 26 um, and 14 within 22 um (the latter with the SRAM buffers beside their pins), 2 threads; stopped in the balance
+     - --
+     - --
+     - --
+     - --
+     - --
+     - latest core group 367.1 and 393.5 ps at SS on the estimate, against 344.1 ps for cts-15: smaller groups ruled out by the insertion limit
+     - clock_tree.rst
+   * - ``tree-macro-1`` (trial)
+     - 62c5ba9, place of the eleventh pass
+     - the tree stage with each SRAM clock pin's buffer beside the pin, 2 threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - core groups balanced to 344.7 ps at SS (2,659 delay buffers); SRAM clock pins 15.3 to 17.2 ps at TT on the estimate (cts-15: up to 92.5 ps, bank 4); taken into the tree stage in commit 77cedaf
+     - clock_tree.rst
+   * - ``eco-trial-12`` (trial)
+     - bd9be27, route-11
+     - the ECO's repair alone (PIE_ECO_REPAIR_ONLY=1) with repair_design at a 20% slew margin and the split at 256 ps only for nets of more than 12 loads, 4 threads, in a folder of its own; nothing routed
+     - +30.0 SS on the repair's view (232 endpoints)
+     - --
+     - +10.0 FF after 7 buffers
+     - --
+     - --
+     - ran to its end without a script fault: repair_design 201 buffers on 145 nets, 4 nets split by 19 buffers, 77 resizes; 10 slew pins over 320 ps left on the repair's view; the route and its figures wait for the next build
+     - routing.rst
+   * - ``check-floorplan``, ``check-outline-9``, ``check-clocks-12``, ``check-gray-9``, ``check-views-5``, ``ir-route-9``, ``scan-sim-route-5``, ``reset-sim-4`` (own checks of make signoff)
+     - e3ed563, final-9
+     - the own checks that make signoff runs beside the sign-off run, 4 threads each, 40 minutes in all
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all pass but check-clocks: core insertion 310.0 to 358.8 ps at SS (mean 333.5, skew 48.8; FF 216.1 to 270.5, skew 54.4), SRAM core pins at most 343.9 ps, taps at most 293.7 ps and skew at most 29.1 ps; Gray spread 191.7 ps, bit delay 323.5 ps (time of day into tap 1 and tap 0, SS); views within 1.0 ps of flat timing; IR 1.74% VDD, 1.67% VSS; 16 chains of 27,555 flops shift over 4,628 cycles; reset simulation passes
+     - routing.rst
+   * - ``signoff-7``
+     - e3ed563, final-9
+     - whole sign-off run in both modes, make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 beside the own checks; 108.8 minutes, 13.2 GB
+     - -15.0 SS (5 endpoints)
+     - -39.1
+     - met in both modes: +19.3 SS, +14.3 TT, +5.6 FF
+     - --
+     - drc, lvs and routing PASS
+     - SIGNOFF FAIL only because the two hold rows of the pending list covered nothing any more (removed since); open slack (setup), clocks, electrical; 27/0/0 slew pins at SS/TT/FF; clock-pin slew 65.58 ps at TT on 15 pins; power 193.32 mW; IR 1.65% VDD, 1.86% VSS; mutants 100% all, 90% control (90% and 85% by the design's own bench); runs/signoff.csv written
+     - routing.rst
+   * - ``ci-bench-15``
+     - 8195dc5 (design.json with 15 bench runs)
+     - local .ci/run in a clean work tree with an empty HOME; stopped at its first target
+     - --
+     - --
+     - --
+     - --
+     - --
+     - sign-off's design check failed: the design's bench holds at most 12 runs; bench, coverage and mutants passed (96.7% all, 90% control by the design's own bench); the three runs went back to the extra bench (4ec6bb6)
+     - bench.rst
+   * - ``scan-hold-diag-1``
+     - 62c5ba9, cts-15 (pie_repair.odb)
+     - one session under the scan constraints with the SE case at the flops and the stage's extra 60 ps, 4 threads, nothing written
+     - --
+     - --
+     - scan mode -193.9 SS at u_regs.reg_rdata[24]_reg/SI (scan_in[15], management chain's first flop at 429.6 ps against the reference at 278.2 ps), then -109.3 and -99.1 ps at gated first flops
+     - --
+     - --
+     - the cause of scan-hold-trial-1's stall: more endpoints timed, and the 5% buffer cap binds before the management chain's input is done
+     - routing.rst

@@ -57,3 +57,15 @@ of input hold under the block's constraints (tap 3), against 4.7 ps on ``final-5
 output's late table reads hold up to 31.7 ps late at SS, 23.4 ps at TT and 19.2 ps at FF.
 The integration notes' tables were generated again from these reports and from
 ``check-clocks-8``, ``check-gray-6`` and the chains of ``cts-10``.
+
+Views of the twelfth pass
+-------------------------
+
+``views-7`` (``make -j3 views``, 14 threads a session, one session a corner) wrote the views
+of ``final-9`` in 8.3 minutes, and ``make views-commit`` copied them into views/ (commit
+e3ed563) before the sign-off run, which checks that the committed views equal the built
+ones (``signoff-7``: rebuilt, 4 of 4). The abstract is unchanged and the three timing
+models are renewed. ``check-views-5`` passes: the models lie within 1.0 ps of flat timing
+at every port, the tap descriptors keep 3.6 ps of input hold at FF without the port
+driver (tap 3), and an output's late table reads hold up to 30.8 ps late at SS, 23.3 ps
+at TT and 19.0 ps at FF. Runs ``views-3`` to ``views-6`` are recorded in runs/README.rst.

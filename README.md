@@ -12,24 +12,32 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of the eleventh pass (`final-8`, the
-release build's route with the ECO `eco-10`): the four tap regions with their facing
+The picture is the routed and filled database of the twelfth pass (`final-9`, the
+release build's route with the ECO `eco-11`): the four tap regions with their facing
 buffer SRAMs on the west, the ten bank SRAMs in two rows in the centre, the stream pins on
 the east. The clock cells of the same database are in
 [runs/clock_tree.png](runs/clock_tree.png) (tree buffers red, gate clones blue, leaf
-buffers green, balance and root delay buffers orange).
+buffers green, balance and root delay buffers orange); the ECO changes no clock cell, so
+the picture equals that of `final-8`.
 
-The latest sign-off run is `signoff-6` (commit abe7046, the flow of 216b86a), on the
-eleventh pass: the routed block of release 1.0 with the ECO, which now repairs scan-mode
-hold, setup, hold and slew on the extracted block and routes the whole block again. It
-ended SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical failed only on rows
-of [signoff/pending](signoff/pending): setup -9.5 ps at SS on 16 endpoints (bank 6 entry
-gate enables and record builder selects), hold -6.3 ps at FF on two bank 9 SRAM write
-data pins (in both modes), 27 slew pins at SS, and clock-pin slew at TT 63.39 ps on 16
-pins. The scan inputs' hold, -46.1 ps in `signoff-5`, is met: the flow had timed shift
-with every clock gate blocked, so it never saw the gated first flops (runs/routing.rst,
-Eleventh pass). The own clock check still reads the core insertion at 356.8 ps
-(`check-clocks-11`).
+The latest sign-off run is `signoff-7` (commit e3ed563, the flow of 62c5ba9 with the views
+of `views-7`), on the twelfth pass: the routed block of release 1.0 with the ECO `eco-11`,
+whose repair now reads an estimate of the wires of the nets that it makes. Hold meets in
+both modes at every corner (+5.6 ps at FF), and slew meets at TT and FF. The run ended
+SIGNOFF FAIL for a reason in the pending list, not in the block: the two hold rows had
+nothing left under them, and sign-off fails a row that covers nothing; they are removed.
+Everything else that failed is on [signoff/pending](signoff/pending): setup -15.0 ps at SS
+on 5 endpoints (bank 4 and 7 entry gate enables; -9.5 ps on 16 in `signoff-6`), 27 slew
+pins at SS on nets that the ECO's split of slow nets took, and clock-pin slew at TT
+65.58 ps on 15 pins. The own clock check reads the core insertion at 358.8 ps
+(`check-clocks-12`). What the twelfth pass found and changed is in
+[runs/routing.rst](runs/routing.rst), Twelfth pass.
+
+The commits after e3ed563 carry changes that no build has read yet: each SRAM clock pin's
+buffer stands beside its pin (tree stage, trial `tree-macro-1`), the ECO splits at 256 ps
+only nets of more than 12 loads and runs repair_design at a 20% slew margin (repair-only
+trial `eco-trial-12`), and the synthesis digest reads only design.json's top and file
+list. A build from the head therefore starts again from synthesis.
 
 Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
 built by `make signoff` from a clean checkout with an empty build folder, and read by
@@ -72,26 +80,26 @@ timing figure here, since the SRAMs have no other views.
 | Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-7` |
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 18 of 20 with the extra bench runs; 27 and 17 by the design's own bench alone, which is what a release counts | `signoff-6` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 18 of 20 with the extra bench runs; 27 and 17 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs) | `signoff-7`; `ci-bench-15` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (release build; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-10` |
-| Core setup, extracted, SS (estimate) | met | -9.5 ps, TNS -97.1 ps, 16 endpoints (bank 6 entry gate enables, record builder selects), after the ECO; -19.7 ps on 29 in release 1.0 without it | `signoff-6` on `final-8`; `signoff-5` |
-| Hold, extracted, func (estimate) | met | met at SS and TT, -6.3 ps at FF (2 endpoints, bank 9 SRAM write data pins); -5.9 ps on 15 in release 1.0 | `signoff-6`; `signoff-5` |
-| Hold, extracted, scan (estimate) | met | +20.6 ps at SS, +15.5 ps at TT, -6.3 ps at FF on the same two SRAM pins; the scan inputs met (-46.1 ps in release 1.0) | `signoff-6`; `signoff-5` |
-| Core clock insertion at SS | at most 350 ps | 356.8 ps (310.5 to 356.8, mean 332.8 ps, SRAM clock pins included); 364.3 ps in the sixth pass, 463.1 ps in the fifth | `check-clocks-11` on `final-8` |
-| Core clock skew | at most 80 ps | 46.3 ps at SS, 52.9 ps at FF | `check-clocks-11` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 294.4 ps, at most 29.1 ps | `check-clocks-11` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 154.3 ps, 292.5 ps against 888 ps (time of day into tap 0, SS) | `check-gray-8` |
+| Core setup, extracted, SS (estimate) | met | -15.0 ps, TNS -39.1 ps, 5 endpoints (bank 4 and 7 entry gate enables), after the ECO; -9.5 ps on 16 in `signoff-6`; -19.7 ps on 29 in release 1.0 without the ECO | `signoff-7` on `final-9`; `signoff-6`; `signoff-5` |
+| Hold, extracted, func (estimate) | met | met: +19.3 ps at SS, +14.3 ps at TT, +5.6 ps at FF (bank 0 SRAM write data); -5.9 ps on 15 in release 1.0 | `signoff-7`; `signoff-5` |
+| Hold, extracted, scan (estimate) | met | met: +19.3 ps at SS, +14.3 ps at TT, +5.6 ps at FF, the scan inputs included (-46.1 ps in release 1.0) | `signoff-7`; `signoff-5` |
+| Core clock insertion at SS | at most 350 ps | 358.8 ps (310.0 to 358.8, mean 333.5 ps, SRAM clock pins included); 356.8 ps in the eleventh pass, 364.3 ps in the sixth, 463.1 ps in the fifth | `check-clocks-12` on `final-9` |
+| Core clock skew | at most 80 ps | 48.8 ps at SS, 54.4 ps at FF | `check-clocks-12` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 293.7 ps, at most 29.1 ps | `check-clocks-12` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 191.7 ps (time of day into tap 1), 323.5 ps against 888 ps (into tap 0), SS; 154.3 and 292.5 ps in the eleventh pass | `check-gray-9` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
-| IR drop on the routed block (estimate) | at most 3% | 1.64% VDD, 1.84% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-6`; `ir-route-8` |
+| IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.86% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-7`; `ir-route-9` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (release build; 97,587 on the frozen RTL) | `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
 | Global route overflow | none | 0 | `grt-16` |
-| Router violations after detailed route | none | 0 after the ECO's route of the whole block (`eco-10`) and after `route-11`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `eco-10`, `route-11` |
-| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-6` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack, clocks and electrical fail only on rows of the pending list (release 1.0: the same, and the release run fails on the same three) | `signoff-6`; `signoff-5`, `signoff-release-1` |
-| Power at TT (estimate) | | 193.25 mW on the workload | `signoff-6` |
+| Router violations after detailed route | none | 0 after the ECO's route of the whole block (`eco-11`, `eco-10`) and after `route-11`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `eco-11`, `eco-10`, `route-11` |
+| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-7` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: slack failed on two pending hold rows that covered nothing once hold met (removed since); setup, clocks and electrical fail only on rows of the pending list (`signoff-6`: SIGNOFF OPEN on the same three and hold; release 1.0: the same, and the release run fails on them) | `signoff-7`; `signoff-6`, `signoff-5`, `signoff-release-1` |
+| Power at TT (estimate) | | 193.32 mW on the workload | `signoff-7` |
 
 ## RTL freeze
 
@@ -124,38 +132,41 @@ chains and repair, global and detailed routing with no overflow or router violat
 and GDS, the bench with coverage and mutants, the scan shift simulation on the routed
 netlist, the four-state reset simulation, the Gray-bus check, IR drop on the routed block,
 the hand-off views with their check, and each own layout check seen to fail on a database
-with one known fault. In `signoff-5` and `signoff-6` every check but slack, clocks and electrical passed,
-DRC and LVS included. CI runs the sign-off's function checks on the RTL (bench, coverage,
+with one known fault. In `signoff-5`, `signoff-6` and `signoff-7` every check but slack,
+clocks and electrical passed, DRC and LVS included, and since `signoff-7` hold meets in
+both modes. CI runs the sign-off's function checks on the RTL (bench, coverage,
 mutants), the flow through placement, the early sign-off run on the placed database, the
 floorplan and outline rules with their fault cases, the two netlist simulations, and the
 release unit's equivalence proof against the frozen RTL with its bad input.
 
 Open, each with its figure, cause and attempts in [signoff/pending](signoff/pending),
-as `signoff-6` read the eleventh pass: setup at SS (-9.5 ps on 16 endpoints), where the
-capture clock of bank 6's entry gate clones arrives 52 to 62 ps before the launch clock
-and the ECO's slew buffers took back what its setup repair read without wires; hold at FF
-on two bank 9 SRAM write data pins (-6.3 ps, in both modes); 27 slew pins at SS, most on
-one placement buffer's net of 59 loads; the clock-pin slew at TT on 16 pins (63.39 ps
-against 60); and the core tree's insertion (356.8 ps against 350, own check). The ECO
-routes the whole block again after its repair, clock nets included, which moved these
-endpoints by more than its margins; the next step is to keep the clock nets' wires and to
-give the repair's new nets an estimate (runs/routing.rst, Eleventh pass). The last
-recorded sign-off run is `signoff-6`, in [runs/signoff.csv](runs/signoff.csv), which
+as `signoff-7` read the twelfth pass: setup at SS (-15.0 ps on 5 endpoints), where the
+capture clock of bank 4's entry gate clones arrives 58 to 69 ps before the launch clock
+and the ECO's split put five buffers on their enable net, whose AO21x1 driver then takes
+152.6 ps on the routed wires; 27 slew pins at SS, all on small nets that the same split
+took; the clock-pin slew at TT on 15 pins (65.58 ps against 60), on eight gate clones of
+19 registers each; and the core tree's insertion (358.8 ps against 350, own check). The
+eleventh pass's reading that the ECO's route moved the clock was wrong: the clock sinks
+moved by -3.7 to +2.7 ps, and the cause was that the repair read the nets it split
+without their wires, which `eco-11` mended (runs/routing.rst, Twelfth pass). The next
+build takes the narrower split and the SRAM clock buffers beside their pins. The last
+recorded sign-off run is `signoff-7`, in [runs/signoff.csv](runs/signoff.csv), which
 `signoff run --record` writes. Two gaps of the bench stand as listed in the runs record
 Bench: bank 3's `read_phase` reset-value mutant (103) survives and is equivalent under
 every legal reset, and the release time's step assertion fires on a core reset of one
 edge, below the specification's minimum. Mutant 108 in the release unit's carry logic
 survives too, since it differs only from a time of day of 2^34 cycles. At a release only
-the twelve runs of the design's own bench count for mutants, so the extra runs that catch
-mutants 0, 25, 29 and 105 do not count there until they join that list, which changes
-design.json, an input of synthesis (runs/bench.rst, Sixth round).
+the runs of the design's own bench count for mutants, and that bench holds at most twelve
+runs, so the extra runs that catch mutants 0, 25, 29 and 105 do not count there (runs/
+bench.rst, Sixth and Seventh rounds).
 
 ## Release 1.0
 
 Release 1.0 is commit cca2a0c: RTL, constraints, flow and the committed views of the
 build below. Up to commit 21a15b4 the commits after it change only documents and records;
-from 53be899 on, the ECO and its default (`PIE_ECO=yes`) change, so release 1.0 is rebuilt
-from its own commit, where the default was no.
+from 53be899 on, the ECO and its default (`PIE_ECO=yes`) change, and from 77cedaf the tree
+stage and the synthesis digest as well, so release 1.0 is rebuilt from its own commit,
+where the default was no.
 
 - Build: `make signoff` from a clean checkout with an empty build folder, 14 threads a
   stage, on this machine. The stages through detailed routing ran from a work tree of
@@ -205,8 +216,8 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make check-views      # the views against the routed block, report in build/pie/checks
     make integration-doc  # the tables of doc/integration.rst from the own checks' reports
     make eco              # scan-mode hold, then setup, hold and slew repair on the extracted routed
-                          # database, and a detailed route of the whole block (about 30 GB, 85 min)
-    make eco-trial        # the ECO's repair alone, without its route
+                          # database, and a detailed route of the whole block (about 30 GB, 90 min)
+    make eco-trial        # the ECO's repair alone, without its route (new nets on their estimate)
     make scan-sim         # scan shift through all 16 chains on the scan netlist
     make reset-sim        # four-state reset simulation of the netlist (Icarus)
     make check-floorplan check-outline check-clocks check-gray check-views ir   # the project's own checks
