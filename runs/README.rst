@@ -1389,3 +1389,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - the cause of scan-hold-trial-1's stall: more endpoints timed, and the 5% buffer cap binds before the management chain's input is done
      - routing.rst
+   * - ``signoff-slack-1``
+     - 20191ba's pending list on e3ed563, final-9
+     - signoff run signoff/pie.toml --only slack, its own output folder, 4 jobs; 27 minutes
+     - -15.0 SS (5 endpoints)
+     - -39.1
+     - met in both modes (+5.6 FF)
+     - --
+     - --
+     - slack OPEN: 35 of 36 items passed, setup/func/SS open on its pending row; SIGNOFF PARTIAL, as --only gives
+     - routing.rst

@@ -25,7 +25,8 @@ of `views-7`), on the twelfth pass: the routed block of release 1.0 with the ECO
 whose repair now reads an estimate of the wires of the nets that it makes. Hold meets in
 both modes at every corner (+5.6 ps at FF), and slew meets at TT and FF. The run ended
 SIGNOFF FAIL for a reason in the pending list, not in the block: the two hold rows had
-nothing left under them, and sign-off fails a row that covers nothing; they are removed.
+nothing left under them, and sign-off fails a row that covers nothing; they are removed,
+and a run of the slack group alone with the new list ended OPEN (`signoff-slack-1`).
 Everything else that failed is on [signoff/pending](signoff/pending): setup -15.0 ps at SS
 on 5 endpoints (bank 4 and 7 entry gate enables; -9.5 ps on 16 in `signoff-6`), 27 slew
 pins at SS on nets that the ECO's split of slow nets took, and clock-pin slew at TT
