@@ -204,9 +204,11 @@ module pie_elastic_buffer (
   );
 
   // checks
-  // Out of clear the write pointer seen by the core moves at most one step per core cycle,
-  // and the read pointer seen by the tap at most two per tap cycle, since the core clock is
-  // the faster. A larger or backward step means that a zeroed pointer arrived out of clear.
+  // Out of clear the write pointer seen by the core moves at most one step per core cycle.
+  // The read pointer seen by the tap never moves back and never passes the tap's write
+  // pointer; it can move by any number of entries in one tap cycle, since the core goes on
+  // reading while the tap clock stops. A step outside that range means that a zeroed
+  // pointer arrived out of clear.
   logic [6:0] write_gray_last;
   logic [6:0] read_gray_last;
 
@@ -225,7 +227,8 @@ module pie_elastic_buffer (
   always_ff @(posedge tap_clk) begin
     read_gray_last <= read_gray_at_tap;
     if (!tap_reset_q && !tap_clear)
-      assert (7'(to_binary(read_gray_at_tap) - to_binary(read_gray_last)) <= 7'd2);
+      assert (7'(to_binary(read_gray_at_tap) - to_binary(read_gray_last))
+              <= 7'(write_pointer - 7'(to_binary(read_gray_last))));
   end
 
 endmodule

@@ -40,7 +40,13 @@ module pie_join_bank #(
   localparam int SUB_COUNT_WIDTH = $clog2(SUB_DEPTH + 1);
   localparam int RECORD_POINTER_WIDTH = RECORD_DEPTH > 1 ? $clog2(RECORD_DEPTH) : 1;
   localparam int RECORD_COUNT_WIDTH = $clog2(RECORD_DEPTH + 3);
+  // During a flush pass a sweep op follows at most seven descriptor ops, which bounds the
+  // flush's busy time. Otherwise a sweep op takes a slot from a waiting descriptor only
+  // when the sweep has no lead left: every sweep op adds one to the lead, up to LEAD_LIMIT,
+  // and every 2^LEAD_STEP_BIT of the sweep's time take one away.
   localparam int STREAK_LIMIT = 7;
+  localparam int LEAD_LIMIT = 64;
+  localparam int LEAD_STEP_BIT = 10;
 
   logic reset_q;
 
@@ -206,11 +212,17 @@ module pie_join_bank #(
   assign record_room       = records_in_flight <= RECORD_COUNT_WIDTH'(RECORD_DEPTH);
 
   // op choice
+  // A sweep op that is due loads even in the cycle that waits for a descriptor in the
+  // crossbar register, so that descriptor waits for one op, not for the wait and the op.
   logic [2:0] streak;
+  logic [6:0] lead;
+  logic       lead_empty;
+  logic       sweep_due;
 
+  assign sweep_due       = (pass_pending & (streak == 3'(STREAK_LIMIT))) | lead_empty;
   assign slot_free       = ~read_phase & ~clearing & ~reset_q;
-  assign descriptor_load = slot_free & head_valid & record_room & (streak != 3'(STREAK_LIMIT));
-  assign sweep_load      = slot_free & ~descriptor_load & (head_valid | ~(|slot_hit));
+  assign descriptor_load = slot_free & head_valid & record_room & ~sweep_due;
+  assign sweep_load      = slot_free & ~descriptor_load & (head_valid | ~(|slot_hit) | sweep_due);
 
   // sweep reference and reach
   // The sweep measures age from the R of the queue head, or with the queue empty from the
@@ -227,21 +239,39 @@ module pie_join_bank #(
     sweep_reach <= {1'b0, window} + 24'(SWEEP_MARGIN);
   end
 
-  // sweep pointer and streak
+  // sweep pointer, streak and lead
+  // The sweep's time never rises by more than 64 in a cycle, so it crosses every multiple
+  // of 2^LEAD_STEP_BIT and each crossing flips that bit once. The clear that follows a
+  // reset writes every entry, so the lead starts full. A sweep op counts in its read cycle
+  // and the empty flag is registered from the next lead, so the lead is built from flops
+  // alone and the op choice sees one flop.
   logic [7:0] sweep_pointer;
+  logic       step_bit_last;
+  logic       lead_step;
+  logic       sweep_read;
+  logic [6:0] lead_next;
+
+  assign lead_step  = sweep_time[LEAD_STEP_BIT] ^ step_bit_last;
+  assign sweep_read = read_phase & ~op_descriptor;
+  assign lead_next  = lead + 7'(sweep_read && lead != 7'(LEAD_LIMIT)) - 7'(lead_step && lead != '0);
 
   always_ff @(posedge clk) begin
+    step_bit_last <= sweep_time[LEAD_STEP_BIT];
     if (reset_q) begin
       sweep_pointer <= '0;
       streak        <= '0;
+      lead          <= 7'(LEAD_LIMIT);
+      lead_empty    <= 1'b0;
     end else begin
       if (sweep_load) begin
         sweep_pointer <= sweep_pointer + 8'd1;
         streak        <= '0;
       end
-      if (descriptor_load) begin
+      if (descriptor_load && streak != 3'(STREAK_LIMIT)) begin
         streak <= streak + 3'd1;
       end
+      lead       <= lead_next;
+      lead_empty <= lead_next == '0;
     end
   end
 
@@ -516,6 +546,9 @@ module pie_join_bank #(
       end
       assert (!(record_pop && !record_valid));
       assert (!(write_descriptor && record_held && !record_move));
+      // A due sweep reads within three cycles, long before the next step, so no step is lost.
+      assert (!(lead_step && lead == '0 && !sweep_read));
+      assert (lead <= 7'(LEAD_LIMIT));
     end
   end
 

@@ -395,10 +395,11 @@ module pie_release #(
   assign accepted_event = out_valid;
 
   // checks
-  // A descriptor is timely if it was not yet due when it entered the queue. Every fired
-  // descriptor must be due, and a timely one must not be older than the release time of
-  // the cycle before, which keeps it behind no larger R of another tap. The registers here
-  // feed only the assertions and leave synthesis.
+  // A descriptor is timely if it was not yet due when it entered the queue and did not
+  // turn due behind a head that was not due (as after an offset raise, which makes it
+  // wait for that head). Every fired descriptor must be due, and a timely one must not be
+  // older than the release time of the cycle before, which keeps it behind no larger R of
+  // another tap. The registers here feed only the assertions and leave synthesis.
   logic [DEPTH-1:0] entry_timely;
   logic [39:0]      base_before;
   logic             head_timely;
@@ -408,6 +409,8 @@ module pie_release #(
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (read_pending && tail[entry]) begin
         entry_timely[entry] <= advance ? ~incoming_advanced : ~incoming_held;
+      end else if (entry_due[entry] && !head[entry] && !(|(head & entry_due))) begin
+        entry_timely[entry] <= 1'b0;
       end
     end
   end

@@ -77,6 +77,11 @@ min = 2.656
 figure = "bench_record_latency_cycles"
 max = 10
 
+# Descriptors that one bank takes per core cycle when its queue never runs empty
+[[goal]]
+figure = "bench_bank_rate"
+min = 0.5
+
 # Outline of the frozen RTL at 52% starting utilization and 1.3:1
 # (die 282.312 x 218.160 um), within about 1.5% either way
 [[goal]]
