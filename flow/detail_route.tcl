@@ -8,7 +8,8 @@ file mkdir $report_dir
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Routing
-# The thread count is pinned, like every other stage's, so that the result repeats.
+# The router runs at 8 threads whatever PIE_THREADS says, since 14 routed no faster and
+# took more memory. Even at a fixed count two routes of one database can differ.
 set_thread_count 8
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/antenna.rpt

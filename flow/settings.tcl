@@ -43,7 +43,7 @@ set typical_libs [list \
   $lib_dir/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib]
 
-# Fast corner (FF, 0.77 V, 25 C)
+# Fast corner (FF, 0.77 V, 0 C)
 set fast_libs [list \
   $lib_dir/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \

@@ -396,20 +396,36 @@ module pie_release #(
 
   // checks
   // A descriptor is timely if it was not yet due when it entered the queue and did not
-  // turn due behind a head that was not due (as after an offset raise, which makes it
-  // wait for that head). Every fired descriptor must be due, and a timely one must not be
+  // turn due behind an entry that was not due (as after an offset raise, which makes it
+  // wait for that entry). Every fired descriptor must be due, and a timely one must not be
   // older than the release time of the cycle before, which keeps it behind no larger R of
-  // another tap. The registers here feed only the assertions and leave synthesis.
+  // another tap. The logic here feeds only the assertions and leaves synthesis.
   logic [DEPTH-1:0] entry_timely;
+  logic [DEPTH-1:0] due_behind_waiting;
   logic [39:0]      base_before;
   logic             head_timely;
+
+  always_comb begin
+    logic [DEPTH-1:0] position;
+    logic             waiting;
+    position           = head;
+    waiting            = 1'b0;
+    due_behind_waiting = '0;
+    for (int step = 0; step < DEPTH; step++) begin
+      if (3'(step) < count) begin
+        if (waiting && |(position & entry_due)) due_behind_waiting |= position;
+        if (!(|(position & entry_due))) waiting = 1'b1;
+      end
+      position = {position[DEPTH-2:0], position[DEPTH-1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     base_before <= release_base;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (read_pending && tail[entry]) begin
         entry_timely[entry] <= advance ? ~incoming_advanced : ~incoming_held;
-      end else if (entry_due[entry] && !head[entry] && !(|(head & entry_due))) begin
+      end else if (due_behind_waiting[entry]) begin
         entry_timely[entry] <= 1'b0;
       end
     end
