@@ -387,3 +387,123 @@ Synthesis read design.json whole into its digest, so any change to the bench wou
 rebuilt the block from synthesis. It reads only the top and the file list, and only
 those two keys enter the digest now (Makefile); that change of the digest rebuilds
 synthesis once.
+
+Eighth round: the faults mended in d9b8ee2
+------------------------------------------
+
+Run ``bench-10``: the design's bench built by Verilator 5.046 as sign-off builds it (4
+jobs), on the RTL of d9b8ee2 and on a copy with the parent's ``pie_join_bank.sv``,
+``pie_release.sv`` and ``pie_elastic_buffer.sv``, with the bench of the commit that adds this
+section. Each of the four reported faults gets a check in an existing run, and each check
+fails on the parent's RTL and passes on d9b8ee2 at the default seed. The twelve design runs
+and the nine extra runs pass on d9b8ee2, and the runs that were not changed print the same
+lines as before, line for line.
+
+- ``contention`` ends with a bank rate phase. Each tap sends its own flow at every edge, all
+  four on bank 5 (of 10) at their own table indices, with ``rec_tready`` high. After 3,000
+  cycles that fill the bank queue, the run counts that bank's records over 16,000 cycles and
+  prints ``FIGURE bank_rate`` in records per core cycle, and it fails below 0.5. The full
+  buffers drop a share that the bench cannot know, so each record must continue its flow's
+  chain (delay back to the flow's last record, next hop index), and the counters must agree
+  with what was sent, with four inserts and no eviction. No other run prints the figure.
+- ``latency`` ends with two trains of one signature to bank 3, released every third cycle
+  twelve times from whichever tap has an edge for that cycle, first on its own and then in a
+  flush pass (STATUS shows flush busy before the train and again 319 cycles after the
+  flush, past its last record). The worst record of each train must be within 10 cycles,
+  and the latency figure is now the worst of the whole run.
+- ``offsets`` raises tap 0's offset from 0 to 3, 5, 8 and 10 while tap 0 alone sends a
+  descriptor at about every second edge, new packets and packets seen again. Packets
+  captured from 150 cycles before the write to 300 cycles after it may take either offset,
+  so they are never seen again. Records are checked against the model and for bank order,
+  LATE may rise only by descriptors captured near the write, and at least one raise must
+  make one late.
+- ``tap_clock_stop`` (extra bench) stops tap 3's clock alone for 300, 1,800 and 3,300 cycles
+  while all four taps carry about one descriptor every five edges. Before each stop tap 3
+  sends eight new packets at consecutive edges, which leave four entries in its buffer for
+  the core to read during the stop, and then the held singles of the earlier rounds. Tap 3's
+  LATE must rise by exactly 4, and every hop must be reported.
+
+The parent's RTL fails as follows.
+
+.. code-block:: text
+
+   contention      ERROR 25404.687 ns [contention] bank 5 took 0.4375 descriptor per core cycle
+                   with its queue full, below 0.5
+   latency         ERROR 4549.119 ns [latency] record latency 11 cycles above 10 for a train
+                   every third cycle
+                   ERROR 5221.335 ns [latency] record latency 11 cycles above 10 for a train
+                   every third cycle in a flush pass
+   offsets         [15303000000] %Error: pie_release.sv:424: Assertion failed in
+                   pie_tb.dut.tap_slice[0].u_release: 'assert' failed.
+   tap_clock_stop  [17013000000] %Error: pie_elastic_buffer.sv:228: Assertion failed in
+                   pie_tb.dut.tap_slice[3].u_buffer: 'assert' failed.
+
+=================  ===================================  =====================================
+Run                Parent of d9b8ee2                    d9b8ee2
+=================  ===================================  =====================================
+contention         0.4375 (7,000 records), fails        0.5000 (8,000 records), passes
+latency            trains 11 and 11 cycles, fails       trains 9 and 10 cycles, figure 10
+offsets            assertion in the raise to 3          passes, 3, 1, 2, 8 late per raise
+tap_clock_stop     assertion at the first restart       passes, 4 of 4 late at each stop
+=================  ===================================  =====================================
+
+Seeds 2 to 8 gave the same outcome for ``contention``, ``latency`` and ``tap_clock_stop``.
+For ``offsets`` they did too, except seed 4 (below).
+
+The design's runs were timed five times each on both benches, one bench after the other,
+on a machine shared with a layout build, where a run varies by up to half its time. The
+medians, in seconds of wall time:
+
+=============  ======  =====  =============  ======  =====
+Run            Before  After  Run            Before  After
+=============  ======  =====  =============  ======  =====
+workload       0.70    0.74   registers      0.63    0.65
+latency        0.31    0.28   reset_all      0.97    0.97
+contention     0.36    1.42   reset_core     1.01    1.07
+flush          5.93    5.44   reset_mgmt     0.99    0.71
+offsets        0.74    1.02   reset_tap      1.61    1.17
+stall          0.47    0.48   wrap           0.63    0.63
+=============  ======  =====  =============  ======  =====
+
+The twelve took 14.4 s before and 14.6 s after (sums of medians), against the 40 s limit.
+Simulated time grows from 8 to 26 us in ``contention``, 4 to 6 us in ``latency`` and 17 to
+23 us in ``offsets``. The extra run ``tap_clock_stop`` went from 0.66 s to 1.09 s (17 to
+26 us).
+
+Miss: the offset raise on d9b8ee2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On d9b8ee2 the release unit's second assertion on a fired head still fires in the offset
+raises on seeds 4, 16 and 19 of seeds 1 to 20. The default seed, which the design's bench
+runs, passes, so the run stays as it is and this is listed as a miss.
+
+.. code-block:: text
+
+   $ Vpie_tb +test=offsets +seed=4
+   [15279000000] %Error: pie_release.sv:427: Assertion failed in pie_tb.dut.tap_slice[0].u_release: 'assert' failed.
+
+A trace of tap 0's queue on seed 4 (a copy of the RTL with a print, outside the repository)
+shows the cause. After the raise to 3 the queue holds, in order, the head with R 17036, an
+entry with R 17037 from before the raise and an entry with R 17036 from after it. When ``T``
+reaches 17036 the head and the last entry turn due together, while the entry between them
+is not due. The mend of d9b8ee2 clears the timely flag only when an entry turns due behind a
+head that is not due, so the last entry stays timely, fires two cycles later with ``T`` of
+the cycle before at 17037, and the assertion fails. The block's behaviour is as documented
+(the entry fires late and is counted in LATE); the check, and the definition of timely in
+the specification, would need to look at every entry ahead of the one that turns due, not
+only at the head.
+
+Commit 9d2e7af does that: the flag is cleared for an entry that turns due while any entry
+ahead of it is not due, and the definition in the specification (Release) says the same.
+With it ``offsets`` passes on seeds 1 to 30, and all twelve design runs and nine extra runs
+pass at the default seed (Verilator 5.046, the bench of this section).
+
+Two more changes to the bench came with this round. ``offsets`` now marks the table indices
+of the flows made during start-up, before the bank count was known, before it hands out
+fresh indices. Without that, seeds 3 and 10 counted one eviction more in the model than in
+the block: a new flow took the index of a start-up flow whose entry the sweep had retired
+under the short window, which the model still held. And the tap clocks can now be parked
+one at a time.
+
+Not run: sign-off's own checks, coverage and mutants. The parent's RTL was run only for the
+four changed runs.

@@ -13,8 +13,14 @@ module pie_tb;
   localparam int LATENCY_LIMIT = 10;
   localparam int TABLE_CLEAR_CYCLES = 256;
 
-  // A bank runs at most seven descriptor ops between two sweeps, so a flush pass takes at
-  // most 256 x 16 cycles under any load. The margin covers the register accesses around it.
+  // Bank rate phase, queue fill and counted stretch
+  localparam int RATE_FILL_CYCLES = 3000;
+  localparam int RATE_CYCLES = 16000;
+  localparam real BANK_RATE_MIN = 0.5;
+
+  // In a flush pass a bank still runs at most seven descriptor ops between two sweep ops, so
+  // the pass takes at most 256 x 16 cycles under any load. The margin covers the register
+  // accesses around it.
   localparam int LOADED_PASS_CYCLES = 256 * 16 + 600;
 
   // Clock edges in femtoseconds
@@ -211,7 +217,7 @@ module pie_tb;
   longint tod_at_rise [4];
   bit tod_ok_at_rise [4];
   bit tod_unsettled = 1'b0;
-  bit taps_parked = 1'b0;
+  bit [3:0] taps_parked = '0;
 
   // Management time keeping
   longint mgmt_phase_fs;
@@ -231,6 +237,7 @@ module pie_tb;
   int long_gap_max = 6000;
   int signature_mode = SIGNATURE_RANDOM;
   int target_bank = 0;
+  int resting_tap = -1;
   bit index_used [int];
   followup_t followup_queue [4][$];
   pending_t pending_queue [4][$];
@@ -278,6 +285,14 @@ module pie_tb;
   bit bank_order_valid [MAX_BANKS];
   logic [23:0] bank_order_release [MAX_BANKS];
   int bank_order_tap [MAX_BANKS];
+
+  // Bank rate phase
+  int rate_bank = -1;
+  bit rate_counting = 1'b0;
+  longint rate_records = 0;
+  int rate_flow [4];
+  longint rate_last_release [4];
+  int rate_last_hop [4];
 
   // Physical truth. The bench counts core cycles from the core reset on its own, and keeps
   // the bounds of the offset between that count and the reported time of day.
@@ -492,9 +507,10 @@ module pie_tb;
     flow_id = new_flow();
     hops = $urandom_range(hops_max, hops_min);
     for (int other = 0; other < 4; other++) begin
-      if (other != tap) others.push_back(other);
+      if (other != tap && other != resting_tap) others.push_back(other);
     end
-    for (int position = 2; position > 0; position--) begin
+    if (hops > others.size() + 1) hops = others.size() + 1;
+    for (int position = others.size() - 1; position > 0; position--) begin
       swap_index = $urandom_range(position, 0);
       swap_value = others[position];
       others[position] = others[swap_index];
@@ -1001,6 +1017,36 @@ module pie_tb;
     end
   endfunction
 
+  // In the bank rate phase each tap repeats its own flow and its full buffer drops an
+  // unknown share, so every record must continue its flow's chain, with a delay back to the
+  // last record's release stamp and the next hop index.
+  function automatic void rate_check(input flow_info info, input logic [127:0] record);
+    int tap;
+    int hop_expected;
+    longint from_release;
+    tap = int'(record[67:66]);
+    if (info.id != rate_flow[tap] || record[55:0] !== info.flow || record[79:72] !== 8'h00
+        || int'(record[71:68]) != rate_bank || record[65:64] !== record[67:66]) begin
+      fail($sformatf("record is not tap %0d's own flow in bank %0d: %s", tap, rate_bank, record_text(record)));
+      return;
+    end
+    from_release = (longint'(record[127:104]) - longint'(record[103:80])) & 64'hFF_FFFF;
+    hop_expected = rate_last_hop[tap] == 255 ? 255 : rate_last_hop[tap] + 1;
+    if (record[103:80] == 24'd0 || record[103:80] > 24'(window_shadow)) begin
+      fail($sformatf("delay %0d outside 1 to the window: %s", record[103:80], record_text(record)));
+    end else if (rate_last_release[tap] >= 0
+                 && (from_release != rate_last_release[tap] || int'(record[63:56]) != hop_expected)) begin
+      fail($sformatf("record does not follow tap %0d's last one (release %h, hop %0d): %s", tap,
+                     rate_last_release[tap], rate_last_hop[tap], record_text(record)));
+    end else if (rate_last_release[tap] < 0 && record[63:56] != 8'd1) begin
+      fail($sformatf("first record of tap %0d's flow with hop index %0d: %s", tap, record[63:56],
+                     record_text(record)));
+    end
+    rate_last_release[tap] = longint'(record[127:104]);
+    rate_last_hop[tap] = int'(record[63:56]);
+    if (rate_counting) rate_records++;
+  endfunction
+
   function automatic void record_check(input logic [127:0] record, input longint first_tod);
     logic [31:0] key;
     flow_info info;
@@ -1037,7 +1083,8 @@ module pie_tb;
       end
     end
     if (flush_low.size() != 0) flush_span_check(record);
-    if (truth_check) truth_record(info, record);
+    if (rate_bank >= 0) rate_check(info, record);
+    else if (truth_check) truth_record(info, record);
     else if (strict) strict_check(info, record);
     else loose_check(info, record);
   endfunction
@@ -1152,8 +1199,8 @@ module pie_tb;
     index = 0;
     last_time = 0;
     forever begin
-      if (taps_parked) begin
-        wait (!taps_parked);
+      if (taps_parked[tap]) begin
+        wait (!taps_parked[tap]);
         last_time = now_fs();
         while (tap_edge_fs(tap, 2 * index) <= last_time) index++;
       end
@@ -1761,10 +1808,102 @@ module pie_tb;
     check_expired_after_sweep();
   endtask
 
+  // Edge of a tap, from the next free one, whose descriptor is released exactly at the
+  // target, or -1 where the tap steps over it
+  function automatic longint edge_for_release(input int tap, input longint target);
+    longint index;
+    longint release_stamp;
+    index = tap_rise_index[tap] + 4;
+    forever begin
+      release_stamp = (tod_at_fs(tap_edge_fs(tap, 2 * (index - 1))) - 1 - longint'(offset_shadow[tap]) + 64)
+                      & TOD_MASK;
+      if (release_stamp == target) return index;
+      if (release_stamp > target) return -1;
+      index++;
+    end
+  endfunction
+
+  // One signature released every third cycle, twelve times, from whichever tap has an edge
+  // for that cycle. Its bank then finds a descriptor at every free slot or in the crossbar
+  // register, so no idle sweep op runs between the descriptor ops, and only a due sweep op
+  // can take a slot from them.
+  task automatic latency_train(input bit in_flush, output longint worst);
+    logic [31:0] status;
+    int flow_id;
+    int train_tap [12];
+    longint train_edge [12];
+    longint start;
+    longint flush_cycle;
+    string where;
+    bit found;
+    where = in_flush ? " in a flush pass" : "";
+    if (in_flush) begin
+      flush_cycle = core_cycle;
+      reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+      model.flush();
+      reg_read(ADDR_STATUS, status);
+      if (!status[1]) fail("bench: flush busy not seen before the train");
+    end
+    signature_mode = SIGNATURE_BANK;
+    target_bank = 3;
+    flow_id = new_flow();
+    signature_mode = SIGNATURE_RANDOM;
+
+    // Edges for the train
+    start = bench_tod + 80;
+    do begin
+      found = 1'b1;
+      for (int sighting = 0; sighting < 12 && found; sighting++) begin
+        train_tap[sighting] = -1;
+        for (int tap = 0; tap < 4 && train_tap[sighting] < 0; tap++) begin
+          train_edge[sighting] = edge_for_release(tap, start + 3 * sighting);
+          if (train_edge[sighting] >= 0) train_tap[sighting] = tap;
+        end
+        found = train_tap[sighting] >= 0;
+      end
+      if (!found) start++;
+    end while (!found && start < bench_tod + 400);
+    if (!found) begin
+      fail("bench: the taps have no edges for a train every third cycle");
+      worst = -1;
+      return;
+    end
+    for (int sighting = 0; sighting < 12; sighting++) begin
+      schedule(train_tap[sighting], tap_edge_fs(train_tap[sighting], 2 * train_edge[sighting]), flow_id);
+    end
+
+    latency_max = -1;
+    latency_min = -1;
+    wait_tod(start + 3 * 11 + 2 * LATENCY_LIMIT);
+    if (in_flush) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[1]) begin
+        fail($sformatf("bench: the flush pass ended before the train's last record, %0d cycles after the flush",
+                       core_cycle - flush_cycle));
+      end else begin
+        note($sformatf("flush pass still busy %0d cycles after the flush, past the train's last record",
+                       core_cycle - flush_cycle));
+      end
+      wait_flush_done();
+    end
+    wait_quiet(100, 20000);
+    worst = latency_max;
+    note($sformatf("train every third cycle to bank 3%s: record latency %0d to %0d cycles", where, latency_min,
+                   latency_max));
+    if (latency_max < 0) begin
+      fail("the train gave no record");
+    end else if (latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("record latency %0d cycles above %0d for a train every third cycle%s", latency_max,
+                     LATENCY_LIMIT, where));
+    end
+  endtask
+
   // One descriptor in the whole block every 16 core cycles, so no bank, queue or stream
   // slot is shared and the records show the uncontended latency.
   task automatic test_latency();
     counters_t counters;
+    longint worst;
+    longint train_worst;
     int active_flow [$];
     int active_taps [$];
     int active_left [$];
@@ -1806,7 +1945,6 @@ module pie_tb;
       schedule(tap, slot_start_fs + longint'(slot) * 16 * CORE_PERIOD_FS, flow_id);
     end
     stop_and_drain(100);
-    latency_tracking = 1'b0;
     check_counters(1'b0, 1'b0, counters);
     if (latency_max < 0) begin
       fail("no record was seen, so no latency was measured");
@@ -1816,13 +1954,26 @@ module pie_tb;
         fail($sformatf("record latency %0d cycles above %0d without contention", latency_max, LATENCY_LIMIT));
       end
     end
-    $display("FIGURE record_latency_cycles %0d", latency_max);
+
+    // Trains that leave their bank no idle slot, outside and inside a flush pass
+    worst = latency_max;
+    latency_train(1'b0, train_worst);
+    if (train_worst > worst) worst = train_worst;
+    latency_train(1'b1, train_worst);
+    if (train_worst > worst) worst = train_worst;
+    latency_tracking = 1'b0;
+    check_counters(1'b0, 1'b0, counters);
+    $display("FIGURE record_latency_cycles %0d", worst);
   endtask
 
   task automatic test_contention();
     counters_t counters;
     longint late_sum;
     int banks [4];
+    logic [31:0] inserts_before;
+    logic [31:0] evictions_before;
+    longint rate_edges;
+    real rate;
     strict = 1'b1;
     bank_order_check = 1'b0;
     start_up(23'h7F_FFFF, 0);
@@ -1844,6 +1995,41 @@ module pie_tb;
     late_sum = 0;
     for (int tap = 0; tap < 4; tap++) late_sum += longint'(counters.late[tap]);
     if (late_sum == 0) fail("bursts to one bank caused no late release, so the credit path was not exercised");
+
+    // Bank rate. Each tap repeats its own flow at every edge, all four on one bank, which
+    // offers that bank more than four times its rate and keeps its queue full.
+    strict = 1'b0;
+    rate_bank = bank_count / 2;
+    target_bank = rate_bank;
+    reg_read(ADDR_INSERTS, inserts_before);
+    reg_read(ADDR_EVICTIONS, evictions_before);
+    rate_edges = longint'(RATE_FILL_CYCLES + RATE_CYCLES) * CORE_PERIOD_FS / TAP_PERIOD_FS + 100;
+    for (int tap = 0; tap < 4; tap++) begin
+      rate_flow[tap] = new_flow();
+      rate_last_release[tap] = -1;
+      rate_last_hop[tap] = 0;
+      for (longint position = 0; position < rate_edges; position++) schedule(tap, now_fs(), rate_flow[tap]);
+    end
+    wait_core(RATE_FILL_CYCLES);
+    rate_counting = 1'b1;
+    wait_core(RATE_CYCLES);
+    rate_counting = 1'b0;
+    discard_followups();
+    wait_quiet(200, 20000);
+    rate = real'(rate_records) / real'(RATE_CYCLES);
+    note($sformatf("bank %0d gave %0d records in %0d cycles with its queue full", rate_bank, rate_records,
+                   RATE_CYCLES));
+    $display("FIGURE bank_rate %0.4f", rate);
+    if (rate < BANK_RATE_MIN) begin
+      fail($sformatf("bank %0d took %0.4f descriptor per core cycle with its queue full, below %0.1f", rate_bank,
+                     rate, BANK_RATE_MIN));
+    end
+    check_counters(1'b1, 1'b1, counters);
+    if (counters.inserts - inserts_before != 32'd4 || counters.evictions != evictions_before) begin
+      fail($sformatf("the four repeated flows gave %0d inserts and %0d evictions, expected 4 and 0",
+                     counters.inserts - inserts_before, counters.evictions - evictions_before));
+    end
+    rate_bank = -1;
   endtask
 
   task automatic test_stall();
@@ -2113,8 +2299,70 @@ module pie_tb;
     end
   endtask
 
+  // Tap 0 alone sends a descriptor at about every second edge, new packets and packets seen
+  // again, and its offset is raised from 0 while the traffic runs. A descriptor captured
+  // from 150 cycles before the write to 300 cycles after it may enter the prefetch queue on
+  // either side of the write, so those are packets never seen again, and no record rests on
+  // their release stamps.
+  task automatic offset_raise(input logic [7:0] raise, output longint late, output longint unsure);
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    longint first_index;
+    longint write_fs;
+    longint unsure_low_fs;
+    longint unsure_high_fs;
+    longint capture_fs;
+    int seen_flow [$];
+    longint seen_fs [$];
+    int flow_id;
+    reg_read(ADDR_LATE, late_before);
+    first_index = tap_rise_index[0] + 8;
+    write_fs = tap_edge_fs(0, 2 * (first_index + 300));
+    unsure_low_fs = write_fs - 150 * CORE_PERIOD_FS;
+    unsure_high_fs = write_fs + 300 * CORE_PERIOD_FS;
+    unsure = 0;
+    for (longint index = first_index; index < first_index + 600; index++) begin
+      if ($urandom_range(1) == 0) continue;
+      capture_fs = tap_edge_fs(0, 2 * index);
+      if (capture_fs >= unsure_low_fs && capture_fs <= unsure_high_fs) begin
+        flow_id = new_flow();
+        unsure++;
+      end else if (seen_flow.size() != 0 && seen_fs[0] < capture_fs - 80 * CORE_PERIOD_FS
+                   && $urandom_range(99) < 60) begin
+        flow_id = seen_flow.pop_front();
+        void'(seen_fs.pop_front());
+        seen_flow.push_back(flow_id);
+        seen_fs.push_back(capture_fs);
+      end else begin
+        flow_id = new_flow();
+        seen_flow.push_back(flow_id);
+        seen_fs.push_back(capture_fs);
+      end
+      schedule(0, capture_fs, flow_id);
+    end
+
+    wait_until_fs(write_fs);
+    set_offset(0, raise);
+    if (now_fs() > unsure_high_fs - 100 * CORE_PERIOD_FS) fail("bench: the offset write ended too late");
+    wait_followups_sent(20000);
+    checkpoint($sformatf("the offset raise to %0d", raise));
+    reg_read(ADDR_LATE, late_after);
+    late = longint'(late_after - late_before);
+    note($sformatf("offset of tap 0 raised to %0d with traffic: %0d descriptors late, %0d captured near the write",
+                   raise, late, unsure));
+    if (late > unsure) begin
+      fail($sformatf("%0d descriptors late after the offset raise to %0d, but only %0d were captured near the write",
+                     late, raise, unsure));
+    end
+    set_offset(0, 8'd0);
+  endtask
+
   task automatic test_offsets();
     counters_t counters;
+    logic [7:0] raises [4];
+    longint raise_late;
+    longint raise_unsure;
+    longint late_total;
     logic [7:0] offsets [4];
     logic [3:0][31:0] late;
     longint sent [4];
@@ -2209,7 +2457,11 @@ module pie_tb;
     for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
 
     // Hop index saturates at 255. The flow gets a fresh table entry, because entries that the
-    // sweep retired under the short window would look live to the model again.
+    // sweep retired under the short window would look live to the model again. Flows made
+    // before the bank count was known left no mark, so their indices are taken first.
+    foreach (flow_table[id]) begin
+      index_used[pie_bank(flow_table[id].sig, bank_count) * 256 + int'(pie_index(flow_table[id].sig))] = 1'b1;
+    end
     signature_mode = SIGNATURE_UNIQUE_INDEX;
     flow_a = new_flow();
     signature_mode = SIGNATURE_RANDOM;
@@ -2218,6 +2470,21 @@ module pie_tb;
       schedule(hop % 4, due + longint'(hop) * 6 * CORE_PERIOD_FS, flow_a);
     end
     wait_followups_sent(20000);
+    checkpoint("the hop index saturation");
+
+    // Offset raises with traffic, checked for record order too
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    bank_order_check = 1'b1;
+    for (int bank = 0; bank < bank_count; bank++) bank_order_valid[bank] = 1'b0;
+    raises = '{8'd3, 8'd5, 8'd8, 8'd10};
+    late_total = 0;
+    foreach (raises[position]) begin
+      offset_raise(raises[position], raise_late, raise_unsure);
+      late_total += raise_late;
+    end
+    if (late_total == 0) fail("bench: no offset raise made a descriptor late, so the case was not reached");
+    bank_order_check = 1'b0;
+    signature_mode = SIGNATURE_RANDOM;
     stop_and_drain(200);
     check_counters(1'b1, 1'b0, counters);
     if (counters.evictions < 24) fail($sformatf("only %0d evictions from the eviction pairs", counters.evictions));
@@ -3519,9 +3786,7 @@ module pie_tb;
     stop_fs = now_fs() + (stop_tod - bench_tod) * CORE_PERIOD_FS + CORE_HALF_FS / 2;
 
     // Held: the descriptors of the last three edges and the one waiting at the pins, each
-    // the first sighting of a hop that the next tap closes after the stop. Nothing else may
-    // sit in the buffer, because its assertions allow the core to read at most two entries
-    // between two edges of the tap clock.
+    // the first sighting of a hop that the next tap closes after the stop
     for (int tap = 0; tap < 4; tap++) begin
       last_rise = tap_rise_index[tap];
       while (tap_edge_fs(tap, 2 * last_rise + 1) <= stop_fs) last_rise++;
@@ -3535,9 +3800,9 @@ module pie_tb;
 
     // Stop and restart
     wait_until_fs(stop_fs);
-    taps_parked = 1'b1;
+    taps_parked = '1;
     wait_tod(stop_tod + STOP_CYCLES);
-    taps_parked = 1'b0;
+    taps_parked = '0;
     wait_followups_sent(20000);
     wait_quiet(200, 20000);
 
@@ -3553,6 +3818,69 @@ module pie_tb;
     end
   endtask
 
+  // One tap clock stops while all four taps carry traffic. Before the stop the tap sends
+  // eight new packets at consecutive edges, which fill its prefetch queue and leave four
+  // entries in its buffer for the core to read while the clock is stopped, and then the
+  // held singles as above. Its planned sightings wait until after the restart and no new
+  // flow is planned on it, so the held descriptors are its only late ones and no later
+  // sighting of their flows comes first.
+  localparam int STOP_FILL_PERCENT = 7;
+
+  task automatic tap_stop_alone(input int tap, input longint stop_cycles);
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    longint stop_fs;
+    longint restart_fs;
+    longint last_rise;
+    longint capture_fs;
+    int flow_id;
+    reg_read(ADDR_LATE + 12'(16 * tap), late_before);
+    wait_core(1);
+    stop_fs = now_fs() + 100 * CORE_PERIOD_FS + CORE_HALF_FS / 2;
+    restart_fs = stop_fs + stop_cycles * CORE_PERIOD_FS;
+
+    // Quiet set-up
+    resting_tap = tap;
+    fill_percent[tap] = 0;
+    foreach (followup_queue[tap][position]) begin
+      followup_queue[tap][position].due_fs += restart_fs + 20 * TAP_PERIOD_FS - now_fs();
+    end
+
+    // Buffer fill and held singles
+    last_rise = tap_rise_index[tap];
+    while (tap_edge_fs(tap, 2 * last_rise + 1) <= stop_fs) last_rise++;
+    for (int position = 0; position < 8; position++) begin
+      flow_id = new_flow();
+      capture_fs = tap_edge_fs(tap, 2 * (last_rise - 12 + position));
+      schedule(tap, capture_fs, flow_id);
+      schedule((tap + 1 + position % 3) % 4, capture_fs + longint'(150 + 10 * position) * CORE_PERIOD_FS, flow_id);
+    end
+    for (longint index = last_rise - 2; index <= last_rise + 1; index++) begin
+      flow_id = new_flow();
+      capture_fs = tap_edge_fs(tap, 2 * index);
+      schedule(tap, capture_fs, flow_id);
+      schedule((tap + 1) % 4, capture_fs + (stop_cycles + 200) * CORE_PERIOD_FS, flow_id);
+    end
+
+    // Stop and restart
+    wait_until_fs(stop_fs);
+    taps_parked[tap] = 1'b1;
+    wait_until_fs(restart_fs);
+    taps_parked[tap] = 1'b0;
+    resting_tap = -1;
+    fill_percent[tap] = STOP_FILL_PERCENT;
+    wait_core(600);
+
+    // Checks
+    reg_read(ADDR_LATE + 12'(16 * tap), late_after);
+    note($sformatf("tap %0d stopped alone for %0d cycles: %0d of 4 held descriptors released late", tap, stop_cycles,
+                   late_after - late_before));
+    if (late_after - late_before != 32'd4) begin
+      fail($sformatf("tap %0d stopped alone for %0d cycles with 4 descriptors in its pipeline, but %0d were released late",
+                     tap, stop_cycles, late_after - late_before));
+    end
+  endtask
+
   task automatic test_tap_clock_stop();
     counters_t counters;
     logic [7:0] offsets [4];
@@ -3563,6 +3891,21 @@ module pie_tb;
     for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
     tap_stop_round(8192 - 12);
     tap_stop_round(16384 - 12);
+
+    // Tap 3 alone, at offset 0 so that its entries wait longest in the buffer
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    set_offset(3, 8'd0);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    hops_min = 2;
+    hops_max = 4;
+    gap_min = 64;
+    gap_max = 400;
+    set_fill(STOP_FILL_PERCENT);
+    wait_core(1000);
+    tap_stop_alone(3, 300);
+    tap_stop_alone(3, 1800);
+    tap_stop_alone(3, 3300);
     stop_and_drain(200);
     truth_missing();
     check_counters(1'b1, 1'b0, counters);
@@ -3577,9 +3920,9 @@ module pie_tb;
     // carry bit 20 only after 2^20 cycles. The tap clocks stop for that stretch, which saves
     // about a third of its simulation time.
     for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
-    taps_parked = 1'b1;
+    taps_parked = '1;
     wait_tod((64'd1 << 20) + 200);
-    taps_parked = 1'b0;
+    taps_parked = '0;
     wait_fs(40 * TAP_PERIOD_FS);
     for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
 
