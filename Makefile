@@ -36,7 +36,7 @@ VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PI
 STAGE_TIMES := $(PIE_BUILD)/stage_times.csv
 STAGE := flow/stage_time.sh $(STAGE_TIMES)
 
-.PHONY: all clock-image eco eco-trial model bench equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
+.PHONY: all clock-image eco eco-trial model bench bank-counts bad-input-bank-counts equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -236,6 +236,20 @@ early: $(PLACE)
 model:
 	$(PYTHON) model/check_model.py --banks 10 --queue-depth 12
 
+# The workload run of the RTL at every legal bank count; seven banks, below the range, must
+# give late descriptors
+bank-counts:
+	model/bank_counts.sh $(PIE_BUILD)/bank_counts 9 10 11 12
+
+bad-input-bank-counts:
+	@if model/bank_counts.sh $(PIE_BUILD)/bank_counts_bad 7 > $(PIE_BUILD)/bank_counts_bad.log 2>&1; then \
+	  echo "FAIL: the workload run at seven banks passed"; exit 1; \
+	else \
+	  grep -q "^N=7 joined .* bench FAIL" $(PIE_BUILD)/bank_counts_bad.log || \
+	    { cat $(PIE_BUILD)/bank_counts_bad.log; echo "FAIL: the run at seven banks stopped without its verdict"; exit 1; }; \
+	  echo "bad input caught: seven banks give late descriptors"; \
+	fi
+
 # Sign-off's function checks on the RTL and the bench, with coverage and mutants
 bench:
 	signoff run signoff/pie.toml --only lock,design,bench,coverage,mutants --out $(PIE_BUILD)/signoff_bench
@@ -284,7 +298,7 @@ bad-input-equiv-release:
 	  echo "bad input caught: without the zero test, equivalences stay unproven"; \
 	fi
 
-ci: bench global early check-floorplan scan-sim reset-sim equiv-release bad-input-equiv-release
+ci: bench bank-counts bad-input-bank-counts global early check-floorplan scan-sim reset-sim equiv-release bad-input-equiv-release
 	$(MAKE) --no-print-directory check-outline PIE_CHECK_ODB=$(PLACE)
 	$(MAKE) --no-print-directory bad-input-outline bad-input-floorplan
 

@@ -72,7 +72,7 @@ and the run that shows it, or says that the covering check is still open or not 
        flushes bring the epoch back to 0 and the next sighting matches across them.
      - medium
      - A match needs the current epoch, the sweep retires old epochs with a guaranteed slot
-       (one op in eight), and a flush ends only after one full sweep pass.
+       in a flush pass (one op in eight), and a flush ends only after one full sweep pass.
      - testbench run test=flush (repeated flushes at full load with a large window). It
        passed in ``bench-4``, which also flushes each bank under a load beyond its op rate.
    * - R7

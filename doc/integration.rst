@@ -30,7 +30,7 @@ View                  File                           Committed  Contents
 ====================  =============================  =========  ==============================
 timing model, SS      ``pie_slow.lib``               yes        0.63 V, 100 C
 timing model, TT      ``pie_typical.lib``            yes        0.7 V, 25 C
-timing model, FF      ``pie_fast.lib``               yes        0.77 V, 25 C
+timing model, FF      ``pie_fast.lib``               yes        0.77 V, 0 C
 abstract              ``pie.lef``                    yes        outline, pins, obstructions,
                                                                 supply straps
 netlist               ``pie.v``                      no         logic cells only

@@ -80,9 +80,9 @@ Each match gives one 128-bit record.
 ===========  ==========================================================================
 Bits         Field
 ===========  ==========================================================================
-[15:0]       SLID
-[31:16]      DLID
-[55:32]      destination QP
+[15:0]       SLID of this sighting
+[31:16]      DLID of this sighting
+[55:32]      destination QP of this sighting
 [63:56]      hop index, 1 for the first match, saturating at 255
 [65:64]      from tap (the tap of the previous sighting)
 [67:66]      to tap
@@ -113,17 +113,22 @@ An access is a four-phase handshake on ``mgmt_clk``.
 2. The block raises ``reg_ack`` once the access is done in the core, with ``reg_rdata``
    valid for a read.
 3. The master drops ``reg_req``.
-4. The block drops ``reg_ack``. The master may raise the next request only after this.
+4. The block drops ``reg_ack`` at the first ``mgmt_clk`` edge that samples ``reg_req`` low.
+   The master may raise the next request only after this.
 
 With the core ready, ``reg_ack`` rises 3 to 5 mgmt cycles after ``reg_req`` is first sampled.
-The block gives no ``reg_ack`` while the management side is in reset, nor while the core is
-in reset or clearing its tables. A request held across such a time is served afterwards.
+The block gives no ``reg_ack`` while the management side is in reset. Nor does it while the
+core is in reset or clearing its tables, except that an access which the core finished just
+before its reset can still be acknowledged up to the third ``mgmt_clk`` edge after
+``core_rst_n`` falls, done on the state before the reset. Any other request held across such
+a time is served afterwards.
 
 Register map
 ------------
 
-Registers not listed read 0 and ignore writes. Every write is idempotent except the three
-command bits of CONTROL.
+Addresses not listed read 0 and ignore writes, and so does every address inside a listed
+register that is not a multiple of 4 (0x001, 0x005 and so on). Bits outside the fields read 0
+and ignore writes. Every write is idempotent except the three command bits of CONTROL.
 
 ==================  ===========  ======  ============  =========================================
 Address             Name         Access  Reset         Fields
@@ -159,6 +164,20 @@ Configuration, the epoch, the time of day and the counters are reset by a core r
 Counters are 32 bits, wrap, and are cleared by core reset and by counters_clear. A write to
 CONTROL always writes enable from bit 0, so a command is written together with the enable
 value the master wants to keep.
+
+Each counter takes its event a few core cycles late. A read that samples the counter in the
+core cycle that the table gives, or later, includes the event.
+
+======================================  ======================================================
+Counter                                 Includes an event from
+======================================  ======================================================
+ACCEPTED_i, LATE_i                      the fourth core cycle after the cycle in which the
+                                        descriptor fires
+MATCHES, INSERTS, EVICTIONS, EXPIRED    the fourth core cycle after the compare cycle of the op
+RECORDS                                 the third core cycle after the beat's handshake
+DROPPED_i                               at most six core cycles after the tap edge that drops
+                                        the descriptor
+======================================  ======================================================
 
 Time of day
 -----------
@@ -224,8 +243,13 @@ two taps release to one bank in one    Both are granted if the bank has two cred
 cycle                                  lower tap is queued and joined first. Otherwise the
                                        lower taps are granted first and the rest wait, and a
                                        waiting head fires late and is counted in LATE.
-one signature on two taps in one       Joined in tap order, so the higher tap matches the
-cycle                                  lower one with delay 0 and from tap = the lower tap.
+one signature on two taps in one       Joined in tap order while the common release time
+cycle                                  ``T`` (see the specification, section Release) equals
+                                       the time of day, so the higher tap matches the lower
+                                       one with delay 0 and from tap = the lower tap. While
+                                       ``T`` catches up after a stall, the two can be joined
+                                       in either order, and the record can then come from the
+                                       higher tap to the lower one with delay 0.
 descriptor in the first cycle after    Ignored and counted nowhere after a tap reset or a core
 a reset                                reset (the buffer is still in clear, and a core reset
                                        also clears enable). A management reset does not affect
@@ -243,11 +267,15 @@ TOD_LO read after a load               The read can start only after the load's 
                                        cycles from cycle L to a cycle between the read's
                                        ``reg_req`` and ``reg_ack``. TOD_HI returns bits [39:32]
                                        of that same value.
-OFFSET_i write with traffic            Applies to the entries that enter the tap's prefetch
-                                       queue after the write reaches the core. Entries
-                                       already queued keep the release time they were given
-                                       on entry. A larger offset can make the next heads late.
-                                       Offsets are written with the tap idle.
+OFFSET_i write with traffic            Legal. The new offset applies to the entries that
+                                       enter the tap's prefetch queue after the write reaches
+                                       the core, and entries already queued keep the release
+                                       time they were given on entry. After a raise, the
+                                       tap's entries that turned due behind its head fire
+                                       late. The common release time ``T`` stands while the
+                                       tap releases them, for at most one cycle per unit of
+                                       raise, so the descriptors of every tap that fall due
+                                       then fire late too, and all are counted in LATE.
 ``rec_tready`` low for a long time     The beat on the port stays unchanged. Banks stop taking
                                        descriptors once their record FIFOs are full, but their
                                        sweeps go on. Credits run out, due heads wait and turn
@@ -259,11 +287,13 @@ OFFSET_i write with traffic            Applies to the entries that enter the tap
 mgmt reset during an access            The request is dropped and ``reg_ack`` falls. A write
                                        may or may not have been done. A command bit may or may
                                        not have acted. Read data is lost.
-core reset during an access            The core drops its acknowledge. If the master still holds
-                                       ``reg_req``, the access is served again after the tables
-                                       are clear, on the reset register values. A write is then
-                                       done on the reset state, so a command bit acts at most
-                                       once after the reset.
+core reset during an access            An access that is not acknowledged by the third
+                                       ``mgmt_clk`` edge after ``core_rst_n`` falls (see
+                                       Register port) is served again after the tables are
+                                       clear, on the reset register values, while the master
+                                       holds ``reg_req``. A write is then done on the reset
+                                       state, so a command bit acts at most once after the
+                                       reset.
 tap reset during an access             No effect on the register port. STATUS shows that tap's
                                        buffer as not ready until its handshake ends.
 =====================================  ========================================================
@@ -282,8 +312,17 @@ only with that feed. A chip that feeds the block differently must share out the 
 again between the levels.
 
 Port budgets count from the mean clock arrival at the block's registers, since the
-neighbours balance their trees with ours. The core tree's insertion is at most 350 ps and
-each tap tree's at most 300 ps from its pin.
+neighbours balance their trees with ours. The specification limits the insertion of the
+core tree to 350 ps and of each tap tree to 300 ps from its pin. The block's core tree
+reaches 358.8 ps at SS (run ``check-clocks-12``), so it misses that limit, while the tap
+trees meet theirs. The integration document, section Clocks, gives the insertion of every
+tree at SS and FF.
 
-A tap clock may stop. Its buffer then stays in clear on the core side after a core reset,
-while the rest of the engine runs. The reset pins have no timing relation to any clock.
+A tap clock may stop. The descriptors in the tap's ingress pipeline when it stops (up to
+three) are written into the buffer when it runs again and, after a stop of more than 64 core
+cycles, released at once and counted in LATE. A tap reset held over the stop loses them
+instead. The first descriptor captured after the clock starts again carries a stamp from
+before the stop, so its release time is low by about the length of the stop, and after such
+a stop it too is released at once and late. While a tap clock is stopped, its buffer stays
+in clear on the core side after a core reset, and the rest of the engine runs. The reset
+pins have no timing relation to any clock.

@@ -12,7 +12,7 @@ packet has made one more hop and the bank emits a 128-bit hop record. Records le
 256-bit AXI4-Stream, two per beat.
 
 The block is one flat level in ASAP7, built for 1.125 GHz (SS, 0.63 V, 100 C). ``NUM_BANKS``
-is 10 (legal from 6 to 12), with 12-entry bank queues and two-entry record FIFOs, so the block
+is 10 (legal from 9 to 12), with 12-entry bank queues and two-entry record FIFOs, so the block
 holds 18 SRAM macros: 10 bank tables (``fakeram_256x128``) and 8 buffer halves
 (``fakeregfile_64x64``). Section Bank count and queue depth gives the reason for ten banks.
 Ports, bit layouts and registers are given in the interface specification. This document
@@ -171,13 +171,17 @@ lag. A refusal stops ``T`` for every tap, so each cycle it lasts makes the descr
 all taps that fall due in it late, not only the refused one. One tap releases at most one
 descriptor per core cycle, against an arrival rate of 0.59 per core cycle.
 
-We call a descriptor timely if it is still held when it enters the prefetch queue. Every
+We call a descriptor timely if it is still held when it enters the prefetch queue and does
+not turn due behind an entry that is not due (as after an offset raise). Every
 descriptor fires with ``R <= T``, and a timely one with ``R`` at least the ``T`` of the cycle
 before, which RTL assertions check. So no timely descriptor is released in a later cycle
 than a descriptor of another tap with a larger R. Descriptors released in one cycle enter a
 bank in tap order. Their release stamps are equal, except after a step of two, where an R
 one below can follow within the cycle. That is within the stamp uncertainty of one cycle
-(see Stamp). Equal release stamps keep tap order unless a refusal splits them. A descriptor
+(see Stamp). Equal release stamps keep tap order while ``T`` equals the time of day, and
+can come in either order while ``T`` catches up. When ``T`` steps from r - 1 to r + 1 and tap 0
+holds entries at r and r + 1, tap 0 fires r while tap 1 fires its r + 1, and tap 0's r + 1
+follows a cycle later. A refusal can split them as well. A descriptor
 that was not timely is released at once and can follow younger ones.
 
 Crossbar and credits
@@ -210,13 +214,21 @@ E, the SRAM reads at E+1, the compare runs in the following cycle and the update
 written at E+2, when the next op may load. The new entry and the record fields are built in
 the op register, so only the match decision and the hop count wait for the read data. At
 each free slot the bank loads a descriptor op if its queue holds one, the records that may
-still come fit in the record FIFO, and fewer than 7 descriptor ops have been loaded since the
-last sweep op. The record register counts as one more place, so a descriptor op loads only
-if the FIFO count, plus one if the record register holds a record, plus one if an op is in
-its write cycle, is at most ``RECORD_DEPTH``. Otherwise it loads a sweep op. When the queue
-is empty and the crossbar register holds a descriptor for this bank, the bank loads nothing
-for one cycle rather than start a sweep op, so an uncontended descriptor is never delayed by
-an idle sweep.
+still come fit in the record FIFO, and no sweep op is due. The record register counts as one
+more place, so a descriptor op loads only if the FIFO count, plus one if the record register
+holds a record, plus one if an op is in its write cycle, is at most ``RECORD_DEPTH``.
+Otherwise it loads a sweep op. When the queue is empty and the crossbar register holds a
+descriptor for this bank, the bank loads nothing for one cycle rather than start a sweep op,
+unless a sweep op is due, so an uncontended descriptor is never delayed by an idle sweep.
+
+A sweep op is due in two cases. During a flush pass (see Epoch and flush) it is due after 7
+descriptor ops since the last sweep op. Otherwise it is due when the sweep has no lead left.
+The lead counts sweep ops ahead of a schedule of one per 1,024 of the release time ``T``.
+Every sweep op adds one, up to 64, and every multiple of 1,024 that ``T`` crosses takes one
+away. The lead is 64 after the table clear. Sweep ops in free slots keep it full in any bank
+that is not saturated, so a waiting descriptor gives its slot to the sweep only after 65,536
+cycles of unbroken saturation (with ``T`` on the time of day), and then once per 1,024
+cycles.
 
 A descriptor op with release stamp R and tap T reads the entry at its index and decides as
 follows, with ``age = (R - last) mod 2^24``. The compare of the read word is its own module,
@@ -417,33 +429,40 @@ Bank count and queue depth
 The bank queues absorb bursts to one bank, and their depth comes from a cycle-level model
 of the release units, the crossbar with its credits, the bank queues and op slots (with the
 sweep rule and the record room test) and the record builder. A credit returns in the cycle
-after the pop that frees it. Run ``model-depth-1`` (``python3 model/queue_model.py
---cases``) offers 700,000 descriptors per case at the full load of 2.36 descriptors per core
-cycle. The sizing cases are uniform traffic (at +100 ppm with zero offsets, and at -100 ppm
-with offsets spread up to 40 cycles) and traffic in which every packet is seen on all four
-taps 128 cycles apart (at both tolerances). Two stress cases, in which every sighting of a
-packet is released in the same cycle on two or four taps, are reported apart because no real
-path through a switch gives them. They are late at every depth and bank count. The rows that
-decide the choice are as follows.
+after the pop that frees it. Each case offers 700,000 descriptors at the full load of 2.36
+descriptors per core cycle. The sizing cases are uniform traffic (at +100 ppm with zero
+offsets, and at -100 ppm with offsets spread up to 40 cycles) and traffic in which every
+packet is seen on all four taps 128 cycles apart (at both tolerances). Two stress cases, in
+which every sighting of a packet is released in the same cycle on two or four taps, are
+reported apart because no real path through a switch gives them. They are late at every
+depth and bank count. Run ``model-depth-2`` (``python3 model/queue_model.py``) gives the
+sizing cases at depth 12 as follows, next to the testbench's workload run of the RTL at
+each count (run ``bank-counts-1``, ``model/bank_counts.sh``).
 
-=====  =====  =======  ====  =====  ========  ======  =====  ==========  ===========
-N      Depth  Traffic  Hop   ppm    Offsets   Late    Worst  Queue peak  Buffer peak
-=====  =====  =======  ====  =====  ========  ======  =====  ==========  ===========
-8      12     uniform  0     +100   zero      157     17     12          42
-8      12     quad     128   -100   zero      1,340   62     12          64
-8      16     quad     128   +100   spread    368     58     16          43
-8      24     quad     128   +100   spread    1       1      23          33
-8      28     quad     128   +100   spread    0       0      23          32
-10     12     uniform  0     -100   spread    0       0      11          32
-10     12     quad     128   -100   zero      0       0      11          32
-=====  =====  =======  ====  =====  ========  ======  =====  ==========  ===========
+=====  ===================  =====  ===========  ===================
+N      Model late / drops   Worst  Clean depth  Workload late / drop
+=====  ===================  =====  ===========  ===================
+6      98,611 / 1,422       198    none to 32   2,090 / 0
+7      2,181 / 0            46     24           73 / 0
+8      3 / 0                2      16           0 / 0
+9      0 / 0                0      12           0 / 0
+10     0 / 0                0      12           0 / 0
+11     0 / 0                0      12           0 / 0
+12     0 / 0                0      12           0 / 0
+=====  ===================  =====  ===========  ===================
 
-Worst lateness is in core cycles. Only the row at N = 8, depth 12 in quad traffic dropped
-descriptors (8). The smallest depth with no late release and no drop in any sizing case is
-none up to 32 at N = 6, 28 at N = 8, and 12 at N = 10 and at N = 12. The plan's 12 entries
-at N = 8 give late releases even in uniform traffic, so they cannot stand. At N = 6 the
-banks run at 90% of their capacity and a late head stalls its whole tap. Among the counts
-that pass, size decides.
+Late and dropped descriptors are summed over the four sizing cases at seed 1, worst lateness
+is in core cycles, and the clean depth is the smallest multiple of 4 with none late or
+dropped. Nine to twelve banks carry the offered load at depth 12 with none late or dropped,
+in the model at seeds 1 to 3 and in the workload run at seeds 1 to 9, so ``NUM_BANKS`` is
+legal from 9 to 12. Eight banks are clean in the workload run but not in the model (3, 61
+and 25 late at seeds 1 to 3), where the record room test holds a few heads. At N = 6 the
+banks run at 79% of their capacity and a late head stalls its whole tap. At ten banks depth
+8 gives 188 late descriptors, so 12 is the smallest depth there.
+
+The count was chosen by size among the counts that passed under the earlier sweep rule,
+which gave one op in eight to the sweep at saturation (``model-depth-1``: clean depth none up
+to 32 at N = 6, 28 at N = 8, and 12 at N = 10 and N = 12).
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +489,10 @@ The cell figures in this table are the plan. Synthesis gave 103,454 cells at N =
 depth 12 (``synth-n8-1``) and 129,730 at N = 10 with depth 12 (``synth-n10-1``). At N = 8
 the 16 extra entries of each queue cost 114 flops each with their hold multiplexers, about
 36,000 cells on top of ``synth-n8-1``, which is more than ten banks at depth 12. Throughput
-comes first, and among the counts that pass ten banks are the nearest to 50,000 cells.
-``NUM_BANKS`` is therefore 10 with ``QUEUE_DEPTH`` 12, which is also the RTL's default. The
+comes first, and among the counts that passed ten banks were the nearest to 50,000 cells.
+``NUM_BANKS`` is therefore 10 with ``QUEUE_DEPTH`` 12, which is also the RTL's default. Nine
+banks at depth 12 now pass as well and would save about one bank's logic and SRAM, but the
+block is laid out with ten. The
 entry clock gates then brought the ten banks to 94,163 cells (``synth-n10-2``, see
 Synthesized size). The model takes the pipeline from the tap pins to the head one tap edge
 and one core cycle longer than the RTL does, which errs on the late side.
@@ -552,11 +573,16 @@ The table stores the low 24 bits of the last release stamp, and WINDOW is a 23-b
 ``window <= 2^23 - 1`` = 8,388,607 cycles (7.46 ms). The reset value is 2^20 cycles
 (0.93 ms).
 
-The sweep visits every entry at least once per pass. At saturation a bank loads 7
-descriptor ops and then one sweep op, 8 ops in 16 cycles, so a pass takes 256 x 16 = 4,096
-cycles (3.64 us). In an idle bank it takes 512 cycles. The one-cycle wait for a descriptor
-in the crossbar register can add one cycle before each descriptor op that found the queue
-empty, so the bound in every case is 256 x 23 = 5,888 cycles.
+The sweep visits every entry once per pass of 256 sweep ops. In an idle bank a pass takes
+512 cycles. In a loaded bank the lead (see Join bank) bounds it in release time rather than
+in cycles. Between a sweep op and the 256th after it, ``T`` crosses at most 256 + 64
+multiples of 1,024, since each crossing takes one from the lead, each sweep op adds at most
+one, and the lead stays between 0 and 64. A due sweep op loads within three cycles, so no
+crossing is lost at an empty lead (an RTL assertion checks it). The sweep's time trails
+``T`` by two cycles, or at most 128, so ``T`` rises by less than 321 x 1,024 + 128 =
+328,832 between two visits of one entry. With ``T`` on the time of day a pass therefore
+takes at most 328,832 cycles (292 us). A flush pass takes at most 5,888 cycles (see Epoch
+and flush).
 
 The sweep must never retire an entry that a descriptor still to come would find live. Take a
 timely descriptor (see Release) that fires in cycle m. It turned due when ``T`` stepped past
@@ -580,12 +606,12 @@ is young.
 
 The 24-bit age is exact while every valid entry's true age against ``S`` lies between
 ``-2^22`` and ``3 * 2^22``. An entry is retired at the first visit that finds it old, and
-between two visits (one pass, at most 5,888 cycles) ``S`` rises by at most
-64 x 5,888 = 376,832 cycles, since ``T`` rises by at most 64 per cycle, plus the lateness of
-a late head that ``S`` came from. No valid entry is therefore older than
-``window + 64 + 376,832`` plus that lateness, which stays below ``3 * 2^22`` = 12,582,912
+between two visits ``S`` rises by less than 328,832, the bound on ``T`` above, plus the
+lateness of a late head that ``S`` came from. No valid entry is therefore older than
+``window + 64 + 328,832`` plus that lateness, which stays below ``3 * 2^22`` = 12,582,912
 for every legal window and a lateness below 3.8 million cycles. With ``T`` on the time of
-day, as in normal operation, the oldest valid entry is ``window + 64 + 5,888`` cycles old.
+day, as in normal operation, the oldest valid entry is at most ``window + 64 + 328,832``
+cycles old, and ``window + 64 + 512`` in an idle bank.
 
 A descriptor released late can carry an R below the stored stamp. Its negative age reads as
 at least ``2^24 - lateness``, which is above every legal window for lateness under 2^23
@@ -613,8 +639,8 @@ n+9      output register, beat on the port
 =======  =====================================================
 
 The latency figure is the time of day in the cycle the beat is first presented minus R. It
-is 9 cycles, and 10 if the bank has just loaded the sweep op that follows 7 descriptor ops.
-The target is 10, so the margin is one cycle, or none in the second case. Run ``bench-2``
+is 9 cycles, and 10 if the bank has just loaded a due sweep op (see Join bank). The target
+is 10, so the margin is one cycle, or none in the second case. Run ``bench-2``
 (``signoff run signoff/pie.toml --only lock,design,bench``, commit cb8e67e) measured 10
 cycles in the latency run, at the target with no margin. Which of the two cases above
 gave the worst record was not traced.
@@ -623,16 +649,19 @@ Throughput
 ~~~~~~~~~~
 
 The offered load is 4 x 664.0625 MHz = 2.656 G descriptors/s, which is 2.361 per core cycle.
-A bank takes one descriptor every second cycle and gives one op in eight to the sweep at
-saturation, so it sustains 7/16 = 0.4375 descriptor per cycle.
+The banks must sustain 0.5 descriptor per bank per core cycle. A bank takes one descriptor
+every second cycle, 0.5 per cycle, while its sweep lead lasts (see Join bank), which is for
+65,536 cycles of unbroken saturation. Beyond that it gives one op in 512 to the sweep and
+takes 511 / 1,024 = 0.499 per cycle. During a flush pass it gives one op in eight to the
+sweep, 7/16 = 0.4375 per cycle, for at most 5,888 cycles.
 
 =====  ===================  ======================  ==============
-N      Load per bank        Bank capacity (7/16)    Utilization
+N      Load per bank        Bank capacity (0.5)     Utilization
 =====  ===================  ======================  ==============
-6      0.394 per cycle      2.95 G/s in all         90%
-8      0.295 per cycle      3.94 G/s in all         67%
-10     0.236 per cycle      4.92 G/s in all         54%
-12     0.197 per cycle      5.91 G/s in all         45%
+6      0.394 per cycle      3.38 G/s in all         79%
+8      0.295 per cycle      4.50 G/s in all         59%
+10     0.236 per cycle      5.63 G/s in all         47%
+12     0.197 per cycle      6.75 G/s in all         39%
 =====  ===================  ======================  ==============
 
 Average load is not the limit. Bursts to one bank are, and they are absorbed by the bank
@@ -650,8 +679,11 @@ Epoch and flush
 A flush advances the 2-bit epoch at once and starts one sweep pass in every bank. A match
 needs the current epoch, so old entries stop matching in the first descriptor op loaded
 after the flush. The sweep retires every entry with an old epoch, and the flush stays busy
-(STATUS bit 1) until every bank has loaded 256 sweep ops since the flush. A pass takes from
-512 to 5,888 core cycles. A flush write while a flush is busy is ignored.
+(STATUS bit 1) until every bank has loaded 256 sweep ops since the flush. In the pass a
+sweep op is due after 7 descriptor ops (see Join bank), and the one-cycle wait for a
+descriptor in the crossbar register can add a cycle before each descriptor op, so the pass
+takes from 512 cycles in an idle bank to 256 x (7 x 3 + 2) = 5,888 core cycles. A flush
+write while a flush is busy is ignored.
 
 The epoch is taken when an op is loaded, not at the release. A descriptor released before
 the flush but still in a bank queue when the flush reaches the core is joined in the new
@@ -678,8 +710,11 @@ in every cycle and fires as soon as its bank has a credit, so ``T`` stops for go
 the stream is stalled. An entry that turns due behind a head that is not due, as after an
 offset change in mid-traffic, does not stop ``T``, because ``T`` would then wait one short
 of the head's R for ever. Once the stall ends, the lag falls by 63 per cycle across release
-times that no tap holds (jumps of 64, which need a lag of at least 192), and by one per
-cycle (steps of two) through the rest.
+times that no tap holds (jumps of 64, which need a lag of at least 192), and by one for each
+step of two through the rest. A step is lost while a bank has fewer than eight credits
+(``T`` then rises by one), and a step that makes two entries of one tap due is followed by
+a cycle in which ``T`` stands, so at full load the lag falls by much less than one per
+cycle.
 
 The entry arriving from the buffer is judged on all 40 bits, which is exact while the lag
 stays below 2^39 - 64 cycles. A queued entry is held until ``T + 1`` or ``T + 2`` equals
@@ -694,6 +729,22 @@ credits into the release units and the elastic buffers, which then drop and coun
 ``T`` stands with the refused heads. Sweep ops continue during the stall, since they produce
 no records, but they measure age from ``S``, which stands too, so they retire nothing that a
 waiting descriptor may still match (see Join bank).
+
+The rates above bound every wait. After ``rec_tready`` has been low for S cycles, the lag is
+at most S plus the few cycles in which the banks drain and the refused heads fire, and after
+that it grows again only through new refusals. While every step counts (every bank keeps
+eight credits and no tap holds both release times of a step), the lag falls by at least one
+per cycle, so descriptors are released on time again at most S plus a few cycles after the
+drain. When the stall has filled the buffers, the jumps cross the stretch of dropped
+descriptors in about S/63 cycles, and only the release times of the held descriptors and the
+last 255 of the lag are left to the steps of two. Lost steps and standing cycles stretch
+these over more cycles. A descriptor that is late on arrival (offset above 53) is due as it
+arrives from the buffer and, without contention, fires in the next cycle, L + offset - 64
+cycles after its R. Once ``rec_tready`` stays high, every descriptor fires at most the lag
+of that cycle after its R (or L + offset - 64 if it was late on arrival), and its record
+follows after the latency (see Latency) and its wait in the bank queue. No record of a
+timely descriptor therefore reaches the stream more than S plus a few tens of cycles after
+its R.
 
 Time-of-day load
 ~~~~~~~~~~~~~~~~
@@ -769,9 +820,10 @@ clock after it sees the other side's request fall. Without that cycle the core c
 its zeroed read pointer with the tap's old write pointer and read entries from before the
 reset, and the tap could test for full against the core's old read pointer. RTL assertions
 in the buffer check that, out of clear, the write pointer seen by the core advances by at
-most one step per core cycle and the read pointer seen by the tap by at most two per tap
-cycle (the core clock is the faster), that neither moves backwards, and that the core side
-offers no entry while in clear.
+most one step per core cycle, that the read pointer seen by the tap never moves backwards
+and never passes the tap's write pointer, and that the core side offers no entry while in
+clear. The read pointer can move by many entries in one tap cycle, because the core reads
+on while a tap clock stops.
 
 The core adds drops only while its side is out of clear and reloads its last sample on
 leaving clear, so a cleared drop count never shows as drops.
@@ -797,22 +849,32 @@ core       register port        The tables are clear and STATUS shows ready 260 
                                 later.
 core       taps                 The enable bit resets to 0. Every descriptor presented from
                                 the first tap edge after ``reg_ack`` of the write that sets
-                                enable is accepted.
+                                enable is accepted. With the tap clocks running, each
+                                buffer bit of STATUS follows core ready (bit 0) within 13
+                                core cycles (11.5 ns), and within 6 in RTL simulation.
 core       stream               ``rec_tvalid`` is low from the fourth core edge after the pin
                                 falls until a record is ready.
 tap i      tap i                Every descriptor presented 20 tap cycles (30 ns) or more
                                 after the rise is accepted. Earlier ones may be ignored,
-                                and an ignored descriptor is counted nowhere.
-mgmt       register port        A request raised in the first cycle after the rise is held
-                                by the master and acknowledged within 12 mgmt cycles of the
-                                rise (longer if the core is still clearing).
+                                and an ignored descriptor is counted nowhere. STATUS bit
+                                2+i shows the buffer ready within 20 tap cycles of the
+                                rise.
+mgmt       register port        ``reg_ack`` is low from the fourth ``mgmt_clk`` edge after
+                                the pin falls. A request raised in the first cycle after
+                                the rise is held by the master and acknowledged within 12
+                                mgmt cycles of the rise (longer if the core is still
+                                clearing).
 =========  ===================  ==========================================================
 
 The tap figure comes from the handshake at the shortest pulse: the request is set at edge 5
-after the pin falls, the core's acknowledge returns to the tap by edge 13, the seen bit loads
-at edge 14, the request drops at edge 15, and the acknowledge has fallen and come back to the
-tap by edge 22, with each crossing counted at 1.505 ns and three edges of the capturing
-clock.
+after the pin falls, the core's acknowledge returns to the tap by edge 13, the seen bit
+loads at edge 14, the request drops at edge 15, and the acknowledge has fallen and come back
+to the tap by edge 22, with each crossing counted at 1.505 ns and three edges of the
+capturing clock. The core side leaves its clear before the tap side, and one core edge later
+sets the buffer bit, so the bit is also set within 20 tap cycles of the rise. After a core
+reset the core's request drops in the cycle in which core ready rises, its fall crosses to
+the tap and comes back as the tap's acknowledge falling (two crossings, 10.2 ns), and one
+more core edge sets the buffer bit.
 
 Floorplan
 ---------

@@ -1111,7 +1111,7 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - routing.rst
    * - ``route-10``
      - 587bc1c, grt-15
-     - detailed route; 102 minutes, 23.4 GB at 14 threads
+     - detailed route; 102 minutes, 23.4 GB at 8 threads (pinned in flow/detail_route.tcl)
      - -29.2 SS (extracted in the ECO)
      - --
      - +13.6 SS, -6.3 FF (extracted in the ECO)
@@ -1141,7 +1141,7 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - routing.rst
    * - ``route-11``
      - b401a8e, grt-16
-     - detailed route; 117.8 minutes, 23.4 GB at 14 threads
+     - detailed route; 117.8 minutes, 23.4 GB at 8 threads (pinned in flow/detail_route.tcl)
      - -19.7 SS (extracted, final-7)
      - -193.0
      - +13.7 SS, -5.9 FF (bank 3 SRAM wd_in[101])
@@ -1399,3 +1399,33 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - slack OPEN: 35 of 36 items passed, setup/func/SS open on its pending row; SIGNOFF PARTIAL, as --only gives
      - routing.rst
+   * - ``model-depth-2``
+     - d9b8ee2 RTL, cycle model with the sweep lead
+     - cycle model, 6 to 12 banks, depths 4 to 32, 700,000 descriptors a case, 4 processes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - at depth 12 the sizing cases are clean at 9 to 12 banks (seeds 1 to 3); 8 banks 3 late, 7 banks 2,181, 6 banks 98,611 late and 1,422 drops; depth 8 at ten banks 188 late; a saturated bank 0.5 per cycle for 63 x 1,024 cycles, then 511 per 1,024
+     - bank_count.rst
+   * - ``bank-counts-1``
+     - d9b8ee2, bench of the work tree
+     - RTL workload run at 6 to 12 banks (model/bank_counts.sh), Verilator, 4 jobs; before and after d9b8ee2's join bank at 6 and 10
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8 to 12 banks none late or dropped (seeds 1 to 9); 6 banks 2,090 late, 7 banks 73 late; before at 6 banks 13,524 late and 575 dropped, at 10 clean
+     - bank_count.rst
+   * - ``bench-10``
+     - 8bf9959 (bench) on d9b8ee2 and its parent's RTL
+     - the design's twelve runs and the nine extra runs in Verilator, 4 jobs; the four new checks also on the parent's RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every new check fails on the parent and passes on d9b8ee2 at the default seed: bank rate 0.4375 to 0.5000, latency trains 11 to 9 and 10, the offset raise and the tap clock stop no longer fire an assertion; the offset raise still fired on d9b8ee2 at seeds 4, 16 and 19 (mended in 9d2e7af, seeds 1 to 30 pass); the twelve runs take 14.6 s
+     - bench.rst

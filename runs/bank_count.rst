@@ -23,19 +23,20 @@ ppm extremes.
       10    12 uniform    0 -100 spread    700000       0     0     0    11     32
       10    12 quad     128 -100 zero      700000       0     0     0    11     32
 
-The smallest depth with no late release and no drop in any sizing case is none up to 32
-at six banks, 28 at eight, and 12 at ten and at twelve. A saturated bank takes 7
-descriptors in 16 cycles, so six banks run at 90% of their capacity and a late head
-stalls its whole tap.
+In ``model-depth-1`` the smallest depth with no late release and no drop in any sizing
+case was none up to 32 at six banks, 28 at eight, and 12 at ten and at twelve. Under the
+sweep rule of that time a saturated bank took 7 descriptors in 16 cycles, so six banks ran
+at 90% of their capacity, and a late head stalls its whole tap. The sweep lead of d9b8ee2
+changed these figures (see Sweep lead below). The choice of ten banks below was made on these figures.
 
 The first synthesis gave these counts (cells include flops, buffers and ties):
 
-=========  =====  =======  ======  ======
-Run        Banks  Depth    Cells   Flops
-=========  =====  =======  ======  ======
-synth-n8-1     8       12  103,454  22,974
-synth-n10-1   10       12  129,730  27,224
-=========  =====  =======  ======  ======
+===========  =====  =====  =======  ======
+Run          Banks  Depth  Cells    Flops
+===========  =====  =====  =======  ======
+synth-n8-1       8     12  103,454  22,974
+synth-n10-1     10     12  129,730  27,224
+===========  =====  =====  =======  ======
 
 Eight banks at depth 28 add about 16 x 114 queue bits per bank, roughly 36,000 cells on
 top of ``synth-n8-1``, which is larger than ten banks at depth 12. Throughput comes
@@ -47,3 +48,112 @@ hold multiplexers cost about two cells a bit, which the next synthesis addresses
 Not checked here: the model's stress cases with two or four taps releasing the same
 packet in one cycle are late at every depth and bank count, and the model's record path
 ignores ``rec_tready`` stalls.
+
+Sweep lead
+----------
+
+Runs ``model-depth-2`` (``python3 model/queue_model.py --banks 6 7 8 9 10 11 12 --depths 4 8
+12 16 20 24 28 32 --cases --threads 4`` at seed 1, and ``--sizing-only`` at depth 12 for 8 to
+12 banks at seeds 2 and 3) and ``bank-counts-1`` (``model/bank_counts.sh BUILD_DIR``, the
+workload run of the RTL of d9b8ee2 at each count from 6 to 12 in Verilator 5.046, about a
+minute of build per count at 4 jobs).
+
+Commit d9b8ee2 replaced the fixed sweep slot after seven descriptor ops by a lead. A
+saturated bank now takes 0.5 descriptor per cycle while its lead lasts and 511 per 1,024
+cycles once it is spent. We brought the cycle model to this rule. Each bank keeps a lead
+that starts at 64, rises by one in a sweep op's read cycle up to 64, and falls by one at
+every multiple of 1,024 cycles, since the model's release time is its cycle. A waiting
+descriptor gives its slot to the sweep only at an empty lead, and a due sweep op also loads
+in the cycle that otherwise waits for the crossbar register. The model has no flush pass,
+so the flush case (a sweep op after seven descriptor ops) is not in it, and
+``DESCRIPTOR_RUN`` is gone.
+
+For the long-run rate we ran a copy of the model in a build folder with one bank offered
+the whole load, counting descriptor ops per 1,024 cycles (the model's own end check refuses
+such a run, since that bank never drains). It read 512 per window for the first 63 windows
+and 511 in each of the remaining 143, so 0.5 and then 0.499 per cycle, as the commit's unit
+bench did. A second copy kept the lowest lead seen after each step. In no case at any count
+did it fall below 63, so at the offered load no due sweep op ever took a descriptor's slot,
+and the wait-cycle change never acted. The gain over ``model-depth-1`` comes from the rate
+of 0.5 per cycle alone.
+
+The table gives the four sizing cases at depth 12 (late / drops, summed), before the change
+(the model of e0c74b7 run again with the same seeds) and now, and the workload run at seed
+1. Worst is the lateness in core cycles now, and the clean depth is the smallest multiple of
+4 up to 32 with no late release and no drop in the sizing cases now. Joined counts MATCHES
+plus INSERTS over the whole workload run.
+
+=====  ==================  ==============  =====  ===========  ======  =====  =======  =====
+N      Model before        Model now       Worst  Clean depth  Joined  Late   Dropped  Bench
+=====  ==================  ==============  =====  ===========  ======  =====  =======  =====
+6      1,035,819 / 57,544  98,611 / 1,422  198    none         14,656  2,090  0        FAIL
+7      47,378 / 1,103      2,181 / 0       46     24           14,656  73     0        FAIL
+8      2,256 / 8           3 / 0           2      16           14,656  0      0        PASS
+9      15 / 0              0 / 0           0      12           14,656  0      0        PASS
+10     0 / 0               0 / 0           0      12           14,656  0      0        PASS
+11     0 / 0               0 / 0           0      12           14,656  0      0        PASS
+12     0 / 0               0 / 0           0      12           14,656  0      0        PASS
+=====  ==================  ==============  =====  ===========  ======  =====  =======  =====
+
+.. code-block:: text
+
+   banks depth  offered   late worst drops queue buffer    late worst drops queue buffer
+       8    12  2800000      3     2     0    11     32  177541   153   913    12     64
+       9    12  2800000      0     0     0    10     32   99595   103   230    12     64
+      10     8  2800000    188    13     0     8     38  254641   140   698     8     64
+      10    12  2800000      0     0     0    10     32   54360   114   135    12     64
+
+   N=7 joined 14656 late 73 dropped 0 throughput_gdps 2.6565 bench FAIL (exit 0)
+   N=8 joined 14656 late 0 dropped 0 throughput_gdps 2.6565 bench PASS (exit 0)
+
+Nine to twelve banks carry the offered load at depth 12 with none late or dropped, in the
+model's sizing cases at seeds 1 to 3 and in the workload run at seeds 1 to 9. Eight banks are
+clean in all nine workload runs, but the model gives 3, 61 and 25 late releases at seeds 1 to
+3 (worst 2, 10 and 7 cycles). At seed 1 they vanish with a record FIFO of 8 or a stream of
+four records a cycle (probe values, not design options), so they come from the record room
+test, while six and seven banks stay late with either (about 40,700 and 732). Six banks are late in
+eight of nine workload runs (628 to 2,795 late) and seven in three (73, 86 and 90). The
+workload run is short (see below), so we take the model's verdict where the two differ.
+Nine banks at depth 12 now pass as well. The count itself was not revisited here.
+
+At ten banks depth 8 is not clean (188 late, worst 13 cycles), so 12 is still the smallest
+depth there. ``model/check_model.py --banks 10 --queue-depth 12``, as ``make model`` runs it,
+passes unchanged: depth 12 clean, depth 8 late, package self-test 1,204 checks.
+
+Before and after the change, at seed 1:
+
+=====  ======  ==================  ====================================  ==========
+N      RTL     Model late / drops  Workload joined / late / dropped      Throughput
+=====  ======  ==================  ====================================  ==========
+6      before  1,035,819 / 57,544  14,081 / 13,524 / 575 (see below)      2.5127
+6      after   98,611 / 1,422      14,656 / 2,090 / 0                    2.6565
+10     before  0 / 0               14,656 / 0 / 0                        2.6565
+10     after   0 / 0               14,656 / 0 / 0                        2.6565
+=====  ======  ==================  ====================================  ==========
+
+The RTL before is the join bank of d9b8ee2's parent in a copy of the tree, with the rest of
+the RTL and the bench as after. At six banks that run stopped at the bench's limit of 25
+errors (2,857 ns, hop records that differ from the reference because late releases reorder
+a flow's sightings), so its counters were never read. The figures in the table come from a
+copy of the bench in the build folder with that limit lifted, which is not the design's
+bench.
+
+Not checked or open here:
+
+- The workload run offers traffic for about 7,200 core cycles (862.7 to 7,248.6 ns) with
+  random banks, so it never spends a lead. The lead's long-run rate rests on the model and on
+  the commit's unit bench, which is not committed.
+- The model has no flush pass and no stall, step or jump of the release time, and its record
+  path still ignores ``rec_tready`` stalls.
+- The workload run's throughput figure reads 2.6565 G/s at six banks with 2,090 late, as at
+  ten. It counts joined descriptors, not timely ones, so only LATE and DROPPED show the
+  misses.
+- At six banks after the change the bench also reported three records of bank 5 out of
+  release order, each a record of tap 2 after one with a release stamp one higher, in a run
+  with 2,090 late releases. We did not trace whether those were the late descriptors.
+- ``bank-counts-1`` used the work tree's bench, which held edits not yet committed outside
+  ``test_workload``. The run is given ``+period_ns=0.888``, which the bench does not read;
+  its core period is fixed at 0.888 ns.
+- The stress cases are still late at depth 12 at every count (23,863 at twelve banks). At
+  eleven and twelve banks they are clean from depth 32 and 28.
+- The latency run was not part of these runs.

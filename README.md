@@ -20,6 +20,17 @@ the east. The clock cells of the same database are in
 buffers green, balance and root delay buffers orange); the ECO changes no clock cell, so
 the picture equals that of `final-8`.
 
+The RTL changed after the twelfth pass. Commit d9b8ee2 lets each join bank take a
+descriptor every second cycle (a sweep op takes a waiting descriptor's slot only when the
+sweep's lead is spent, after 65,536 cycles of unbroken saturation, or in a flush pass), and
+loads a due sweep op in the cycle that waits for a descriptor in the crossbar register, so
+that the latency stays within 10 cycles. Commits d9b8ee2 and 9d2e7af also mend two
+assertions that fired on legal input (an offset raise with traffic, a tap clock that stops
+and starts again). The bench checks each of the four faults (`bench-10`). Every layout
+figure below, the picture and the committed views are of the twelfth pass, whose RTL is
+that of e3ed563. The thirteenth pass, from synthesis on the RTL of 9d2e7af, is being
+built, and no layout or sign-off figure of it is in this README yet.
+
 The latest sign-off run is `signoff-7` (commit e3ed563, the flow of 62c5ba9 with the views
 of `views-7`), on the twelfth pass: the routed block of release 1.0 with the ECO `eco-11`,
 whose repair now reads an estimate of the wires of the nets that it makes. Hold meets in
@@ -78,7 +89,8 @@ timing figure here, since the SRAMs have no other views.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run) | `bench-7` |
-| Release to stream latency | at most 10 core cycles | 10 cycles (latency run) | `bench-7` |
+| Release to stream latency | at most 10 core cycles | 10 cycles (latency run: a train every third cycle gives 9, and 10 in a flush pass; 10 also where a descriptor follows another of its bank by one cycle) | `bench-10` |
+| Bank rate with the queue full | 0.5 descriptor per bank per core cycle | 0.5000 (8,000 records in 16,000 cycles, contention run); below the target after 65,536 cycles of unbroken saturation, at 0.499, where the sweep takes one slot in 512 to keep every age within the 24-bit compare, and at 0.4375 for up to 5,888 cycles in a flush pass (specification, Throughput; 0.499 from the cycle model, `model-depth-2`) | `bench-10` |
 | Late or dropped descriptors at full load | none | none (workload run) | `bench-7` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.6% | `bench-7` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 18 of 20 with the extra bench runs; 27 and 17 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs) | `signoff-7`; `ci-bench-15` |
@@ -95,7 +107,7 @@ timing figure here, since the SRAMs have no other views.
 | SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
 | IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.86% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-7`; `ir-route-9` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (release build; 97,587 on the frozen RTL) | `synth-n10-5` |
-| Bank count | 6 to 12 | 10, with 12-entry queues | `model-depth-1` |
+| Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
 | Global route overflow | none | 0 | `grt-16` |
 | Router violations after detailed route | none | 0 after the ECO's route of the whole block (`eco-11`, `eco-10`) and after `route-11`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `eco-11`, `eco-10`, `route-11` |
 | Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-7` |
@@ -169,12 +181,13 @@ from 53be899 on, the ECO and its default (`PIE_ECO=yes`) change, and from 77ceda
 stage and the synthesis digest as well, so release 1.0 is rebuilt from its own commit,
 where the default was no.
 
-- Build: `make signoff` from a clean checkout with an empty build folder, 14 threads a
-  stage, on this machine. The stages through detailed routing ran from a work tree of
-  commit b401a8e, whose inputs to those stages equal cca2a0c's (the commits between
-  touch only the ECO, the fill stage's choice of input and the views); fill, GDS, the
-  final report and the views ran from commit 5cab4c3 with `PIE_ECO=no`, and the views
-  were committed by `make views-commit` (cca2a0c). Wall time per stage is in
+- Build: `make signoff` from a clean checkout with an empty build folder, on this
+  machine, at 14 threads a stage except the detailed route, which flow/detail_route.tcl
+  pins at 8. The stages through detailed routing ran from a work tree of commit b401a8e,
+  whose inputs to those stages equal cca2a0c's (the commits between touch only the ECO,
+  the fill stage's choice of input and the views); fill, GDS, the final report and the
+  views ran from commit 5cab4c3 with `PIE_ECO=no`, and the views were committed by
+  `make views-commit` (cca2a0c). Wall time per stage is in
   runs/routing.rst, Tenth pass: about 73 minutes to global route, 118 for detailed
   routing, 16 for fill, GDS, final report and views, 103 for the sign-off run.
 - Sign-off: `make signoff SIGNOFF_FLAGS=--record` ran the own checks and the whole
@@ -187,10 +200,10 @@ where the default was no.
   Nothing is waived.
 - Rebuild: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of cca2a0c, then
   `signoff run signoff/pie.toml --release --out build/pie/signoff_release`. Every stage
-  before detailed routing repeats its figures exactly at a fixed thread count; the
-  detailed router at 14 threads does not (two routes of one global route read -29.2 and
-  -19.7 ps at the same endpoint, `route-10` and `route-11`), so a rebuild can differ
-  there by some ps.
+  before detailed routing repeats its figures exactly at a fixed thread count. The
+  detailed router does not, even at the 8 threads that its stage pins. Two routes of one
+  global route read -29.2 and -19.7 ps at the same endpoint (`route-10` and `route-11`),
+  so a rebuild can differ there by some ps.
 - Hand-off: the views under [views/](views) and in `build/pie/views/` after `make
   views`, and [doc/integration.rst](doc/integration.rst).
 
@@ -202,6 +215,8 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
 `$FLOW_HOME`.
 
     make model            # the models' own checks
+    make bank-counts      # the workload run of the RTL at 9 to 12 banks, and at 7, which must fail
+                          # (make bad-input-bank-counts)
     make bench            # sign-off's lock, design, bench, coverage and mutants checks on the RTL
     make place            # synthesis, floorplan and placement
     make cts              # clock trees, balance, scan chains stitched again, input buffers, tie cells,
@@ -229,9 +244,11 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
                           # SIGNOFF_FLAGS=--record (or --release) passes a flag to the sign-off run
     make ci               # the test command
 
-The stages take `PIE_THREADS` from flow/config.mk, so a run with fewer threads gives it on
-make's command line (`make views PIE_THREADS=4`). Each stage appends its wall time and peak
-memory to `build/pie/stage_times.csv`.
+The stages take `PIE_THREADS` from flow/config.mk (14), so a run with fewer threads gives it
+on make's command line (`make views PIE_THREADS=4`). Only the detailed route stage differs,
+since flow/detail_route.tcl pins it at 8 threads whatever `PIE_THREADS` says. The ECO's
+route runs at `PIE_THREADS`. Each stage appends its wall time and peak memory to
+`build/pie/stage_times.csv`.
 
 ## Hand-off views
 
@@ -244,7 +261,8 @@ and the SDC of both modes stay in the build folder. How a chip uses the block is
 [doc/integration.rst](doc/integration.rst).
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage and
-mutants, the flow through placement, the early sign-off run on the placed database, the
+mutants, the workload run at every legal bank count with its bad input, the flow through
+placement, the early sign-off run on the placed database, the
 floorplan and outline rules with their fault cases, the two netlist simulations, and the
 release unit's equivalence proof with its bad input. Each stage reruns when the
 content of its inputs changes. `build/` holds every result and is never committed.
