@@ -507,3 +507,72 @@ one at a time.
 
 Not run: sign-off's own checks, coverage and mutants. The parent's RTL was run only for the
 four changed runs.
+
+Ninth round: mutant 28, the clear mark of tap 2
+-----------------------------------------------
+
+Run ``bench-12``: local runs with Verilator 5.046 on the RTL of 9d2e7af, the design's bench
+built as in ``bench-10`` and sign-off's mutated netlist of ``bench-11`` built with the
+harness's own Verilator command (4 jobs). Mutant 28 of ``bench-11`` holds bit 1 of tap 2's
+clear mark ``T + 128`` at 0, and it survived both benches. When bit 1 of ``T`` is set, the
+mark reads 2 low, so tap 2 allows a jump of 64 with its head at ``T + 127`` or ``T + 128``.
+If ``T`` jumped in that cycle as well, the second jump takes it to or past the head. A
+queued entry turns due only by its equality tests against ``T + 1`` and ``T + 2``, so the
+head is never released, and tap 2 stops behind it.
+
+``stall_recovery`` was written for this edge, but on this RTL it misses the phase of ``T``
+that the mutant needs. A trace of the jumps (a copy of the bench with a print, outside the
+repository) shows a head of its chain 127 or 128 above ``T`` in a jump four times on seed 1,
+three times with ``T`` at 0 mod 4 and once at 1, where the mutant's mark is exact.
+
+``stall`` now ends with a phase that aims at the edge for either parity of ``T``. After the
+short-window sweep it sets the window back to 4,096 and hands out table indices again. Bank
+1 gets the traffic of ``stall_recovery`` (records that fill the stream path, inserts that
+spend its credits and a head that the stall refuses), now a task shared by
+``stall_recovery``, ``catch_up`` and this phase. Tap 2 sends eight singles whose release
+stamps are 2 mod 4 and 132 apart (196 where no tap edge gives the stamp). The stall lasts
+until 300 cycles past the last of those stamps. On the catch-up ``T`` passes each head on a
+step of two, at R or R + 1, steps once more and jumps, and then finds the next head 128
+above it if ``T`` is even or 127 if it is odd, just inside the mark. Every link after the
+first is a trial. The same trace on the design showed all seven at 128 with ``T`` at 2 mod 4
+on seeds 1, 2 and 4, and at 127 with ``T`` at 3 mod 4 on seeds 3 and 5. Tap 2's ACCEPTED and
+LATE must rise by exactly eight, and the run's counters are checked again at the end.
+
+.. code-block:: text
+
+   $ bench +verilator+seed+1 +test=stall +period_ns=0.888 +signoff_mutant=28
+   ERROR 17642.668 ns [stall] tap 2 released 1 of its 8 chained descriptors after the stall,
+         1 of them late, expected all late
+   ERROR 18832.668 ns [stall] tap 2: ACCEPTED 1144 + DROPPED 1697, expected 2848 (plus up
+         to 0 lost to resets)
+   BENCH FAIL: 2 errors
+
+The same run with ``+signoff_mutant=150`` (no mutant) passes. Seeds 1 to 5, with and
+without ``+verilator+rand+reset+1``, give the same outcome, as does a copy of the RTL with
+the fault put in by hand. On the design, ``stall`` passes on seeds 1 to 5, all twelve design
+runs and nine extra runs pass at the default seed, and every run but ``stall`` prints the
+same lines as before, line for line (``stall_recovery`` and ``catch_up`` included).
+
+The design's runs were timed three times each, one build after the other, on the machine
+shared with a layout build. The medians, in seconds of wall time:
+
+=============  ======  =====  =============  ======  =====
+Run            Before  After  Run            Before  After
+=============  ======  =====  =============  ======  =====
+workload       1.03    0.90   registers      0.95    0.93
+latency        0.45    0.43   reset_all      1.59    1.47
+contention     1.80    1.22   reset_core     1.23    1.41
+flush          5.74    5.60   reset_mgmt     0.75    0.61
+offsets        1.28    1.19   reset_tap      1.39    1.61
+stall          0.69    0.92   wrap           0.89    0.82
+=============  ======  =====  =============  ======  =====
+
+The twelve took 17.8 s before and 17.1 s after (sums of medians), against the 40 s limit.
+Only ``stall`` changed, from 8 to 13 us of simulated time, and the other differences come
+from the load of the machine. On the netlist the run takes about 1 s, within the harness's
+CPU limit of 19 s.
+
+The phase relies on ``T`` stepping by two at each release, which needs every bank to keep
+eight credits. A link reached with steps of one would not test the edge, and the phase does
+not check that it was tested. Not run: sign-off's own checks, coverage and the rest of the
+mutant draw.

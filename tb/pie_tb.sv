@@ -2032,6 +2032,61 @@ module pie_tb;
     rate_bank = -1;
   endtask
 
+  // A stall of bank 1 leaves the release time far behind, and tap 2 then releases a chain of
+  // singles while it catches up. Each release stamp is 2 mod 4 and lies 132 (or 196) above
+  // the one before. T passes a head on a step of two, at R or R + 1, so whichever parity T
+  // has, it later jumps with the next head 127 or 128 above it, just inside the clear mark
+  // T + 128. A second jump there would carry T to or past that head, and the equality tests
+  // of a queued entry would then never find it due.
+  localparam int JUMP_LINKS = 8;
+
+  task automatic stall_jump_chain();
+    logic [31:0] accepted_before;
+    logic [31:0] late_before;
+    logic [31:0] accepted_after;
+    logic [31:0] late_after;
+    longint start;
+    longint target;
+    longint last_release;
+
+    // The short-window sweep has emptied the tables, so table indices can be handed out again
+    set_window(23'd4096);
+    index_used.delete();
+    reg_read(ADDR_ACCEPTED + 12'(16 * 2), accepted_before);
+    reg_read(ADDR_LATE + 12'(16 * 2), late_before);
+    start = bench_tod + 1500;
+    signature_mode = SIGNATURE_BANK;
+    bank_one_stall_traffic(start);
+
+    // Chain on tap 2, in the banks after bank 1
+    target = start + 300;
+    target = target - target % 4 + 2;
+    for (int link = 0; link < JUMP_LINKS; link++) begin
+      target_bank = 2 + link % (bank_count - 2);
+      last_release = sight_exact(2, new_flow(), target);
+      target = last_release + 132;
+    end
+    signature_mode = SIGNATURE_RANDOM;
+
+    wait_tod(start - 250);
+    ready_mode = READY_STALL;
+    wait_tod(last_release + 300);
+    ready_mode = READY_ALWAYS;
+    wait_followups_sent(20000);
+    wait_quiet(200, 20000);
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(ADDR_ACCEPTED + 12'(16 * 2), accepted_after);
+      if (accepted_after - accepted_before == 32'(JUMP_LINKS)) break;
+    end
+
+    // Checks
+    reg_read(ADDR_LATE + 12'(16 * 2), late_after);
+    if (accepted_after - accepted_before != 32'(JUMP_LINKS) || late_after - late_before != 32'(JUMP_LINKS)) begin
+      fail($sformatf("tap 2 released %0d of its %0d chained descriptors after the stall, %0d of them late, expected all late",
+                     accepted_after - accepted_before, JUMP_LINKS, late_after - late_before));
+    end
+  endtask
+
   task automatic test_stall();
     counters_t counters;
     longint late_sum;
@@ -2061,6 +2116,10 @@ module pie_tb;
     end
     if (late_sum == 0) fail("the stall caused no late release");
     check_expired_after_sweep();
+
+    stall_jump_chain();
+    stop_and_drain(200);
+    check_counters(1'b1, 1'b1, counters);
   endtask
 
   // The engine's count starts at 0 on a core reset and is never loaded, so the run ends
@@ -3544,6 +3603,22 @@ module pie_tb;
     return release_stamp;
   endfunction
 
+  // Bank 1 traffic for a stall from start - 250: records to fill the stream path, inserts
+  // that spend its credits, and the head that the stall refuses
+  task automatic bank_one_stall_traffic(input longint start);
+    int flow_id;
+    target_bank = 1;
+    for (int pair = 0; pair < 10; pair++) begin
+      flow_id = new_flow();
+      void'(sight_at_release(1, flow_id, start - 700 + 4 * pair));
+      void'(sight_at_release(3, flow_id, start - 200 + 4 * pair));
+    end
+    for (int single = 0; single < 16; single++) begin
+      void'(sight_at_release(1 + 2 * (single % 2), new_flow(), start - 150 + 3 * single));
+    end
+    void'(sight_at_release(3, new_flow(), start - 10));
+  endtask
+
   // A stall holds the release time at a refused head of bank 1 while tap 2 takes 64
   // descriptors that each close a hop from tap 0. Their release stamps are 131 to 194 apart,
   // one for each residue mod 64, from a start on the given residue mod 4, so the jumps after
@@ -3565,18 +3640,7 @@ module pie_tb;
       void'(sight_at_release(0, flow_id, start - 1300 + 4 * hop));
     end
 
-    // Bank 1: records to fill the stream path, inserts that spend its credits, and the head
-    // that the stall refuses
-    target_bank = 1;
-    for (int pair = 0; pair < 10; pair++) begin
-      flow_id = new_flow();
-      void'(sight_at_release(1, flow_id, start - 700 + 4 * pair));
-      void'(sight_at_release(3, flow_id, start - 200 + 4 * pair));
-    end
-    for (int single = 0; single < 16; single++) begin
-      void'(sight_at_release(1 + 2 * (single % 2), new_flow(), start - 150 + 3 * single));
-    end
-    void'(sight_at_release(3, new_flow(), start - 10));
+    bank_one_stall_traffic(start);
 
     // Second sightings on tap 2
     target = start + 500;
@@ -3632,7 +3696,6 @@ module pie_tb;
     logic [31:0] other;
     longint start;
     longint stall_end;
-    int flow_id;
     int extra;
 
     // Head place of tap 0
@@ -3654,18 +3717,7 @@ module pie_tb;
     start = bench_tod + 1500;
     stall_end = start + STALL_CYCLES;
 
-    // Bank 1: records to fill the stream path, inserts that spend its credits, and the head
-    // that the stall refuses
-    target_bank = 1;
-    for (int pair = 0; pair < 10; pair++) begin
-      flow_id = new_flow();
-      void'(sight_at_release(1, flow_id, start - 700 + 4 * pair));
-      void'(sight_at_release(3, flow_id, start - 200 + 4 * pair));
-    end
-    for (int single = 0; single < 16; single++) begin
-      void'(sight_at_release(1 + 2 * (single % 2), new_flow(), start - 150 + 3 * single));
-    end
-    void'(sight_at_release(3, new_flow(), start - 10));
+    bank_one_stall_traffic(start);
 
     // Waiting head on tap 0, and the sightings on tap 2 that must be on time
     target_bank = 2;
