@@ -1429,3 +1429,33 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - every new check fails on the parent and passes on d9b8ee2 at the default seed: bank rate 0.4375 to 0.5000, latency trains 11 to 9 and 10, the offset raise and the tap clock stop no longer fire an assertion; the offset raise still fired on d9b8ee2 at seeds 4, 16 and 19 (mended in 9d2e7af, seeds 1 to 30 pass); the twelve runs take 14.6 s
      - bench.rst
+   * - ``bench-11``
+     - 8bf9959
+     - signoff run --only lock,design,bench,coverage,mutants, 4 jobs, its own output folder
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench_bank_rate 0.5; coverage 100% and 99.3%; mutants 29 of 30 and 18 of 20, survivor 28 new in this draw (tap 2's clear mark), 103 and 108 as before
+     - bench.rst
+   * - ``bench-12``
+     - 01b6169 (bench)
+     - the stall run on sign-off's mutated netlist of bench-11 and on the RTL, Verilator, 4 jobs, seeds 1 to 5
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the new phase of the stall run fails with mutant 28 and passes without it; the twelve design runs about 17 s
+     - bench.rst
+   * - ``bench-13``
+     - 01b6169
+     - the make bench step of a local .ci/run (clean work tree, empty HOME)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 30 of 30 and 18 of 20 (93.3% and 85.0% by the design's bench), survivors 103 and 108; bank counts 9 to 12 clean and 7 caught
+     - bench.rst

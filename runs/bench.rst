@@ -576,3 +576,23 @@ The phase relies on ``T`` stepping by two at each release, which needs every ban
 eight credits. A link reached with steps of one would not test the edge, and the phase does
 not check that it was tested. Not run: sign-off's own checks, coverage and the rest of the
 mutant draw.
+
+Sign-off's function checks on the mended RTL
+--------------------------------------------
+
+Runs ``bench-11`` (commit 8bf9959) and ``bench-13`` (commit 01b6169, the ``make bench``
+step of a local .ci/run in a clean work tree with an empty HOME), each ``signoff run
+signoff/pie.toml --only lock,design,bench,coverage,mutants``:
+
+=========  =====  ========  ====================  ===================  ======================
+Run        Bench  Coverage  Mutants, all          Mutants, control     Survivors
+=========  =====  ========  ====================  ===================  ======================
+bench-11   pass   100% and  29 of 30 (90.0% by    18 of 20 (85.0% by   28, 103, 108
+                  99.3%     the design's bench)   the design's bench)
+bench-13   pass   100% and  30 of 30 (93.3% by    18 of 20 (85.0% by   103, 108
+                  99.3%     the design's bench)   the design's bench)
+=========  =====  ========  ====================  ===================  ======================
+
+Both read ``bench_bank_rate`` = 0.5 from the contention run and a latency of 10 cycles.
+Mutant 28 was new in the draw of the mended RTL and is caught since ``bench-12``. Mutants
+103 and 108 are the two known gaps of the Sixth and Seventh rounds.

@@ -92,8 +92,8 @@ timing figure here, since the SRAMs have no other views.
 | Release to stream latency | at most 10 core cycles | 10 cycles (latency run: a train every third cycle gives 9, and 10 in a flush pass; 10 also where a descriptor follows another of its bank by one cycle) | `bench-10` |
 | Bank rate with the queue full | 0.5 descriptor per bank per core cycle | 0.5000 (8,000 records in 16,000 cycles, contention run); below the target after 65,536 cycles of unbroken saturation, at 0.499, where the sweep takes one slot in 512 to keep every age within the 24-bit compare, and at 0.4375 for up to 5,888 cycles in a flush pass (specification, Throughput; 0.499 from the cycle model, `model-depth-2`) | `bench-10` |
 | Late or dropped descriptors at full load | none | none (workload run at 9 to 12 banks; 2,090 and 73 late at 6 and 7 banks) | `bench-11`; `bank-counts-1` |
-| Coverage over all runs | 90% of lines and branches | 100% and 99.3% by the design's own bench | `bench-11` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 (2 more proved equivalent) and 18 of 20 with the extra bench runs; 27 and 17 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 28 (release unit's clear mark, new with this draw), 103 and 108 | `bench-11` |
+| Coverage over all runs | 90% of lines and branches | 100% and 99.3% by the design's own bench | `bench-13`; `bench-11` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 (2 more proved equivalent) and 18 of 20 with the extra bench runs; 28 and 17 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 103 and 108 (mutant 28 survived `bench-11` and is caught by the stall run since `bench-12`) | `bench-13`; `bench-11` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (release build; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-10` |
 | Core setup, extracted, SS (estimate) | met | -15.0 ps, TNS -39.1 ps, 5 endpoints (bank 4 and 7 entry gate enables), after the ECO; -9.5 ps on 16 in `signoff-6`; -19.7 ps on 29 in release 1.0 without the ECO | `signoff-7` on `final-9`; `signoff-6`; `signoff-5` |
 | Hold, extracted, func (estimate) | met | met: +19.3 ps at SS, +14.3 ps at TT, +5.6 ps at FF (bank 0 SRAM write data); -5.9 ps on 15 in release 1.0 | `signoff-7`; `signoff-5` |
@@ -168,7 +168,9 @@ recorded sign-off run is `signoff-7`, in [runs/signoff.csv](runs/signoff.csv), w
 Bench: bank 3's `read_phase` reset-value mutant (103) survives and is equivalent under
 every legal reset, and the release time's step assertion fires on a core reset of one
 edge, below the specification's minimum. Mutant 108 in the release unit's carry logic
-survives too, since it differs only from a time of day of 2^34 cycles. At a release only
+survives too, since it differs only from a time of day of 2^34 cycles. Mutant 28 of
+`bench-11` (a bit of tap 2's clear mark stuck at 0) is caught by a phase of the stall run
+since `bench-12`, and sign-off's mutant check read it so in `bench-13`. At a release only
 the runs of the design's own bench count for mutants, and that bench holds at most twelve
 runs, so the extra runs that catch mutants 0, 25, 29 and 105 do not count there (runs/
 bench.rst, Sixth and Seventh rounds).
