@@ -1459,3 +1459,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - mutants 30 of 30 and 18 of 20 (93.3% and 85.0% by the design's bench), survivors 103 and 108; bank counts 9 to 12 clean and 7 caught
      - bench.rst
+   * - ``synth-n10-6``, ``place-n10-11``, ``cts-16``, ``scan-hold-8``, ``grt-17`` (thirteenth pass)
+     - 9d2e7af, work tree, empty build folder, 14 threads
+     - synthesis to global route; 48 minutes for the eight stages, at most 4.3 GB
+     - +2.1 at placement, +19.1 at global route, SS
+     - 0
+     - +20.1 at global route; 7,425 hold buffers at the repair, 5,092 in shift
+     - 0
+     - --
+     - 98,420 cells; 3,043 balance delay buffers, core groups 349.8 ps at SS on the estimate
+     - routing.rst
