@@ -1469,3 +1469,23 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - --
      - 98,420 cells; 3,043 balance delay buffers, core groups 349.8 ps at SS on the estimate
      - routing.rst
+   * - ``ci-16``
+     - 01b6169
+     - local .ci/run in a clean work tree with an empty HOME, on 7 cores beside the detailed route; 69 minutes
+     - +2.1 at placement (SS)
+     - --
+     - --
+     - --
+     - --
+     - every step passed: bench, coverage and mutants (bench-13), bank counts 9 to 12 and the bad input at 7, early sign-off run, floorplan and outline rules with their bad inputs, scan shift, reset simulation, the release unit's equivalence with its bad input
+     - bench.rst
+   * - ``route-12``
+     - 9d2e7af, grt-17
+     - detailed route; 78.4 minutes, 23.4 GB at 8 threads (on 8 cores beside ci-16)
+     - --
+     - --
+     - --
+     - --
+     - router markers 50,563, 8,664, 6,794, 201, 20, 0
+     - --
+     - routing.rst
