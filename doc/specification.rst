@@ -640,10 +640,11 @@ n+9      output register, beat on the port
 
 The latency figure is the time of day in the cycle the beat is first presented minus R. It
 is 9 cycles, and 10 if the bank has just loaded a due sweep op (see Join bank). The target
-is 10, so the margin is one cycle, or none in the second case. Run ``bench-2``
-(``signoff run signoff/pie.toml --only lock,design,bench``, commit cb8e67e) measured 10
-cycles in the latency run, at the target with no margin. Which of the two cases above
-gave the worst record was not traced.
+is 10, so the margin is one cycle, or none in the second case. In run ``bench-10`` a
+train of one signature every third cycle gave 9 cycles, and 10 in a flush pass, where a
+sweep op is due after 7 descriptor ops. The latency run's figure is 10 cycles, from a
+record whose descriptor reached its bank one cycle after another descriptor of the same
+bank, which is contention.
 
 Throughput
 ~~~~~~~~~~
