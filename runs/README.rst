@@ -1489,3 +1489,13 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - router markers 50,563, 8,664, 6,794, 201, 20, 0
      - --
      - routing.rst
+   * - ``eco-12``, ``final-10``, ``views-8``
+     - 9d2e7af, route-12
+     - ECO (scan session 7.4 min, functional session and whole route 61.9 min, 29.6 GB at 14 threads), fill, GDS, final report, views
+     - -11.3 SS (2 endpoints, record builder select register, clock skew), +245.6 FF
+     - -14.9
+     - +17.7 SS, +4.9 FF
+     - --
+     - router markers 50,831, 8,595, 6,919, 258, 14, 0
+     - ECO: 298 scan hold buffers, 203 repair buffers on 157 nets, 7 nets split (48 buffers), 52 resizes, 6 setup and 33 hold buffers
+     - routing.rst
