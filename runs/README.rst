@@ -1499,3 +1499,23 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - router markers 50,831, 8,595, 6,919, 258, 14, 0
      - ECO: 298 scan hold buffers, 203 repair buffers on 157 nets, 7 nets split (48 buffers), 52 resizes, 6 setup and 33 hold buffers
      - routing.rst
+   * - ``signoff-part-1``
+     - 7ad3939 (inputs of 9d2e7af), final-10, views-8
+     - signoff run --only slack,clocks,electrical,power,ir,rebuilt, 10 jobs, its own output folder
+     - -11.3 SS (2 endpoints)
+     - -14.9
+     - met in both modes
+     - --
+     - --
+     - slack OPEN on the setup row; electrical failed only on the pending slew row, which covered nothing (removed); power and rebuilt passed; clocks and ir not ended when recorded
+     - routing.rst
+   * - ``check-clocks-13``, ``check-gray-10``, ``check-views-6``, ``ir-route-10``, ``scan-sim-route-6``, ``reset-sim-5``, ``check-outline-10``
+     - 7ad3939, final-10
+     - own checks, 4 threads each, beside signoff-part-1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all pass but the core insertion: 363.4 ps at SS (skew 49.9 SS, 45.7 FF); Gray spread 168.5 ps, delay 320.9 ps; IR 2.31% and 1.91%
+     - routing.rst

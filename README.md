@@ -12,13 +12,12 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The picture is the routed and filled database of the twelfth pass (`final-9`, the
-release build's route with the ECO `eco-11`): the four tap regions with their facing
-buffer SRAMs on the west, the ten bank SRAMs in two rows in the centre, the stream pins on
-the east. The clock cells of the same database are in
-[runs/clock_tree.png](runs/clock_tree.png) (tree buffers red, gate clones blue, leaf
-buffers green, balance and root delay buffers orange); the ECO changes no clock cell, so
-the picture equals that of `final-8`.
+The picture is the routed and filled database of the thirteenth pass (`final-10`, built
+from synthesis on the RTL of 9d2e7af, with the ECO `eco-12`): the four tap regions with
+their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the centre, the
+stream pins on the east. [runs/clock_tree.png](runs/clock_tree.png) shows the clock cells
+of the twelfth pass's tree (tree buffers red, gate clones blue, leaf buffers green, balance
+and root delay buffers orange); the thirteenth pass's tree has not been drawn.
 
 The RTL changed after the twelfth pass. Commit d9b8ee2 lets each join bank take a
 descriptor every second cycle (a sweep op takes a waiting descriptor's slot only when the
@@ -26,30 +25,25 @@ sweep's lead is spent, after 65,536 cycles of unbroken saturation, or in a flush
 loads a due sweep op in the cycle that waits for a descriptor in the crossbar register, so
 that the latency stays within 10 cycles. Commits d9b8ee2 and 9d2e7af also mend two
 assertions that fired on legal input (an offset raise with traffic, a tap clock that stops
-and starts again). The bench checks each of the four faults (`bench-10`). Every layout
-figure below, the picture and the committed views are of the twelfth pass, whose RTL is
-that of e3ed563. The thirteenth pass, from synthesis on the RTL of 9d2e7af, is being
-built, and no layout or sign-off figure of it is in this README yet.
+and starts again). The bench checks each of the four faults (`bench-10`).
 
-The latest sign-off run is `signoff-7` (commit e3ed563, the flow of 62c5ba9 with the views
-of `views-7`), on the twelfth pass: the routed block of release 1.0 with the ECO `eco-11`,
-whose repair now reads an estimate of the wires of the nets that it makes. Hold meets in
-both modes at every corner (+5.6 ps at FF), and slew meets at TT and FF. The run ended
-SIGNOFF FAIL for a reason in the pending list, not in the block: the two hold rows had
-nothing left under them, and sign-off fails a row that covers nothing; they are removed,
-and a run of the slack group alone with the new list ended OPEN (`signoff-slack-1`).
-Everything else that failed is on [signoff/pending](signoff/pending): setup -15.0 ps at SS
-on 5 endpoints (bank 4 and 7 entry gate enables; -9.5 ps on 16 in `signoff-6`), 27 slew
-pins at SS on nets that the ECO's split of slow nets took, and clock-pin slew at TT
-65.58 ps on 15 pins. The own clock check reads the core insertion at 358.8 ps
-(`check-clocks-12`). What the twelfth pass found and changed is in
-[runs/routing.rst](runs/routing.rst), Twelfth pass.
+The thirteenth pass builds that RTL from synthesis through the ECO, the final report and
+the views, which are committed (`views-8`), with the tree stage's SRAM clock buffers
+beside their pins and the ECO's split only for nets of more than 12 loads. No whole
+sign-off run has read it yet. A run of the slack, clocks, electrical, power, ir and rebuilt
+groups did (`signoff-part-1`): hold meets in both modes, no slew pin is left at any corner
+(the pending slew row is removed), and setup misses by 11.3 ps at SS on 2 endpoints of the
+record builder's select register, where the capture clock arrives 35.9 ps before the
+launch clock. The own clock check reads the core insertion at 363.4 ps
+(`check-clocks-13`), and every other own check passes. The figures are in
+[runs/routing.rst](runs/routing.rst), Thirteenth pass.
 
-The commits after e3ed563 carry changes that no build has read yet: each SRAM clock pin's
-buffer stands beside its pin (tree stage, trial `tree-macro-1`), the ECO splits at 256 ps
-only nets of more than 12 loads and runs repair_design at a 20% slew margin (repair-only
-trial `eco-trial-12`), and the synthesis digest reads only design.json's top and file
-list. A build from the head therefore starts again from synthesis.
+The latest whole sign-off run is `signoff-7` (commit e3ed563, the flow of 62c5ba9 with the
+views of `views-7`), on the twelfth pass, whose RTL is that of e3ed563. It ended SIGNOFF
+FAIL only because two pending hold rows covered nothing once hold met (removed since), and
+a run of the slack group alone then ended OPEN (`signoff-slack-1`). DRC, LVS, routing,
+equivalence, crossings, gate-level simulation and the rest passed there, and have not run
+on the thirteenth pass.
 
 Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
 built by `make signoff` from a clean checkout with an empty build folder, and read by
@@ -94,22 +88,22 @@ timing figure here, since the SRAMs have no other views.
 | Late or dropped descriptors at full load | none | none (workload run at 9 to 12 banks; 2,090 and 73 late at 6 and 7 banks) | `bench-11`; `bank-counts-1` |
 | Coverage over all runs | 90% of lines and branches | 100% and 99.3% by the design's own bench | `bench-13`; `bench-11` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 (2 more proved equivalent) and 18 of 20 with the extra bench runs; 28 and 17 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 103 and 108 (mutant 28 survived `bench-11` and is caught by the stall run since `bench-12`) | `bench-13`; `bench-11` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.5 ps (release build; +1.9 ps on the frozen RTL, `place-n10-6`) | `place-n10-10` |
-| Core setup, extracted, SS (estimate) | met | -15.0 ps, TNS -39.1 ps, 5 endpoints (bank 4 and 7 entry gate enables), after the ECO; -9.5 ps on 16 in `signoff-6`; -19.7 ps on 29 in release 1.0 without the ECO | `signoff-7` on `final-9`; `signoff-6`; `signoff-5` |
-| Hold, extracted, func (estimate) | met | met: +19.3 ps at SS, +14.3 ps at TT, +5.6 ps at FF (bank 0 SRAM write data); -5.9 ps on 15 in release 1.0 | `signoff-7`; `signoff-5` |
-| Hold, extracted, scan (estimate) | met | met: +19.3 ps at SS, +14.3 ps at TT, +5.6 ps at FF, the scan inputs included (-46.1 ps in release 1.0) | `signoff-7`; `signoff-5` |
-| Core clock insertion at SS | at most 350 ps | 358.8 ps (310.0 to 358.8, mean 333.5 ps, SRAM clock pins included); 356.8 ps in the eleventh pass, 364.3 ps in the sixth, 463.1 ps in the fifth | `check-clocks-12` on `final-9` |
-| Core clock skew | at most 80 ps | 48.8 ps at SS, 54.4 ps at FF | `check-clocks-12` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 293.7 ps, at most 29.1 ps | `check-clocks-12` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 191.7 ps (time of day into tap 1), 323.5 ps against 888 ps (into tap 0), SS; 154.3 and 292.5 ps in the eleventh pass | `check-gray-9` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.1 ps (thirteenth pass); +2.5 ps in the release build | `place-n10-11`; `place-n10-10` |
+| Core setup, extracted, SS (estimate) | met | -11.3 ps, TNS -14.9 ps, 2 endpoints (the record builder's select register, clock skew), after the ECO, thirteenth pass; -15.0 ps on 5 in `signoff-7`; -19.7 ps on 29 in release 1.0 without the ECO | `signoff-part-1` on `final-10`; `signoff-7`; `signoff-5` |
+| Hold, extracted, func (estimate) | met | met in both modes at every corner, thirteenth pass (+17.7 ps at SS and +4.9 ps at FF in the final report); -5.9 ps on 15 in release 1.0 | `signoff-part-1`, `final-10`; `signoff-5` |
+| Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included, thirteenth pass (-46.1 ps in release 1.0) | `signoff-part-1`; `signoff-5` |
+| Core clock insertion at SS | at most 350 ps | 363.4 ps (313.6 to 363.4, mean 337.1 ps, SRAM clock pins included, at most 350.6 ps on them), thirteenth pass; 358.8 ps in the twelfth, 364.3 ps in the sixth, 463.1 ps in the fifth | `check-clocks-13` on `final-10`; `check-clocks-12` |
+| Core clock skew | at most 80 ps | 49.9 ps at SS, 45.7 ps at FF | `check-clocks-13` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 294.5 ps, at most 36.8 ps | `check-clocks-13` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 168.5 ps (time of day into tap 1), 320.9 ps against 888 ps, SS; 191.7 and 323.5 ps in the twelfth pass | `check-gray-10` |
 | Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
-| IR drop on the routed block (estimate) | at most 3% | 1.65% VDD, 1.86% VSS (sign-off); 1.74% and 1.67% (own script) | `signoff-7`; `ir-route-9` |
-| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 97,769 synthesized (release build; 97,587 on the frozen RTL) | `synth-n10-5` |
+| IR drop on the routed block (estimate) | at most 3% | 2.31% VDD, 1.91% VSS (own script, thirteenth pass); 1.65% and 1.86% by sign-off in the twelfth pass | `ir-route-10`; `signoff-7` |
+| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 98,420 synthesized (thirteenth pass, with the sweep lead); 97,769 in the release build | `synth-n10-6`; `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
-| Global route overflow | none | 0 | `grt-16` |
-| Router violations after detailed route | none | 0 after the ECO's route of the whole block (`eco-11`, `eco-10`) and after `route-11`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `eco-11`, `eco-10`, `route-11` |
+| Global route overflow | none | 0 | `grt-17` |
+| Router violations after detailed route | none | 0 after `route-12` and after the ECO's route of the whole block (`eco-12`); the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-12`, `eco-12` |
 | Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-7` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: slack failed on two pending hold rows that covered nothing once hold met (removed since); setup, clocks and electrical fail only on rows of the pending list (`signoff-6`: SIGNOFF OPEN on the same three and hold; release 1.0: the same, and the release run fails on them) | `signoff-7`; `signoff-6`, `signoff-5`, `signoff-release-1` |
 | Power at TT (estimate) | | 193.32 mW on the workload | `signoff-7` |
@@ -153,16 +147,13 @@ floorplan and outline rules with their fault cases, the two netlist simulations,
 release unit's equivalence proof against the frozen RTL with its bad input.
 
 Open, each with its figure, cause and attempts in [signoff/pending](signoff/pending),
-as `signoff-7` read the twelfth pass: setup at SS (-15.0 ps on 5 endpoints), where the
-capture clock of bank 4's entry gate clones arrives 58 to 69 ps before the launch clock
-and the ECO's split put five buffers on their enable net, whose AO21x1 driver then takes
-152.6 ps on the routed wires; 27 slew pins at SS, all on small nets that the same split
-took; the clock-pin slew at TT on 15 pins (65.58 ps against 60), on eight gate clones of
-19 registers each; and the core tree's insertion (358.8 ps against 350, own check). The
-eleventh pass's reading that the ECO's route moved the clock was wrong: the clock sinks
-moved by -3.7 to +2.7 ps, and the cause was that the repair read the nets it split
-without their wires, which `eco-11` mended (runs/routing.rst, Twelfth pass). The next
-build takes the narrower split and the SRAM clock buffers beside their pins. The last
+as the thirteenth pass reads: setup at SS (-11.3 ps on 2 endpoints of the record builder's
+select register, `signoff-part-1`), where the capture clock arrives 35.9 ps before the
+launch clock; the core tree's insertion (363.4 ps against 350, own check
+`check-clocks-13`); and the clock-pin slew at TT (65.58 ps on 15 pins in `signoff-7`,
+on eight gate clones of 19 registers each). The 27 slew pins of `signoff-7` are gone:
+the ECO's narrower split left none at any corner. The new layout still needs its whole
+sign-off run, which has not run on the thirteenth pass. The last
 recorded sign-off run is `signoff-7`, in [runs/signoff.csv](runs/signoff.csv), which
 `signoff run --record` writes. Two gaps of the bench stand as listed in the runs record
 Bench: bank 3's `read_phase` reset-value mutant (103) survives and is equivalent under
