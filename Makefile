@@ -200,7 +200,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-12 gray=check-gray-9 views=check-views-5 scan=cts-15 lef=views-7
+INTEGRATION_RUNS ?= clocks=check-clocks-13 gray=check-gray-10 views=check-views-6 scan=cts-16 lef=views-8
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

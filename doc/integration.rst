@@ -6,8 +6,8 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-9``, the twelfth pass: the release build's
-route with the ECO ``eco-11`` (see Known limits).
+routed and filled database of run ``final-10``, the thirteenth pass: the block built from
+synthesis with the ECO ``eco-12`` (see Known limits).
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -42,8 +42,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-9`` in run ``views-7``, and checked
-against the block in run ``check-views-5`` (``make check-views``).
+corner reads it. The views were built from ``final-10`` in run ``views-8``, and checked
+against the block in run ``check-views-6`` (``make check-views``).
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,17 +58,17 @@ give the block's timing without them. The chip applies its own uncertainty, and 
 derates reach the clock-to-output arcs but not the setup and hold margins. The port table
 below therefore gives the slack that the block leaves both ways, and the chip must keep the
 smaller figure. The difference is largest for input hold at FF, where the tap descriptors
-keep 3.6 ps under the block's constraints without the port driver (tap 3,
-``tap3_desc[60]``) and the models read 30.4 ps (``check-views-5``); with the port driver,
-sign-off reads no hold miss at all (``signoff-7``).
+read -3.9 ps under the block's constraints without the port driver (tap 1,
+``tap1_desc[110]``) and the models read 21.7 ps (``check-views-6``); with the port driver,
+sign-off reads no hold miss at all (``signoff-part-1``).
 
 The writer builds an output's table from its driver's delay over the load alone, so the
 tables left out the wire inside the block, and read up to 35 ps over flat timing at SS in
 ``views-1``. ``flow/views.tcl`` moves each table to the flat arrival at 10 fF plus the pin's
 own capacitance, which the timer adds to the chip's load. At other loads the tables follow
 the driver's slope. An output has a single table, the late arrival, which the timer also
-reads for hold. The early arrival lies up to 30.8 ps before it at SS, 23.3 ps at TT and
-19.0 ps at FF (``check-views-5``), so output hold at the chip reads optimistic by that much.
+reads for hold. The early arrival lies up to 31.3 ps before it at SS, 23.8 ps at TT and
+19.7 ps at FF (``check-views-6``), so output hold at the chip reads optimistic by that much.
 The views check confirms that this is less than the output hold slack that the block leaves
 under its own constraints.
 
@@ -98,23 +98,23 @@ misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-12`` (check_clocks.log).
+From run ``check-clocks-13`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      25465  18         310.0     333.5      358.8     48.8
-core_clk  FF      25465  18         216.1     238.2      270.5     54.4
-mgmt_clk  SS      84     0          428.2     431.4      436.6     8.4
-mgmt_clk  FF      84     0          261.7     264.7      269.8     8.2
-tap0_clk  SS      508    2          259.2     276.9      288.3     29.1
-tap0_clk  FF      508    2          163.8     175.7      189.9     26.1
-tap1_clk  SS      508    2          263.1     275.1      287.7     24.6
-tap1_clk  FF      508    2          166.7     180.1      194.3     27.6
-tap2_clk  SS      508    2          271.9     282.7      293.7     21.8
-tap2_clk  FF      508    2          174.6     182.3      199.3     24.7
-tap3_clk  SS      508    2          261.3     272.8      287.7     26.4
-tap3_clk  FF      508    2          164.5     176.8      187.4     22.9
+core_clk  SS      25555  18         313.6     337.1      363.4     49.9
+core_clk  FF      25555  18         222.2     240.9      267.8     45.7
+mgmt_clk  SS      84     0          452.2     454.7      457.3     5.2
+mgmt_clk  FF      84     0          274.3     277.1      279.7     5.4
+tap0_clk  SS      508    2          262.0     271.6      285.8     23.7
+tap0_clk  FF      508    2          165.8     173.4      185.6     19.8
+tap1_clk  SS      508    2          257.7     271.8      294.5     36.8
+tap1_clk  FF      508    2          161.8     177.9      196.2     34.4
+tap2_clk  SS      508    2          276.0     285.0      292.5     16.6
+tap2_clk  FF      508    2          174.9     179.3      189.4     14.4
+tap3_clk  SS      508    2          264.1     276.2      288.4     24.2
+tap3_clk  FF      508    2          167.3     180.0      192.0     24.6
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -126,21 +126,21 @@ stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-12`` (check_clocks.log).
+From run ``check-clocks-13`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         310.7     330.6      343.9     33.2
-core_clk  FF      18         224.0     238.9      262.6     38.6
-tap0_clk  SS      2          280.8     284.6      288.3     7.5
-tap0_clk  FF      2          181.6     185.8      189.9     8.3
-tap1_clk  SS      2          275.7     276.5      277.2     1.5
-tap1_clk  FF      2          176.2     177.1      177.9     1.7
-tap2_clk  SS      2          281.8     286.6      291.4     9.6
-tap2_clk  FF      2          183.9     188.2      192.4     8.5
-tap3_clk  SS      2          279.2     283.4      287.7     8.5
-tap3_clk  FF      2          178.5     182.9      187.4     8.9
+core_clk  SS      18         322.9     334.0      350.6     27.7
+core_clk  FF      18         226.8     240.6      261.4     34.6
+tap0_clk  SS      2          285.5     285.6      285.8     0.3
+tap0_clk  FF      2          185.4     185.5      185.6     0.2
+tap1_clk  SS      2          261.8     265.3      268.8     7.0
+tap1_clk  FF      2          166.3     167.1      167.8     1.5
+tap2_clk  SS      2          290.6     291.6      292.5     1.9
+tap2_clk  FF      2          186.1     187.0      188.0     1.9
+tap3_clk  SS      2          273.3     274.8      276.3     3.0
+tap3_clk  FF      2          173.7     175.2      176.7     3.0
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -153,8 +153,8 @@ neighbours balance their trees with ours. At the chip, an input with budget B th
 arrives at most M + B after the clock edge at the block's pin, where M is the mean clock
 arrival in the table, and no earlier than M. An output with budget B changes no earlier
 than M and settles no later than M + T - B, where T is the period. For example, ``rec_tready`` at SS may arrive up to
-355 ps after the mean core arrival of 297.5 ps, that is 652 ps after the edge at
-``core_clk`` (``check-views-5``).
+355 ps after the mean core arrival of 300.9 ps, that is 656 ps after the edge at
+``core_clk`` (``check-views-6``).
 
 The table gives the worst slack of each group. "Setup" and "Hold" are flat timing under the
 block's constraints (derates and uncertainty, without the port driver), and "Model" is the
@@ -162,36 +162,36 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-5`` (check_views.rpt).
+From run ``check-views-6`` (check_views.rpt).
 
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
-Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                 Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
-SS      1 input      core_clk  355 / 0                297.5            61.4             ``rec_tready``     105.1           ``rec_tready``       135.6             152.1
-TT      1 input      core_clk  355 / 0                243.0            141.6            ``rec_tready``     96.0            ``rec_tready``       207.8             136.7
-FF      1 input      core_clk  355 / 0                215.4            193.7            ``rec_tready``     77.3            ``rec_tready``       255.2             113.7
-SS      273 outputs  core_clk  445 / 0                297.5            137.1            ``rec_tvalid``     94.6            ``rec_tdata[149]``   177.4             129.9
-TT      273 outputs  core_clk  445 / 0                243.0            231.5            ``rec_tvalid``     48.7            ``rec_tdata[23]``    267.2             74.5
-FF      273 outputs  core_clk  445 / 0                215.4            274.8            ``rec_tvalid``     29.5            ``rec_tdata[23]``    308.5             51.4
-SS      46 inputs    mgmt_clk  4000 / 0               397.9            5217.1           ``reg_req``        116.1           ``reg_wdata[6]``     5576.4            172.5
-TT      46 inputs    mgmt_clk  4000 / 0               300.0            5354.5           ``reg_req``        79.8            ``reg_wdata[6]``     5698.5            124.5
-FF      46 inputs    mgmt_clk  4000 / 0               246.1            5425.8           ``reg_req``        53.7            ``reg_wdata[6]``     5761.5            91.3
-SS      33 outputs   mgmt_clk  4000 / 0               397.9            5516.7           ``reg_rdata[27]``  94.0            ``reg_rdata[9]``     5825.4            124.4
-TT      33 outputs   mgmt_clk  4000 / 0               300.0            5574.3           ``reg_rdata[27]``  63.8            ``reg_rdata[9]``     5880.2            86.8
-FF      33 outputs   mgmt_clk  4000 / 0               246.1            5607.8           ``reg_rdata[27]``  45.9            ``reg_rdata[9]``     5912.2            64.6
-SS      113 inputs   tap0_clk  680 / 0                253.2            602.0            ``tap0_desc[79]``  41.9            ``tap0_desc[49]``    677.4             80.5
-TT      113 inputs   tap0_clk  680 / 0                194.0            657.8            ``tap0_desc[55]``  22.7            ``tap0_desc[103]``   726.3             52.9
-FF      113 inputs   tap0_clk  680 / 0                162.0            685.7            ``tap0_desc[55]``  7.8             ``tap0_desc[103]``   749.9             34.1
-SS      113 inputs   tap1_clk  680 / 0                246.9            570.3            ``tap1_desc[56]``  38.2            ``tap1_desc[114]``   648.2             75.2
-TT      113 inputs   tap1_clk  680 / 0                192.7            637.2            ``tap1_desc[56]``  22.2            ``tap1_desc_valid``  707.1             52.7
-FF      113 inputs   tap1_clk  680 / 0                163.8            671.4            ``tap1_desc[56]``  9.3             ``tap1_desc_valid``  737.3             36.1
-SS      113 inputs   tap2_clk  680 / 0                253.2            542.1            ``tap2_desc[26]``  38.1            ``tap2_desc[1]``     621.7             76.1
-TT      113 inputs   tap2_clk  680 / 0                196.2            621.7            ``tap2_desc[26]``  22.7            ``tap2_desc[1]``     692.7             53.4
-FF      113 inputs   tap2_clk  680 / 0                165.6            663.4            ``tap2_desc[26]``  8.8             ``tap2_desc[79]``    730.0             35.2
-SS      113 inputs   tap3_clk  680 / 0                246.4            600.3            ``tap3_desc[6]``   35.2            ``tap3_desc[121]``   676.3             72.4
-TT      113 inputs   tap3_clk  680 / 0                191.0            658.5            ``tap3_desc[60]``  17.6            ``tap3_desc[121]``   726.2             47.7
-FF      113 inputs   tap3_clk  680 / 0                161.5            686.2            ``tap3_desc[60]``  3.6             ``tap3_desc[5]``     750.0             30.4
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ===================  ================  ===============
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
+Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                  Model setup (ps)  Model hold (ps)
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
+SS      1 input      core_clk  355 / 0                300.9            92.8             ``rec_tready``      80.5            ``rec_tready``      165.8             126.8
+TT      1 input      core_clk  355 / 0                245.7            197.0            ``rec_tready``      49.5            ``rec_tready``      260.6             88.3
+FF      1 input      core_clk  355 / 0                217.9            252.2            ``rec_tready``      32.1            ``rec_tready``      310.6             67.2
+SS      273 outputs  core_clk  445 / 0                300.9            180.5            ``rec_tkeep[16]``   77.5            ``rec_tdata[25]``   218.7             110.0
+TT      273 outputs  core_clk  445 / 0                245.7            233.9            ``rec_tkeep[16]``   56.9            ``rec_tdata[25]``   269.5             83.4
+FF      273 outputs  core_clk  445 / 0                217.9            261.3            ``rec_tkeep[16]``   41.3            ``rec_tdata[25]``   295.6             64.2
+SS      46 inputs    mgmt_clk  4000 / 0               416.8            5181.7           ``reg_req``         130.8           ``reg_wdata[14]``   5544.5            190.1
+TT      46 inputs    mgmt_clk  4000 / 0               313.6            5331.3           ``reg_req``         90.4            ``reg_addr[9]``     5677.7            137.0
+FF      46 inputs    mgmt_clk  4000 / 0               256.4            5406.8           ``reg_req``         64.0            ``reg_addr[9]``     5744.4            103.7
+SS      33 outputs   mgmt_clk  4000 / 0               416.8            5543.5           ``reg_ack``         95.8            ``reg_rdata[7]``    5851.0            127.8
+TT      33 outputs   mgmt_clk  4000 / 0               313.6            5592.6           ``reg_ack``         65.8            ``reg_rdata[7]``    5897.7            89.8
+FF      33 outputs   mgmt_clk  4000 / 0               256.4            5624.4           ``reg_ack``         44.7            ``reg_rdata[7]``    5928.0            64.1
+SS      113 inputs   tap0_clk  680 / 0                244.4            593.7            ``tap0_desc[66]``   40.9            ``tap0_desc[19]``   669.4             77.7
+TT      113 inputs   tap0_clk  680 / 0                188.2            649.6            ``tap0_desc[66]``   25.3            ``tap0_desc[19]``   717.7             55.2
+FF      113 inputs   tap0_clk  680 / 0                158.0            677.8            ``tap0_desc[66]``   12.2            ``tap0_desc[106]``  742.0             38.6
+SS      113 inputs   tap1_clk  680 / 0                243.7            593.7            ``tap1_desc[43]``   29.9            ``tap1_desc[3]``    670.6             65.7
+TT      113 inputs   tap1_clk  680 / 0                190.0            657.7            ``tap1_desc[43]``   9.8             ``tap1_desc[3]``    726.5             38.8
+FF      113 inputs   tap1_clk  680 / 0                161.6            690.2            ``tap1_desc[43]``   -3.9            ``tap1_desc[110]``  754.6             21.7
+SS      113 inputs   tap2_clk  680 / 0                258.8            590.0            ``tap2_desc[57]``   42.8            ``tap2_desc[123]``  667.3             81.5
+TT      113 inputs   tap2_clk  680 / 0                197.8            645.9            ``tap2_desc[57]``   25.8            ``tap2_desc[123]``  714.9             56.9
+FF      113 inputs   tap2_clk  680 / 0                164.6            675.5            ``tap2_desc[57]``   12.9            ``tap2_desc[123]``  740.2             39.9
+SS      113 inputs   tap3_clk  680 / 0                249.4            569.0            ``tap3_desc[127]``  44.7            ``tap3_desc[53]``   646.8             82.2
+TT      113 inputs   tap3_clk  680 / 0                193.9            633.5            ``tap3_desc[127]``  27.6            ``tap3_desc[8]``    703.3             59.1
+FF      113 inputs   tap3_clk  680 / 0                164.3            668.6            ``tap3_desc[127]``  9.6             ``tap3_desc[8]``    734.1             37.1
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
 
 .. end ports
 
@@ -207,43 +207,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-9`` (check_gray.log).
+From run ``check-gray-10`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  29.5         85.6                109.8               1505         1395.2     ok
-SS      0    read pointer   35.7         88.0                123.5               888          764.5      ok
-SS      0    drop count     30.2         76.2                105.5               1505         1399.5     ok
-SS      0    time of day    191.6        140.6               323.5               888          564.5      ok
-SS      1    write pointer  27.0         85.1                109.5               1505         1395.5     ok
-SS      1    read pointer   40.7         87.1                128.0               888          760.0      ok
-SS      1    drop count     39.8         75.7                108.4               1505         1396.6     ok
-SS      1    time of day    191.7        140.4               323.4               888          564.6      ok
-SS      2    write pointer  34.1         86.5                118.7               1505         1386.3     ok
-SS      2    read pointer   30.7         94.7                126.6               888          761.4      ok
-SS      2    drop count     42.2         73.5                115.0               1505         1390.0     ok
-SS      2    time of day    172.5        88.7                256.7               888          631.3      ok
-SS      3    write pointer  28.4         85.7                113.1               1505         1391.9     ok
-SS      3    read pointer   43.4         85.0                127.3               888          760.7      ok
-SS      3    drop count     36.8         75.6                104.1               1505         1400.9     ok
-SS      3    time of day    164.3        88.7                248.4               888          639.6      ok
-FF      0    write pointer  17.8         44.5                58.4                1505         1446.6     ok
-FF      0    read pointer   20.2         45.5                65.5                888          822.5      ok
-FF      0    drop count     17.3         38.9                55.5                1505         1449.5     ok
-FF      0    time of day    97.3         76.5                169.7               888          718.3      ok
-FF      1    write pointer  17.3         44.1                58.6                1505         1446.4     ok
-FF      1    read pointer   22.5         45.0                67.7                888          820.3      ok
-FF      1    drop count     25.0         39.0                55.6                1505         1449.4     ok
-FF      1    time of day    97.4         76.3                169.6               888          718.4      ok
-FF      2    write pointer  19.2         44.6                62.5                1505         1442.5     ok
-FF      2    read pointer   16.2         49.1                67.0                888          821.0      ok
-FF      2    drop count     22.8         37.7                60.1                1505         1444.9     ok
-FF      2    time of day    69.7         45.5                112.2               888          775.8      ok
-FF      3    write pointer  16.9         44.3                60.2                1505         1444.8     ok
-FF      3    read pointer   24.5         43.9                67.2                888          820.8      ok
-FF      3    drop count     26.6         39.0                55.1                1505         1449.9     ok
-FF      3    time of day    61.6         45.4                106.9               888          781.1      ok
+SS      0    write pointer  26.4         85.8                112.3               1505         1392.7     ok
+SS      0    read pointer   37.6         87.5                124.5               888          763.5      ok
+SS      0    drop count     30.4         74.8                104.5               1505         1400.5     ok
+SS      0    time of day    165.8        166.7               319.8               888          568.2      ok
+SS      1    write pointer  25.6         84.7                109.4               1505         1395.6     ok
+SS      1    read pointer   48.6         91.7                128.7               888          759.3      ok
+SS      1    drop count     49.5         77.0                120.3               1505         1384.7     ok
+SS      1    time of day    168.5        165.1               320.9               888          567.1      ok
+SS      2    write pointer  23.9         89.8                115.3               1505         1389.7     ok
+SS      2    read pointer   34.2         96.4                127.6               888          760.4      ok
+SS      2    drop count     48.9         77.5                130.4               1505         1374.6     ok
+SS      2    time of day    164.5        85.6                237.4               888          650.6      ok
+SS      3    write pointer  34.9         86.5                118.9               1505         1386.1     ok
+SS      3    read pointer   37.5         85.7                122.4               888          765.6      ok
+SS      3    drop count     27.1         75.9                103.2               1505         1401.8     ok
+SS      3    time of day    100.9        100.8               211.9               888          676.1      ok
+FF      0    write pointer  15.2         44.4                59.8                1505         1445.2     ok
+FF      0    read pointer   21.3         45.2                65.9                888          822.1      ok
+FF      0    drop count     16.8         38.5                55.0                1505         1450.0     ok
+FF      0    time of day    79.4         95.8                163.2               888          724.8      ok
+FF      1    write pointer  15.4         43.9                58.3                1505         1446.7     ok
+FF      1    read pointer   32.8         47.2                67.7                888          820.3      ok
+FF      1    drop count     32.5         39.5                63.6                1505         1441.4     ok
+FF      1    time of day    82.1         94.2                164.4               888          723.6      ok
+FF      2    write pointer  13.7         46.4                61.0                1505         1444.0     ok
+FF      2    read pointer   18.0         50.6                67.3                888          820.7      ok
+FF      2    drop count     25.0         39.8                68.0                1505         1437.0     ok
+FF      2    time of day    82.1         43.8                113.9               888          774.1      ok
+FF      3    write pointer  22.5         44.9                61.1                1505         1443.9     ok
+FF      3    read pointer   21.6         44.4                65.0                888          823.0      ok
+FF      3    drop count     17.2         39.1                54.7                1505         1450.3     ok
+FF      3    time of day    48.1         51.4                101.5               888          786.5      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -298,22 +298,22 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-15`` (scan_chains.txt).
+From run ``cts-16`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
 =====  ===============  ================  ========  =====  =======  ====================
-0      ``scan_in[0]``   ``scan_out[0]``   core_clk  2313   yes      11.56
-1      ``scan_in[1]``   ``scan_out[1]``   core_clk  2313   yes      11.56
-2      ``scan_in[2]``   ``scan_out[2]``   core_clk  2314   no       11.57
-3      ``scan_in[3]``   ``scan_out[3]``   core_clk  2313   yes      11.56
-4      ``scan_in[4]``   ``scan_out[4]``   core_clk  2313   yes      11.56
-5      ``scan_in[5]``   ``scan_out[5]``   core_clk  2314   no       11.57
-6      ``scan_in[6]``   ``scan_out[6]``   core_clk  2313   yes      11.56
-7      ``scan_in[7]``   ``scan_out[7]``   core_clk  2313   yes      11.56
-8      ``scan_in[8]``   ``scan_out[8]``   core_clk  2314   no       11.57
-9      ``scan_in[9]``   ``scan_out[9]``   core_clk  2313   yes      11.56
-10     ``scan_in[10]``  ``scan_out[10]``  core_clk  2314   no       11.57
+0      ``scan_in[0]``   ``scan_out[0]``   core_clk  2321   yes      11.61
+1      ``scan_in[1]``   ``scan_out[1]``   core_clk  2322   no       11.61
+2      ``scan_in[2]``   ``scan_out[2]``   core_clk  2321   yes      11.61
+3      ``scan_in[3]``   ``scan_out[3]``   core_clk  2322   no       11.61
+4      ``scan_in[4]``   ``scan_out[4]``   core_clk  2321   yes      11.61
+5      ``scan_in[5]``   ``scan_out[5]``   core_clk  2322   no       11.61
+6      ``scan_in[6]``   ``scan_out[6]``   core_clk  2321   yes      11.61
+7      ``scan_in[7]``   ``scan_out[7]``   core_clk  2322   no       11.61
+8      ``scan_in[8]``   ``scan_out[8]``   core_clk  2321   yes      11.61
+9      ``scan_in[9]``   ``scan_out[9]``   core_clk  2322   no       11.61
+10     ``scan_in[10]``  ``scan_out[10]``  core_clk  2322   no       11.61
 11     ``scan_in[11]``  ``scan_out[11]``  tap0_clk  506    no       2.53
 12     ``scan_in[12]``  ``scan_out[12]``  tap1_clk  506    no       2.53
 13     ``scan_in[13]``  ``scan_out[13]``  tap2_clk  506    no       2.53
@@ -330,13 +330,16 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 193.32 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-7``, on ``final-9``; 193.22 mW on ``final-7`` in ``signoff-5``). The ten bank SRAMs
+The block drew 193.32 mW at TT on the bench's workload in sign-off's power check on the
+twelfth pass (run ``signoff-7``, on ``final-9``; 193.22 mW on ``final-7`` in ``signoff-5``);
+the power check passed on ``final-10`` (``signoff-part-1``), whose figure is not copied
+here. The ten bank SRAMs
 are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
 set them.
 
-The static drop was 1.74% of 0.7 V on VDD and 1.67% on VSS, against 3% (run ``ir-route-9``,
-on ``final-9``). Sign-off read 1.65% and 1.86% (``signoff-7``). Both rest on
+The static drop was 2.31% of 0.7 V on VDD and 1.91% on VSS, against 3% (run
+``ir-route-10``, on ``final-10``). Sign-off read 1.65% and 1.86% on the twelfth pass
+(``signoff-7``) and has not read the thirteenth. Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -357,7 +360,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-7`` (pie.lef).
+From run ``views-8`` (pie.lef).
 
 Block 282.312 x 218.160 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -410,7 +413,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-7`` (pie.lef).
+From run ``views-8`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
@@ -440,24 +443,20 @@ Known limits
 ------------
 
 The block is not signed off. Each item below is a row of the sign-off's pending list, with
-its key in parentheses, from sign-off's run ``signoff-7`` on ``final-9``, followed by the
-limits of the views themselves. Release 1.0 (``final-7``, routed without the ECO) had more
-rows, with the figures that the README gives (``signoff-5``); hold now meets in both modes.
+its key in parentheses, as the thirteenth pass reads (``final-10``), followed by the
+limits of the views themselves. No whole sign-off run has read ``final-10`` yet.
 
-* Setup in mode ``func`` at SS misses by 15.0 ps, -39.1 ps in all over 5 endpoints, the
-  enables of four bank 4 entry gate clones and one of bank 7
-  (``pie:slack:setup/func/SS``).
-* 27 pins at SS exceed the 320 ps slew limit, worst 385.3 ps, all on nets that the ECO
-  split; none at TT or FF (``pie:electrical:slew/*``).
-* The clock-pin slew at TT is 65.58 ps against 60 ps on 15 of 27,555 pins
-  (``pie:clocks:slew/*``).
-* The core tree's insertion is 358.8 ps at SS against 350 ps (``check-clocks-12``)
+* Setup in mode ``func`` at SS misses by 11.3 ps, -14.9 ps in all over 2 endpoints of the
+  record builder's select register (``signoff-part-1``, ``pie:slack:setup/func/SS``).
+* The clock-pin slew at TT was 65.58 ps against 60 ps on 15 of 27,555 pins on the twelfth
+  pass (``signoff-7``, ``pie:clocks:slew/*``); the thirteenth pass's figure is not yet read.
+* The core tree's insertion is 363.4 ps at SS against 350 ps (``check-clocks-13``)
   (``clock_insertion``).
 
 The views add these limits.
 
 * The timing models leave out derates and uncertainty, and an output's clock-to-output is
-  the late arrival at hold too (see What the timing models contain, and ``check-views-5``).
+  the late arrival at hold too (see What the timing models contain, and ``check-views-6``).
 * The models cover mode ``func`` only. Scan shift at the chip is timed flat or with
   ``pie_scan.sdc``.
 * One SPEF serves every corner, since the platform's extraction rules hold one corner.

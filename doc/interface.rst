@@ -314,7 +314,7 @@ again between the levels.
 Port budgets count from the mean clock arrival at the block's registers, since the
 neighbours balance their trees with ours. The specification limits the insertion of the
 core tree to 350 ps and of each tap tree to 300 ps from its pin. The block's core tree
-reaches 358.8 ps at SS (run ``check-clocks-12``), so it misses that limit, while the tap
+reaches 363.4 ps at SS (run ``check-clocks-13``), so it misses that limit, while the tap
 trees meet theirs. The integration document, section Clocks, gives the insertion of every
 tree at SS and FF.
 
