@@ -448,8 +448,8 @@ limits of the views themselves. No whole sign-off run has read ``final-10`` yet.
 
 * Setup in mode ``func`` at SS misses by 11.3 ps, -14.9 ps in all over 2 endpoints of the
   record builder's select register (``signoff-part-1``, ``pie:slack:setup/func/SS``).
-* The clock-pin slew at TT was 65.58 ps against 60 ps on 15 of 27,555 pins on the twelfth
-  pass (``signoff-7``, ``pie:clocks:slew/*``); the thirteenth pass's figure is not yet read.
+* The clock-pin slew at TT is 71.21 ps against 60 ps on 15 of 27,645 pins
+  (``signoff-part-1``, ``pie:clocks:slew/*``).
 * The core tree's insertion is 363.4 ps at SS against 350 ps (``check-clocks-13``)
   (``clock_insertion``).
 

@@ -1507,7 +1507,7 @@ extraction rules and is also an estimate until sign-off's own extraction has run
      - met in both modes
      - --
      - --
-     - slack OPEN on the setup row; electrical failed only on the pending slew row, which covered nothing (removed); power and rebuilt passed; clocks and ir not ended when recorded
+     - slack OPEN on the setup row; clocks OPEN on the clock-pin slew at TT (71.21 ps, 15 pins); electrical failed only on the pending slew row, which covered nothing (removed); power and rebuilt passed; ir not ended when recorded
      - routing.rst
    * - ``check-clocks-13``, ``check-gray-10``, ``check-views-6``, ``ir-route-10``, ``scan-sim-route-6``, ``reset-sim-5``, ``check-outline-10``
      - 7ad3939, final-10

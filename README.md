@@ -34,7 +34,8 @@ sign-off run has read it yet. A run of the slack, clocks, electrical, power, ir 
 groups did (`signoff-part-1`): hold meets in both modes, no slew pin is left at any corner
 (the pending slew row is removed), and setup misses by 11.3 ps at SS on 2 endpoints of the
 record builder's select register, where the capture clock arrives 35.9 ps before the
-launch clock. The own clock check reads the core insertion at 363.4 ps
+launch clock, and the clock-pin slew at TT reads 71.21 ps on 15 pins (clocks group OPEN on
+its pending row). The own clock check reads the core insertion at 363.4 ps
 (`check-clocks-13`), and every other own check passes. The figures are in
 [runs/routing.rst](runs/routing.rst), Thirteenth pass.
 
@@ -150,8 +151,9 @@ Open, each with its figure, cause and attempts in [signoff/pending](signoff/pend
 as the thirteenth pass reads: setup at SS (-11.3 ps on 2 endpoints of the record builder's
 select register, `signoff-part-1`), where the capture clock arrives 35.9 ps before the
 launch clock; the core tree's insertion (363.4 ps against 350, own check
-`check-clocks-13`); and the clock-pin slew at TT (65.58 ps on 15 pins in `signoff-7`,
-on eight gate clones of 19 registers each). The 27 slew pins of `signoff-7` are gone:
+`check-clocks-13`); and the clock-pin slew at TT (71.21 ps on 15 pins in
+`signoff-part-1`, 65.58 ps in `signoff-7`, where the pins hung on eight gate clones of 19
+registers each). The 27 slew pins of `signoff-7` are gone:
 the ECO's narrower split left none at any corner. The new layout still needs its whole
 sign-off run, which has not run on the thirteenth pass. The last
 recorded sign-off run is `signoff-7`, in [runs/signoff.csv](runs/signoff.csv), which
