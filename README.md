@@ -31,7 +31,7 @@ The thirteenth pass builds that RTL from synthesis through the ECO, the final re
 the views, which are committed (`views-8`), with the tree stage's SRAM clock buffers
 beside their pins and the ECO's split only for nets of more than 12 loads. No whole
 sign-off run has read it yet. A run of the slack, clocks, electrical, power, ir and rebuilt
-groups did (`signoff-part-1`): hold meets in both modes, no slew pin is left at any corner
+groups did (`signoff-part-1`, whose ir group had not ended when this was written): hold meets in both modes, no slew pin is left at any corner
 (the pending slew row is removed), and setup misses by 11.3 ps at SS on 2 endpoints of the
 record builder's select register, where the capture clock arrives 35.9 ps before the
 launch clock, and the clock-pin slew at TT reads 71.21 ps on 15 pins (clocks group OPEN on
