@@ -94,7 +94,6 @@ module pie #(
   logic        flush_start;
   logic [1:0]  epoch;
   logic        core_ready;
-  logic        flush_pending;
 
   // Tap slices
   logic [3:0]   request;
@@ -247,7 +246,6 @@ module pie #(
 
   // Join banks
   logic [NUM_BANKS-1:0]     bank_ready;
-  logic [NUM_BANKS-1:0]     pass_pending;
   logic [NUM_BANKS-1:0]     record_valid;
   logic [NUM_BANKS*128-1:0] record;
   logic [NUM_BANKS-1:0]     record_pop;
@@ -272,7 +270,6 @@ module pie #(
       .window         (window),
       .epoch          (epoch),
       .flush_start    (flush_start),
-      .pass_pending   (pass_pending[bank]),
       .ready          (bank_ready[bank]),
       .release_time   (release_before),
       .record_valid   (record_valid[bank]),
@@ -286,7 +283,6 @@ module pie #(
   end
 
   assign core_ready = &bank_ready;
-  assign flush_pending = |pass_pending;
 
   // Record stream
   logic [1:0] records_sent;
@@ -331,7 +327,6 @@ module pie #(
     .tod_adjustment (tod_adjustment),
     .flush_start    (flush_start),
     .epoch          (epoch),
-    .flush_pending  (flush_pending),
     .accepted_event (accepted_event),
     .late_event     (late_event),
     .drop_gray      (drop_gray),

@@ -21,7 +21,6 @@ module pie_join_bank #(
   input  logic [22:0]  window,
   input  logic [1:0]   epoch,
   input  logic         flush_start,
-  output logic         pass_pending,
   output logic         ready,
   input  logic [23:0]  release_time,
 
@@ -40,13 +39,10 @@ module pie_join_bank #(
   localparam int SUB_COUNT_WIDTH = $clog2(SUB_DEPTH + 1);
   localparam int RECORD_POINTER_WIDTH = RECORD_DEPTH > 1 ? $clog2(RECORD_DEPTH) : 1;
   localparam int RECORD_COUNT_WIDTH = $clog2(RECORD_DEPTH + 3);
-  // During a flush pass a sweep op follows at most seven descriptor ops, which bounds the
-  // flush's busy time. Otherwise a sweep op takes a slot from a waiting descriptor only
-  // when the sweep has no lead left: every sweep op adds one to the lead, up to LEAD_LIMIT,
-  // and every 2^LEAD_STEP_BIT of the sweep's time take one away.
-  localparam int STREAK_LIMIT = 7;
-  localparam int LEAD_LIMIT = 64;
-  localparam int LEAD_STEP_BIT = 10;
+  // Each entry's hold state steps down once per AGE_TICKS crossings of a multiple of
+  // 2^AGE_TICK_BIT by the sweep's time, which is 5,242,880 of release time.
+  localparam int AGE_TICK_BIT = 20;
+  localparam int AGE_TICKS = 5;
 
   logic reset_q;
 
@@ -212,17 +208,11 @@ module pie_join_bank #(
   assign record_room       = records_in_flight <= RECORD_COUNT_WIDTH'(RECORD_DEPTH);
 
   // op choice
-  // A sweep op that is due loads even in the cycle that waits for a descriptor in the
-  // crossbar register, so that descriptor waits for one op, not for the wait and the op.
-  logic [2:0] streak;
-  logic [6:0] lead;
-  logic       lead_empty;
-  logic       sweep_due;
-
-  assign sweep_due       = (pass_pending & (streak == 3'(STREAK_LIMIT))) | lead_empty;
+  // A sweep op takes only a slot that no descriptor can use: the queue is empty and the
+  // crossbar register holds no descriptor for this bank, or the record room is full.
   assign slot_free       = ~read_phase & ~clearing & ~reset_q;
-  assign descriptor_load = slot_free & head_valid & record_room & ~sweep_due;
-  assign sweep_load      = slot_free & ~descriptor_load & (head_valid | ~(|slot_hit) | sweep_due);
+  assign descriptor_load = slot_free & head_valid & record_room;
+  assign sweep_load      = slot_free & ~descriptor_load & (head_valid | ~(|slot_hit));
 
   // sweep reference and reach
   // The sweep measures age from the R of the queue head, or with the queue empty from the
@@ -239,40 +229,86 @@ module pie_join_bank #(
     sweep_reach <= {1'b0, window} + 24'(SWEEP_MARGIN);
   end
 
-  // sweep pointer, streak and lead
-  // The sweep's time never rises by more than 64 in a cycle, so it crosses every multiple
-  // of 2^LEAD_STEP_BIT and each crossing flips that bit once. The clear that follows a
-  // reset writes every entry, so the lead starts full. A sweep op counts in its read cycle
-  // and the empty flag is registered from the next lead, so the lead is built from flops
-  // alone and the op choice sees one flop.
+  // sweep pointer
   logic [7:0] sweep_pointer;
-  logic       step_bit_last;
-  logic       lead_step;
-  logic       sweep_read;
-  logic [6:0] lead_next;
-
-  assign lead_step  = sweep_time[LEAD_STEP_BIT] ^ step_bit_last;
-  assign sweep_read = read_phase & ~op_descriptor;
-  assign lead_next  = lead + 7'(sweep_read && lead != 7'(LEAD_LIMIT)) - 7'(lead_step && lead != '0);
 
   always_ff @(posedge clk) begin
-    step_bit_last <= sweep_time[LEAD_STEP_BIT];
     if (reset_q) begin
       sweep_pointer <= '0;
-      streak        <= '0;
-      lead          <= 7'(LEAD_LIMIT);
-      lead_empty    <= 1'b0;
-    end else begin
-      if (sweep_load) begin
-        sweep_pointer <= sweep_pointer + 8'd1;
-        streak        <= '0;
-      end
-      if (descriptor_load && streak != 3'(STREAK_LIMIT)) begin
-        streak <= streak + 3'd1;
-      end
-      lead       <= lead_next;
-      lead_empty <= lead_next == '0;
+    end else if (sweep_load) begin
+      sweep_pointer <= sweep_pointer + 8'd1;
     end
+  end
+
+  // entry hold states
+  // Every entry has a two-bit hold state: 10 after a descriptor op writes it, then 11, 01
+  // and 00 at the next three age steps. A flush and a reset set every entry to 00, and an
+  // op finds an entry live only if its state is not 00. So no entry stays live for more
+  // than three age periods after its last write, and no old epoch outlives a flush, with
+  // no sweep op. The sweep's time rises by at most 64 a cycle, so it crosses every
+  // multiple of 2^AGE_TICK_BIT and each crossing flips that bit once.
+  logic       tick_bit_last;
+  logic       age_tick;
+  logic [2:0] tick_count;
+  logic       age_step;
+  logic       hold_clear;
+  logic [255:0] hold_high;
+  logic [255:0] hold_low;
+  logic       entry_held;
+
+  assign age_tick   = sweep_time[AGE_TICK_BIT] ^ tick_bit_last;
+  assign hold_clear = reset_q | flush_start;
+
+  always_ff @(posedge clk) begin
+    tick_bit_last <= sweep_time[AGE_TICK_BIT];
+    if (reset_q) begin
+      tick_count <= '0;
+      age_step   <= 1'b0;
+    end else begin
+      age_step <= age_tick && tick_count == 3'(AGE_TICKS - 1);
+      if (age_tick) begin
+        tick_count <= tick_count == 3'(AGE_TICKS - 1) ? '0 : tick_count + 3'd1;
+      end
+    end
+  end
+
+  // One clock gate for each 64 entries, open for a write to one of them, an age step, a
+  // flush and a reset. A write takes precedence over a step and a flush in its cycle.
+  for (genvar g = 0; g < 4; g++) begin : hold_group
+    logic group_clock;
+    logic group_write;
+
+    assign group_write = write_descriptor & (op_address[7:6] == 2'(g));
+
+    pie_clock_gate hold_gate (
+      .clk         (clk),
+      .enable      (hold_clear | age_step | group_write),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock)
+    );
+
+    logic [63:0] group_high;
+    logic [63:0] group_low;
+
+    for (genvar k = 0; k < 64; k++) begin : entry
+      logic entry_write;
+
+      assign entry_write = group_write & (op_address[5:0] == 6'(k));
+
+      always_ff @(posedge group_clock) begin
+        group_high[k] <= entry_write | (~hold_clear & group_high[k] & ~(age_step & group_low[k]));
+        group_low[k]  <= ~entry_write & ~hold_clear & (age_step ? group_high[k] : group_low[k]);
+      end
+    end
+
+    assign hold_high[g*64 +: 64] = group_high;
+    assign hold_low[g*64 +: 64]  = group_low;
+  end
+
+  // The state of the op's entry is taken in the read cycle, after the write of the op
+  // before, and used in the write cycle.
+  always_ff @(posedge clk) begin
+    entry_held <= hold_high[op_address] | hold_low[op_address];
   end
 
   // op phases and clear
@@ -394,6 +430,7 @@ module pie_join_bank #(
   // turned its trees into a chain on the SRAM loop.
   pie_join_compare compare (
     .entry            (read_word),
+    .held             (entry_held),
     .signature        (op_signature),
     .epoch            (op_epoch),
     .window_low       (window_low),
@@ -518,26 +555,6 @@ module pie_join_bank #(
 
   assign record = fifo_entry[fifo_read_pointer];
 
-  // flush pass
-  logic [8:0] pass_count;
-
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      pass_pending <= 1'b0;
-      pass_count   <= '0;
-    end else if (flush_start) begin
-      pass_pending <= 1'b1;
-      pass_count   <= 9'(sweep_load);
-    end else if (pass_pending) begin
-      if (sweep_load && !pass_count[8]) begin
-        pass_count <= pass_count + 9'd1;
-      end
-      if (pass_count[8] && slot_free) begin
-        pass_pending <= 1'b0;
-      end
-    end
-  end
-
   // checks
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -546,9 +563,6 @@ module pie_join_bank #(
       end
       assert (!(record_pop && !record_valid));
       assert (!(write_descriptor && record_held && !record_move));
-      // A due sweep reads within three cycles, long before the next step, so no step is lost.
-      assert (!(lead_step && lead == '0 && !sweep_read));
-      assert (lead <= 7'(LEAD_LIMIT));
     end
   end
 

@@ -1,6 +1,7 @@
 // Join compare of a table entry read from the SRAM against the op in its write cycle
 module pie_join_compare (
   input  logic [127:0] entry,
+  input  logic         held,
   input  logic [31:0]  signature,
   input  logic [1:0]   epoch,
   input  logic [23:0]  window_low,
@@ -61,7 +62,8 @@ module pie_join_compare (
 
   // decision
   assign tag_equal = ~|(stored_tag ^ signature);
-  assign live      = stored_valid & (stored_epoch == epoch) & in_window;
+  // An entry whose hold state has run out (held low) is valid in the table but never live.
+  assign live      = stored_valid & held & (stored_epoch == epoch) & in_window;
   assign match     = write_descriptor & live & tag_equal;
   assign retire    = stored_valid & ~live;
   assign write     = clearing | write_descriptor | (write_sweep & retire);

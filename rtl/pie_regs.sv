@@ -30,7 +30,6 @@ module pie_regs #(
   output logic [39:0]          tod_adjustment,
   output logic                 flush_start,
   output logic [1:0]           epoch,
-  input  logic                 flush_pending,
 
   input  logic [3:0]           accepted_event,
   input  logic [3:0]           late_event,
@@ -189,7 +188,7 @@ module pie_regs #(
           enable         <= access_data[0];
           tod_load       <= access_data[2];
           counters_clear <= access_data[3];
-          if (access_data[1] && !flush_pending) begin
+          if (access_data[1]) begin
             epoch       <= epoch + 2'd1;
             flush_start <= 1'b1;
           end
@@ -378,11 +377,13 @@ module pie_regs #(
   // read data
   logic [31:0] read_value;
 
+  // STATUS bit 1 (flush busy) reads 0: a flush clears every entry's hold state in the
+  // core cycle after the write, before the port acknowledges it.
   always_comb begin
     case (access_address)
       ID_ADDRESS:                    read_value = ID_VALUE;
       CONTROL_ADDRESS:               read_value = {31'h0, enable};
-      STATUS_ADDRESS:                read_value = {24'h0, epoch, ~drop_clear, flush_pending, ready_q};
+      STATUS_ADDRESS:                read_value = {24'h0, epoch, ~drop_clear, 1'b0, ready_q};
       WINDOW_ADDRESS:                read_value = {9'h0, window};
       OFFSET_ADDRESS + 12'h0:        read_value = {24'h0, offset_q[0]};
       OFFSET_ADDRESS + 12'h4:        read_value = {24'h0, offset_q[1]};

@@ -77,7 +77,9 @@ min = 2.656
 figure = "bench_record_latency_cycles"
 max = 10
 
-# Descriptors that one bank takes per core cycle when its queue never runs empty
+# Descriptors that one bank takes per core cycle when its queue never runs empty: the
+# lowest of the rates over every window of 16,384 core cycles in at least 200,000 cycles
+# of unbroken saturation, and over the whole of a flush pass written during it
 [[goal]]
 figure = "bench_bank_rate"
 min = 0.5
