@@ -16,8 +16,6 @@ HOLD_LIMIT = 64
 BUFFER_DEPTH = 64
 PREFETCH_DEPTH = 4
 RECORD_DEPTH = 2
-LEAD_LIMIT = 64
-LEAD_STEP = 1024
 MATCH_SHARE = 0.75
 STREAM_RECORDS_PER_CYCLE = 2
 
@@ -130,8 +128,6 @@ def simulate(num_banks, depth, traffic, hop_delay, ppm, offset_name, descriptors
     queues = [collections.deque() for _ in range(num_banks)]
     bank_free = [0] * num_banks
     reserved_until = [0] * num_banks
-    lead = [LEAD_LIMIT] * num_banks
-    sweeps_reading = []
     records = [collections.deque() for _ in range(num_banks)]
     records_waiting = 0
     builder_next = 0
@@ -222,15 +218,14 @@ def simulate(num_banks, depth, traffic, hop_delay, ppm, offset_name, descriptors
                 landing_later.append((bank, data["match"][index]))
 
         # Bank operation slots
-        # The model has no flush pass, so a sweep op is due only when its bank's lead is spent.
-        sweeps_loaded = []
+        # A sweep op takes only a slot that no descriptor can use, so a bank waits one cycle
+        # with an empty queue when the crossbar register holds a descriptor for it.
         for bank in range(num_banks):
             if cycle < bank_free[bank]:
                 continue
             queue = queues[bank]
             held = len(records[bank]) + (1 if reserved_until[bank] > cycle else 0)
-            sweep_due = lead[bank] == 0
-            if queue and not sweep_due and held < record_room:
+            if queue and held < record_room:
                 match = queue.popleft()
                 credit_returns[(cycle + credit_delay) & 3][bank] += 1
                 bank_free[bank] = cycle + 2
@@ -240,25 +235,11 @@ def simulate(num_banks, depth, traffic, hop_delay, ppm, offset_name, descriptors
                     records_waiting += 1
                 else:
                     reserved_until[bank] = cycle + 3
-            elif not queue and not sweep_due and any(entry[0] == bank for entry in lookahead):
+            elif not queue and any(entry[0] == bank for entry in lookahead):
                 continue
             else:
                 bank_free[bank] = cycle + 2
-                sweeps_loaded.append(bank)
                 sweep_ops += 1
-
-        # Sweep lead
-        # A sweep op counts in its read cycle and the empty flag is registered, so the op
-        # choice of the next cycle sees both the lead's rise and its steps down. The release
-        # time is the cycle here, so a step falls on every multiple of LEAD_STEP.
-        if cycle % LEAD_STEP == 0:
-            for bank in range(num_banks):
-                lead[bank] += (bank in sweeps_reading and lead[bank] < LEAD_LIMIT) - (lead[bank] > 0)
-        else:
-            for bank in sweeps_reading:
-                if lead[bank] < LEAD_LIMIT:
-                    lead[bank] += 1
-        sweeps_reading = sweeps_loaded
 
         # Record builder, two per cycle in round-robin order
         if records_waiting:
