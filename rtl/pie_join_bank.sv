@@ -43,6 +43,9 @@ module pie_join_bank #(
   // 2^AGE_TICK_BIT by the sweep's time, which is 5,242,880 of release time.
   localparam int AGE_TICK_BIT = 20;
   localparam int AGE_TICKS = 5;
+  // A head that waits for record room this long holds the age steps back (see below).
+  localparam int WAIT_LIMIT = 1024;
+  localparam int LOAD_COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   logic reset_q;
 
@@ -208,11 +211,11 @@ module pie_join_bank #(
   assign record_room       = records_in_flight <= RECORD_COUNT_WIDTH'(RECORD_DEPTH);
 
   // op choice
-  // A sweep op takes only a slot that no descriptor can use: the queue is empty and the
-  // crossbar register holds no descriptor for this bank, or the record room is full.
+  // A sweep op takes only an idle slot: the queue is empty and the crossbar register holds
+  // no descriptor for this bank. A head that waits for record room gets the next slot.
   assign slot_free       = ~read_phase & ~clearing & ~reset_q;
   assign descriptor_load = slot_free & head_valid & record_room;
-  assign sweep_load      = slot_free & ~descriptor_load & (head_valid | ~(|slot_hit));
+  assign sweep_load      = slot_free & ~head_valid & ~(|slot_hit);
 
   // sweep reference and reach
   // The sweep measures age from the R of the queue head, or with the queue empty from the
@@ -244,12 +247,13 @@ module pie_join_bank #(
   // Every entry has a two-bit hold state: 10 after a descriptor op writes it, then 11, 01
   // and 00 at the next three age steps. A flush and a reset set every entry to 00, and an
   // op finds an entry live only if its state is not 00. So no entry stays live for more
-  // than three age periods after its last write, and no old epoch outlives a flush, with
-  // no sweep op. The sweep's time rises by at most 64 a cycle, so it crosses every
+  // than three age periods after its last write, beyond the steps that a long wait holds
+  // back, and no old epoch outlives a flush, with no sweep op. The sweep's time rises by at most 64 a cycle, so it crosses every
   // multiple of 2^AGE_TICK_BIT and each crossing flips that bit once.
   logic       tick_bit_last;
   logic       age_tick;
   logic [2:0] tick_count;
+  logic       step_event;
   logic       age_step;
   logic       hold_clear;
   logic [255:0] hold_high;
@@ -257,17 +261,73 @@ module pie_join_bank #(
   logic       entry_held;
 
   assign age_tick   = sweep_time[AGE_TICK_BIT] ^ tick_bit_last;
+  assign step_event = age_tick && tick_count == 3'(AGE_TICKS - 1);
   assign hold_clear = reset_q | flush_start;
 
   always_ff @(posedge clk) begin
     tick_bit_last <= sweep_time[AGE_TICK_BIT];
     if (reset_q) begin
       tick_count <= '0;
-      age_step   <= 1'b0;
+    end else if (age_tick) begin
+      tick_count <= tick_count == 3'(AGE_TICKS - 1) ? '0 : tick_count + 3'd1;
+    end
+  end
+
+  // steps held back
+  // A long stream stall with idle taps lets T run on while descriptors wait in the queue
+  // for record room, and their entries must stay held. Once a head has waited WAIT_LIMIT
+  // cycles in a row, the steps that fall due are counted instead of taken, up to three,
+  // which runs out every hold. They are taken one a cycle once the descriptors queued at
+  // the end of the wait have loaded, or once the queue has run empty.
+  logic                        head_waiting;
+  logic [10:0]                 wait_count;
+  logic                        steps_held;
+  logic [LOAD_COUNT_WIDTH-1:0] queue_count;
+  logic [LOAD_COUNT_WIDTH-1:0] loads_left;
+  logic [1:0]                  steps_owed;
+
+  assign head_waiting = head_valid & ~record_room;
+
+  always_comb begin
+    queue_count = '0;
+    for (int j = 0; j < 4; j++) begin
+      queue_count = queue_count + LOAD_COUNT_WIDTH'(sub_count[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      wait_count  <= '0;
+      steps_held  <= 1'b0;
+      loads_left  <= '0;
+      steps_owed  <= '0;
+      age_step    <= 1'b0;
     end else begin
-      age_step <= age_tick && tick_count == 3'(AGE_TICKS - 1);
-      if (age_tick) begin
-        tick_count <= tick_count == 3'(AGE_TICKS - 1) ? '0 : tick_count + 3'd1;
+      if (!head_waiting) begin
+        wait_count <= '0;
+      end else if (wait_count != 11'(WAIT_LIMIT)) begin
+        wait_count <= wait_count + 11'd1;
+      end
+
+      if (wait_count == 11'(WAIT_LIMIT)) begin
+        steps_held <= 1'b1;
+        loads_left <= queue_count;
+      end else if (steps_held && (loads_left == '0 || !head_valid)) begin
+        steps_held <= 1'b0;
+      end else if (steps_held && descriptor_load) begin
+        loads_left <= loads_left - 1'b1;
+      end
+
+      if (steps_held) begin
+        age_step <= 1'b0;
+        if (step_event && steps_owed != 2'd3) begin
+          steps_owed <= steps_owed + 2'd1;
+        end
+      end else begin
+        age_step <= step_event | (steps_owed != '0);
+        if (!step_event && steps_owed != '0) begin
+          steps_owed <= steps_owed - 2'd1;
+        end
       end
     end
   end
