@@ -65,6 +65,7 @@ module pie_join_bank #(
   logic       slot_free;
   logic       descriptor_load;
   logic       sweep_load;
+  logic       steps_draining;
 
   // broadcast slots for this bank
   logic [3:0] slot_hit;
@@ -214,7 +215,7 @@ module pie_join_bank #(
   // A sweep op takes only an idle slot: the queue is empty and the crossbar register holds
   // no descriptor for this bank. A head that waits for record room gets the next slot.
   assign slot_free       = ~read_phase & ~clearing & ~reset_q;
-  assign descriptor_load = slot_free & head_valid & record_room;
+  assign descriptor_load = slot_free & head_valid & record_room & ~steps_draining;
   assign sweep_load      = slot_free & ~head_valid & ~(|slot_hit);
 
   // sweep reference and reach
@@ -278,7 +279,8 @@ module pie_join_bank #(
   // for record room, and their entries must stay held. Once a head has waited WAIT_LIMIT
   // cycles in a row, the steps that fall due are counted instead of taken, up to three,
   // which runs out every hold. They are taken one a cycle once the descriptors queued at
-  // the end of the wait have loaded, or once the queue has run empty.
+  // the end of the wait have loaded, or once the queue has run empty, and no descriptor op
+  // loads until they are taken, so that no later descriptor finds a hold that has run out.
   logic                        head_waiting;
   logic [10:0]                 wait_count;
   logic                        steps_held;
@@ -286,7 +288,8 @@ module pie_join_bank #(
   logic [LOAD_COUNT_WIDTH-1:0] loads_left;
   logic [1:0]                  steps_owed;
 
-  assign head_waiting = head_valid & ~record_room;
+  assign head_waiting   = head_valid & ~record_room;
+  assign steps_draining = ~steps_held & (steps_owed != '0);
 
   always_comb begin
     queue_count = '0;
