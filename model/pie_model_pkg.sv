@@ -52,7 +52,10 @@ package pie_model_pkg;
   // retires an entry that a descriptor held back by a stall or a refused head would still
   // find live. Only a descriptor that reaches its release unit more than 64 cycles after its
   // release time, which takes an offset far beyond the on-time range, can find an entry
-  // already retired where the model still sees it live.
+  // already retired where the model still sees it live. The model keeps no hold state
+  // either. A hold runs out only at a flush, a core reset, or the third age step after the
+  // entry's write, and an age step takes 5,242,880 cycles of the release time, far longer
+  // than any run.
 
   typedef struct {
     bit valid;
@@ -109,8 +112,9 @@ package pie_model_pkg;
       window_limit = window[22:0];
     endfunction
 
-    // Call only for a flush that the hardware accepts (flush busy low), since a flush
-    // written while a pass is still running is ignored.
+    // Every flush write is taken, and it runs out the hold of every entry at once. The
+    // generation never repeats, so no entry from before a flush is live again, even when
+    // four flushes bring the 2-bit epoch back to its value.
     function void flush();
       generation++;
     endfunction

@@ -11,17 +11,19 @@ module pie_tb;
   localparam int SIMULATION_ON_TIME_OFFSET = 52;
   localparam int SIMULATION_LATE_OFFSET = 54;
   localparam int LATENCY_LIMIT = 10;
+  localparam int UNCONTENDED_LATENCY = 9;
   localparam int TABLE_CLEAR_CYCLES = 256;
 
-  // Bank rate phase, queue fill and counted stretch
+  // Bank rate phase, with its fill, saturated stretch, window and flush point
   localparam int RATE_FILL_CYCLES = 3000;
-  localparam int RATE_CYCLES = 16000;
+  localparam int RATE_CYCLES = 200000;
+  localparam int RATE_WINDOW_CYCLES = 16384;
+  localparam int RATE_FLUSH_CYCLES = 100000;
   localparam real BANK_RATE_MIN = 0.5;
 
-  // In a flush pass a bank still runs at most seven descriptor ops between two sweep ops, so
-  // the pass takes at most 256 x 16 cycles under any load. The margin covers the register
-  // accesses around it.
-  localparam int LOADED_PASS_CYCLES = 256 * 16 + 600;
+  // A record's beat is first presented five cycles after its op loads, so the bench bins
+  // each op by its beat's cycle less five.
+  localparam int OP_TO_BEAT_CYCLES = 5;
 
   // Clock edges in femtoseconds
   localparam longint CORE_HALF_FS = 444000;
@@ -288,11 +290,15 @@ module pie_tb;
 
   // Bank rate phase
   int rate_bank = -1;
-  bit rate_counting = 1'b0;
-  longint rate_records = 0;
+  bit [3:0] rate_repeat = '0;
   int rate_flow [4];
   longint rate_last_release [4];
   int rate_last_hop [4];
+  bit rate_restart_due [4];
+  int rate_restarts = 0;
+  int rate_stale_flow = -1;
+  longint rate_origin = 0;
+  int rate_ops [];
 
   // Physical truth. The bench counts core cycles from the core reset on its own, and keeps
   // the bounds of the offset between that count and the reported time of day.
@@ -602,7 +608,9 @@ module pie_tb;
     desc_valid[tap] = 1'b0;
     desc_data[tap] = {4{$urandom()}};
     if (tap_mode[tap] == NODRIVE) return;
-    if (followup_queue[tap].size() != 0 && followup_queue[tap][0].due_fs <= capture_fs) begin
+    if (rate_repeat[tap]) begin
+      flow_id = rate_flow[tap];
+    end else if (followup_queue[tap].size() != 0 && followup_queue[tap][0].due_fs <= capture_fs) begin
       flow_id = followup_queue[tap][0].flow_id;
       void'(followup_queue[tap].pop_front());
     end else if (fill_percent[tap] > 0 && $urandom_range(99) < fill_percent[tap]) begin
@@ -1019,12 +1027,22 @@ module pie_tb;
 
   // In the bank rate phase each tap repeats its own flow and its full buffer drops an
   // unknown share, so every record must continue its flow's chain, with a delay back to the
-  // last record's release stamp and the next hop index.
+  // last record's release stamp and the next hop index. A flush runs out the hold of every
+  // entry, so after it each chain starts again once: its next descriptor is an insert and
+  // the record after that has hop index 1. Each record counts as one op of the bank in the
+  // cycle that op loaded.
   function automatic void rate_check(input flow_info info, input logic [127:0] record);
     int tap;
     int hop_expected;
     longint from_release;
+    longint op_cycle;
+    bit restart;
     tap = int'(record[67:66]);
+    if (info.id == rate_stale_flow) begin
+      fail($sformatf("record of a signature inserted before four flushes, whose entry must have run out: %s",
+                     record_text(record)));
+      return;
+    end
     if (info.id != rate_flow[tap] || record[55:0] !== info.flow || record[79:72] !== 8'h00
         || int'(record[71:68]) != rate_bank || record[65:64] !== record[67:66]) begin
       fail($sformatf("record is not tap %0d's own flow in bank %0d: %s", tap, rate_bank, record_text(record)));
@@ -1032,8 +1050,13 @@ module pie_tb;
     end
     from_release = (longint'(record[127:104]) - longint'(record[103:80])) & 64'hFF_FFFF;
     hop_expected = rate_last_hop[tap] == 255 ? 255 : rate_last_hop[tap] + 1;
+    restart = rate_restart_due[tap] && rate_last_release[tap] >= 0 && record[63:56] == 8'd1
+              && modular_difference(from_release, rate_last_release[tap], 24) > 0;
     if (record[103:80] == 24'd0 || record[103:80] > 24'(window_shadow)) begin
       fail($sformatf("delay %0d outside 1 to the window: %s", record[103:80], record_text(record)));
+    end else if (restart) begin
+      rate_restart_due[tap] = 1'b0;
+      rate_restarts++;
     end else if (rate_last_release[tap] >= 0
                  && (from_release != rate_last_release[tap] || int'(record[63:56]) != hop_expected)) begin
       fail($sformatf("record does not follow tap %0d's last one (release %h, hop %0d): %s", tap,
@@ -1044,7 +1067,8 @@ module pie_tb;
     end
     rate_last_release[tap] = longint'(record[127:104]);
     rate_last_hop[tap] = int'(record[63:56]);
-    if (rate_counting) rate_records++;
+    op_cycle = beat_first_edges - OP_TO_BEAT_CYCLES - rate_origin;
+    if (op_cycle >= 0 && op_cycle < rate_ops.size()) rate_ops[op_cycle]++;
   endfunction
 
   function automatic void record_check(input logic [127:0] record, input longint first_tod);
@@ -1825,9 +1849,11 @@ module pie_tb;
 
   // One signature released every third cycle, twelve times, from whichever tap has an edge
   // for that cycle. Its bank then finds a descriptor at every free slot or in the crossbar
-  // register, so no idle sweep op runs between the descriptor ops, and only a due sweep op
-  // can take a slot from them.
+  // register, so no idle sweep op runs between the descriptor ops. In a flush pass the
+  // train is released between the flush write's acknowledge and the STATUS read that ends
+  // the pass, which no sweep op may slow either.
   task automatic latency_train(input bit in_flush, output longint worst);
+    logic [31:0] status_before;
     logic [31:0] status;
     int flow_id;
     int train_tap [12];
@@ -1838,11 +1864,10 @@ module pie_tb;
     bit found;
     where = in_flush ? " in a flush pass" : "";
     if (in_flush) begin
+      reg_read(ADDR_STATUS, status_before);
       flush_cycle = core_cycle;
       reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
       model.flush();
-      reg_read(ADDR_STATUS, status);
-      if (!status[1]) fail("bench: flush busy not seen before the train");
     end
     signature_mode = SIGNATURE_BANK;
     target_bank = 3;
@@ -1877,14 +1902,12 @@ module pie_tb;
     wait_tod(start + 3 * 11 + 2 * LATENCY_LIMIT);
     if (in_flush) begin
       reg_read(ADDR_STATUS, status);
-      if (!status[1]) begin
-        fail($sformatf("bench: the flush pass ended before the train's last record, %0d cycles after the flush",
-                       core_cycle - flush_cycle));
-      end else begin
-        note($sformatf("flush pass still busy %0d cycles after the flush, past the train's last record",
-                       core_cycle - flush_cycle));
+      if (status[1]) fail("STATUS shows flush busy after the train, so a flush did not act at once");
+      if (status[7:6] !== status_before[7:6] + 2'd1) begin
+        fail($sformatf("epoch %0d after a flush from epoch %0d", status[7:6], status_before[7:6]));
       end
-      wait_flush_done();
+      note($sformatf("flush pass ended by a STATUS read %0d cycles after the flush, past the train's last release",
+                     core_cycle - flush_cycle));
     end
     wait_quiet(100, 20000);
     worst = latency_max;
@@ -1892,9 +1915,9 @@ module pie_tb;
                    latency_max));
     if (latency_max < 0) begin
       fail("the train gave no record");
-    end else if (latency_max > LATENCY_LIMIT) begin
-      fail($sformatf("record latency %0d cycles above %0d for a train every third cycle%s", latency_max,
-                     LATENCY_LIMIT, where));
+    end else if (latency_max > UNCONTENDED_LATENCY) begin
+      fail($sformatf("record latency %0d cycles above the %0d without contention for a train every third cycle%s",
+                     latency_max, UNCONTENDED_LATENCY, where));
     end
   endtask
 
@@ -1966,13 +1989,104 @@ module pie_tb;
     $display("FIGURE record_latency_cycles %0d", worst);
   endtask
 
+  // Saturates one bank. Each chosen tap repeats a flow of its own at every edge, each flow
+  // on its own table index of the bank.
+  task automatic rate_start(input int bank, input bit [3:0] taps);
+    rate_bank = bank;
+    target_bank = bank;
+    signature_mode = SIGNATURE_BANK;
+    rate_restarts = 0;
+    for (int tap = 0; tap < 4; tap++) begin
+      rate_flow[tap] = taps[tap] ? new_flow() : -1;
+      rate_last_release[tap] = -1;
+      rate_last_hop[tap] = 0;
+      rate_restart_due[tap] = 1'b0;
+    end
+    rate_repeat = taps;
+  endtask
+
+  task automatic rate_stop();
+    rate_repeat = '0;
+    wait_quiet(200, 20000);
+    rate_bank = -1;
+    rate_stale_flow = -1;
+    signature_mode = SIGNATURE_RANDOM;
+  endtask
+
+  // A flush in the saturation, and STATUS read until bit 1 is clear. The pass lasts from
+  // the write's request to that read's acknowledge, in the bench's core cycles. Every chain
+  // must have started again after the flush before, and must start again after this one.
+  task automatic rate_flush(output longint pass_start, output longint pass_end);
+    logic [31:0] status_before;
+    logic [31:0] status;
+    int polls;
+    int busy_reads;
+    reg_read(ADDR_STATUS, status_before);
+    for (int tap = 0; tap < 4; tap++) begin
+      if (rate_restart_due[tap]) fail($sformatf("tap %0d's chain did not start again after the flush before", tap));
+      rate_restart_due[tap] = rate_repeat[tap];
+    end
+    reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+    pass_start = request_raise_edges;
+    model.flush();
+    polls = 0;
+    busy_reads = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+      if (status[1]) busy_reads++;
+    end while (status[1] && polls < 200);
+    pass_end = request_ack_edges;
+    if (busy_reads != 0) begin
+      fail($sformatf("STATUS showed flush busy in %0d reads after a flush with bank %0d saturated", busy_reads,
+                     rate_bank));
+    end
+    if (status[1]) fail("the flush pass never ended");
+    if (status[7:6] !== status_before[7:6] + 2'd1) begin
+      fail($sformatf("epoch %0d after a flush from epoch %0d", status[7:6], status_before[7:6]));
+    end
+  endtask
+
+  // The inserts that start the chains again give no record. Each takes the first free op
+  // slot of the bank after the flush write, a slot two cycles after an op where the next
+  // op comes four or more cycles later.
+  task automatic rate_place_restarts(input longint from_cycle, input int count);
+    longint previous;
+    int left;
+    left = count;
+    previous = from_cycle - 1;
+    while (previous >= 0 && rate_ops[previous] == 0) previous--;
+    for (longint cycle = from_cycle; cycle < rate_ops.size() && left > 0; cycle++) begin
+      if (rate_ops[cycle] != 0) begin
+        while (previous >= 0 && left > 0 && cycle - previous >= 4) begin
+          previous += 2;
+          rate_ops[previous]++;
+          left--;
+        end
+        previous = cycle;
+      end
+    end
+    if (left != 0) fail($sformatf("bench: %0d of %0d restart inserts found no free op slot", left, count));
+  endtask
+
   task automatic test_contention();
     counters_t counters;
+    counters_t opening;
     longint late_sum;
     int banks [4];
-    logic [31:0] inserts_before;
-    logic [31:0] evictions_before;
-    longint rate_edges;
+    longint pass_start;
+    longint pass_end;
+    longint pass_length;
+    longint pass_ops;
+    longint window_ops;
+    longint lowest_ops;
+    longint lowest_start;
+    longint breaks;
+    longint previous;
+    longint stretch_records;
+    int bank;
+    real window_rate;
+    real pass_rate;
     real rate;
     strict = 1'b1;
     bank_order_check = 1'b0;
@@ -1996,40 +2110,90 @@ module pie_tb;
     for (int tap = 0; tap < 4; tap++) late_sum += longint'(counters.late[tap]);
     if (late_sum == 0) fail("bursts to one bank caused no late release, so the credit path was not exercised");
 
-    // Bank rate. Each tap repeats its own flow at every edge, all four on one bank, which
-    // offers that bank more than four times its rate and keeps its queue full.
+    // Bank rate. All four taps repeat their flows on one bank, which offers that bank more
+    // than four times its rate and keeps its queue full. After the fill the bank's ops are
+    // counted for RATE_CYCLES, with a flush written halfway.
     strict = 1'b0;
-    rate_bank = bank_count / 2;
-    target_bank = rate_bank;
-    reg_read(ADDR_INSERTS, inserts_before);
-    reg_read(ADDR_EVICTIONS, evictions_before);
-    rate_edges = longint'(RATE_FILL_CYCLES + RATE_CYCLES) * CORE_PERIOD_FS / TAP_PERIOD_FS + 100;
-    for (int tap = 0; tap < 4; tap++) begin
-      rate_flow[tap] = new_flow();
-      rate_last_release[tap] = -1;
-      rate_last_hop[tap] = 0;
-      for (longint position = 0; position < rate_edges; position++) schedule(tap, now_fs(), rate_flow[tap]);
-    end
+    read_counters(opening);
+    bank = bank_count / 2;
+    rate_start(bank, 4'hF);
     wait_core(RATE_FILL_CYCLES);
-    rate_counting = 1'b1;
-    wait_core(RATE_CYCLES);
-    rate_counting = 1'b0;
-    discard_followups();
-    wait_quiet(200, 20000);
-    rate = real'(rate_records) / real'(RATE_CYCLES);
-    note($sformatf("bank %0d gave %0d records in %0d cycles with its queue full", rate_bank, rate_records,
-                   RATE_CYCLES));
+    rate_origin = core_high_edges;
+    rate_ops = new[RATE_CYCLES];
+    wait_core(RATE_FLUSH_CYCLES);
+    rate_flush(pass_start, pass_end);
+    pass_start -= rate_origin;
+    pass_end -= rate_origin;
+    while (core_high_edges < rate_origin + RATE_CYCLES + OP_TO_BEAT_CYCLES + 4) @(posedge core_clk);
+    read_counters(counters);
+    for (int tap = 0; tap < 4; tap++) begin
+      if (counters.dropped[tap] == opening.dropped[tap]) begin
+        fail($sformatf("tap %0d dropped nothing in the bank rate phase, so bank %0d was not saturated", tap,
+                       bank));
+      end
+    end
+    rate_stop();
+
+    // Ops over every window and over the flush pass, whose length is made even
+    if (rate_restarts != 4) fail($sformatf("%0d of the 4 chains started again after the flush", rate_restarts));
+    stretch_records = rate_ops.sum() with (longint'(item));
+    rate_place_restarts(pass_start, rate_restarts);
+    breaks = 0;
+    previous = -1;
+    foreach (rate_ops[cycle]) begin
+      if (rate_ops[cycle] != 0) begin
+        if (rate_ops[cycle] > 1 || (previous >= 0 && cycle - previous != 2)) breaks++;
+        previous = cycle;
+      end
+    end
+    window_ops = 0;
+    for (int cycle = 0; cycle < RATE_WINDOW_CYCLES; cycle++) window_ops += rate_ops[cycle];
+    lowest_ops = window_ops;
+    lowest_start = 0;
+    for (int start = 1; start + RATE_WINDOW_CYCLES <= RATE_CYCLES; start++) begin
+      window_ops += rate_ops[start + RATE_WINDOW_CYCLES - 1] - rate_ops[start - 1];
+      if (window_ops < lowest_ops) begin
+        lowest_ops = window_ops;
+        lowest_start = start;
+      end
+    end
+    pass_length = pass_end - pass_start + 1;
+    if (pass_length % 2 != 0) pass_length++;
+    pass_ops = 0;
+    for (longint cycle = pass_start; cycle < pass_start + pass_length; cycle++) pass_ops += rate_ops[cycle];
+    window_rate = real'(lowest_ops) / real'(RATE_WINDOW_CYCLES);
+    pass_rate = real'(pass_ops) / real'(pass_length);
+    note($sformatf("bank %0d took %0d descriptors in %0d saturated cycles (%0d records, %0d restart inserts), op cadence broken %0d times",
+                   bank, stretch_records + rate_restarts, RATE_CYCLES, stretch_records, rate_restarts, breaks));
+    note($sformatf("lowest window of %0d cycles from cycle %0d: %0d descriptors, %0.4f per cycle", RATE_WINDOW_CYCLES,
+                   lowest_start, lowest_ops, window_rate));
+    note($sformatf("flush pass from cycle %0d, %0d cycles: %0d descriptors, %0.4f per cycle", pass_start,
+                   pass_length, pass_ops, pass_rate));
+    rate = window_rate < pass_rate ? window_rate : pass_rate;
     $display("FIGURE bank_rate %0.4f", rate);
-    if (rate < BANK_RATE_MIN) begin
-      fail($sformatf("bank %0d took %0.4f descriptor per core cycle with its queue full, below %0.1f", rate_bank,
-                     rate, BANK_RATE_MIN));
+    if (2 * lowest_ops < RATE_WINDOW_CYCLES) begin
+      fail($sformatf("bank %0d took %0d descriptors in the %0d cycles from cycle %0d of saturation, %0.4f per cycle, below %0.1f",
+                     bank, lowest_ops, RATE_WINDOW_CYCLES, lowest_start, window_rate, BANK_RATE_MIN));
     end
+    if (2 * pass_ops < pass_length) begin
+      fail($sformatf("bank %0d took %0d descriptors in the %0d cycles of a flush pass, %0.4f per cycle, below %0.1f",
+                     bank, pass_ops, pass_length, pass_rate, BANK_RATE_MIN));
+    end
+
+    // Counters. The first descriptor of each chain and each restart are the phase's only
+    // inserts, and each restart found its entry run out. The flush ran out every entry of
+    // the other banks too, which their sweeps have retired since, so only the four chains'
+    // entries are still live.
     check_counters(1'b1, 1'b1, counters);
-    if (counters.inserts - inserts_before != 32'd4 || counters.evictions != evictions_before) begin
-      fail($sformatf("the four repeated flows gave %0d inserts and %0d evictions, expected 4 and 0",
-                     counters.inserts - inserts_before, counters.evictions - evictions_before));
+    if (counters.inserts - opening.inserts != 32'(4 + rate_restarts) || counters.evictions != opening.evictions) begin
+      fail($sformatf("the four repeated flows gave %0d inserts and %0d evictions, expected %0d and 0",
+                     counters.inserts - opening.inserts, counters.evictions - opening.evictions, 4 + rate_restarts));
     end
-    rate_bank = -1;
+    if (counters.expired != counters.inserts - counters.evictions - 32'd4) begin
+      fail($sformatf("EXPIRED %0d after the bank rate phase, expected INSERTS %0d - EVICTIONS %0d - 4 live entries",
+                     counters.expired, counters.inserts, counters.evictions));
+    end
+    rate_ops.delete();
   endtask
 
   // A stall of bank 1 leaves the release time far behind, and tap 2 then releases a chain of
@@ -2198,49 +2362,55 @@ module pie_tb;
     end
   endtask
 
-  task automatic wait_flush_done();
-    logic [31:0] status;
+  // A flush acts in the core before its write is acknowledged, so the first STATUS read
+  // after it ends the pass and must show flush busy clear.
+  task automatic wait_flush_done(output logic [31:0] status);
     int polls;
+    int busy_reads;
     polls = 0;
+    busy_reads = 0;
     do begin
       reg_read(ADDR_STATUS, status);
       polls++;
+      if (status[1]) busy_reads++;
     end while (status[1] && polls < 200);
+    if (busy_reads != 0) fail($sformatf("STATUS showed flush busy in %0d reads", busy_reads));
     if (status[1]) fail("flush pass never ended");
     if (flush_high.size() != 0 && flush_high[flush_high.size() - 1] < 0) begin
       flush_high[flush_high.size() - 1] = request_ack_tod;
     end
   endtask
 
-  task automatic flush_once(output bit accepted);
+  // Every flush write is taken, even one right after another
+  task automatic flush_once();
     logic [31:0] status_before;
     logic [31:0] status;
-    longint low;
-    int polls;
     reg_read(ADDR_STATUS, status_before);
-    accepted = status_before[1] == 1'b0;
     reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
-    if (accepted) begin
-      flush_low.push_back(request_raise_tod - 64);
-      flush_high.push_back(-1);
-    end
-    reg_read(ADDR_STATUS, status);
-    if (status[7:6] !== status_before[7:6] + 2'(accepted)) begin
-      fail($sformatf("epoch %0d after a flush %s from epoch %0d", status[7:6],
-                     accepted ? "accepted" : "written while busy", status_before[7:6]));
+    flush_low.push_back(request_raise_tod - 64);
+    flush_high.push_back(-1);
+    model.flush();
+    wait_flush_done(status);
+    if (status[7:6] !== status_before[7:6] + 2'd1) begin
+      fail($sformatf("epoch %0d after a flush from epoch %0d", status[7:6], status_before[7:6]));
     end
   endtask
 
-  // One tap keeps a single bank busy beyond its op rate through a whole flush pass. Busy
-  // must last until that bank has retired every entry of the old epoch, and the pass must
-  // still end while the load goes on.
-  task automatic flush_loaded_bank(input int bank);
+  // One tap keeps a single bank busy beyond its op rate through a flush. The flush acts at
+  // once, and the bank gives no slot to the sweep while its queue holds a descriptor. Of the
+  // old entries, only those of the load's own flows are retired while the load lasts, each
+  // when its flow's next descriptor finds it run out. The sweep retires the other old
+  // entries once the bank is idle. Entries of the earlier rounds in the other banks are
+  // retired by their sweeps within the first 512 cycles.
+  task automatic flush_loaded_bank(input int bank, input int entries_elsewhere);
     int load_tap;
     int load_flows [$];
     logic [31:0] status_before;
     logic [31:0] status;
-    logic [31:0] expired_at_done;
-    logic [31:0] expired_later;
+    logic [31:0] expired_before;
+    logic [31:0] expired_early;
+    logic [31:0] expired_loaded;
+    logic [31:0] expired_idle;
     longint start_cycle;
     load_tap = bank % 4;
     signature_mode = SIGNATURE_BANK;
@@ -2258,40 +2428,125 @@ module pie_tb;
 
     // Descriptors released late cross this flush with release stamps from before it, so it
     // is left out of the span check.
-    start_cycle = core_cycle;
+    reg_read(ADDR_EXPIRED, expired_before);
     reg_read(ADDR_STATUS, status_before);
-    if (status_before[1]) fail($sformatf("flush busy before the flush with bank %0d loaded", bank));
+    start_cycle = core_cycle;
     reg_write(ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
-    do begin
-      reg_read(ADDR_STATUS, status);
-    end while (status[1] && core_cycle - start_cycle < LOADED_PASS_CYCLES);
-    if (status[1]) begin
-      fail($sformatf("flush pass with bank %0d loaded still busy %0d cycles after the flush", bank,
-                     core_cycle - start_cycle));
-    end
+    model.flush();
+    wait_flush_done(status);
     if (status[7:6] !== status_before[7:6] + 2'd1) begin
-      fail($sformatf("epoch %0d after a flush from epoch %0d", status[7:6], status_before[7:6]));
+      fail($sformatf("epoch %0d after a flush from epoch %0d with bank %0d loaded", status[7:6], status_before[7:6],
+                     bank));
     end
-    reg_read(ADDR_EXPIRED, expired_at_done);
-    note($sformatf("flush pass with bank %0d loaded seen done %0d cycles after the flush, %0d entries retired so far",
-                   bank, core_cycle - start_cycle, expired_at_done));
 
-    // Nothing of the old epoch may be left once busy has fallen
+    // Retired under load
+    wait_core(600);
+    reg_read(ADDR_EXPIRED, expired_early);
+    wait_core(1000);
+    reg_read(ADDR_EXPIRED, expired_loaded);
+    if (followup_queue[load_tap].size() == 0) fail($sformatf("bench: the load of bank %0d ended too early", bank));
+    note($sformatf("flush with bank %0d loaded: %0d entries retired in %0d cycles, %0d in the next %0d", bank,
+                   expired_early - expired_before, core_cycle - start_cycle - 1000, expired_loaded - expired_early,
+                   1000));
+    if (expired_early - expired_before != 32'(32 + entries_elsewhere)) begin
+      fail($sformatf("%0d entries retired in the first cycles after a flush with bank %0d loaded, expected its 32 load flows and %0d entries of the other banks",
+                     expired_early - expired_before, bank, entries_elsewhere));
+    end
+    if (expired_loaded != expired_early) begin
+      fail($sformatf("bank %0d retired %0d more entries while its queue stayed full, so a sweep op took a descriptor's slot",
+                     bank, expired_loaded - expired_early));
+    end
+
+    // Retired once idle
     discard_followups();
     wait_quiet(100, 20000);
     wait_core(600);
-    reg_read(ADDR_EXPIRED, expired_later);
-    if (expired_later != expired_at_done) begin
-      fail($sformatf("bank %0d retired %0d entries of the old epoch after flush busy fell", bank,
-                     expired_later - expired_at_done));
+    reg_read(ADDR_EXPIRED, expired_idle);
+    if (expired_idle - expired_loaded != 32'd48) begin
+      fail($sformatf("bank %0d retired %0d entries of the old epoch once idle, expected its 48 old entries", bank,
+                     expired_idle - expired_loaded));
     end
+  endtask
+
+  // One bank saturated from taps 0 to 2, so that no sweep op can run there, takes four
+  // flushes in a row, which bring the epoch back to its value. An entry written before
+  // them must not match, since every flush ran out its hold. Tap 3 sends its signature
+  // again, which must be an insert that finds the entry run out. The short window first
+  // empties every table, so the entry and the three chains are the only valid entries.
+  task automatic flush_four_saturated(input int bank);
+    logic [31:0] status_start;
+    logic [31:0] status;
+    logic [31:0] inserts_start;
+    logic [31:0] evictions_start;
+    logic [31:0] expired_start;
+    logic [31:0] inserts;
+    logic [31:0] evictions;
+    logic [31:0] expired;
+    logic [31:0] expired_flushed;
+    longint pass_start;
+    longint pass_end;
+    int stale;
+    int polls;
+    set_window(23'd16);
+    wait_core(1200);
+    set_window(23'h7F_FFFF);
+    index_used.delete();
+    signature_mode = SIGNATURE_BANK;
+    target_bank = bank;
+    stale = new_flow();
+    schedule(3, now_fs(), stale);
+    wait_followups_sent(2000);
+    wait_core(200);
+    reg_read(ADDR_INSERTS, inserts_start);
+    reg_read(ADDR_EVICTIONS, evictions_start);
+    reg_read(ADDR_EXPIRED, expired_start);
+    reg_read(ADDR_STATUS, status_start);
+
+    // Saturation and four flushes
+    rate_start(bank, 4'b0111);
+    rate_stale_flow = stale;
+    wait_core(1000);
+    for (int flush = 0; flush < 4; flush++) rate_flush(pass_start, pass_end);
+    wait_core(200);
+    reg_read(ADDR_STATUS, status);
+    if (status[7:6] !== status_start[7:6]) begin
+      fail($sformatf("epoch %0d after four flushes from epoch %0d", status[7:6], status_start[7:6]));
+    end
+    for (int tap = 0; tap < 3; tap++) begin
+      if (rate_restart_due[tap]) fail($sformatf("tap %0d's chain did not start again after the fourth flush", tap));
+    end
+    reg_read(ADDR_EXPIRED, expired_flushed);
+    if (expired_flushed - expired_start != 32'(rate_restarts)) begin
+      fail($sformatf("%0d entries retired in bank %0d through four flushes, expected the %0d chain restarts alone",
+                     expired_flushed - expired_start, bank, rate_restarts));
+    end
+
+    // The old signature while the bank is still saturated
+    schedule(3, now_fs(), stale);
+    polls = 0;
+    do begin
+      wait_core(100);
+      reg_read(ADDR_INSERTS, inserts);
+      polls++;
+    end while (inserts - inserts_start < 32'(3 + rate_restarts + 1) && polls < 40);
+    reg_read(ADDR_EXPIRED, expired);
+    rate_stop();
+    reg_read(ADDR_EVICTIONS, evictions);
+    note($sformatf("bank %0d saturated through four flushes: %0d chain restarts, %0d inserts, %0d retired", bank,
+                   rate_restarts, inserts - inserts_start, expired - expired_start));
+    if (rate_restarts != 12) fail($sformatf("%0d chain restarts in four flushes of three chains, expected 12", rate_restarts));
+    if (inserts - inserts_start != 32'(3 + rate_restarts + 1)) begin
+      fail($sformatf("%0d inserts in bank %0d, expected 3 chains, %0d restarts and the signature from before the flushes",
+                     inserts - inserts_start, bank, rate_restarts));
+    end
+    if (expired - expired_flushed != 32'd1) begin
+      fail($sformatf("EXPIRED rose by %0d with the signature from before four flushes, expected 1", expired - expired_flushed));
+    end
+    if (evictions != evictions_start) fail($sformatf("%0d evictions in bank %0d", evictions - evictions_start, bank));
   endtask
 
   task automatic test_flush();
     counters_t counters;
-    logic [31:0] status;
-    bit accepted;
-    int polls;
     strict = 1'b0;
     start_up(23'h7F_FFFF, 31);
     hops_min = 2;
@@ -2303,18 +2558,12 @@ module pie_tb;
     long_gap_max = 6000;
     set_fill(100);
     wait_ns(1000.0);
+
+    // Flushes at full load, some right after another
     for (int flush = 0; flush < 5; flush++) begin
       wait_core($urandom_range(800, 200));
-      flush_once(accepted);
-      if (!accepted) fail("flush busy before the flush was written");
-      reg_read(ADDR_STATUS, status);
-      if (status[1]) begin
-        flush_once(accepted);
-        if (accepted) note("flush pass ended before the second write");
-      end else begin
-        fail("flush busy not seen right after a flush at full load");
-      end
-      wait_flush_done();
+      flush_once();
+      if (flush % 2 == 0) flush_once();
     end
     long_gap_percent = 0;
     stop_and_drain(200);
@@ -2322,13 +2571,16 @@ module pie_tb;
     if (records_seen == 0) fail("no record at all between the flushes");
     check_expired_after_sweep();
 
-    // Flush passes with one bank loaded, every bank in turn. The short-window sweep has
-    // emptied the tables, so table indices can be handed out again.
+    // Flushes with one bank loaded, every bank in turn. The short-window sweep has emptied
+    // the tables, so table indices can be handed out again. Each round leaves the 32 live
+    // entries of its load flows, which the next round's flush retires.
     set_window(23'h7F_FFFF);
     index_used.delete();
-    for (int bank = 0; bank < bank_count; bank++) flush_loaded_bank(bank);
+    for (int bank = 0; bank < bank_count; bank++) flush_loaded_bank(bank, bank == 0 ? 0 : 32);
     signature_mode = SIGNATURE_RANDOM;
     stop_and_drain(200);
+
+    flush_four_saturated(2);
     check_counters(1'b1, 1'b1, counters);
   endtask
 
@@ -2661,7 +2913,7 @@ module pie_tb;
     clear_bench_counts();
 
     // A request held long after its acknowledge runs once
-    wait_flush_done();
+    wait_flush_done(status);
     reg_read(ADDR_STATUS, status);
     reg_access(1'b1, ADDR_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH, data, done, 40);
     if (!done) fail("held flush write did not complete");
@@ -3997,7 +4249,7 @@ module pie_tb;
   initial begin
     real limit_ns;
     wait (bench_started);
-    limit_ns = test_name == "catch_up" ? 1000000.0 : 120000.0;
+    limit_ns = test_name == "catch_up" ? 1000000.0 : test_name == "contention" ? 400000.0 : 120000.0;
     wait_ns(limit_ns - $realtime);
     $display("ERROR [%s] watchdog: the run did not finish in %0.0f us of simulated time", test_name, limit_ns / 1000.0);
     $display("BENCH FAIL");
