@@ -37,7 +37,7 @@ VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PI
 STAGE_TIMES := $(PIE_BUILD)/stage_times.csv
 STAGE := flow/stage_time.sh $(STAGE_TIMES)
 
-.PHONY: all clock-image eco eco-trial bad-input-eco-close bad-input-clock-split model bench bank-counts bad-input-bank-counts equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
+.PHONY: all clock-image eco eco-trial bad-input-eco-close bad-input-clock-split model bench bank-counts bad-input-bank-counts bank-stall bad-input-bank-stall equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -340,7 +340,34 @@ bad-input-equiv-release:
 	  echo "bad input caught: without the zero test, equivalences stay unproven"; \
 	fi
 
-ci: bench bank-counts bad-input-bank-counts global early check-floorplan scan-sim reset-sim equiv-release bad-input-equiv-release
+# One join bank through a stream stall of 16,000,000 cycles with idle taps, in which a
+# waiting sighting must still find its entry; and the same run with the age steps' hold-back
+# forced off, which must lose that hop
+BANK_STALL := $(PIE_BUILD)/bank_stall
+BANK_STALL_SOURCES := tests/bank/pie_bank_stall_tb.sv rtl/pie_join_bank.sv rtl/pie_join_compare.sv \
+  rtl/pie_clock_gate.sv rtl/pie_sram_1p_256x128.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+$(BANK_STALL)/obj/Vpie_bank_stall_tb: $(BANK_STALL_SOURCES)
+	@mkdir -p $(BANK_STALL)
+	verilator --binary --timing -Wno-fatal -j $(PIE_THREADS) --Mdir $(BANK_STALL)/obj --top-module pie_bank_stall_tb \
+	  $(BANK_STALL_SOURCES) > $(BANK_STALL)/build.log 2>&1 || { tail -20 $(BANK_STALL)/build.log; exit 1; }
+
+bank-stall: $(BANK_STALL)/obj/Vpie_bank_stall_tb
+	timeout 600 $< > $(BANK_STALL)/run.log 2>&1 || { tail -20 $(BANK_STALL)/run.log; exit 1; }
+	@grep -v "^- " $(BANK_STALL)/run.log | tail -3
+	@grep -q "^BANK STALL PASS" $(BANK_STALL)/run.log || { echo "FAIL: the bank stall run gave no pass"; exit 1; }
+
+bad-input-bank-stall: $(BANK_STALL)/obj/Vpie_bank_stall_tb
+	@timeout 600 $< +hold_back_off > $(BANK_STALL)/run_bad.log 2>&1 || { tail -20 $(BANK_STALL)/run_bad.log; exit 1; }
+	@if grep -q "^BANK STALL PASS" $(BANK_STALL)/run_bad.log; then \
+	  echo "FAIL: the bank stall run passed with the hold-back off"; exit 1; \
+	else \
+	  grep -q "^BANK STALL FAIL" $(BANK_STALL)/run_bad.log || \
+	    { tail -20 $(BANK_STALL)/run_bad.log; echo "FAIL: the run with the hold-back off stopped without its verdict"; exit 1; }; \
+	  echo "bad input caught: with the hold-back off the waiting sighting's hop is lost"; \
+	fi
+
+ci: bench bank-counts bad-input-bank-counts bank-stall bad-input-bank-stall global early check-floorplan scan-sim reset-sim equiv-release bad-input-equiv-release
 	$(MAKE) --no-print-directory check-outline PIE_CHECK_ODB=$(PLACE)
 	$(MAKE) --no-print-directory bad-input-outline bad-input-floorplan
 

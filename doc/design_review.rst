@@ -71,10 +71,12 @@ and the run that shows it, or says that the covering check is still open or not 
      - An entry stored in epoch 0 under a large window is never swept at full load. Four
        flushes bring the epoch back to 0 and the next sighting matches across them.
      - medium
-     - A match needs the current epoch, the sweep retires old epochs with a guaranteed slot
-       in a flush pass (one op in eight), and a flush ends only after one full sweep pass.
-     - testbench run test=flush (repeated flushes at full load with a large window). It
-       passed in ``bench-4``, which also flushes each bank under a load beyond its op rate.
+     - A match needs the current epoch and an entry whose hold state has not run out, and
+       every flush runs out the hold state of every table entry at once (specification,
+       sections Join bank and Epoch and flush). The sweep needs no slot for it.
+     - testbench run test=flush (repeated flushes at full load with a large window, and four
+       flushes in a row in a saturated bank, after which an entry from before them must not
+       match).
    * - R7
      - ``rec_tready`` is held low for 10 minutes. After the 2^40 wrap the stalled head looks
        6.3 minutes early and its tap drops everything until then.
@@ -204,3 +206,42 @@ buffer.
        ``bench-5``. A zero-delay simulation cannot show a stamp taken while the Gray bus
        changes; with the count never loaded, only single-bit changes cross.
 
+   * - R16
+     - The hold states replace the sweep's due slots. A stream stall of 16,000,000 cycles
+       with idle taps lets ``T`` run on while a fifth sighting waits in its bank queue
+       behind a full record FIFO. The entry's hold runs out at the third age step, an
+       idle-slot sweep retires it, and the waiting sighting is inserted as a new packet:
+       one hop of four is lost.
+     - medium
+     - A head that waits 1,024 cycles in a row for record room holds the age steps back
+       until the descriptors then queued have loaded, and no descriptor op loads until the
+       held-back steps are taken. Specification, sections Join bank and Window and age test.
+     - ``make bank-stall``, a bank-level run of the case, gives all 4 records; with the
+       hold-back forced off (``make bad-input-bank-stall``) it gives 3, as the RTL without
+       the hold-back did. No run of the top-level testbench reaches an age step.
+   * - R17
+     - With the record FIFO full and an insert in its write cycle, a sweep op loads. In the
+       next cycle the room test passes, but the sweep's read blocks the slot, and the head
+       loads a cycle late.
+     - low
+     - A sweep op loads only when the queue is empty and the crossbar register holds no
+       descriptor for the bank.
+     - testbench run test=contention (op cadence over 200,000 saturated cycles).
+   * - R18
+     - Descriptor B has six descriptors ahead of it in its bank queue and fires one cycle
+       before a flush's ``reg_req``. Its op loads 16 cycles later, after the flush has
+       reached the core, so B is joined in the new epoch, and a sighting released after the
+       STATUS read matches it. The plan's testbench rule, which started the span at
+       ``reg_req``, is then false.
+     - medium
+     - The rule counts from 64 cycles before ``reg_req``, as the testbench's span check
+       already did. Specification, section Epoch and flush.
+     - testbench run test=flush (span check on every record).
+   * - R19
+     - An offset of 255 makes a descriptor up to 207 cycles late. In an idle bank the
+       sweep's margin of 64 lets it retire the entry of age W (the window) while the late
+       second sighting is still upstream, and the hop is lost.
+     - low
+     - None yet. The margin is unchanged and the case is listed in the specification,
+       section Limits of this specification.
+     - not covered

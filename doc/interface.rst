@@ -137,9 +137,11 @@ Address             Name         Access  Reset         Fields
 0x004               CONTROL      RW      0             [0] enable, [1] flush (W1, reads 0),
                                                        [2] tod_load (W1, reads 0),
                                                        [3] counters_clear (W1, reads 0)
-0x008               STATUS       RO                    [0] core ready, [1] flush busy, [5:2]
-                                                       buffer of tap 0..3 ready (core side out
-                                                       of clear), [7:6] epoch
+0x008               STATUS       RO                    [0] core ready, [1] flush busy (reads
+                                                       0, since a flush acts before its
+                                                       ``reg_ack``), [5:2] buffer of tap 0..3
+                                                       ready (core side out of clear),
+                                                       [7:6] epoch
 0x00C               WINDOW       RW      0x0010_0000   [22:0] window in core cycles
 0x010 + 4*i         OFFSET_i     RW      0             [7:0] cable offset of tap i in core
                                                        cycles
@@ -175,8 +177,10 @@ ACCEPTED_i, LATE_i                      the fourth core cycle after the cycle in
                                         descriptor fires
 MATCHES, INSERTS, EVICTIONS, EXPIRED    the fourth core cycle after the compare cycle of the op
 RECORDS                                 the third core cycle after the beat's handshake
-DROPPED_i                               at most six core cycles after the tap edge that drops
-                                        the descriptor
+DROPPED_i                               at most seven core cycles after the tap edge that
+                                        drops the descriptor, since the synchronizer of the
+                                        Gray drop count can miss an edge (six in RTL
+                                        simulation)
 ======================================  ======================================================
 
 Time of day
@@ -220,83 +224,81 @@ presented after the load's ``reg_ack``, gives delay 100 and release stamp 1,000,
 Where requests meet
 -------------------
 
-=====================================  ========================================================
-Case                                   Outcome
-=====================================  ========================================================
-register write during a flush          Performed normally. A new WINDOW applies to every table
-                                       op loaded after the write reaches the core, and the
-                                       flush pass still ends after one full sweep.
-flush write while a flush is busy      The flush bit is ignored (no epoch step, no new pass).
-                                       The other bits of the same CONTROL write take effect.
-flush with traffic                     Descriptor ops loaded after the flush reaches the core
-                                       use the new epoch, including descriptors released
-                                       before it and still queued. The testbench rule is in the
-                                       specification, section Epoch and flush.
-counter read as it increments          The value includes every event up to some cycle between
-                                       the request and the acknowledge. The order with a
-                                       concurrent increment is free.
-counters_clear with traffic            After the write's ``reg_ack`` each counter holds only
-                                       events from some cycle between the request and the
-                                       acknowledge. Events near that cycle may fall on either
-                                       side.
-two taps release to one bank in one    Both are granted if the bank has two credits, and the
-cycle                                  lower tap is queued and joined first. Otherwise the
-                                       lower taps are granted first and the rest wait, and a
-                                       waiting head fires late and is counted in LATE.
-one signature on two taps in one       Joined in tap order while the common release time
-cycle                                  ``T`` (see the specification, section Release) equals
-                                       the time of day, so the higher tap matches the lower
-                                       one with delay 0 and from tap = the lower tap. While
-                                       ``T`` catches up after a stall, the two can be joined
-                                       in either order, and the record can then come from the
-                                       higher tap to the lower one with delay 0.
-descriptor in the first cycle after    Ignored and counted nowhere after a tap reset or a core
-a reset                                reset (the buffer is still in clear, and a core reset
-                                       also clears enable). A management reset does not affect
-                                       the taps.
-register request in the first cycle    Held by the master and served once the management side
-after a reset                          and the core are ready. It is never lost.
-time-of-day load with traffic          No effect on the traffic. Stamps, release times,
-                                       table ages and delays stay on the count, so no
-                                       descriptor is released early or late because of the
-                                       load, and a hop across the load keeps its true delay.
-                                       Only the reported values change, as section Time of
-                                       day gives.
-TOD_LO read after a load               The read can start only after the load's ``reg_ack``
-                                       has fallen, so it returns the loaded value plus the core
-                                       cycles from cycle L to a cycle between the read's
-                                       ``reg_req`` and ``reg_ack``. TOD_HI returns bits [39:32]
-                                       of that same value.
-OFFSET_i write with traffic            Legal. The new offset applies to the entries that
-                                       enter the tap's prefetch queue after the write reaches
-                                       the core, and entries already queued keep the release
-                                       time they were given on entry. After a raise, the
-                                       tap's entries that turned due behind its head fire
-                                       late. The common release time ``T`` stands while the
-                                       tap releases them, for at most one cycle per unit of
-                                       raise, so the descriptors of every tap that fall due
-                                       then fire late too, and all are counted in LATE.
-``rec_tready`` low for a long time     The beat on the port stays unchanged. Banks stop taking
-                                       descriptors once their record FIFOs are full, but their
-                                       sweeps go on. Credits run out, due heads wait and turn
-                                       late, the buffers fill and then drop and count. No
-                                       record is lost, and no head waits for its release time
-                                       to come round again, even across the 2^40 wrap. When
-                                       ``rec_tready`` rises, the waiting descriptors fire late
-                                       and are counted in LATE.
-mgmt reset during an access            The request is dropped and ``reg_ack`` falls. A write
-                                       may or may not have been done. A command bit may or may
-                                       not have acted. Read data is lost.
-core reset during an access            An access that is not acknowledged by the third
-                                       ``mgmt_clk`` edge after ``core_rst_n`` falls (see
-                                       Register port) is served again after the tables are
-                                       clear, on the reset register values, while the master
-                                       holds ``reg_req``. A write is then done on the reset
-                                       state, so a command bit acts at most once after the
-                                       reset.
-tap reset during an access             No effect on the register port. STATUS shows that tap's
-                                       buffer as not ready until its handshake ends.
-=====================================  ========================================================
+==================================================  ========================================================
+Case                                                Outcome
+==================================================  ========================================================
+two flush writes in a row                           Each advances the epoch and runs out the hold of every
+                                                    table entry before its ``reg_ack``, so neither waits for
+                                                    the other and STATUS bit 1 reads 0 throughout.
+flush with traffic                                  Descriptor ops loaded after the flush reaches the core
+                                                    use the new epoch, including descriptors released
+                                                    before it and still queued. The testbench rule is in the
+                                                    specification, section Epoch and flush.
+counter read as it increments                       The value includes every event up to some cycle between
+                                                    the request and the acknowledge. The order with a
+                                                    concurrent increment is free.
+counters_clear with traffic                         After the write's ``reg_ack`` each counter holds only
+                                                    events from some cycle between the request and the
+                                                    acknowledge. Events near that cycle may fall on either
+                                                    side.
+two taps release to one bank in one cycle           Both are granted if the bank has two credits, and the
+                                                    lower tap is queued and joined first. Otherwise the
+                                                    lower taps are granted first and the rest wait, and a
+                                                    waiting head fires late and is counted in LATE.
+one signature on two taps in one cycle              Joined in tap order while the common release time
+                                                    ``T`` (see the specification, section Release) equals
+                                                    the time of day, so the higher tap matches the lower
+                                                    one with delay 0 and from tap = the lower tap. While
+                                                    ``T`` catches up after a stall, the two can be joined
+                                                    in either order, and the record can then come from the
+                                                    higher tap to the lower one with delay 0.
+descriptor in the first cycle after a reset         Ignored and counted nowhere after a tap reset or a core
+                                                    reset (the buffer is still in clear, and a core reset
+                                                    also clears enable). A management reset does not affect
+                                                    the taps.
+register request in the first cycle after a reset   Held by the master and served once the management side
+                                                    and the core are ready. It is never lost.
+time-of-day load with traffic                       No effect on the traffic. Stamps, release times,
+                                                    table ages and delays stay on the count, so no
+                                                    descriptor is released early or late because of the
+                                                    load, and a hop across the load keeps its true delay.
+                                                    Only the reported values change, as section Time of
+                                                    day gives.
+TOD_LO read after a load                            The read can start only after the load's ``reg_ack``
+                                                    has fallen, so it returns the loaded value plus the core
+                                                    cycles from cycle L to a cycle between the read's
+                                                    ``reg_req`` and ``reg_ack``. TOD_HI returns bits [39:32]
+                                                    of that same value.
+OFFSET_i write with traffic                         Legal. The new offset applies to the entries that
+                                                    enter the tap's prefetch queue after the write reaches
+                                                    the core, and entries already queued keep the release
+                                                    time they were given on entry. After a raise, the
+                                                    tap's entries that turned due behind its head fire
+                                                    late. The common release time ``T`` stands while the
+                                                    tap releases them, for at most one cycle per unit of
+                                                    raise, so the descriptors of every tap that fall due
+                                                    then fire late too, and all are counted in LATE.
+``rec_tready`` low for a long time                  The beat on the port stays unchanged. Banks stop taking
+                                                    descriptors once their record FIFOs are full, but their
+                                                    sweeps go on. Credits run out, due heads wait and turn
+                                                    late, the buffers fill and then drop and count. No
+                                                    record is lost, and no head waits for its release time
+                                                    to come round again, even across the 2^40 wrap. When
+                                                    ``rec_tready`` rises, the waiting descriptors fire late
+                                                    and are counted in LATE.
+mgmt reset during an access                         The request is dropped and ``reg_ack`` falls. A write
+                                                    may or may not have been done. A command bit may or may
+                                                    not have acted. Read data is lost.
+core reset during an access                         An access that is not acknowledged by the third
+                                                    ``mgmt_clk`` edge after ``core_rst_n`` falls (see
+                                                    Register port) is served again after the tables are
+                                                    clear, on the reset register values, while the master
+                                                    holds ``reg_req``. A write is then done on the reset
+                                                    state, so a command bit acts at most once after the
+                                                    reset.
+tap reset during an access                          No effect on the register port. STATUS shows that tap's
+                                                    buffer as not ready until its handshake ends.
+==================================================  ========================================================
 
 Integration notes
 -----------------
@@ -313,10 +315,8 @@ again between the levels.
 
 Port budgets count from the mean clock arrival at the block's registers, since the
 neighbours balance their trees with ours. The specification limits the insertion of the
-core tree to 350 ps and of each tap tree to 300 ps from its pin. The block's core tree
-reaches 363.4 ps at SS (run ``check-clocks-13``), so it misses that limit, while the tap
-trees meet theirs. The integration document, section Clocks, gives the insertion of every
-tree at SS and FF.
+core tree to 350 ps and of each tap tree to 300 ps from its pin. The integration notes,
+section Clocks, give the insertion of every tree at SS and FF against these limits.
 
 A tap clock may stop. The descriptors in the tap's ingress pipeline when it stops (up to
 three) are written into the buffer when it runs again and, after a stop of more than 64 core

@@ -213,22 +213,34 @@ The table is accessed by two-cycle operations. An op is loaded into the op regis
 E, the SRAM reads at E+1, the compare runs in the following cycle and the updated entry is
 written at E+2, when the next op may load. The new entry and the record fields are built in
 the op register, so only the match decision and the hop count wait for the read data. At
-each free slot the bank loads a descriptor op if its queue holds one, the records that may
-still come fit in the record FIFO, and no sweep op is due. The record register counts as one
-more place, so a descriptor op loads only if the FIFO count, plus one if the record register
-holds a record, plus one if an op is in its write cycle, is at most ``RECORD_DEPTH``.
-Otherwise it loads a sweep op. When the queue is empty and the crossbar register holds a
-descriptor for this bank, the bank loads nothing for one cycle rather than start a sweep op,
-unless a sweep op is due, so an uncontended descriptor is never delayed by an idle sweep.
+each free slot the bank loads a descriptor op if its queue holds one and the records that
+may still come fit in the record FIFO. The record register counts as one more place, so a
+descriptor op loads only if the FIFO count, plus one if the record register holds a record,
+plus one if an op is in its write cycle, is at most ``RECORD_DEPTH``. A head that waits for
+record room loads in the first free slot after the room returns. The bank loads a sweep op
+only in an idle slot, when the queue is empty and the crossbar register holds no descriptor
+for this bank, so an uncontended descriptor is never delayed by the sweep. A sweep op thus
+never takes a slot that a descriptor could use, and a bank whose queue never runs empty
+takes one descriptor every second cycle for as long as that lasts.
 
-A sweep op is due in two cases. During a flush pass (see Epoch and flush) it is due after 7
-descriptor ops since the last sweep op. Otherwise it is due when the sweep has no lead left.
-The lead counts sweep ops ahead of a schedule of one per 1,024 of the release time ``T``.
-Every sweep op adds one, up to 64, and every multiple of 1,024 that ``T`` crosses takes one
-away. The lead is 64 after the table clear. Sweep ops in free slots keep it full in any bank
-that is not saturated, so a waiting descriptor gives its slot to the sweep only after 65,536
-cycles of unbroken saturation (with ``T`` on the time of day), and then once per 1,024
-cycles.
+The sweep keeps the table tidy in idle slots, but it cannot bound the ages in a saturated
+bank, which has no idle slot. Every entry therefore has a two-bit hold state in flops. A
+descriptor op's write sets it to fresh, and it runs out at the third age step after that
+write. The age step comes once per 5 x 2^20 = 5,242,880 cycles of the release time ``T``,
+counted as crossings of multiples of 2^20 by the sweep's time (``T`` of two cycles before,
+which rises by at most 64 a cycle and so flips bit 20 once at each crossing). A flush and a
+core reset run out every hold at once. The state of the op's entry is read in the op's
+read cycle, after the write of the op before, and an entry whose hold has run out is never
+live. Each group of 64 hold states has its own clock gate, opened by a write to one of its
+entries, an age step, a flush or a reset.
+
+A long ``rec_tready`` stall with idle taps lets ``T`` run on while descriptors wait in the
+bank queue for record room, and the entries that they will match must stay held. So once a
+head has waited for record room for 1,024 cycles in a row, the bank holds the age steps
+back. It counts the steps that fall due, up to three, which run out every hold. After the
+wait it takes them, one a cycle, as soon as the descriptors queued at the end of the wait
+have loaded or the queue has run empty, and no descriptor op loads until it has taken them.
+A held-back step is thus taken later, never lost.
 
 A descriptor op with release stamp R and tap T reads the entry at its index and decides as
 follows, with ``age = (R - last) mod 2^24``. The compare of the read word is its own module,
@@ -237,7 +249,7 @@ follows, with ``age = (R - last) mod 2^24``. The compare of the read word is its
 =========  ==================================================================================
 Term       Rule
 =========  ==================================================================================
-live       valid, epoch equal to the current epoch, and ``age <= window``
+live       valid, hold not run out, epoch equal to the current epoch, and ``age <= window``
 match      live and tag equal to the signature
 write      always: valid, tag, flow, last tap T, last stamp R, current epoch, and hop count
            ``min(hop + 1, 255)`` on a match or 0 otherwise
@@ -251,9 +263,10 @@ A sweep op reads the entry at the sweep pointer and advances the pointer. It mea
 from a reference ``S``, which is the R of the bank queue's head while the queue holds a
 descriptor, and otherwise the release time ``T`` (see Release) of two cycles before. With
 ``a = (S - last) mod 2^24``, it retires the entry (writes all zero, counted as expired) if
-the entry is valid and either carries an old epoch or has ``window + 64 < a < 3 * 2^22``. An
-age of ``3 * 2^22`` or more is a last stamp up to 2^22 ahead of ``S``, which counts as young.
-The margin of 64 and both bounds are derived in Window and age test. After a core reset every
+the entry is valid and its hold has run out, it carries an old epoch or it has
+``window + 64 < a < 3 * 2^22``. An age of ``3 * 2^22`` or more is a last stamp up to 2^22
+ahead of ``S``, which counts as young. The margin of 64 and both bounds are derived in
+Window and age test. After a core reset every
 bank writes all 256 entries to zero, one per cycle, and then reports ready.
 
 The time of day would be the wrong reference. A descriptor can wait in a bank queue through
@@ -320,9 +333,9 @@ register are never used and are left out.
      - 509
      - 509
    * - join bank (8)
-     - queue 12 x 114 = 1,368, queue pointers 28, op register and phase flags 130, window bound 25, sweep pointer, sweep reference and run count 35, record register 129, record FIFO 2 x 128 + 6, events 5, flush pass 10, local reset 1
-     - 1,993
-     - 15,944
+     - queue 12 x 114 = 1,368, queue pointers 28, op register and phase flags 130, window bound 25, sweep pointer, sweep reference and run count 35, record register 129, record FIFO 2 x 128 + 6, events 5, hold states 2 x 256 = 512, age steps and their hold-back 24, local reset 1
+     - 2,519
+     - 20,152
    * - record builder
      - output register 258 (the 289 bits of data, keep and valid, with ``rec_tkeep`` driven from one bit), select register 258, round-robin mask 8, local reset 1
      - 525
@@ -338,9 +351,9 @@ register are never used and are left out.
    * - **total**
      -
      -
-     - 23,402
+     - 27,610
 
-By domain this is 21,290 flops in the core, 507 in each tap and 84 in the management
+By domain this is 25,498 flops in the core, 507 in each tap and 84 in the management
 domain.
 
 Cell budget
@@ -355,7 +368,9 @@ view with a 50 ps hold time. With a flop's 30 ps clock to output at FF, the 8 ps
 uncertainty and the local skew to the macro clock pin, we budget two ``HB4xp67`` cells
 (about 30 ps each at FF) per input. The SRAM inputs are 138 per bank macro (address 8,
 data 128, write and enable) and 78 per register file (two addresses, two enables and 64
-data bits, with the write mask tied high), 1,728 in all.
+data bits, with the write mask tied high), 1,728 in all. The logic of the hold states, 2,160
+cells a bank, is taken from synthesis (run ``synth-n10-8``), since they came after the first
+budget.
 
 ====================  =======  =======  ============  =======
 Unit (copies)         Flops    Logic    Hold buffers  Cells
@@ -365,12 +380,12 @@ elastic buffer (4)    408      600      1,248         2,256
 release (4)           3,112    4,200    0             7,312
 time of day           81       150      0             231
 crossbar              509      300      0             809
-join bank (8)         15,944   34,400   2,208         52,552
+join bank (8)         20,152   51,680   2,208         74,040
 record builder        525      1,600    0             2,125
 register block        995      2,200    0             3,195
 synchronizers         12       0        0             12
 clock gates                                           21
-**total**             23,402   45,050   3,456         71,929
+**total**             27,610   62,330   3,456         93,417
 ====================  =======  =======  ============  =======
 
 A bank costs about 6,570 cells with its hold buffers, so N = 6 gives about 58,800 cells and
@@ -409,6 +424,11 @@ and the release units are the largest parts. A release unit stores the full rele
 of each prefetch entry, and the crossbar's credits are thermometer codes, which is why both
 exceed the plan's flops. The elastic buffer is below its budget because its hold buffers
 are not in synthesis.
+
+The current RTL, with the hold states of the table entries (see Join bank), synthesizes to
+125,120 cells with 32,785 flops and an SLVT share of 7.3% (run ``synth-n10-8``). The ten
+banks take 93,059 of these cells, 9,306 each, which is 2,674 a bank more than without the
+hold states, 514 of them flops.
 
 Planned size
 ~~~~~~~~~~~~
@@ -573,16 +593,14 @@ The table stores the low 24 bits of the last release stamp, and WINDOW is a 23-b
 ``window <= 2^23 - 1`` = 8,388,607 cycles (7.46 ms). The reset value is 2^20 cycles
 (0.93 ms).
 
-The sweep visits every entry once per pass of 256 sweep ops. In an idle bank a pass takes
-512 cycles. In a loaded bank the lead (see Join bank) bounds it in release time rather than
-in cycles. Between a sweep op and the 256th after it, ``T`` crosses at most 256 + 64
-multiples of 1,024, since each crossing takes one from the lead, each sweep op adds at most
-one, and the lead stays between 0 and 64. A due sweep op loads within three cycles, so no
-crossing is lost at an empty lead (an RTL assertion checks it). The sweep's time trails
-``T`` by two cycles, or at most 128, so ``T`` rises by less than 321 x 1,024 + 128 =
-328,832 between two visits of one entry. With ``T`` on the time of day a pass therefore
-takes at most 328,832 cycles (292 us). A flush pass takes at most 5,888 cycles (see Epoch
-and flush).
+The sweep visits every entry once per pass of 256 sweep ops, which takes 512 cycles in an
+idle bank. A loaded bank gives the sweep only the slots that no descriptor can use, so in a
+saturated bank the sweep stops, and the hold states bound the ages instead. Let ``P`` be
+the age period of 5,242,880 cycles of ``T`` (4.66 ms with ``T`` on the time of day). A hold
+runs out at the third age step after its entry's write. That step falls due more than
+``2P - 64`` and at most ``3P + 128`` cycles of the sweep's time after the write, since a
+jump of 64 can cross a multiple of 2^20 in the write's cycle, and a write wins over a step
+in the same cycle. A step held back by a long wait is taken after the wait.
 
 The sweep must never retire an entry that a descriptor still to come would find live. Take a
 timely descriptor (see Release) that fires in cycle m. It turned due when ``T`` stepped past
@@ -597,21 +615,41 @@ a descriptor would see an age ``R - last`` above the window for every d up to 64
 would not find the entry live either. Timely descriptors need a margin of one, and ties of
 equal R none. We keep 64, so that a descriptor that reached its release unit up to 64
 cycles after its R, because its offset is above the on-time limit, still finds its entry as
-before.
+before. The OFFSET field allows more. An offset of 255 makes a descriptor up to 207 cycles
+late (203 in RTL simulation), and in an idle bank the sweep can then retire the entry that
+this descriptor would have matched, so the hop is lost. The margin has not been widened, and
+this case is listed among the limits below.
 
 A last stamp is the R of a descriptor already joined, so it is at most ``T``. It lies above
 ``S`` by at most the two cycles of ``T`` that ``S`` trails, up to 128 with two jumps, or by
 the lateness of a late head. Both are far below 2^22, so every age of ``3 * 2^22`` or more
 is young.
 
-The 24-bit age is exact while every valid entry's true age against ``S`` lies between
-``-2^22`` and ``3 * 2^22``. An entry is retired at the first visit that finds it old, and
-between two visits ``S`` rises by less than 328,832, the bound on ``T`` above, plus the
-lateness of a late head that ``S`` came from. No valid entry is therefore older than
-``window + 64 + 328,832`` plus that lateness, which stays below ``3 * 2^22`` = 12,582,912
-for every legal window and a lateness below 3.8 million cycles. With ``T`` on the time of
-day, as in normal operation, the oldest valid entry is at most ``window + 64 + 328,832``
-cycles old, and ``window + 64 + 512`` in an idle bank.
+A hold state must not run out on an entry that a descriptor still to come would find live.
+Take a descriptor that fires with ``R = T - d`` and whose op reads an entry written with
+stamp ``last``. Its hold has run out only if more than ``2P - 64`` of the sweep's time has
+passed since the write, and the sweep's time trails ``T`` by at most 128, so ``T`` at the
+op lies more than ``2P - 192`` above ``last``. Between firing and its op the descriptor
+waits for at most ``QUEUE_DEPTH`` op loads ahead of it. A wait for record room of 1,024
+cycles or more holds the steps back until the descriptors queued then have loaded, so only
+the shorter waits count, at most 13 of under 1,024 cycles, plus 30 cycles of op slots and
+pipeline. ``T`` rises by at most 64 a cycle, so it rises by less than
+``64 * (13 * 1,024 + 30)`` = 853,888 in the time that counts. The age ``R - last`` is then
+above ``2P - 854,080 - d``, which exceeds the largest window, 2^23 - 1, for every d below
+1,243,073 cycles (1.10 ms). In normal operation d is at most 207 (203 in RTL simulation),
+from an offset of 255.
+
+The 24-bit age of a descriptor op gives the right decision for every held entry whose true
+age ``R - last`` is below 2^24. A hold runs out at most ``3P + 128`` of the sweep's time
+after the write, counting no time that a wait holds the steps back, and an op that loads
+after such a wait finds the held-back steps taken. By the same steps as above the true age
+of a held entry is then below ``3P + 854,144`` plus the lateness of the descriptor that
+wrote it, which stays below 2^24 = 16,777,216 for a writer's lateness up to 194,432 cycles
+(0.17 ms). The descriptors that a long wait holds carry stamps from before it, so their own
+ages count no time of the wait. With ``T`` on the time of day and ``rec_tready`` high, as in
+normal operation, no entry stays valid for more than ``3P + 2,048`` cycles after its write,
+and in an idle bank, where the sweep retires it first, for no more than
+``window + 64 + 512`` beyond its age.
 
 A descriptor released late can carry an R below the stored stamp. Its negative age reads as
 at least ``2^24 - lateness``, which is above every legal window for lateness under 2^23
@@ -639,22 +677,21 @@ n+9      output register, beat on the port
 =======  =====================================================
 
 The latency figure is the time of day in the cycle the beat is first presented minus R. It
-is 9 cycles, and 10 if the bank has just loaded a due sweep op (see Join bank). The target
-is 10, so the margin is one cycle, or none in the second case. In run ``bench-10`` a
-train of one signature every third cycle gave 9 cycles, and 10 in a flush pass, where a
-sweep op is due after 7 descriptor ops. The latency run's figure is 10 cycles, from a
-record whose descriptor reached its bank one cycle after another descriptor of the same
-bank, which is contention.
+is 9 cycles, since no sweep op ever delays a descriptor that could load. The target is 10,
+so the margin is one cycle. In run ``bench-14`` a train of one signature every third cycle
+gave 9 cycles, in a flush too. The latency run's figure is 10 cycles, from a record whose
+descriptor reached its bank one cycle after another descriptor of the same bank, which is
+contention.
 
 Throughput
 ~~~~~~~~~~
 
 The offered load is 4 x 664.0625 MHz = 2.656 G descriptors/s, which is 2.361 per core cycle.
-The banks must sustain 0.5 descriptor per bank per core cycle. A bank takes one descriptor
-every second cycle, 0.5 per cycle, while its sweep lead lasts (see Join bank), which is for
-65,536 cycles of unbroken saturation. Beyond that it gives one op in 512 to the sweep and
-takes 511 / 1,024 = 0.499 per cycle. During a flush pass it gives one op in eight to the
-sweep, 7/16 = 0.4375 per cycle, for at most 5,888 cycles.
+The banks must sustain 0.5 descriptor per bank per core cycle. A bank whose queue never runs
+empty takes one descriptor every second cycle, 0.5 per cycle, for as long as that lasts,
+flushes included, since no sweep op takes a slot that a descriptor could use (see Join
+bank). The testbench's bank-rate figure is the lowest rate of one bank over every window of
+16,384 cycles in 200,000 cycles of such saturation, and over a flush written during it.
 
 =====  ===================  ======================  ==============
 N      Load per bank        Bank capacity (0.5)     Utilization
@@ -677,28 +714,29 @@ Special cases
 Epoch and flush
 ~~~~~~~~~~~~~~~
 
-A flush advances the 2-bit epoch at once and starts one sweep pass in every bank. A match
-needs the current epoch, so old entries stop matching in the first descriptor op loaded
-after the flush. The sweep retires every entry with an old epoch, and the flush stays busy
-(STATUS bit 1) until every bank has loaded 256 sweep ops since the flush. In the pass a
-sweep op is due after 7 descriptor ops (see Join bank), and the one-cycle wait for a
-descriptor in the crossbar register can add a cycle before each descriptor op, so the pass
-takes from 512 cycles in an idle bank to 256 x (7 x 3 + 2) = 5,888 core cycles. A flush
-write while a flush is busy is ignored.
+A flush advances the 2-bit epoch and runs out the hold state of every table entry (see Join
+bank), both in the core cycle after the write reaches the core and before the port
+acknowledges it. So STATUS bit 1 (flush busy) always reads 0, and every flush write takes
+effect. A match needs a held entry of the current epoch, so old entries stop matching in the
+first descriptor op loaded after the flush. They are retired, and counted in EXPIRED, by the
+next op that reads them, which in an idle bank is the sweep within 512 cycles.
 
 The epoch is taken when an op is loaded, not at the release. A descriptor released before
 the flush but still in a bank queue when the flush reaches the core is joined in the new
-epoch. With ``rec_tready`` high and no late release a descriptor waits far less than 512
-cycles in its queue, so the testbench can rely on this: no record joins two descriptors
-whose release cycles lie on either side of a whole flush, from the flush write's
-``reg_req`` to the first STATUS read after it that shows flush busy clear. The write
+epoch. With ``rec_tready`` high and no late release a descriptor waits in its queue for
+at most ``2 * QUEUE_DEPTH + 6`` = 30 cycles, and the write reaches the core at most 16
+cycles after ``reg_req``. So the testbench can rely on this: no record joins two descriptors
+whose release cycles lie on either side of a whole flush, from 64 cycles before the flush
+write's ``reg_req`` to the first STATUS read after it that shows flush busy clear. The write
 takes effect in the core before the port acknowledges it (about five management cycles
 before ``reg_ack`` rises in RTL simulation), so the span starts at the request, not at
 the acknowledge.
 
-An epoch value cannot come back to life. At most two epochs are in the table at once, since
-a flush cannot start before the previous pass has retired every entry of the epoch before.
-A value returns only after four flushes and so after four full passes.
+An epoch value cannot come back to life. An entry is held only after a descriptor op has
+written it, and every flush runs out every hold, so an entry written before a flush never
+matches after it, even when four flushes have brought its epoch value back. An op loaded
+just before a flush still writes the old epoch, and that entry stays unmatched until the
+next flush runs out its hold.
 
 Release compare bounds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -729,7 +767,8 @@ A long ``rec_tready`` stall backs up through the bank record FIFOs, the bank que
 credits into the release units and the elastic buffers, which then drop and count, and
 ``T`` stands with the refused heads. Sweep ops continue during the stall, since they produce
 no records, but they measure age from ``S``, which stands too, so they retire nothing that a
-waiting descriptor may still match (see Join bank).
+waiting descriptor may still match (see Join bank). The hold states step on ``T`` and stand
+as well.
 
 The rates above bound every wait. After ``rec_tready`` has been low for S cycles, the lag is
 at most S plus the few cycles in which the banks drain and the refused heads fire, and after
@@ -1181,3 +1220,9 @@ stitched chains and the first IR run replace them. The hold buffer count and the
 and timing rest on the SRAMs' typical-only views and are estimates. The pipeline figures (L
 from 11 to 16, the 48-cycle offset, latency 9) are derived from the RTL's pipeline and are
 checked by the testbench runs named in the design review.
+
+The sweep's margin of 64 covers offsets up to 64 cycles above the on-time limit, not the
+whole OFFSET field (see Window and age test). No testbench run sets such an offset with the
+second sighting due after an idle sweep visit. The hold states' age steps, one per
+5,242,880 cycles of ``T``, are reached by no testbench run, so their bounds rest on the
+derivation in Window and age test alone.
