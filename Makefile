@@ -341,31 +341,38 @@ bad-input-equiv-release:
 	fi
 
 # One join bank through a stream stall of 16,000,000 cycles with idle taps, in which a
-# waiting sighting must still find its entry; and the same run with the age steps' hold-back
-# forced off, which must lose that hop
+# waiting sighting must still find its entry, and through 2^24 cycles of saturation after a
+# long wait, which must run out an entry that no sweep reaches. The bad inputs force the
+# hold-back of the age steps off, on for good, and the age steps off; each must fail.
 BANK_STALL := $(PIE_BUILD)/bank_stall
+BANK_STALL_BINARY := $(BANK_STALL)/obj/Vpie_bank_stall_tb
 BANK_STALL_SOURCES := tests/bank/pie_bank_stall_tb.sv rtl/pie_join_bank.sv rtl/pie_join_compare.sv \
   rtl/pie_clock_gate.sv rtl/pie_sram_1p_256x128.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
+BANK_STALL_BAD := stall_hold_back_off age_held_stuck age_steps_off
 
-$(BANK_STALL)/obj/Vpie_bank_stall_tb: $(BANK_STALL_SOURCES)
+$(BANK_STALL_BINARY): $(BANK_STALL_SOURCES)
 	@mkdir -p $(BANK_STALL)
 	verilator --binary --timing -Wno-fatal -j $(PIE_THREADS) --Mdir $(BANK_STALL)/obj --top-module pie_bank_stall_tb \
 	  $(BANK_STALL_SOURCES) > $(BANK_STALL)/build.log 2>&1 || { tail -20 $(BANK_STALL)/build.log; exit 1; }
 
-bank-stall: $(BANK_STALL)/obj/Vpie_bank_stall_tb
-	timeout 600 $< > $(BANK_STALL)/run.log 2>&1 || { tail -20 $(BANK_STALL)/run.log; exit 1; }
-	@grep -v "^- " $(BANK_STALL)/run.log | tail -3
-	@grep -q "^BANK STALL PASS" $(BANK_STALL)/run.log || { echo "FAIL: the bank stall run gave no pass"; exit 1; }
+bank-stall: $(BANK_STALL_BINARY)
+	@for test in stall age; do \
+	  timeout 600 $< +test=$$test > $(BANK_STALL)/$$test.log 2>&1 || { tail -20 $(BANK_STALL)/$$test.log; exit 1; }; \
+	  grep -v "^- " $(BANK_STALL)/$$test.log | tail -2; \
+	  grep -q "^BANK STALL PASS" $(BANK_STALL)/$$test.log || { echo "FAIL: the bank $$test run gave no pass"; exit 1; }; \
+	done
 
-bad-input-bank-stall: $(BANK_STALL)/obj/Vpie_bank_stall_tb
-	@timeout 600 $< +hold_back_off > $(BANK_STALL)/run_bad.log 2>&1 || { tail -20 $(BANK_STALL)/run_bad.log; exit 1; }
-	@if grep -q "^BANK STALL PASS" $(BANK_STALL)/run_bad.log; then \
-	  echo "FAIL: the bank stall run passed with the hold-back off"; exit 1; \
-	else \
-	  grep -q "^BANK STALL FAIL" $(BANK_STALL)/run_bad.log || \
-	    { tail -20 $(BANK_STALL)/run_bad.log; echo "FAIL: the run with the hold-back off stopped without its verdict"; exit 1; }; \
-	  echo "bad input caught: with the hold-back off the waiting sighting's hop is lost"; \
-	fi
+bad-input-bank-stall: $(BANK_STALL_BINARY)
+	@for bad in $(BANK_STALL_BAD); do \
+	  test=$${bad%%_*}; force=$${bad#*_}; \
+	  timeout 600 $< +test=$$test +$$force > $(BANK_STALL)/bad_$$bad.log 2>&1 || { tail -20 $(BANK_STALL)/bad_$$bad.log; exit 1; }; \
+	  if grep -q "^BANK STALL PASS" $(BANK_STALL)/bad_$$bad.log; then \
+	    echo "FAIL: the bank $$test run passed with $$force"; exit 1; \
+	  fi; \
+	  grep -q "^BANK STALL FAIL" $(BANK_STALL)/bad_$$bad.log || \
+	    { tail -20 $(BANK_STALL)/bad_$$bad.log; echo "FAIL: the bank $$test run with $$force stopped without its verdict"; exit 1; }; \
+	  echo "bad input caught: the bank $$test run fails with $$force"; \
+	done
 
 ci: bench bank-counts bad-input-bank-counts bank-stall bad-input-bank-stall global early check-floorplan scan-sim reset-sim equiv-release bad-input-equiv-release
 	$(MAKE) --no-print-directory check-outline PIE_CHECK_ODB=$(PLACE)

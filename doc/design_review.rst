@@ -218,7 +218,9 @@ buffer.
        held-back steps are taken. Specification, sections Join bank and Window and age test.
      - ``make bank-stall``, a bank-level run of the case, gives all 4 records; with the
        hold-back forced off (``make bad-input-bank-stall``) it gives 3, as the RTL without
-       the hold-back did. No run of the top-level testbench reaches an age step.
+       the hold-back did. Its second run saturates the bank for 2^24 cycles after a long
+       wait and checks that the old entry has run out. No run of the top-level testbench
+       reaches an age step.
    * - R17
      - With the record FIFO full and an insert in its write cycle, a sweep op loads. In the
        next cycle the room test passes, but the sweep's read blocks the slot, and the head

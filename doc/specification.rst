@@ -1224,5 +1224,7 @@ checked by the testbench runs named in the design review.
 The sweep's margin of 64 covers offsets up to 64 cycles above the on-time limit, not the
 whole OFFSET field (see Window and age test). No testbench run sets such an offset with the
 second sighting due after an idle sweep visit. The hold states' age steps, one per
-5,242,880 cycles of ``T``, are reached by no testbench run, so their bounds rest on the
-derivation in Window and age test alone.
+5,242,880 cycles of ``T``, are reached by no run of the top-level testbench. A bank-level
+run (``make bank-stall``) takes one bank through a stall of 16,000,000 cycles and through
+2^24 cycles of saturation, but the bounds themselves rest on the derivation in Window and
+age test.

@@ -215,6 +215,11 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make bank-counts      # the workload run of the RTL at 9 to 12 banks, and at 7, which must fail
                           # (make bad-input-bank-counts)
     make bench            # sign-off's lock, design, bench, coverage and mutants checks on the RTL
+    make bank-stall       # one join bank through a 16,000,000-cycle stream stall with idle taps, whose
+                          # waiting sighting must still match, and through 2^24 cycles of saturation
+                          # after a long wait, which must run out an entry that no sweep reaches;
+                          # make bad-input-bank-stall forces the age steps' hold-back off, on for
+                          # good, and the steps off, and each must fail
     make place            # synthesis, floorplan and placement
     make cts              # clock trees, balance, scan chains stitched again, input buffers, tie cells,
                           # repair at SS and FF, hold repair under the scan constraints
