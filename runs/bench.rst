@@ -596,3 +596,60 @@ bench-13   pass   100% and  30 of 30 (93.3% by    18 of 20 (85.0% by   103, 108
 Both read ``bench_bank_rate`` = 0.5 from the contention run and a latency of 10 cycles.
 Mutant 28 was new in the draw of the mended RTL and is caught since ``bench-12``. Mutants
 103 and 108 are the two known gaps of the Sixth and Seventh rounds.
+
+Tenth round: the bank rate over 200,000 cycles, and the hold states
+-------------------------------------------------------------------
+
+The bank-rate phase of the contention run counted records over 16,000 cycles after a
+3,000-cycle fill, inside the 65,536 cycles that the sweep lead lasted, so it read 0.5000
+while a saturated bank went on at 0.499 and at 7/16 in a flush pass. The phase now follows
+the limit's definition. All four taps saturate one bank, and after the fill the bench
+counts the descriptors that the bank takes in each of 200,000 cycles (each record, placed
+at its op cycle, plus the insert that starts each chain again after a flush). It takes the
+lowest count over every window of 16,384 cycles, each start cycle in turn, and the count
+over a flush written at cycle 100,000, from the write's request to the STATUS read that
+shows bit 1 clear, made an even number of cycles long. ``FIGURE bank_rate`` is the lowest
+of these rates.
+
+===========================  ====================  ==========================================
+RTL                          FIGURE bank_rate      Detail
+===========================  ====================  ==========================================
+b0f53aa (sweep lead)         0.4386, run fails     flush pass 1,828 in 4,168 cycles; lowest
+                                                   window 7,924 of 16,384 (it holds the pass);
+                                                   before the flush 8,175 (0.4990)
+3d30a5b (hold states)        0.5000                100,000 descriptors in 200,000 cycles,
+                                                   lowest window 8,192, flush pass 57 in 114
+===========================  ====================  ==========================================
+
+The figures of cedc203, the first RTL with hold states, were the same. Counting records
+alone would read the flush pass at 53 in 114 cycles on the new RTL, since
+each of the four chains starts again with an insert, which gives no record. The op cadence
+check found no break in the 200,000 cycles. The flush checks now expect STATUS bit 1 to
+read 0, every flush write to step the epoch, and the latency trains to give 9 cycles, in a
+flush too. ``flush`` also saturates one bank from three taps, writes four flushes, which
+bring the epoch back to its value, and sends a signature from before them from the fourth
+tap. It must give no record and count as an insert with EXPIRED rising by one. With the
+flush's clear of the holds removed from a copy of the RTL, that check fails.
+
+The contention run now takes 8.9 s in ``bench-14``, and the twelve runs, side by side,
+end about 10 s after the binary is built, against about 2.4 s before. On the synthesized netlist (``gatesim-probe-1``) the
+contention run took 20 to 23 s from each of its four starts.
+
+Runs ``bench-14`` (commit c6e072d, RTL of 3d30a5b), ``signoff run signoff/pie.toml
+--only lock,design,bench,coverage,mutants``:
+
+=========  =====  ========  ====================  ===================  ======================
+Run        Bench  Coverage  Mutants, all          Mutants, control     Survivors
+=========  =====  ========  ====================  ===================  ======================
+bench-14   pass   99.2% and 28 of 30 (86.7% by    17 of 20 (80.0% by   17, 19, 103, 107, 108
+                  97.5%     the design's bench)   the design's bench)
+=========  =====  ========  ====================  ===================  ======================
+
+The draw moved with the RTL. Survivors 17, 19 and 108 lie in the hold states' age steps
+(bit 2 of the tick count inverted, the flush clear inverted in an entry's low bit, and the
+end of the steps' hold-back stuck at 0). An age step comes once per 5,242,880 cycles of the
+release time, which no run of the twelve reaches within the bench's time. The bank-level
+runs of ``make bank-stall`` reach them: their bad inputs force the steps off and the
+hold-back on for good, which is what 19 and 108 do, and both fail there. Mutant 17 was not
+simulated. Survivor 103 is the known gap of the Sixth round, and 107, in the release unit's
+carry logic, differs only from a time of day of 2^34 cycles, as 108 did in ``bench-13``.

@@ -29,13 +29,14 @@ stream pins on the east. [runs/clock_tree.png](runs/clock_tree.png) shows the cl
 of the twelfth pass's tree (tree buffers red, gate clones blue, leaf buffers green, balance
 and root delay buffers orange); later trees have not been drawn.
 
-The RTL changed after the twelfth pass. Commit d9b8ee2 lets each join bank take a
-descriptor every second cycle (a sweep op takes a waiting descriptor's slot only when the
-sweep's lead is spent, after 65,536 cycles of unbroken saturation, or in a flush pass), and
-loads a due sweep op in the cycle that waits for a descriptor in the crossbar register, so
-that the latency stays within 10 cycles. Commits d9b8ee2 and 9d2e7af also mend two
-assertions that fired on legal input (an offset raise with traffic, a tap clock that stops
-and starts again). The bench checks each of the four faults (`bench-10`).
+Each join bank takes a descriptor every second cycle for as long as its queue holds one.
+Its background sweep uses only idle slots, and a two-bit hold state per table entry, which a
+flush runs out at once and three age steps of 5,242,880 release-time cycles run out after
+the entry's last write, keeps every age within the 24-bit compare and ends each flush in
+one cycle (see the specification, sections Join bank and Window and age test). The hold
+states take 2,674 cells a bank, so the block's synthesis grew from 98,420 to 125,120 cells,
+and at the specification's 52% starting utilization the die grew to 299.160 x 231.120 um,
+outside the locked die area (on its row of [signoff/pending](signoff/pending)).
 
 The fourteenth pass builds that RTL from synthesis in an empty build folder with 14
 threads a stage (the detailed route at 8). Its ECO (`eco-13`) first reads the routed block
@@ -87,11 +88,11 @@ timing figure here, since the SRAMs have no other views.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run, ten banks; the same at 9 to 12 banks) | `bench-11`; `bank-counts-1` |
-| Release to stream latency | at most 10 core cycles | 10 cycles (latency run: a train every third cycle gives 9, and 10 in a flush pass; 10 also where a descriptor follows another of its bank by one cycle) | `bench-10` |
-| Bank rate with the queue full | 0.5 descriptor per bank per core cycle | 0.5000 (8,000 records in 16,000 cycles, contention run); below the target after 65,536 cycles of unbroken saturation, at 0.499, where the sweep takes one slot in 512 to keep every age within the 24-bit compare, and at 0.4375 for up to 5,888 cycles in a flush pass (specification, Throughput; 0.499 from the cycle model, `model-depth-2`) | `bench-10` |
+| Release to stream latency | at most 10 core cycles | 10 cycles (latency run: a train every third cycle gives 9, in a flush too; 10 where a descriptor follows another of its bank by one cycle) | `bench-14` |
+| Bank rate with the queue full | 0.5 descriptor per bank per core cycle, the lowest over every window of 16,384 cycles in 200,000 cycles of saturation and over a flush written in them | 0.5000 (lowest window 8,192 descriptors, flush 57 in 114 cycles, contention run; 0.4386 on the RTL before the hold states); the cycle model's saturated bank takes 512 ops in every 1,024 cycles | `bench-14`; `model-depth-3` |
 | Late or dropped descriptors at full load | none | none (workload run at 9 to 12 banks; 2,090 and 73 late at 6 and 7 banks) | `bench-11`; `bank-counts-1` |
-| Coverage over all runs | 90% of lines and branches | 100% and 99.3% by the design's own bench | `bench-13`; `bench-11` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 (2 more proved equivalent) and 18 of 20 with the extra bench runs; 28 and 17 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 103 and 108 (mutant 28 survived `bench-11` and is caught by the stall run since `bench-12`) | `bench-13`; `bench-11` |
+| Coverage over all runs | 90% of lines and branches | 99.2% and 97.5% by the design's own bench | `bench-14` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (2 more proved equivalent) and 17 of 20 with the extra bench runs; 26 and 16 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 17, 19 and 108 in the hold states' age steps, which no run reaches (the bank-level runs of `make bank-stall` fail on the effect of 19 and 108), 103 and 107 | `bench-14` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.1 ps (thirteenth and fourteenth passes); +2.5 ps in the release build | `place-n10-12`, `place-n10-11`; `place-n10-10` |
 | Core setup, extracted, SS (estimate) | met | +18.1 ps after the closing ECO's swaps (-9.2 ps before them), fourteenth pass; +21.2 ps in the thirteenth pass after its closing ECO, -11.3 ps before it; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-11` on `final-13`; `signoff-9`, `signoff-8`, `signoff-5` |
 | Hold, extracted, func (estimate) | met | met at every corner, fourteenth pass (+6.6 ps at FF, +13.4 ps at TT, +20.9 ps at SS); -5.9 ps on 15 in release 1.0 | `signoff-11`, `final-13`; `signoff-5` |
@@ -101,11 +102,11 @@ timing figure here, since the SRAMs have no other views.
 | Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 51.94 ps after the ECO's clock split (71.21 ps on 15 pins in the thirteenth pass) | `signoff-11`; `signoff-9` |
 | Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 294.6 ps, at most 35.6 ps | `check-clocks-15` |
 | Gray bus spread and bit delay | at most 400 ps, one launching period | 167.2 ps (time of day into tap 1), 320.0 ps against 888 ps, SS; 168.5 and 320.9 ps in the thirteenth pass | `check-gray-12`; `check-gray-10` |
-| Outline | 1.3:1 | 1.300 (core 277.99 x 213.84 um) | `place-n10-3` |
+| Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-13` |
 | Starting utilization | 52% | 52.17% | `check-outline-5` |
 | SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
 | IR drop on the routed block (estimate) | at most 3% | 1.72% VDD, 2.10% VSS by sign-off, fourteenth pass (the same in the thirteenth); 2.31% and 1.91% by the own script on the same block | `signoff-11`; `ir-route-12` |
-| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 98,420 synthesized (thirteenth and fourteenth passes, with the sweep lead); 97,769 in the release build | `synth-n10-7`, `synth-n10-6`; `synth-n10-5` |
+| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,120 synthesized with the hold states (fifteenth pass, 2,674 cells a bank); 98,420 in the thirteenth and fourteenth passes; 97,769 in the release build | `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
 | Global route overflow | none | 0 | `grt-18`, `grt-17` |
 | Router violations after detailed route | none | 0 after `route-13` and after the ECO's route of the whole block (`eco-13`), as in `route-12` and `eco-12`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-13`, `eco-13`; `route-12`, `eco-12` |
