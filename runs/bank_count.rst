@@ -157,3 +157,17 @@ Not checked or open here:
 - The stress cases are still late at depth 12 at every count (23,863 at twelve banks). At
   eleven and twelve banks they are clean from depth 32 and 28.
 - The latency run was not part of these runs.
+
+The op choice without a sweep lead
+----------------------------------
+
+Run ``model-depth-3`` (commit b2bc89b) brings the cycle model to the join bank of cedc203,
+in which a sweep op takes only an idle slot and a saturated bank has no lead to spend. The
+lead, its steps and the due sweep op are gone from the model. ``make model`` and the full
+sizing run (the same command lines as ``model-depth-2``, seeds 1 to 3) print every line as
+before, byte for byte, which matches the finding above that the lead never fell below 63 at
+the offered load. The copy with one bank offered the whole load now reads 512 descriptor
+ops in each of its 206 windows of 1,024 cycles (0.500000 per cycle, 33 sweep ops in idle
+slots), against 512 in the first 63 and 511 in the other 143 before. The model has no hold
+state, since no run of it reaches an age step, and ``check_model.py`` has no check of the
+rate. Its depth checks were seen to fail on depths 8 and 16.

@@ -136,6 +136,14 @@ trial build met setup at the tree stage and at global route (+20.1 ps at SS, `gr
 where the committed RTL read -32.4 ps. See [runs/routing.rst](runs/routing.rst), section
 Eighth pass.
 
+Later RTL changes under the same rule mend functional faults, each with a bench check that
+fails before it. Commits d9b8ee2 and 9d2e7af mend the four faults of `bench-10` in the join
+bank, the release unit and the elastic buffer. Commits cedc203, 1e93650 and 3d30a5b give
+the join bank its hold states and take the sweep off every slot that a descriptor could
+use, with the bank-rate run as the reason (0.4386 on b0f53aa, 0.5000 after, `bench-14`) and
+the design review's findings R16 and R17 on the first of them. Each such change is built
+from synthesis.
+
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, the reference models, the cycle model that
