@@ -1,16 +1,16 @@
 Path inference engine integration
 =================================
 
-The path inference engine is delivered as one hard block, ``pie``, of 282.312 x 218.160 um
+The path inference engine is delivered as one hard block, ``pie``, of 299.160 x 231.120 um
 in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes in on M8 and
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-13``, the fourteenth pass: the block built from
-synthesis with the ECO ``eco-13``, which split 19 slow clock leaf nets before its route,
-and the closing ECO ``close-4``, which swapped 43 cells for their SLVT twins and changed
-no wire (see Known limits). The own checks that the tables name ran on ``final-13``
-beside the whole sign-off run ``signoff-11``.
+routed and filled database of run ``final-14``, the fifteenth pass: the block built from
+synthesis with the ECO ``eco-14``, which split 23 slow clock leaf nets before its route,
+and the closing ECO ``close-5``, which swapped 96 cells for their SLVT twins and changed
+no wire (see Known limits). The own checks that the tables name ran on ``final-14``
+beside the whole sign-off run ``signoff-12``.
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -45,9 +45,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-13`` in run ``views-11``, which equal
-those of ``final-12`` (``views-10``), and checked against the block in run
-``check-views-8`` (``make check-views``), beside ``signoff-11``.
+corner reads it. The views were built from ``final-14`` in run ``views-12`` and checked
+against the block in run ``check-views-9`` (``make check-views``), beside ``signoff-12``.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,18 +60,17 @@ clocks. With ideal clocks the timer takes the insertion out of every arc.
 give the block's timing without them. The chip applies its own uncertainty, and its 5%
 derates reach the clock-to-output arcs but not the setup and hold margins. The port table
 below therefore gives the slack that the block leaves both ways, and the chip must keep the
-smaller figure. The difference is largest for input hold at FF, where the tap descriptors
-read -4.5 ps under the block's constraints without the port driver (tap 1,
-``tap1_desc[31]``) and the models read 21.1 ps (``check-views-8``); with the port driver,
-sign-off reads no hold miss at all (``signoff-11``).
+smaller figure. The difference is largest for input hold at FF, where the tap inputs read
+4.2 ps under the block's constraints without the port driver (tap 2,
+``tap2_desc_valid``) and the models read 30.0 ps (``check-views-9``).
 
 The writer builds an output's table from its driver's delay over the load alone, so the
 tables left out the wire inside the block, and read up to 35 ps over flat timing at SS in
 ``views-1``. ``flow/views.tcl`` moves each table to the flat arrival at 10 fF plus the pin's
 own capacitance, which the timer adds to the chip's load. At other loads the tables follow
 the driver's slope. An output has a single table, the late arrival, which the timer also
-reads for hold. The early arrival lies up to 31.4 ps before it at SS, 23.8 ps at TT and
-19.6 ps at FF (``check-views-8``), so output hold at the chip reads optimistic by that much.
+reads for hold. The early arrival lies up to 31.2 ps before it at SS, 22.9 ps at TT and
+18.5 ps at FF (``check-views-9``), so output hold at the chip reads optimistic by that much.
 The views check confirms that this is less than the output hold slack that the block leaves
 under its own constraints.
 
@@ -98,27 +96,27 @@ Pin             Edge      Period      Source
 The insertion delay runs from the clock pin to the clock pins of the registers and of the
 SRAMs, at SS and FF, with the extracted parasitics. The specification limits the core tree
 to 350 ps and each tap tree to 300 ps, and the skew of every tree to 80 ps. The core tree
-misses its insertion limit (see Known limits).
+and the trees of taps 1 and 3 miss their insertion limits (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-15`` (check_clocks.log).
+From run ``check-clocks-16`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      25555  18         314.1     337.9      366.8     52.7
-core_clk  FF      25555  18         222.7     241.7      268.5     45.8
-mgmt_clk  SS      84     0          452.6     455.2      458.0     5.4
-mgmt_clk  FF      84     0          274.5     277.4      280.3     5.7
-tap0_clk  SS      508    2          261.6     271.4      285.3     23.7
-tap0_clk  FF      508    2          165.6     173.6      185.4     19.8
-tap1_clk  SS      508    2          259.0     272.9      294.6     35.6
-tap1_clk  FF      508    2          161.7     176.6      188.0     26.3
-tap2_clk  SS      508    2          272.9     283.6      292.5     19.7
-tap2_clk  FF      508    2          171.9     178.3      187.9     16.1
-tap3_clk  SS      508    2          265.0     276.5      289.0     24.1
-tap3_clk  FF      508    2          167.9     180.1      190.6     22.7
+core_clk  SS      30695  18         340.8     364.2      389.9     49.1
+core_clk  FF      30695  18         239.6     259.2      295.3     55.7
+mgmt_clk  SS      84     0          434.2     436.1      438.4     4.2
+mgmt_clk  FF      84     0          265.1     267.2      269.6     4.6
+tap0_clk  SS      508    2          267.9     276.7      286.6     18.7
+tap0_clk  FF      508    2          167.8     177.4      188.2     20.5
+tap1_clk  SS      508    2          284.8     293.5      303.8     19.0
+tap1_clk  FF      508    2          178.3     187.1      198.2     19.9
+tap2_clk  SS      508    2          255.8     269.7      282.3     26.5
+tap2_clk  FF      508    2          164.6     177.2      193.8     29.2
+tap3_clk  SS      508    2          278.5     291.3      305.4     26.9
+tap3_clk  FF      508    2          173.5     187.0      202.8     29.3
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -130,21 +128,21 @@ stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-15`` (check_clocks.log).
+From run ``check-clocks-16`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         323.1     335.0      351.5     28.4
-core_clk  FF      18         227.4     241.4      264.6     37.2
-tap0_clk  SS      2          285.1     285.2      285.3     0.2
-tap0_clk  FF      2          185.2     185.3      185.4     0.2
-tap1_clk  SS      2          263.0     265.8      268.6     5.6
-tap1_clk  FF      2          167.5     167.6      167.8     0.3
-tap2_clk  SS      2          290.7     291.6      292.5     1.8
-tap2_clk  FF      2          186.1     187.0      187.9     1.8
-tap3_clk  SS      2          274.2     275.6      276.9     2.7
-tap3_clk  FF      2          174.3     175.7      177.1     2.8
+core_clk  SS      18         344.9     363.2      379.4     34.5
+core_clk  FF      18         246.8     263.0      286.8     40.0
+tap0_clk  SS      2          285.2     285.9      286.6     1.4
+tap0_clk  FF      2          182.1     182.9      183.6     1.5
+tap1_clk  SS      2          293.7     295.8      297.9     4.2
+tap1_clk  FF      2          184.2     185.9      187.6     3.4
+tap2_clk  SS      2          261.6     263.9      266.1     4.5
+tap2_clk  FF      2          166.7     170.3      173.9     7.2
+tap3_clk  SS      2          294.1     296.8      299.5     5.4
+tap3_clk  FF      2          184.2     187.3      190.3     6.1
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -157,8 +155,8 @@ neighbours balance their trees with ours. At the chip, an input with budget B th
 arrives at most M + B after the clock edge at the block's pin, where M is the mean clock
 arrival in the table, and no earlier than M. An output with budget B changes no earlier
 than M and settles no later than M + T - B, where T is the period. For example, ``rec_tready`` at SS may arrive up to
-355 ps after the mean core arrival of 301.6 ps, that is 657 ps after the edge at
-``core_clk`` (``check-views-8``).
+355 ps after the mean core arrival of 326.9 ps, that is 682 ps after the edge at
+``core_clk`` (``check-views-9``).
 
 The table gives the worst slack of each group. "Setup" and "Hold" are flat timing under the
 block's constraints (derates and uncertainty, without the port driver), and "Model" is the
@@ -166,36 +164,36 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-8`` (check_views.rpt).
+From run ``check-views-9`` (check_views.rpt).
 
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
-Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                  Model setup (ps)  Model hold (ps)
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
-SS      1 input      core_clk  355 / 0                301.6            106.5            ``rec_tready``      74.0            ``rec_tready``      179.2             119.9
-TT      1 input      core_clk  355 / 0                246.5            197.6            ``rec_tready``      52.9            ``rec_tready``      261.6             91.8
-FF      1 input      core_clk  355 / 0                218.6            253.8            ``rec_tready``      34.0            ``rec_tready``      312.7             69.2
-SS      273 outputs  core_clk  445 / 0                301.6            169.0            ``rec_tkeep[16]``   85.8            ``rec_tdata[25]``   207.8             118.7
-TT      273 outputs  core_clk  445 / 0                246.5            234.9            ``rec_tkeep[16]``   55.6            ``rec_tdata[25]``   270.5             81.9
-FF      273 outputs  core_clk  445 / 0                218.6            260.9            ``rec_tkeep[16]``   41.1            ``rec_tdata[25]``   295.3             64.0
-SS      46 inputs    mgmt_clk  4000 / 0               417.4            5181.0           ``reg_req``         128.8           ``reg_addr[8]``     5543.9            188.4
-TT      46 inputs    mgmt_clk  4000 / 0               314.1            5331.1           ``reg_req``         87.8            ``reg_addr[8]``     5677.6            134.8
-FF      46 inputs    mgmt_clk  4000 / 0               256.7            5406.6           ``reg_req``         62.2            ``reg_addr[8]``     5744.2            101.8
-SS      33 outputs   mgmt_clk  4000 / 0               417.4            5543.0           ``reg_ack``         95.9            ``reg_rdata[7]``    5850.5            127.9
-TT      33 outputs   mgmt_clk  4000 / 0               314.1            5592.2           ``reg_ack``         65.8            ``reg_rdata[7]``    5897.3            89.9
-FF      33 outputs   mgmt_clk  4000 / 0               256.7            5624.4           ``reg_ack``         44.5            ``reg_rdata[7]``    5928.0            63.8
-SS      113 inputs   tap0_clk  680 / 0                244.4            592.8            ``tap0_desc[66]``   40.9            ``tap0_desc[105]``  668.6             78.1
-TT      113 inputs   tap0_clk  680 / 0                188.4            648.8            ``tap0_desc[66]``   23.5            ``tap0_desc[112]``  717.1             53.8
-FF      113 inputs   tap0_clk  680 / 0                158.3            676.8            ``tap0_desc[66]``   10.3            ``tap0_desc[112]``  741.2             36.9
-SS      113 inputs   tap1_clk  680 / 0                245.6            596.0            ``tap1_desc[31]``   29.2            ``tap1_desc[110]``  672.8             65.2
-TT      113 inputs   tap1_clk  680 / 0                190.3            654.7            ``tap1_desc[31]``   10.1            ``tap1_desc[110]``  723.4             39.4
-FF      113 inputs   tap1_clk  680 / 0                160.9            685.0            ``tap1_desc[31]``   -4.5            ``tap1_desc[110]``  749.3             21.1
-SS      113 inputs   tap2_clk  680 / 0                257.8            587.5            ``tap2_desc[57]``   42.9            ``tap2_desc[123]``  664.8             81.5
-TT      113 inputs   tap2_clk  680 / 0                196.9            644.0            ``tap2_desc[57]``   25.9            ``tap2_desc[123]``  713.0             56.9
-FF      113 inputs   tap2_clk  680 / 0                163.8            674.2            ``tap2_desc[57]``   13.0            ``tap2_desc[123]``  738.9             39.9
-SS      113 inputs   tap3_clk  680 / 0                249.7            568.0            ``tap3_desc[127]``  44.8            ``tap3_desc[57]``   645.8             82.5
-TT      113 inputs   tap3_clk  680 / 0                194.0            632.4            ``tap3_desc[127]``  28.3            ``tap3_desc[20]``   702.1             59.1
-FF      113 inputs   tap3_clk  680 / 0                164.4            667.8            ``tap3_desc[127]``  9.5             ``tap3_desc[20]``   733.3             37.2
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ==================  ================  ===============
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
+Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
+SS      1 input      core_clk  355 / 0                326.9            59.2             ``rec_tready``      96.9            ``rec_tready``       136.1             147.0
+TT      1 input      core_clk  355 / 0                266.3            167.1            ``rec_tready``      61.9            ``rec_tready``       233.9             103.4
+FF      1 input      core_clk  355 / 0                235.5            220.4            ``rec_tready``      44.9            ``rec_tready``       282.0             82.2
+SS      273 outputs  core_clk  445 / 0                326.9            163.1            ``rec_tvalid``      74.6            ``rec_tdata[166]``   202.2             106.0
+TT      273 outputs  core_clk  445 / 0                266.3            224.8            ``rec_tvalid``      60.3            ``rec_tdata[166]``   260.9             86.2
+FF      273 outputs  core_clk  445 / 0                235.5            264.3            ``rec_tvalid``      47.1            ``rec_tdata[166]``   298.6             69.8
+SS      46 inputs    mgmt_clk  4000 / 0               402.3            5216.7           ``reg_req``         92.6            ``reg_addr[6]``      5576.4            148.5
+TT      46 inputs    mgmt_clk  4000 / 0               303.4            5360.0           ``reg_req``         59.7            ``reg_addr[2]``      5704.1            104.2
+FF      46 inputs    mgmt_clk  4000 / 0               248.4            5428.8           ``reg_req``         40.8            ``reg_addr[2]``      5764.6            78.4
+SS      33 outputs   mgmt_clk  4000 / 0               402.3            5552.4           ``reg_ack``         91.8            ``reg_rdata[2]``     5859.5            123.3
+TT      33 outputs   mgmt_clk  4000 / 0               303.4            5596.2           ``reg_ack``         64.8            ``reg_rdata[2]``     5901.1            88.6
+FF      33 outputs   mgmt_clk  4000 / 0               248.4            5626.9           ``reg_ack``         44.2            ``reg_rdata[2]``     5930.4            63.3
+SS      113 inputs   tap0_clk  680 / 0                251.4            588.9            ``tap0_desc[119]``  46.7            ``tap0_desc[50]``    666.2             85.6
+TT      113 inputs   tap0_clk  680 / 0                193.7            650.4            ``tap0_desc[119]``  24.7            ``tap0_desc[50]``    719.7             56.1
+FF      113 inputs   tap0_clk  680 / 0                162.7            680.5            ``tap0_desc[96]``   9.2             ``tap0_desc[78]``    745.5             36.7
+SS      113 inputs   tap1_clk  680 / 0                265.1            586.4            ``tap1_desc[37]``   40.2            ``tap1_desc[45]``    665.1             79.5
+TT      113 inputs   tap1_clk  680 / 0                203.9            648.8            ``tap1_desc[37]``   21.0            ``tap1_desc[46]``    719.2             53.5
+FF      113 inputs   tap1_clk  680 / 0                170.9            679.7            ``tap1_desc[37]``   5.5             ``tap1_desc[46]``    745.3             33.8
+SS      113 inputs   tap2_clk  680 / 0                244.2            570.7            ``tap2_desc[28]``   28.4            ``tap2_desc_valid``  648.3             64.2
+TT      113 inputs   tap2_clk  680 / 0                190.5            640.8            ``tap2_desc[28]``   15.4            ``tap2_desc_valid``  710.7             44.7
+FF      113 inputs   tap2_clk  680 / 0                162.0            676.4            ``tap2_desc[28]``   4.2             ``tap2_desc_valid``  742.0             30.0
+SS      113 inputs   tap3_clk  680 / 0                264.3            579.3            ``tap3_desc[1]``    50.6            ``tap3_desc_valid``  658.2             90.4
+TT      113 inputs   tap3_clk  680 / 0                203.8            640.3            ``tap3_desc[1]``    30.7            ``tap3_desc[96]``    711.0             63.3
+FF      113 inputs   tap3_clk  680 / 0                171.3            669.3            ``tap3_desc[41]``   15.8            ``tap3_desc[38]``    735.5             44.6
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
 
 .. end ports
 
@@ -211,43 +209,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-12`` (check_gray.log).
+From run ``check-gray-13`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  26.8         85.8                112.7               1505         1392.3     ok
-SS      0    read pointer   36.9         87.5                123.8               888          764.2      ok
-SS      0    drop count     29.7         74.9                104.4               1505         1400.6     ok
-SS      0    time of day    164.8        165.8               319.1               888          568.9      ok
-SS      1    write pointer  25.1         84.7                109.2               1505         1395.8     ok
-SS      1    read pointer   48.0         91.1                128.4               888          759.6      ok
-SS      1    drop count     40.5         75.7                118.1               1505         1386.9     ok
-SS      1    time of day    167.2        164.3               320.0               888          568.0      ok
-SS      2    write pointer  25.0         89.8                116.5               1505         1388.5     ok
-SS      2    read pointer   33.4         96.4                126.9               888          761.1      ok
-SS      2    drop count     48.6         77.5                130.0               1505         1375.0     ok
-SS      2    time of day    163.8        85.2                237.5               888          650.5      ok
-SS      3    write pointer  34.5         86.1                118.3               1505         1386.7     ok
-SS      3    read pointer   37.8         85.7                122.7               888          765.3      ok
-SS      3    drop count     26.8         75.7                102.7               1505         1402.3     ok
-SS      3    time of day    102.9        100.6               212.0               888          676.0      ok
-FF      0    write pointer  15.5         44.4                60.0                1505         1445.0     ok
-FF      0    read pointer   21.0         45.2                65.6                888          822.4      ok
-FF      0    drop count     16.4         38.5                55.0                1505         1450.0     ok
-FF      0    time of day    78.4         95.3                162.6               888          725.4      ok
-FF      1    write pointer  14.9         43.9                58.2                1505         1446.8     ok
-FF      1    read pointer   31.9         47.0                67.7                888          820.3      ok
-FF      1    drop count     27.4         38.8                62.3                1505         1442.7     ok
-FF      1    time of day    80.9         93.8                163.5               888          724.5      ok
-FF      2    write pointer  14.6         46.4                61.5                1505         1443.5     ok
-FF      2    read pointer   17.5         50.6                66.9                888          821.1      ok
-FF      2    drop count     24.9         39.7                67.8                1505         1437.2     ok
-FF      2    time of day    81.2         43.6                113.7               888          774.3      ok
-FF      3    write pointer  22.0         44.7                60.7                1505         1444.3     ok
-FF      3    read pointer   21.7         44.4                65.1                888          822.9      ok
-FF      3    drop count     16.7         39.0                54.4                1505         1450.6     ok
-FF      3    time of day    48.7         51.3                101.8               888          786.2      ok
+SS      0    write pointer  29.1         84.3                109.3               1505         1395.7     ok
+SS      0    read pointer   48.5         91.7                139.4               888          748.6      ok
+SS      0    drop count     31.2         75.0                105.8               1505         1399.2     ok
+SS      0    time of day    111.8        149.4               262.2               888          625.8      ok
+SS      1    write pointer  34.7         86.0                112.3               1505         1392.7     ok
+SS      1    read pointer   44.7         86.8                131.6               888          756.4      ok
+SS      1    drop count     80.9         78.1                160.0               1505         1345.0     ok
+SS      1    time of day    110.3        147.1               256.8               888          631.2      ok
+SS      2    write pointer  25.5         87.0                113.0               1505         1392.0     ok
+SS      2    read pointer   36.5         87.8                123.7               888          764.3      ok
+SS      2    drop count     27.0         76.3                103.4               1505         1401.6     ok
+SS      2    time of day    80.7         94.8                174.5               888          713.5      ok
+SS      3    write pointer  29.8         85.1                113.7               1505         1391.3     ok
+SS      3    read pointer   31.5         94.5                125.3               888          762.7      ok
+SS      3    drop count     30.1         75.5                104.9               1505         1400.1     ok
+SS      3    time of day    74.3         93.3                168.0               888          720.0      ok
+FF      0    write pointer  20.4         43.7                58.4                1505         1446.6     ok
+FF      0    read pointer   24.5         47.5                71.3                888          816.7      ok
+FF      0    drop count     17.5         38.5                55.8                1505         1449.2     ok
+FF      0    time of day    46.1         88.5                135.6               888          752.4      ok
+FF      1    write pointer  24.0         44.6                60.1                1505         1444.9     ok
+FF      1    read pointer   24.4         44.9                69.4                888          818.6      ok
+FF      1    drop count     45.7         39.9                87.4                1505         1417.6     ok
+FF      1    time of day    44.8         86.9                130.6               888          757.4      ok
+FF      2    write pointer  23.5         45.1                60.4                1505         1444.6     ok
+FF      2    read pointer   20.7         45.5                65.6                888          822.4      ok
+FF      2    drop count     16.4         39.4                54.8                1505         1450.2     ok
+FF      2    time of day    35.3         48.1                84.2                888          803.8      ok
+FF      3    write pointer  18.0         44.1                60.9                1505         1444.1     ok
+FF      3    read pointer   18.3         48.9                66.5                888          821.5      ok
+FF      3    drop count     17.3         38.8                55.4                1505         1449.6     ok
+FF      3    time of day    30.8         47.6                77.7                888          810.3      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -302,22 +300,22 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-17`` (scan_chains.txt).
+From run ``cts-18`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
 =====  ===============  ================  ========  =====  =======  ====================
-0      ``scan_in[0]``   ``scan_out[0]``   core_clk  2321   yes      11.61
-1      ``scan_in[1]``   ``scan_out[1]``   core_clk  2322   no       11.61
-2      ``scan_in[2]``   ``scan_out[2]``   core_clk  2321   yes      11.61
-3      ``scan_in[3]``   ``scan_out[3]``   core_clk  2322   no       11.61
-4      ``scan_in[4]``   ``scan_out[4]``   core_clk  2321   yes      11.61
-5      ``scan_in[5]``   ``scan_out[5]``   core_clk  2322   no       11.61
-6      ``scan_in[6]``   ``scan_out[6]``   core_clk  2321   yes      11.61
-7      ``scan_in[7]``   ``scan_out[7]``   core_clk  2322   no       11.61
-8      ``scan_in[8]``   ``scan_out[8]``   core_clk  2321   yes      11.61
-9      ``scan_in[9]``   ``scan_out[9]``   core_clk  2322   no       11.61
-10     ``scan_in[10]``  ``scan_out[10]``  core_clk  2322   no       11.61
+0      ``scan_in[0]``   ``scan_out[0]``   core_clk  2788   no       13.94
+1      ``scan_in[1]``   ``scan_out[1]``   core_clk  2789   yes      13.95
+2      ``scan_in[2]``   ``scan_out[2]``   core_clk  2789   yes      13.95
+3      ``scan_in[3]``   ``scan_out[3]``   core_clk  2789   yes      13.95
+4      ``scan_in[4]``   ``scan_out[4]``   core_clk  2789   yes      13.95
+5      ``scan_in[5]``   ``scan_out[5]``   core_clk  2788   no       13.94
+6      ``scan_in[6]``   ``scan_out[6]``   core_clk  2789   yes      13.95
+7      ``scan_in[7]``   ``scan_out[7]``   core_clk  2789   yes      13.95
+8      ``scan_in[8]``   ``scan_out[8]``   core_clk  2789   yes      13.95
+9      ``scan_in[9]``   ``scan_out[9]``   core_clk  2789   yes      13.95
+10     ``scan_in[10]``  ``scan_out[10]``  core_clk  2789   yes      13.95
 11     ``scan_in[11]``  ``scan_out[11]``  tap0_clk  506    no       2.53
 12     ``scan_in[12]``  ``scan_out[12]``  tap1_clk  506    no       2.53
 13     ``scan_in[13]``  ``scan_out[13]``  tap2_clk  506    no       2.53
@@ -363,46 +361,46 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-11`` (pie.lef).
+From run ``views-12`` (pie.lef).
 
-Block 282.312 x 218.160 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
+Block 299.160 x 231.120 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
 =====  ====================  ====  =====  =========  =======
 Edge   Port                  Pins  Layer  From (um)  To (um)
 =====  ====================  ====  =====  =========  =======
-north  ``core_clk``          1     M5     108.012    108.012
-north  ``core_rst_n``        1     M5     110.028    110.028
-west   ``tap3_desc[127:0]``  128   M4     3.180      54.636
-west   ``tap3_rst_n``        1     M4     28.476     28.476
-west   ``tap3_desc_valid``   1     M4     28.908     28.908
-west   ``tap3_clk``          1     M4     29.292     29.292
-west   ``tap2_desc[127:0]``  128   M4     56.604     108.060
-west   ``tap2_rst_n``        1     M4     81.948     81.948
-west   ``tap2_desc_valid``   1     M4     82.332     82.332
-west   ``tap2_clk``          1     M4     82.764     82.764
-west   ``tap1_desc[127:0]``  128   M4     110.076    161.532
-west   ``tap1_rst_n``        1     M4     135.420    135.420
-west   ``tap1_desc_valid``   1     M4     135.804    135.804
-west   ``tap1_clk``          1     M4     136.188    136.188
-west   ``tap0_desc[127:0]``  128   M4     163.548    215.004
-west   ``tap0_rst_n``        1     M4     188.892    188.892
-west   ``tap0_desc_valid``   1     M4     189.276    189.276
-west   ``tap0_clk``          1     M4     189.660    189.660
-south  ``mgmt_clk``          1     M5     95.580     95.580
-south  ``mgmt_rst_n``        1     M5     95.820     95.820
-south  ``reg_ack``           1     M5     96.060     96.060
-south  ``reg_req``           1     M5     96.300     96.300
-south  ``reg_we``            1     M5     96.540     96.540
-south  ``scan_en``           1     M5     96.780     96.780
-south  ``reg_addr[11:0]``    12    M5     97.020     99.612
-south  ``reg_rdata[31:0]``   32    M5     99.852     107.244
-south  ``reg_wdata[31:0]``   32    M5     107.484    114.828
-south  ``scan_in[15:0]``     16    M5     115.068    118.620
-south  ``scan_out[15:0]``    16    M5     118.860    122.460
-east   ``rec_tkeep[31:0]``   32    M4     3.180      25.884
-east   ``rec_tdata[255:0]``  256   M4     26.604     213.516
-east   ``rec_tvalid``        1     M4     214.284    214.284
-east   ``rec_tready``        1     M4     215.004    215.004
+north  ``core_clk``          1     M5     183.804    183.804
+north  ``core_rst_n``        1     M5     185.820    185.820
+west   ``tap3_desc[127:0]``  128   M4     3.180      57.852
+west   ``tap3_rst_n``        1     M4     30.108     30.108
+west   ``tap3_desc_valid``   1     M4     30.492     30.492
+west   ``tap3_clk``          1     M4     30.924     30.924
+west   ``tap2_desc[127:0]``  128   M4     59.868     114.540
+west   ``tap2_rst_n``        1     M4     86.796     86.796
+west   ``tap2_desc_valid``   1     M4     87.228     87.228
+west   ``tap2_clk``          1     M4     87.612     87.612
+west   ``tap1_desc[127:0]``  128   M4     116.556    171.276
+west   ``tap1_rst_n``        1     M4     143.484    143.484
+west   ``tap1_desc_valid``   1     M4     143.916    143.916
+west   ``tap1_clk``          1     M4     144.348    144.348
+west   ``tap0_desc[127:0]``  128   M4     173.244    227.964
+west   ``tap0_rst_n``        1     M4     200.172    200.172
+west   ``tap0_desc_valid``   1     M4     200.604    200.604
+west   ``tap0_clk``          1     M4     201.036    201.036
+south  ``mgmt_clk``          1     M5     168.588    168.588
+south  ``mgmt_rst_n``        1     M5     168.876    168.876
+south  ``reg_ack``           1     M5     169.164    169.164
+south  ``reg_req``           1     M5     169.452    169.452
+south  ``reg_we``            1     M5     169.740    169.740
+south  ``scan_en``           1     M5     170.028    170.028
+south  ``reg_addr[11:0]``    12    M5     170.316    173.484
+south  ``reg_rdata[31:0]``   32    M5     173.772    182.652
+south  ``reg_wdata[31:0]``   32    M5     182.940    191.820
+south  ``scan_in[15:0]``     16    M5     192.108    196.428
+south  ``scan_out[15:0]``    16    M5     196.716    200.988
+east   ``rec_tkeep[31:0]``   32    M4     3.180      27.276
+east   ``rec_tdata[255:0]``  256   M4     28.044     226.428
+east   ``rec_tvalid``        1     M4     227.196    227.196
+east   ``rec_tready``        1     M4     227.964    227.964
 =====  ====================  ====  =====  =========  =======
 
 .. end pins
@@ -416,15 +414,15 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-11`` (pie.lef).
+From run ``views-12`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
 ===  =====  ===========  ======  ==========  ==========  =============  ============
-VDD  M9     north-south  46      1.6         6           5.86           275.86
-VDD  M8     east-west    35      1.6         6           5.86           209.86
-VSS  M9     north-south  47      1.6         6           2.86           278.86
-VSS  M8     east-west    36      1.6         6           2.86           212.86
+VDD  M9     north-south  49      1.6         6           5.86           293.86
+VDD  M8     east-west    38      1.6         6           5.86           227.86
+VSS  M9     north-south  49      1.6         6           2.86           290.86
+VSS  M8     east-west    38      1.6         6           2.86           224.86
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 
 .. end supply
@@ -445,20 +443,24 @@ one changes the IR figure.
 Known limits
 ------------
 
-The block is signed off: the whole sign-off run ``signoff-11`` read ``final-13`` and
-``views-11`` and ended SIGNOFF PASS, with setup +18.1 ps at SS, hold +6.6 ps at FF in
-both modes and the register clock-pin slew at TT at most 51.94 ps against 60. One own
-check misses its limit, and stands as a row of the pending list with its key in
-parentheses; the limits of the views themselves follow.
+The block is not signed off. The whole sign-off run ``signoff-12`` read ``final-14`` and
+``views-12`` and ended SIGNOFF_RESULT. Two of the project's limits are missed, and each
+stands as a row of the pending list with its key in parentheses; the limits of the views
+themselves follow.
 
-* The core tree's insertion is 366.8 ps at SS against 350 ps (``check-clocks-15``)
-  (``clock_insertion``). The chip's tree must allow for it; the core's port budgets count
-  from the mean arrival, 337.9 ps.
+* The core tree's insertion is 389.9 ps at SS against 350 ps, and the trees of taps 1 and 3
+  reach 303.8 and 305.4 ps against 300 ps (``check-clocks-16``) (``clock_insertion``). The
+  chip's trees must allow for them; the core's port budgets count from the mean arrival,
+  364.2 ps.
+* The die is 299.160 x 231.120 um (69,142.9 um2), the outline of the current RTL at the
+  specification's 52% starting utilization, outside the locked die area of 60,700 to
+  62,500 um2 that was set on the RTL before the join bank's hold states
+  (``die_area_um2``).
 
 The views add these limits.
 
 * The timing models leave out derates and uncertainty, and an output's clock-to-output is
-  the late arrival at hold too (see What the timing models contain, and ``check-views-8``).
+  the late arrival at hold too (see What the timing models contain, and ``check-views-9``).
 * The models cover mode ``func`` only. Scan shift at the chip is timed flat or with
   ``pie_scan.sdc``.
 * One SPEF serves every corner, since the platform's extraction rules hold one corner.

@@ -279,9 +279,11 @@ OFFSET_i write with traffic                         Legal. The new offset applie
                                                     raise, so the descriptors of every tap that fall due
                                                     then fire late too, and all are counted in LATE.
 ``rec_tready`` low for a long time                  The beat on the port stays unchanged. Banks stop taking
-                                                    descriptors once their record FIFOs are full, but their
-                                                    sweeps go on. Credits run out, due heads wait and turn
-                                                    late, the buffers fill and then drop and count. No
+                                                    descriptors once their record FIFOs are full, and the
+                                                    entries that the waiting descriptors will match stay
+                                                    held however long the stall lasts. Credits run out, due
+                                                    heads wait and turn late, the buffers fill and then
+                                                    drop and count. No
                                                     record is lost, and no head waits for its release time
                                                     to come round again, even across the 2^40 wrap. When
                                                     ``rec_tready`` rises, the waiting descriptors fire late

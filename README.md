@@ -23,11 +23,11 @@ it is an estimate. One own check fails: the core tree's insertion reads 366.8 ps
 against the specification's 350 ps (`check-clocks-15`), on its row of
 [signoff/pending](signoff/pending); the other own checks pass.
 
-The picture is that routed and filled database (`final-13`): the four tap regions with
-their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the centre, the
-stream pins on the east. [runs/clock_tree.png](runs/clock_tree.png) shows the clock cells
-of the twelfth pass's tree (tree buffers red, gate clones blue, leaf buffers green, balance
-and root delay buffers orange); later trees have not been drawn.
+The picture is the fifteenth pass's routed and filled database (`final-14`): the four tap
+regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the
+centre, the stream pins on the east. [runs/clock_tree.png](runs/clock_tree.png) shows the
+clock cells of the twelfth pass's tree (tree buffers red, gate clones blue, leaf buffers
+green, balance and root delay buffers orange); later trees have not been drawn.
 
 Each join bank takes a descriptor every second cycle for as long as its queue holds one.
 Its background sweep uses only idle slots, and a two-bit hold state per table entry, which a
@@ -38,17 +38,17 @@ states take 2,674 cells a bank, so the block's synthesis grew from 98,420 to 125
 and at the specification's 52% starting utilization the die grew to 299.160 x 231.120 um,
 outside the locked die area (on its row of [signoff/pending](signoff/pending)).
 
-The fourteenth pass builds that RTL from synthesis in an empty build folder with 14
-threads a stage (the detailed route at 8). Its ECO (`eco-13`) first reads the routed block
-at TT alone and splits each clock leaf net with a register clock pin over 50 ps: the
-driver, a gate clone or a leaf buffer, gets a twin beside the far half of its registers
-(flow/clock_split.tcl; 19 nets). The thirteenth pass had read 71.21 ps on two bank 4 gate
-clones (`signoff-9`), and routing those nets with wide wires had made them slower
-(`close-ndr-1`). The closing ECO (flow/eco_close.tcl) then swaps LVT cells for their SLVT
-twins, which have the same outline and pins, on the setup paths under 15 ps at SS (40
-cells) and on the drivers of nets over 304 ps of slew (3 cells), so that no wire changes
-(`close-4`). The figures and the runs are in [runs/routing.rst](runs/routing.rst),
-Fourteenth pass.
+The fifteenth pass builds the RTL of 3d30a5b from synthesis in an empty build folder with
+14 threads a stage (the detailed route at 8), with the flow of the fourteenth pass. Its ECO
+(`eco-14`) first reads the routed block at TT alone and splits each clock leaf net with a
+register clock pin over 50 ps: the driver, a gate clone or a leaf buffer, gets a twin beside
+the far half of its registers (flow/clock_split.tcl; 23 nets). It then repairs setup, hold
+and slew on the extraction and routes the whole block again. The closing ECO
+(flow/eco_close.tcl) swaps LVT cells for their SLVT twins, which have the same outline and
+pins, on the setup paths under 15 ps at SS (95 cells) and on the drivers of nets over 304
+ps of slew (1 cell), so that no wire changes (`close-5`). Every ECO script in flow/ is a
+stage of this build, and none stands outside it. The figures and the runs are in
+[runs/routing.rst](runs/routing.rst), Fifteenth pass.
 
 Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
 built by `make signoff` from a clean checkout with an empty build folder, and read by
@@ -93,23 +93,23 @@ timing figure here, since the SRAMs have no other views.
 | Late or dropped descriptors at full load | none | none (workload run at 9 to 12 banks; 2,090 and 73 late at 6 and 7 banks) | `bench-11`; `bank-counts-1` |
 | Coverage over all runs | 90% of lines and branches | 99.2% and 97.5% by the design's own bench | `bench-14` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (2 more proved equivalent) and 17 of 20 with the extra bench runs; 26 and 16 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 17, 19 and 108 in the hold states' age steps, which no run reaches (the bank-level runs of `make bank-stall` fail on the effect of 19 and 108), 103 and 107 | `bench-14` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.1 ps (thirteenth and fourteenth passes); +2.5 ps in the release build | `place-n10-12`, `place-n10-11`; `place-n10-10` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.9 ps (fifteenth pass); +2.1 ps in the thirteenth and fourteenth; +2.5 ps in the release build | `place-n10-13`; `place-n10-12`; `place-n10-10` |
 | Core setup, extracted, SS (estimate) | met | +18.1 ps after the closing ECO's swaps (-9.2 ps before them), fourteenth pass; +21.2 ps in the thirteenth pass after its closing ECO, -11.3 ps before it; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-11` on `final-13`; `signoff-9`, `signoff-8`, `signoff-5` |
 | Hold, extracted, func (estimate) | met | met at every corner, fourteenth pass (+6.6 ps at FF, +13.4 ps at TT, +20.9 ps at SS); -5.9 ps on 15 in release 1.0 | `signoff-11`, `final-13`; `signoff-5` |
 | Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+6.6 ps at FF), fourteenth pass; -46.1 ps in release 1.0 | `signoff-11`; `signoff-5` |
-| Core clock insertion at SS | at most 350 ps | 366.8 ps (314.1 to 366.8, mean 337.9 ps, SRAM clock pins included, at most 351.5 ps on them), fourteenth pass; 363.4 ps in the thirteenth, 358.8 ps in the twelfth, 364.3 ps in the sixth, 463.1 ps in the fifth | `check-clocks-15` on `final-13`; `check-clocks-13`, `check-clocks-12` |
-| Core clock skew | at most 80 ps | 52.7 ps at SS, 45.8 ps at FF | `check-clocks-15` |
+| Core clock insertion at SS | at most 350 ps | 389.9 ps (340.8 to 389.9, mean 364.2 ps, SRAM clock pins included, at most 379.4 ps on them), fifteenth pass, missed: the hold states grew the die and the balance pads every group to the clones of bank 2's first hold gate (pending row `clock_insertion`); 366.8 ps in the fourteenth pass, before the hold states, 358.8 ps in the twelfth, 463.1 ps in the fifth | `check-clocks-16` on `final-14`; `check-clocks-15`, `check-clocks-12` |
+| Core clock skew | at most 80 ps | 49.1 ps at SS, 55.7 ps at FF | `check-clocks-16` |
 | Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 51.94 ps after the ECO's clock split (71.21 ps on 15 pins in the thirteenth pass) | `signoff-11`; `signoff-9` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 294.6 ps, at most 35.6 ps | `check-clocks-15` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 167.2 ps (time of day into tap 1), 320.0 ps against 888 ps, SS; 168.5 and 320.9 ps in the thirteenth pass | `check-gray-12`; `check-gray-10` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | missed on taps 1 and 3: 303.8 and 305.4 ps (taps 0 and 2 at 286.6 and 282.3 ps), since their root delay chains overshoot the floor of 270 ps and routing added 26 to 27 ps (pending row `clock_insertion`); skew at most 26.9 ps; at most 294.6 ps in the fourteenth pass | `check-clocks-16`; `check-clocks-15` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 111.8 ps (time of day into tap 0), 262.2 ps against 888 ps, SS, fifteenth pass; 167.2 and 320.0 ps in the fourteenth pass | `check-gray-13`; `check-gray-12` |
 | Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-13` |
-| Starting utilization | 52% | 52.17% | `check-outline-5` |
-| SLVT share | at most 28% of cells | 6.45% after routing | `check-outline-7` |
+| Starting utilization | 52% | 51.70% (fifteenth pass; 52.17% before the hold states) | `check-outline-13`; `check-outline-5` |
+| SLVT share | at most 28% of cells | 7.60% after routing (11,447 of 150,701 cells), fifteenth pass | `check-outline-13` |
 | IR drop on the routed block (estimate) | at most 3% | 1.72% VDD, 2.10% VSS by sign-off, fourteenth pass (the same in the thirteenth); 2.31% and 1.91% by the own script on the same block | `signoff-11`; `ir-route-12` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,120 synthesized with the hold states (fifteenth pass, 2,674 cells a bank); 98,420 in the thirteenth and fourteenth passes; 97,769 in the release build | `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
-| Global route overflow | none | 0 | `grt-18`, `grt-17` |
-| Router violations after detailed route | none | 0 after `route-13` and after the ECO's route of the whole block (`eco-13`), as in `route-12` and `eco-12`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-13`, `eco-13`; `route-12`, `eco-12` |
+| Global route overflow | none | 0 | `grt-19`, `grt-18` |
+| Router violations after detailed route | none | 0 after `route-14` and after the ECO's route of the whole block (`eco-14`), as in `route-13` and `eco-13`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-14`, `eco-14`; `route-13`, `eco-13` |
 | Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-11` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open, fourteenth pass; `signoff-9` on the thirteenth pass: SIGNOFF OPEN, only clocks open on the clock-pin slew at TT (71.21 ps); release 1.0: SIGNOFF OPEN, and its release run fails on its open items | `signoff-11`; `signoff-9`, `signoff-5`, `signoff-release-1` |
 | Power at TT (estimate) | | 194.82 mW on the workload (194.75 mW in the thirteenth pass) | `signoff-11`; `signoff-9` |
@@ -162,22 +162,26 @@ placement, the early sign-off run on the placed database, the floorplan and outl
 with their fault cases, the two netlist simulations, and the release unit's equivalence
 proof against the frozen RTL with its bad input.
 
-Open: only the own clock check's core insertion, on its row of
-[signoff/pending](signoff/pending) with its figure, cause and attempts (366.8 ps at SS
-against 350, `check-clocks-15` on `final-13`; 363.4 ps in `check-clocks-13`). Sign-off has
-no open item since `signoff-11`: the clock-pin slew at TT, open up to `signoff-9` (71.21
-ps), reads 51.94 ps since the ECO's clock split, and setup at SS, open up to `signoff-8`,
-meets since the closing ECO. The last recorded sign-off run is `signoff-11`, in
-[runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes. Two gaps of
-the bench stand as listed in the runs record Bench: bank 3's `read_phase` reset-value
-mutant (103) survives and is equivalent under every legal reset, and the release time's
-step assertion fires on a core reset of one edge, below the specification's minimum.
-Mutant 108 in the release unit's carry logic survives too, since it differs only from a
-time of day of 2^34 cycles. At a release only the runs of the design's own bench count
-for mutants, and that bench holds at most twelve runs, so the extra runs that catch
-mutants 0, 25, 29 and 105 do not count there (runs/bench.rst, Sixth and Seventh rounds).
-No release was made from the signed-off build: release 1.0 below is an earlier commit,
-and no `--release` run has read the fourteenth pass.
+Open, each on its row of [signoff/pending](signoff/pending) with its figure, cause and
+attempts: the own clock check's insertion (core 389.9 ps at SS against 350, taps 1 and 3 at
+303.8 and 305.4 ps against 300, `check-clocks-16` on `final-14`; 366.8 ps and 294.6 ps in
+`check-clocks-15`), and the die area of the current RTL at 52% (69,142.9 um2 against the
+locked 60,700 to 62,500 um2). The last recorded sign-off run is `signoff-12`, in
+[runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes. The design
+review's finding R19 stands: the sweep's margin of 64 covers offsets up to 64 cycles above
+the on-time limit, not the whole OFFSET field, so an offset of 255 can lose a hop in an
+idle bank (specification, section Limits of this specification). The hold states' age
+steps come once per 5,242,880 cycles of the release time, which no run of the top-level
+bench reaches, so mutants 17, 19 and 108 survive there; the bank-level runs of `make
+bank-stall` cover the steps and the hold-back. Bank 3's `read_phase` reset-value mutant
+(103) survives and is equivalent under every legal reset, and the release time's step
+assertion fires on a core reset of one edge, below the specification's minimum (runs
+record Bench). Mutant 107 in the release unit's carry logic survives too, since it differs
+only from a time of day of 2^34 cycles. At a release only the runs of the design's own
+bench count for mutants, and that bench holds at most twelve runs, so the extra runs that
+catch other mutants do not count there. No release was made from a signed-off build:
+release 1.0 below is an earlier commit, and no `--release` run has read the fifteenth
+pass.
 
 ## Release 1.0
 
