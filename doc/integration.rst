@@ -455,7 +455,7 @@ themselves follow.
 * The die is 299.160 x 231.120 um (69,142.9 um2), the outline of the current RTL at the
   specification's 52% starting utilization, outside the locked die area of 60,700 to
   62,500 um2 that was set on the RTL before the join bank's hold states
-  (``die_area_um2``).
+  (``pie:goals:die_area_um2/max``).
 
 The views add these limits.
 
