@@ -332,15 +332,15 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 194.82 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-11``, on ``final-13``; 194.75 mW on the thirteenth pass in ``signoff-9``). The
+The block drew 197.8 mW at TT on the bench's workload in sign-off's power check (run
+``signoff-12``, on ``final-14``; 194.82 mW on the fourteenth pass in ``signoff-11``). The
 ten bank SRAMs
 are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
 set them.
 
-Sign-off read a static drop of 1.72% of 0.7 V on VDD and 2.10% on VSS, against 3% (run
-``signoff-11``, on ``final-13``; the same in ``signoff-9``); the own script read 2.31% and
-1.91% (run ``ir-route-12``, on ``final-13``). Both rest on
+Sign-off read a static drop of 2.13% of 0.7 V on VDD and 2.11% on VSS, against 3% (run
+``signoff-12``, on ``final-14``); the own script read 2.37% and 2.35% (run
+``ir-route-13``, on ``final-14``). Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -444,9 +444,11 @@ Known limits
 ------------
 
 The block is not signed off. The whole sign-off run ``signoff-12`` read ``final-14`` and
-``views-12`` and ended SIGNOFF_RESULT. Two of the project's limits are missed, and each
-stands as a row of the pending list with its key in parentheses; the limits of the views
-themselves follow.
+``views-12`` and ended SIGNOFF FAIL on the goals group alone, the die area below, with
+setup +15.4 ps at SS, hold +4.8 ps at FF in both modes and the register clock-pin slew at
+TT at most 52.27 ps against 60. Two of the project's limits are missed, and each stands as a
+row of the pending list with its key in parentheses; the limits of the views themselves
+follow.
 
 * The core tree's insertion is 389.9 ps at SS against 350 ps, and the trees of taps 1 and 3
   reach 303.8 and 305.4 ps against 300 ps (``check-clocks-16``) (``clock_insertion``). The

@@ -12,16 +12,23 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The block is signed off: the whole sign-off run `signoff-11` (commit ed017a2, with
-`--record`) read the fourteenth pass's build, `final-13` with the views `views-11`, and
-ended SIGNOFF PASS, 29 checks passed and none open: DRC, LVS, routing, equivalence,
-crossings, gate-level simulation, bench (bank rate 0.5, latency 10 cycles), coverage,
-mutants, slack (setup +18.1 ps at SS, hold +6.6 ps at FF, both modes), clocks (clock-pin
-slew at TT at most 51.94 ps against 60), electrical, power (194.82 mW at TT) and IR (1.72%
-VDD, 2.10% VSS) among them. Every timing figure rests on the SRAMs' typical-only views, so
-it is an estimate. One own check fails: the core tree's insertion reads 366.8 ps at SS
-against the specification's 350 ps (`check-clocks-15`), on its row of
-[signoff/pending](signoff/pending); the other own checks pass.
+The block is not signed off. The whole sign-off run `signoff-12` (commit 74ca5c7, with
+`--record`) read the fifteenth pass's build, `final-14` with the views `views-12`, and
+ended SIGNOFF FAIL on the goals group alone: the die of 69,142.9 um2 lies above the locked
+60,700 to 62,500 um2. Its pending row had been written under a key that sign-off reads as
+one of the project's own, and now has sign-off's key, under which the goals group reads OPEN
+(`signoff-12-goals`, commit a45bfc9, a run of the goals with the checks that give their
+figures). The other 28 checks passed: DRC, LVS, routing, equivalence, crossings,
+gate-level simulation, bench (bank rate 0.5 over 200,000 saturated cycles and a flush,
+latency 10 cycles), coverage, mutants, slack (setup +15.4 ps at SS, hold +4.8 ps at FF,
+both modes), clocks (clock-pin slew at TT at most 52.27 ps against 60), electrical, power
+(197.8 mW at TT) and IR (2.13% VDD, 2.11% VSS) among them. Every timing figure rests on
+the SRAMs' typical-only views, so it is an estimate. One own check fails as well: the core
+tree's insertion reads 389.9 ps at SS against the specification's 350 ps, and the trees of
+taps 1 and 3 read 303.8 and 305.4 ps against 300 ps (`check-clocks-16`), on the row
+`clock_insertion` of [signoff/pending](signoff/pending); the other own checks pass. The
+fourteenth pass's layout, built from the RTL before the hold states, ended SIGNOFF PASS in
+`signoff-11` for the sign-off command alone, while its own clock check failed at 366.8 ps.
 
 The picture is the fifteenth pass's routed and filled database (`final-14`): the four tap
 regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the
@@ -94,25 +101,25 @@ timing figure here, since the SRAMs have no other views.
 | Coverage over all runs | 90% of lines and branches | 99.2% and 97.5% by the design's own bench | `bench-14` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (2 more proved equivalent) and 17 of 20 with the extra bench runs; 26 and 16 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 17, 19 and 108 in the hold states' age steps, which no run reaches (the bank-level runs of `make bank-stall` fail on the effect of 19 and 108), 103 and 107 | `bench-14` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.9 ps (fifteenth pass); +2.1 ps in the thirteenth and fourteenth; +2.5 ps in the release build | `place-n10-13`; `place-n10-12`; `place-n10-10` |
-| Core setup, extracted, SS (estimate) | met | +18.1 ps after the closing ECO's swaps (-9.2 ps before them), fourteenth pass; +21.2 ps in the thirteenth pass after its closing ECO, -11.3 ps before it; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-11` on `final-13`; `signoff-9`, `signoff-8`, `signoff-5` |
-| Hold, extracted, func (estimate) | met | met at every corner, fourteenth pass (+6.6 ps at FF, +13.4 ps at TT, +20.9 ps at SS); -5.9 ps on 15 in release 1.0 | `signoff-11`, `final-13`; `signoff-5` |
-| Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+6.6 ps at FF), fourteenth pass; -46.1 ps in release 1.0 | `signoff-11`; `signoff-5` |
+| Core setup, extracted, SS (estimate) | met | +15.4 ps after the closing ECO's swaps (-18.9 ps before them), fifteenth pass; +18.1 ps in the fourteenth; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-12` on `final-14`; `signoff-11`, `signoff-5` |
+| Hold, extracted, func (estimate) | met | met at every corner, fifteenth pass (+4.8 ps at FF, +13.9 ps at TT, +15.6 ps at SS); -5.9 ps on 15 in release 1.0 | `signoff-12`, `final-14`; `signoff-5` |
+| Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+4.8 ps at FF), fifteenth pass; -46.1 ps in release 1.0 | `signoff-12`; `signoff-5` |
 | Core clock insertion at SS | at most 350 ps | 389.9 ps (340.8 to 389.9, mean 364.2 ps, SRAM clock pins included, at most 379.4 ps on them), fifteenth pass, missed: the hold states grew the die and the balance pads every group to the clones of bank 2's first hold gate (pending row `clock_insertion`); 366.8 ps in the fourteenth pass, before the hold states, 358.8 ps in the twelfth, 463.1 ps in the fifth | `check-clocks-16` on `final-14`; `check-clocks-15`, `check-clocks-12` |
 | Core clock skew | at most 80 ps | 49.1 ps at SS, 55.7 ps at FF | `check-clocks-16` |
-| Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 51.94 ps after the ECO's clock split (71.21 ps on 15 pins in the thirteenth pass) | `signoff-11`; `signoff-9` |
+| Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 52.27 ps after the ECO's clock split of 23 nets (51.94 ps in the fourteenth pass) | `signoff-12`; `signoff-11` |
 | Tap clock insertion and skew at SS | at most 300 ps and 80 ps | missed on taps 1 and 3: 303.8 and 305.4 ps (taps 0 and 2 at 286.6 and 282.3 ps), since their root delay chains overshoot the floor of 270 ps and routing added 26 to 27 ps (pending row `clock_insertion`); skew at most 26.9 ps; at most 294.6 ps in the fourteenth pass | `check-clocks-16`; `check-clocks-15` |
 | Gray bus spread and bit delay | at most 400 ps, one launching period | 111.8 ps (time of day into tap 0), 262.2 ps against 888 ps, SS, fifteenth pass; 167.2 and 320.0 ps in the fourteenth pass | `check-gray-13`; `check-gray-12` |
 | Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-13` |
 | Starting utilization | 52% | 51.70% (fifteenth pass; 52.17% before the hold states) | `check-outline-13`; `check-outline-5` |
 | SLVT share | at most 28% of cells | 7.60% after routing (11,447 of 150,701 cells), fifteenth pass | `check-outline-13` |
-| IR drop on the routed block (estimate) | at most 3% | 1.72% VDD, 2.10% VSS by sign-off, fourteenth pass (the same in the thirteenth); 2.31% and 1.91% by the own script on the same block | `signoff-11`; `ir-route-12` |
+| IR drop on the routed block (estimate) | at most 3% | 2.13% VDD, 2.11% VSS by sign-off, fifteenth pass; 2.37% and 2.35% by the own script on the same block | `signoff-12`; `ir-route-13` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,120 synthesized with the hold states (fifteenth pass, 2,674 cells a bank); 98,420 in the thirteenth and fourteenth passes; 97,769 in the release build | `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
 | Global route overflow | none | 0 | `grt-19`, `grt-18` |
 | Router violations after detailed route | none | 0 after `route-14` and after the ECO's route of the whole block (`eco-14`), as in `route-13` and `eco-13`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-14`, `eco-14`; `route-13`, `eco-13` |
-| Die area | 60,700 to 62,500 um2 | 61,589 um2 (282.312 x 218.160 um) | `signoff-11` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open, fourteenth pass; `signoff-9` on the thirteenth pass: SIGNOFF OPEN, only clocks open on the clock-pin slew at TT (71.21 ps); release 1.0: SIGNOFF OPEN, and its release run fails on its open items | `signoff-11`; `signoff-9`, `signoff-5`, `signoff-release-1` |
-| Power at TT (estimate) | | 194.82 mW on the workload (194.75 mW in the thirteenth pass) | `signoff-11`; `signoff-9` |
+| Die area | 60,700 to 62,500 um2 | missed: 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization; the locked area is that of the RTL before the hold states (61,589 um2 in the fourteenth pass); pending row `pie:goals:die_area_um2/max` | `signoff-12`; `signoff-11` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on goals alone (die area), 28 checks passed, fifteenth pass; with the die area's row under sign-off's key the goals group reads OPEN (`signoff-12-goals`); `signoff-11` on the fourteenth pass: SIGNOFF PASS; release 1.0: SIGNOFF OPEN, and its release run fails on its open items | `signoff-12`, `signoff-12-goals`; `signoff-11`, `signoff-5`, `signoff-release-1` |
+| Power at TT (estimate) | | 197.8 mW on the workload (194.82 mW in the fourteenth pass) | `signoff-12`; `signoff-11` |
 
 ## RTL freeze
 
@@ -156,11 +163,13 @@ the hand-off views with their check, and each own layout check seen to fail on a
 with one known fault. In `signoff-5` to `signoff-9` every check but slack, clocks and
 electrical passed, DRC and LVS included; hold meets in both modes since `signoff-7`, the
 electrical group passes since `signoff-8`, the slack group since `signoff-9`, and every
-check since `signoff-11` (SIGNOFF PASS). CI runs
+check in `signoff-11` (SIGNOFF PASS); `signoff-12` failed only the goals group, on the die
+area. CI runs
 the sign-off's function checks on the RTL (bench, coverage, mutants), the flow through
 placement, the early sign-off run on the placed database, the floorplan and outline rules
-with their fault cases, the two netlist simulations, and the release unit's equivalence
-proof against the frozen RTL with its bad input.
+with their fault cases, the two netlist simulations, the bank-level stall and age runs with
+their bad inputs, and the release unit's equivalence proof against the frozen RTL with its
+bad input.
 
 Open, each on its row of [signoff/pending](signoff/pending) with its figure, cause and
 attempts: the own clock check's insertion (core 389.9 ps at SS against 350, taps 1 and 3 at
