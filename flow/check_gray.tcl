@@ -68,9 +68,10 @@ if {$wired > 0} {
   read_spef -corner fast $spef
   puts "Parasitics: extracted from the routing with rcx_patterns.rules, $spef"
 } else {
-  # Clock nets are routed on M4-M7, so their estimate takes M5 as the clock tree stage does
+  # Clock nets above the leaves are routed on M6 and M7, so their estimate takes M6 as the
+  # clock tree stage does
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
   puts "Parasitics: estimated from placement, the database has no routing"
 }

@@ -246,9 +246,12 @@ proc balance_clock_trees {buffer_cell rounds step fast_step} {
 # 367 ps from the mean, and the management chain's scan_out[15] missed output hold by
 # 248 ps against that mean (first sign-off run on a routed database). Each such tree is
 # therefore delayed at its root, by a chain of buffers beside its clock pin, until its
-# latest register or SRAM clock pin arrives at its floor at SS: 270 ps for the tap trees,
-# which the specification holds to 300 ps of insertion (routing added up to 10 ps), and 400 ps for the management
-# tree, which has no insertion limit and so can sit beside the core's. A delay at the root
+# latest register or SRAM clock pin arrives near its floor at SS, but not past it: 255 ps
+# for the tap trees, which the specification holds to 300 ps of insertion (routing added
+# 26 to 27 ps in the fifteenth pass, check-clocks-routed-1), and 400 ps for the
+# management tree, which has no insertion limit and so can sit beside the core's. A
+# chain length rounded to the nearest buffer took taps 1 and 3 past a floor of 270 ps to
+# 277.1 and 278.1 ps (cts-18), so a chain stops short of its floor. A delay at the root
 # moves every pin of the domain alike, so the domain's skew, its port budgets (which count
 # from the mean arrival) and its crossings (bounded without clock latency) stay as they
 # were.
@@ -304,10 +307,10 @@ proc delay_tree_roots {floors buffer_cell step} {
     set unit_delay $step
     for {set round 1} {$round <= 4} {incr round} {
       set lag [expr {$floor - $latest}]
-      if {$lag < $unit_delay / 2} {
+      set buffers [expr {int(floor($lag / $unit_delay))}]
+      if {$buffers < 1} {
         break
       }
-      set buffers [expr {max(1, int(round($lag / $unit_delay)))}]
       for {set index 0} {$index < $buffers} {incr index} {
         # The new buffer takes every load of the pin's net
         set net [$bterm getNet]

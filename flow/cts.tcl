@@ -12,11 +12,18 @@ set ::clock_tree_built 0
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
-# The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M4 to M7
-# and M5 has 19. The tree builder sizes its buffers against this estimate.
-set_wire_rc -clock -layer M5
+# The clock layers and the estimate count for the nets above the leaves alone: the global
+# router and the parasitic estimate treat a clock net that drives no register or SRAM
+# clock pin as a tree net, and every other clock net as a signal net. On the routed block
+# of the fifteenth pass, with the tree nets on M4 to M7, the router laid them on M4 and
+# M5 (19 to 20 ohm/um). On the path to the latest core pin (389.9 ps), the trunk's
+# stage took 57 ps over 148 um and the stage above the leaf buffer 77 ps over 146 um
+# (final-14). M6 and M7 have 12 and 13 ohm/um, so the tree nets are held to them. The
+# platform's clock wire estimate is 51 ohm/um; the tree builder sizes its buffers
+# against the estimate of M6.
+set_wire_rc -clock -layer M6
 
 # Macro clock pins
 # The tree builder would put every SRAM clock pin on a macro tree of its own, clocked
@@ -199,11 +206,13 @@ foreach clock [all_clocks] {
 }
 
 # Core trunk
-# The core clock pin lies on the north edge, 33 um west of its centre, 139 um from the
-# root of the core tree in the middle of the block, and that wire took 56 ps at SS on the
-# placement estimate (run tree-clones-1). A BUFx24 halfway along it made the root 17 ps
-# later on the same estimate (trial tree-split-e), so the trunk has no repeater. It is routed at five times the minimum width, the next step of the
-# layers' width tables, which cuts its resistance to a fifth.
+# The core clock pin lies on the north edge beside its centre, and the trunk from its port
+# buffer to the root of the core tree in the middle of the block ran 148 um (final-14).
+# A BUFx24 halfway along it made the root 17 ps later on the placement estimate (trial
+# tree-split-e), so the trunk has no repeater. It is routed at five times the minimum
+# width, the next step of the layers' width tables. The extraction of the routed block
+# still read 3.19 kohm over the 148 um of M4 and M5 (final-14), the resistance of the
+# minimum width, so the rule gains its spacing there and not a lower resistance.
 create_ndr -name clock_trunk -spacing {M4:M7 0.072} -width {M4:M5 0.12 M6:M7 0.16}
 assign_ndr -ndr clock_trunk -net clkport_net_core_clk
 
@@ -417,7 +426,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_buffers [balance_clock_trees BUFx2_ASAP7_75t_SL 6 24.0 12.0]
 puts "Clock tree: $delay_buffers delay buffers placed for balance"
-set root_buffers [delay_tree_roots {tap0_clk 270.0 tap1_clk 270.0 tap2_clk 270.0 tap3_clk 270.0 \
+set root_buffers [delay_tree_roots {tap0_clk 255.0 tap1_clk 255.0 tap2_clk 255.0 tap3_clk 255.0 \
   mgmt_clk 400.0} BUFx2_ASAP7_75t_SL 15.0]
 puts "Clock tree: $root_buffers root delay buffers on the tap and management trees"
 detailed_placement

@@ -5,7 +5,7 @@ read_db $build_dir/cts/pie_restitch.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/cts
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Input port buffers
 # The electrical check wants a buffer between every digital input and its logic. In run
@@ -82,7 +82,7 @@ global_connect
 # again on the extracted routed block.
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 # The port budgets count from the register nearest the mean clock arrival, picked when
 # the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).

@@ -5,7 +5,7 @@ read_db $build_dir/cts/pie_cts.odb
 set report_dir $build_dir/cts
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 read_sdc $func_sdc
 

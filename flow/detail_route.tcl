@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set report_dir $build_dir/route
 file mkdir $report_dir
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Routing
 # The router runs at 8 threads whatever PIE_THREADS says, since 14 routed no faster and

@@ -46,7 +46,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 # The router's iterations in each attempt, and the reach of the rip-up around markers.
 # In run eco-7 the count of markers stood still from the fifth iteration to the
 # sixty-fifth, and the whole route of route-11 ended clean in its eighth, so more than 30
@@ -95,7 +95,7 @@ proc extract {name} {
 # read once for each corner; a single read left the fast corner's hold 6 ps away from
 # the sign-off figure.
 proc read_extraction {spef} {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef

@@ -10,7 +10,7 @@ file delete -force {*}[glob -nocomplain $report_dir/congestion*.rpt]
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # All the overflow of run grt-4 was horizontal, on M2, M4 and M6 at the bank channel

@@ -5,7 +5,7 @@ read_db $build_dir/grt/pie_grt.odb
 set report_dir $build_dir/grt
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -global_routing
 read_sdc $func_sdc
 

@@ -5,7 +5,7 @@ read_db $build_dir/cts/pie_repair.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/cts
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Hold in shift
 # The functional constraints leave the scan inputs without a hold check, while in shift
@@ -19,7 +19,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # sign-off, with no hold buffer on its path (runs scan-hold-2, signoff-3).
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 read_sdc constraints/pie_scan.sdc
 

@@ -189,7 +189,7 @@ foreach flops $chains domain $domains {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 sta::find_timing
 set length_before [scan_length $chains]
