@@ -19,11 +19,20 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
 # Routing
+# The router holds to the clock layers only the clock nets that the timer finds, so the
+# constraints are read before routing; without them it found no clock net (GRT-0019 in
+# run grt-19) and laid the tree's nets on M4 and M5. They are read again below, once the
+# parasitics are known.
 # Overflow is allowed here so that the stage always leaves its congestion report; the
 # stage fails below on any overflow that is left after repair.
+read_sdc $func_sdc
 pin_access
-global_route -congestion_iterations 100 -allow_congestion -verbose \
-  -congestion_report_file $report_dir/congestion.rpt
+tee -variable route_log -file $report_dir/global_route.log [list global_route \
+  -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/congestion.rpt]
+if {![regexp {GRT-0019\] Found ([0-9]+) clock nets} $route_log -> clock_nets] || $clock_nets == 0} {
+  fail "the global router found no clock net, so the clock layers were not applied"
+}
 estimate_parasitics -global_routing
 # The port budgets count from the register nearest the mean clock arrival, picked when
 # the constraints are read, so the parasitics come first (see flow/scan_hold.tcl).
