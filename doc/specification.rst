@@ -1014,15 +1014,16 @@ test clock     200 MHz, on all six clock pins  5 ns      100 / 8 ps
 The tap period is constrained at 1,505 ps, the fast edge of the +100 ppm tolerance. All
 functional clocks are asynchronous to each other.
 
-The core tree reaches about 25,700 flops (the 27,806 of ``synth-n10-2`` less those of the tap
-and management domains) and 18 macro clock pins (10 bank SRAMs and the 8 register-file read
-clocks) from the north-centre pin, through 187 clock gates. The tree builder would put the
-macros on a tree of their own, which can clock a macro well away from its flops (finding R9).
-So the macro clock pins are disconnected before the tree is built, the trees are built with
-SLVT buffers and M4 to M7 clock wires, and each macro clock pin is then attached to the leaf
-net of the nearest register of its own tap or bank slice on the same clock. A project
-script checks each macro's arrival against its flops' at every corner. Each tap tree stays
-inside its tap region and also reaches its two write clocks.
+The core tree reaches 30,695 flops (the 32,785 of ``synth-n10-8`` less those of the tap and
+management domains, as ``check-clocks-16`` counts them) and 18 macro clock pins (10 bank
+SRAMs and the 8 register-file read clocks) from the north-centre pin, through 227 clock
+gates. The tree builder would put the macros on a tree of their own, which can clock a macro
+well away from its flops (finding R9). So the macro clock pins are disconnected before the
+tree is built, the trees are built with SLVT buffers and the tree's nets above the leaves on
+M6 and M7, and each macro clock pin is then attached to the leaf net of the nearest register
+of its own tap or bank slice on the same clock. A project script checks each macro's arrival
+against its flops' at every corner. Each tap tree stays inside its tap region and also
+reaches its two write clocks.
 
 ASAP7 flops have no enable pin, so a register that holds its value costs a hold multiplexer
 in front of every bit. To avoid that, each bank queue entry, record FIFO slot, op-register
