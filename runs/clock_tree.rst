@@ -462,3 +462,40 @@ it enters the block with the next build from the tree. For the 16 register pins 
 estimate gives no measure, so the next attempt has to be judged on a routed tree: a
 second clone for the widest groups only, or a stronger gate for them alone (every clone
 as ICGx8DC made the latest group 6.3 ps later in the seventh pass's trials).
+
+Sixteenth pass: the tree's nets on M6 and M7
+--------------------------------------------
+
+The fifteenth pass's routed block (``final-14``) put the latest core pin at 389.9 ps at
+SS. Read stage by stage on its extraction, the path to it ran through the port buffer
+(8.1 ps to its input), the trunk's stage (57 ps over 148 um), the root and five levels of
+the builder (240 ps to the leaf buffer's input; 77 ps of it in the stage above the leaf
+buffer, whose net carried 12 leaf buffers over 146 um) and the leaf buffer and gate clone
+(85 ps). The route laid these nets on M4 and M5 (the trunk 32 um of M4 and 114 um of M5,
+the net above the leaf buffer 65 and 81 um), at 19 to 20 ohm/um, and the trunk read
+3.19 kohm, the resistance of the minimum width despite its wide rule. The stage's
+``set_routing_layers -clock M4-M7`` had held no net: the global route read the
+constraints only after routing, found no clock net (GRT-0019 in ``grt-19``) and routed the
+tree as signal nets.
+
+Per-group dumps before the balance, on the placed database of ``place-n10-13`` (at SS,
+placement estimate, late derate; group maximum at its quantiles, 2,098 core groups):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage
+     - Minimum / median / 95% / latest group (ps)
+   * - ``tree-layers-0``
+     - that of the fifteenth pass (clock estimate of M5)
+     - 317.8 / 348.3 / 365.7 / 380.6
+   * - ``tree-layers-1``
+     - clock layers M6 and M7 and the estimate of M6 (commit 2544eb3)
+     - 296.1 / 324.9 / 339.9 / 345.8
+
+M6 and M7 have 12 and 13 ohm/um on the platform's estimate. The global route now reads
+the constraints before routing, found 3,852 clock nets in ``grt-20`` and gave the tree's
+nets guides on M6 and M7, the leaf buffers' nets to the clones included; the clone nets,
+which reach register clock pins, stay on the signal layers. The balance of ``cts-19``
+placed 1,177 delay buffers (2,627 in ``cts-18``) and put the core groups at 345.8 ps.
