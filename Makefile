@@ -242,7 +242,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-13 gray=check-gray-10 views=check-views-6 scan=cts-16 lef=views-8
+INTEGRATION_RUNS ?= clocks=check-clocks-17 gray=check-gray-14 views=check-views-10 scan=cts-19 lef=views-13
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

@@ -6,11 +6,11 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-14``, the fifteenth pass: the block built from
-synthesis with the ECO ``eco-14``, which split 23 slow clock leaf nets before its route,
-and the closing ECO ``close-5``, which swapped 96 cells for their SLVT twins and changed
-no wire (see Known limits). The own checks that the tables name ran on ``final-14``
-beside the whole sign-off run ``signoff-12``.
+routed and filled database of run ``final-15``, the sixteenth pass: the block built with
+the clock tree's nets on M6 and M7, the ECO ``eco-15``, which split 24 slow clock leaf nets
+before its route, and the closing ECO ``close-6``, which swapped 65 cells for their SLVT
+twins and changed no wire (see Known limits). The own checks that the tables name ran on
+``final-15`` beside the whole sign-off run ``signoff-13``.
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -45,8 +45,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-14`` in run ``views-12`` and checked
-against the block in run ``check-views-9`` (``make check-views``), beside ``signoff-12``.
+corner reads it. The views were built from ``final-15`` in run ``views-13`` and checked
+against the block in run ``check-views-10`` (``make check-views``), beside ``signoff-13``.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,16 +61,16 @@ give the block's timing without them. The chip applies its own uncertainty, and 
 derates reach the clock-to-output arcs but not the setup and hold margins. The port table
 below therefore gives the slack that the block leaves both ways, and the chip must keep the
 smaller figure. The difference is largest for input hold at FF, where the tap inputs read
-4.2 ps under the block's constraints without the port driver (tap 2,
-``tap2_desc_valid``) and the models read 30.0 ps (``check-views-9``).
+7.1 ps under the block's constraints without the port driver (tap 1,
+``tap1_desc[127]``) and the models read 32.4 ps (``check-views-10``).
 
 The writer builds an output's table from its driver's delay over the load alone, so the
 tables left out the wire inside the block, and read up to 35 ps over flat timing at SS in
 ``views-1``. ``flow/views.tcl`` moves each table to the flat arrival at 10 fF plus the pin's
 own capacitance, which the timer adds to the chip's load. At other loads the tables follow
 the driver's slope. An output has a single table, the late arrival, which the timer also
-reads for hold. The early arrival lies up to 31.2 ps before it at SS, 22.9 ps at TT and
-18.5 ps at FF (``check-views-9``), so output hold at the chip reads optimistic by that much.
+reads for hold. The early arrival lies up to 30.3 ps before it at SS, 22.2 ps at TT and
+17.6 ps at FF (``check-views-10``), so output hold at the chip reads optimistic by that much.
 The views check confirms that this is less than the output hold slack that the block leaves
 under its own constraints.
 
@@ -96,27 +96,27 @@ Pin             Edge      Period      Source
 The insertion delay runs from the clock pin to the clock pins of the registers and of the
 SRAMs, at SS and FF, with the extracted parasitics. The specification limits the core tree
 to 350 ps and each tap tree to 300 ps, and the skew of every tree to 80 ps. The core tree
-and the trees of taps 1 and 3 miss their insertion limits (see Known limits).
+misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-16`` (check_clocks.log).
+From run ``check-clocks-17`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      30695  18         340.8     364.2      389.9     49.1
-core_clk  FF      30695  18         239.6     259.2      295.3     55.7
-mgmt_clk  SS      84     0          434.2     436.1      438.4     4.2
-mgmt_clk  FF      84     0          265.1     267.2      269.6     4.6
-tap0_clk  SS      508    2          267.9     276.7      286.6     18.7
-tap0_clk  FF      508    2          167.8     177.4      188.2     20.5
-tap1_clk  SS      508    2          284.8     293.5      303.8     19.0
-tap1_clk  FF      508    2          178.3     187.1      198.2     19.9
-tap2_clk  SS      508    2          255.8     269.7      282.3     26.5
-tap2_clk  FF      508    2          164.6     177.2      193.8     29.2
-tap3_clk  SS      508    2          278.5     291.3      305.4     26.9
-tap3_clk  FF      508    2          173.5     187.0      202.8     29.3
+core_clk  SS      30695  18         311.5     331.6      355.3     43.8
+core_clk  FF      30695  18         216.4     231.9      261.7     45.4
+mgmt_clk  SS      84     0          413.5     415.5      417.8     4.4
+mgmt_clk  FF      84     0          253.3     255.6      258.0     4.7
+tap0_clk  SS      508    2          248.4     256.7      268.0     19.5
+tap0_clk  FF      508    2          154.8     164.0      172.0     17.2
+tap1_clk  SS      508    2          247.1     255.6      263.3     16.2
+tap1_clk  FF      508    2          156.2     164.3      172.2     16.0
+tap2_clk  SS      508    2          252.7     261.3      270.2     17.5
+tap2_clk  FF      508    2          161.1     170.1      180.5     19.4
+tap3_clk  SS      508    2          242.3     252.0      264.2     21.9
+tap3_clk  FF      508    2          153.7     163.2      176.9     23.2
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -128,21 +128,21 @@ stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-16`` (check_clocks.log).
+From run ``check-clocks-17`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         344.9     363.2      379.4     34.5
-core_clk  FF      18         246.8     263.0      286.8     40.0
-tap0_clk  SS      2          285.2     285.9      286.6     1.4
-tap0_clk  FF      2          182.1     182.9      183.6     1.5
-tap1_clk  SS      2          293.7     295.8      297.9     4.2
-tap1_clk  FF      2          184.2     185.9      187.6     3.4
-tap2_clk  SS      2          261.6     263.9      266.1     4.5
-tap2_clk  FF      2          166.7     170.3      173.9     7.2
-tap3_clk  SS      2          294.1     296.8      299.5     5.4
-tap3_clk  FF      2          184.2     187.3      190.3     6.1
+core_clk  SS      18         318.5     332.9      346.9     28.4
+core_clk  FF      18         223.8     235.7      255.2     31.4
+tap0_clk  SS      2          267.8     267.9      268.0     0.2
+tap0_clk  FF      2          171.7     171.8      172.0     0.3
+tap1_clk  SS      2          256.3     258.6      260.9     4.6
+tap1_clk  FF      2          162.6     164.3      166.0     3.4
+tap2_clk  SS      2          263.9     267.0      270.2     6.3
+tap2_clk  FF      2          168.3     171.6      175.0     6.7
+tap3_clk  SS      2          258.4     259.2      260.0     1.6
+tap3_clk  FF      2          165.0     165.9      166.8     1.8
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -155,8 +155,8 @@ neighbours balance their trees with ours. At the chip, an input with budget B th
 arrives at most M + B after the clock edge at the block's pin, where M is the mean clock
 arrival in the table, and no earlier than M. An output with budget B changes no earlier
 than M and settles no later than M + T - B, where T is the period. For example, ``rec_tready`` at SS may arrive up to
-355 ps after the mean core arrival of 326.9 ps, that is 682 ps after the edge at
-``core_clk`` (``check-views-9``).
+355 ps after the mean core arrival of 295.8 ps, that is 651 ps after the edge at
+``core_clk`` (``check-views-10``).
 
 The table gives the worst slack of each group. "Setup" and "Hold" are flat timing under the
 block's constraints (derates and uncertainty, without the port driver), and "Model" is the
@@ -164,36 +164,36 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-9`` (check_views.rpt).
+From run ``check-views-10`` (check_views.rpt).
 
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
-Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
-SS      1 input      core_clk  355 / 0                326.9            59.2             ``rec_tready``      96.9            ``rec_tready``       136.1             147.0
-TT      1 input      core_clk  355 / 0                266.3            167.1            ``rec_tready``      61.9            ``rec_tready``       233.9             103.4
-FF      1 input      core_clk  355 / 0                235.5            220.4            ``rec_tready``      44.9            ``rec_tready``       282.0             82.2
-SS      273 outputs  core_clk  445 / 0                326.9            163.1            ``rec_tvalid``      74.6            ``rec_tdata[166]``   202.2             106.0
-TT      273 outputs  core_clk  445 / 0                266.3            224.8            ``rec_tvalid``      60.3            ``rec_tdata[166]``   260.9             86.2
-FF      273 outputs  core_clk  445 / 0                235.5            264.3            ``rec_tvalid``      47.1            ``rec_tdata[166]``   298.6             69.8
-SS      46 inputs    mgmt_clk  4000 / 0               402.3            5216.7           ``reg_req``         92.6            ``reg_addr[6]``      5576.4            148.5
-TT      46 inputs    mgmt_clk  4000 / 0               303.4            5360.0           ``reg_req``         59.7            ``reg_addr[2]``      5704.1            104.2
-FF      46 inputs    mgmt_clk  4000 / 0               248.4            5428.8           ``reg_req``         40.8            ``reg_addr[2]``      5764.6            78.4
-SS      33 outputs   mgmt_clk  4000 / 0               402.3            5552.4           ``reg_ack``         91.8            ``reg_rdata[2]``     5859.5            123.3
-TT      33 outputs   mgmt_clk  4000 / 0               303.4            5596.2           ``reg_ack``         64.8            ``reg_rdata[2]``     5901.1            88.6
-FF      33 outputs   mgmt_clk  4000 / 0               248.4            5626.9           ``reg_ack``         44.2            ``reg_rdata[2]``     5930.4            63.3
-SS      113 inputs   tap0_clk  680 / 0                251.4            588.9            ``tap0_desc[119]``  46.7            ``tap0_desc[50]``    666.2             85.6
-TT      113 inputs   tap0_clk  680 / 0                193.7            650.4            ``tap0_desc[119]``  24.7            ``tap0_desc[50]``    719.7             56.1
-FF      113 inputs   tap0_clk  680 / 0                162.7            680.5            ``tap0_desc[96]``   9.2             ``tap0_desc[78]``    745.5             36.7
-SS      113 inputs   tap1_clk  680 / 0                265.1            586.4            ``tap1_desc[37]``   40.2            ``tap1_desc[45]``    665.1             79.5
-TT      113 inputs   tap1_clk  680 / 0                203.9            648.8            ``tap1_desc[37]``   21.0            ``tap1_desc[46]``    719.2             53.5
-FF      113 inputs   tap1_clk  680 / 0                170.9            679.7            ``tap1_desc[37]``   5.5             ``tap1_desc[46]``    745.3             33.8
-SS      113 inputs   tap2_clk  680 / 0                244.2            570.7            ``tap2_desc[28]``   28.4            ``tap2_desc_valid``  648.3             64.2
-TT      113 inputs   tap2_clk  680 / 0                190.5            640.8            ``tap2_desc[28]``   15.4            ``tap2_desc_valid``  710.7             44.7
-FF      113 inputs   tap2_clk  680 / 0                162.0            676.4            ``tap2_desc[28]``   4.2             ``tap2_desc_valid``  742.0             30.0
-SS      113 inputs   tap3_clk  680 / 0                264.3            579.3            ``tap3_desc[1]``    50.6            ``tap3_desc_valid``  658.2             90.4
-TT      113 inputs   tap3_clk  680 / 0                203.8            640.3            ``tap3_desc[1]``    30.7            ``tap3_desc[96]``    711.0             63.3
-FF      113 inputs   tap3_clk  680 / 0                171.3            669.3            ``tap3_desc[41]``   15.8            ``tap3_desc[38]``    735.5             44.6
-======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
+======  ===========  ========  =====================  ===============  ===============  =================  ==============  ==================  ================  ===============
+Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                 Hold left (ps)  at                  Model setup (ps)  Model hold (ps)
+======  ===========  ========  =====================  ===============  ===============  =================  ==============  ==================  ================  ===============
+SS      1 input      core_clk  355 / 0                295.8            108.7            ``rec_tready``     77.6            ``rec_tready``      180.1             122.7
+TT      1 input      core_clk  355 / 0                238.8            200.7            ``rec_tready``     53.6            ``rec_tready``      263.1             91.2
+FF      1 input      core_clk  355 / 0                209.7            252.8            ``rec_tready``     35.2            ``rec_tready``      310.3             68.4
+SS      273 outputs  core_clk  445 / 0                295.8            146.9            ``rec_tvalid``     89.5            ``rec_tdata[67]``   186.7             120.0
+TT      273 outputs  core_clk  445 / 0                238.8            225.8            ``rec_tvalid``     59.9            ``rec_tdata[63]``   261.9             84.3
+FF      273 outputs  core_clk  445 / 0                209.7            260.2            ``rec_tkeep[16]``  47.3            ``rec_tdata[63]``   294.6             68.7
+SS      46 inputs    mgmt_clk  4000 / 0               383.2            5192.8           ``reg_req``        124.8           ``reg_wdata[0]``    5551.9            180.3
+TT      46 inputs    mgmt_clk  4000 / 0               289.5            5344.7           ``reg_req``        84.8            ``reg_wdata[20]``   5688.2            128.3
+FF      46 inputs    mgmt_clk  4000 / 0               237.5            5418.5           ``reg_req``        60.7            ``reg_wdata[20]``   5753.8            97.9
+SS      33 outputs   mgmt_clk  4000 / 0               383.2            5550.6           ``reg_ack``        92.1            ``reg_rdata[8]``    5857.7            123.1
+TT      33 outputs   mgmt_clk  4000 / 0               289.5            5594.8           ``reg_ack``        65.0            ``reg_rdata[8]``    5899.9            88.5
+FF      33 outputs   mgmt_clk  4000 / 0               237.5            5626.0           ``reg_ack``        44.1            ``reg_rdata[8]``    5929.5            63.0
+SS      113 inputs   tap0_clk  680 / 0                229.3            602.4            ``tap0_desc[73]``  40.5            ``tap0_desc[107]``  676.6             76.2
+TT      113 inputs   tap0_clk  680 / 0                176.8            657.4            ``tap0_desc[73]``  22.8            ``tap0_desc[107]``  724.3             51.8
+FF      113 inputs   tap0_clk  680 / 0                148.7            684.8            ``tap0_desc[73]``  9.3             ``tap0_desc[107]``  747.9             34.7
+SS      113 inputs   tap1_clk  680 / 0                230.8            604.6            ``tap1_desc[36]``  36.6            ``tap1_desc[66]``   678.8             72.1
+TT      113 inputs   tap1_clk  680 / 0                178.3            659.0            ``tap1_desc[36]``  20.0            ``tap1_desc[66]``   725.9             48.8
+FF      113 inputs   tap1_clk  680 / 0                150.1            686.3            ``tap1_desc[72]``  7.1             ``tap1_desc[127]``  749.0             32.4
+SS      113 inputs   tap2_clk  680 / 0                236.6            576.6            ``tap2_desc[61]``  36.6            ``tap2_desc[0]``    652.8             72.5
+TT      113 inputs   tap2_clk  680 / 0                183.7            641.1            ``tap2_desc[61]``  20.9            ``tap2_desc[0]``    709.5             50.0
+FF      113 inputs   tap2_clk  680 / 0                155.5            672.8            ``tap2_desc[61]``  8.6             ``tap2_desc[0]``    737.3             34.2
+SS      113 inputs   tap3_clk  680 / 0                227.4            585.1            ``tap3_desc[11]``  43.9            ``tap3_desc[100]``  660.5             79.5
+TT      113 inputs   tap3_clk  680 / 0                176.2            645.8            ``tap3_desc[11]``  27.5            ``tap3_desc[100]``  713.9             56.6
+FF      113 inputs   tap3_clk  680 / 0                148.9            673.1            ``tap3_desc[66]``  14.9            ``tap3_desc[7]``    736.4             40.9
+======  ===========  ========  =====================  ===============  ===============  =================  ==============  ==================  ================  ===============
 
 .. end ports
 
@@ -209,43 +209,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-13`` (check_gray.log).
+From run ``check-gray-14`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  29.1         84.3                109.3               1505         1395.7     ok
-SS      0    read pointer   48.5         91.7                139.4               888          748.6      ok
-SS      0    drop count     31.2         75.0                105.8               1505         1399.2     ok
-SS      0    time of day    111.8        149.4               262.2               888          625.8      ok
-SS      1    write pointer  34.7         86.0                112.3               1505         1392.7     ok
-SS      1    read pointer   44.7         86.8                131.6               888          756.4      ok
-SS      1    drop count     80.9         78.1                160.0               1505         1345.0     ok
-SS      1    time of day    110.3        147.1               256.8               888          631.2      ok
-SS      2    write pointer  25.5         87.0                113.0               1505         1392.0     ok
-SS      2    read pointer   36.5         87.8                123.7               888          764.3      ok
-SS      2    drop count     27.0         76.3                103.4               1505         1401.6     ok
-SS      2    time of day    80.7         94.8                174.5               888          713.5      ok
-SS      3    write pointer  29.8         85.1                113.7               1505         1391.3     ok
-SS      3    read pointer   31.5         94.5                125.3               888          762.7      ok
-SS      3    drop count     30.1         75.5                104.9               1505         1400.1     ok
-SS      3    time of day    74.3         93.3                168.0               888          720.0      ok
-FF      0    write pointer  20.4         43.7                58.4                1505         1446.6     ok
-FF      0    read pointer   24.5         47.5                71.3                888          816.7      ok
-FF      0    drop count     17.5         38.5                55.8                1505         1449.2     ok
-FF      0    time of day    46.1         88.5                135.6               888          752.4      ok
-FF      1    write pointer  24.0         44.6                60.1                1505         1444.9     ok
-FF      1    read pointer   24.4         44.9                69.4                888          818.6      ok
-FF      1    drop count     45.7         39.9                87.4                1505         1417.6     ok
-FF      1    time of day    44.8         86.9                130.6               888          757.4      ok
-FF      2    write pointer  23.5         45.1                60.4                1505         1444.6     ok
-FF      2    read pointer   20.7         45.5                65.6                888          822.4      ok
-FF      2    drop count     16.4         39.4                54.8                1505         1450.2     ok
-FF      2    time of day    35.3         48.1                84.2                888          803.8      ok
-FF      3    write pointer  18.0         44.1                60.9                1505         1444.1     ok
-FF      3    read pointer   18.3         48.9                66.5                888          821.5      ok
-FF      3    drop count     17.3         38.8                55.4                1505         1449.6     ok
-FF      3    time of day    30.8         47.6                77.7                888          810.3      ok
+SS      0    write pointer  31.9         84.3                109.5               1505         1395.5     ok
+SS      0    read pointer   47.1         90.0                136.7               888          751.3      ok
+SS      0    drop count     27.1         74.5                101.3               1505         1403.7     ok
+SS      0    time of day    107.0        142.6               258.6               888          629.4      ok
+SS      1    write pointer  28.6         85.3                109.0               1505         1396.0     ok
+SS      1    read pointer   60.4         87.5                148.8               888          739.2      ok
+SS      1    drop count     90.9         77.6                165.9               1505         1339.1     ok
+SS      1    time of day    105.4        141.0               253.5               888          634.5      ok
+SS      2    write pointer  26.4         86.2                114.4               1505         1390.6     ok
+SS      2    read pointer   38.3         87.2                124.6               888          763.4      ok
+SS      2    drop count     40.9         76.7                117.7               1505         1387.3     ok
+SS      2    time of day    70.0         92.6                172.8               888          715.2      ok
+SS      3    write pointer  29.2         85.0                113.4               1505         1391.6     ok
+SS      3    read pointer   31.2         94.1                124.9               888          763.1      ok
+SS      3    drop count     29.7         75.3                104.5               1505         1400.5     ok
+SS      3    time of day    62.6         92.3                165.6               888          722.4      ok
+FF      0    write pointer  23.4         43.7                58.5                1505         1446.5     ok
+FF      0    read pointer   23.3         46.8                69.8                888          818.2      ok
+FF      0    drop count     15.4         38.3                53.6                1505         1451.4     ok
+FF      0    time of day    45.0         82.1                133.9               888          754.1      ok
+FF      1    write pointer  19.2         44.2                58.3                1505         1446.7     ok
+FF      1    read pointer   29.4         45.2                75.6                888          812.4      ok
+FF      1    drop count     53.6         39.7                92.0                1505         1413.0     ok
+FF      1    time of day    41.9         80.4                129.1               888          758.9      ok
+FF      2    write pointer  16.2         44.7                61.2                1505         1443.8     ok
+FF      2    read pointer   22.0         45.2                66.1                888          821.9      ok
+FF      2    drop count     22.1         39.4                61.7                1505         1443.3     ok
+FF      2    time of day    30.8         47.2                83.8                888          804.2      ok
+FF      3    write pointer  17.5         44.0                60.7                1505         1444.3     ok
+FF      3    read pointer   17.9         48.7                66.2                888          821.8      ok
+FF      3    drop count     17.1         38.7                55.2                1505         1449.8     ok
+FF      3    time of day    27.4         46.9                76.6                888          811.4      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -300,7 +300,7 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-18`` (scan_chains.txt).
+From run ``cts-19`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
@@ -361,7 +361,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-12`` (pie.lef).
+From run ``views-13`` (pie.lef).
 
 Block 299.160 x 231.120 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -414,7 +414,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-12`` (pie.lef).
+From run ``views-13`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
@@ -462,7 +462,7 @@ follow.
 The views add these limits.
 
 * The timing models leave out derates and uncertainty, and an output's clock-to-output is
-  the late arrival at hold too (see What the timing models contain, and ``check-views-9``).
+  the late arrival at hold too (see What the timing models contain, and ``check-views-10``).
 * The models cover mode ``func`` only. Scan shift at the chip is timed flat or with
   ``pie_scan.sdc``.
 * One SPEF serves every corner, since the platform's extraction rules hold one corner.

@@ -493,9 +493,31 @@ placement estimate, late derate; group maximum at its quantiles, 2,098 core grou
    * - ``tree-layers-1``
      - clock layers M6 and M7 and the estimate of M6 (commit 2544eb3)
      - 296.1 / 324.9 / 339.9 / 345.8
+   * - ``tree-layers-2``
+     - as 1, with the split of crowded level-4 nets matching the builder's present names
+       (a trial copy of the stage, not committed; 10 buffers above the leaf buffers)
+     - 289.9 / 318.4 / 334.0 / 345.3
 
 M6 and M7 have 12 and 13 ohm/um on the platform's estimate. The global route now reads
 the constraints before routing, found 3,852 clock nets in ``grt-20`` and gave the tree's
 nets guides on M6 and M7, the leaf buffers' nets to the clones included; the clone nets,
 which reach register clock pins, stay on the signal layers. The balance of ``cts-19``
 placed 1,177 delay buffers (2,627 in ``cts-18``) and put the core groups at 345.8 ps.
+
+Routed before the ECO (``route-15``, ``check-clocks-routed-2``), the core pins lay between
+312.4 and 355.8 ps at SS, 10.0 ps over the balance's estimate; on the final database
+(``final-15``, ``check-clocks-17``) between 311.5 and 355.3 ps, against 340.8 to 389.9 ps
+on ``final-14``. Stage by stage on the path to the latest pin (``route-15`` against
+``final-14``), the levels above the level-4 buffer came 23 ps earlier, the level-4 stage 9
+ps and the leaf buffer and clone 2 ps. The 37 groups over 350 ps before the ECO were 31 of
+bank 2 under ``clkbuf_4_13__f`` and six of banks 5 to 7. The tap trees' root chains, which
+now stop short of 255 ps, read at most 270.2 ps.
+
+The stage's split of crowded level-4 nets (``tree-split-k``) no longer acts: it picks the
+nets above the leaf buffers by a name with three numbers, and the builder now names them
+``clknet_4_13__leaf_core_clk`` and the like, so ``cts-18`` and ``cts-19`` added no buffer
+above the leaf buffers. A trial copy of the stage that matches the present names
+(``tree-layers-2``) split 10 of them and took 6 ps off the median group and 0.5 ps off the
+latest, now a bank 1 group under ``clkbuf_4_7__f``, so it was not taken into this pass. What
+stands between the tree and 350 ps is the latest 5% of the groups, 334 to 345 ps on the
+estimate, spread over several level-4 branches.

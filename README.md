@@ -30,7 +30,7 @@ taps 1 and 3 read 303.8 and 305.4 ps against 300 ps (`check-clocks-16`), on the 
 fourteenth pass's layout, built from the RTL before the hold states, ended SIGNOFF PASS in
 `signoff-11` for the sign-off command alone, while its own clock check failed at 366.8 ps.
 
-The picture is the fifteenth pass's routed and filled database (`final-14`): the four tap
+The picture is the sixteenth pass's routed and filled database (`final-15`): the four tap
 regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the
 centre, the stream pins on the east. [runs/clock_tree.png](runs/clock_tree.png) shows the
 clock cells of the twelfth pass's tree (tree buffers red, gate clones blue, leaf buffers
@@ -45,17 +45,23 @@ states take 2,674 cells a bank, so the block's synthesis grew from 98,420 to 125
 and at the specification's 52% starting utilization the die grew to 299.160 x 231.120 um,
 outside the locked die area (on its row of [signoff/pending](signoff/pending)).
 
-The fifteenth pass builds the RTL of 3d30a5b from synthesis in an empty build folder with
-14 threads a stage (the detailed route at 8), with the flow of the fourteenth pass. Its ECO
-(`eco-14`) first reads the routed block at TT alone and splits each clock leaf net with a
-register clock pin over 50 ps: the driver, a gate clone or a leaf buffer, gets a twin beside
-the far half of its registers (flow/clock_split.tcl; 23 nets). It then repairs setup, hold
-and slew on the extraction and routes the whole block again. The closing ECO
-(flow/eco_close.tcl) swaps LVT cells for their SLVT twins, which have the same outline and
-pins, on the setup paths under 15 ps at SS (95 cells) and on the drivers of nets over 304
-ps of slew (1 cell), so that no wire changes (`close-5`). Every ECO script in flow/ is a
-stage of this build, and none stands outside it. The figures and the runs are in
-[runs/routing.rst](runs/routing.rst), Fifteenth pass.
+The sixteenth pass builds the RTL of 3d30a5b from the tree stage on, from the placed
+database of the fifteenth pass (`place-n10-13`, whose inputs are unchanged), with 14
+threads a stage (the detailed route at 8). Its tree stage holds the tree's nets above the
+leaves to M6 and M7 (12 and 13 ohm/um on the platform's estimate, against 19 to 20 on M4
+and M5) and sizes and balances the tree on the estimate of M6, and the global route reads
+the constraints before routing, so that the router finds the clock nets and keeps them to
+those layers (flow/cts.tcl, flow/global_route.tcl). Until this pass the router found no
+clock net and laid the tree on M4 and M5. The tap trees' root delay chains stop short of a
+floor of 255 ps (flow/clock_balance.tcl). Its ECO (`eco-15`) first reads the routed block at
+TT alone and splits each clock leaf net with a register clock pin over 50 ps: the driver, a
+gate clone or a leaf buffer, gets a twin beside the far half of its registers
+(flow/clock_split.tcl; 24 nets). It then repairs setup, hold and slew on the extraction and
+routes the whole block again. The closing ECO (flow/eco_close.tcl) swaps LVT cells for their
+SLVT twins, which have the same outline and pins, on the setup paths under 15 ps at SS (64
+cells) and on the drivers of nets over 304 ps of slew (1 cell), so that no wire changes
+(`close-6`). Every ECO script in flow/ is a stage of this build, and none stands outside it.
+The figures and the runs are in [runs/routing.rst](runs/routing.rst), Sixteenth pass.
 
 Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
 built by `make signoff` from a clean checkout with an empty build folder, and read by
@@ -104,19 +110,19 @@ timing figure here, since the SRAMs have no other views.
 | Core setup, extracted, SS (estimate) | met | +15.4 ps after the closing ECO's swaps (-18.9 ps before them), fifteenth pass; +18.1 ps in the fourteenth; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-12` on `final-14`; `signoff-11`, `signoff-5` |
 | Hold, extracted, func (estimate) | met | met at every corner, fifteenth pass (+4.8 ps at FF, +13.9 ps at TT, +15.6 ps at SS); -5.9 ps on 15 in release 1.0 | `signoff-12`, `final-14`; `signoff-5` |
 | Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+4.8 ps at FF), fifteenth pass; -46.1 ps in release 1.0 | `signoff-12`; `signoff-5` |
-| Core clock insertion at SS | at most 350 ps | 389.9 ps (340.8 to 389.9, mean 364.2 ps, SRAM clock pins included, at most 379.4 ps on them), fifteenth pass, missed: the hold states grew the die and the balance pads every group to the clones of bank 2's first hold gate (pending row `clock_insertion`); 366.8 ps in the fourteenth pass, before the hold states, 358.8 ps in the twelfth, 463.1 ps in the fifth | `check-clocks-16` on `final-14`; `check-clocks-15`, `check-clocks-12` |
-| Core clock skew | at most 80 ps | 49.1 ps at SS, 55.7 ps at FF | `check-clocks-16` |
+| Core clock insertion at SS | at most 350 ps | 355.3 ps (311.5 to 355.3, mean 331.6 ps, SRAM clock pins included, at most 346.9 ps on them), sixteenth pass, missed by 5.3 ps but under the 358.8 ps of the twelfth pass: the balance pads every group to the latest, bank 2's queue-entry and hold-gate clones under one level-4 buffer (pending row `clock_insertion`); 389.9 ps in the fifteenth pass with the tree on M4 and M5, 366.8 ps in the fourteenth, before the hold states, 463.1 ps in the fifth | `check-clocks-17` on `final-15`; `check-clocks-16`, `check-clocks-15`, `check-clocks-12` |
+| Core clock skew | at most 80 ps | 43.8 ps at SS, 45.4 ps at FF | `check-clocks-17` |
 | Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 52.27 ps after the ECO's clock split of 23 nets (51.94 ps in the fourteenth pass) | `signoff-12`; `signoff-11` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | missed on taps 1 and 3: 303.8 and 305.4 ps (taps 0 and 2 at 286.6 and 282.3 ps), since their root delay chains overshoot the floor of 270 ps and routing added 26 to 27 ps (pending row `clock_insertion`); skew at most 26.9 ps; at most 294.6 ps in the fourteenth pass | `check-clocks-16`; `check-clocks-15` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 111.8 ps (time of day into tap 0), 262.2 ps against 888 ps, SS, fifteenth pass; 167.2 and 320.0 ps in the fourteenth pass | `check-gray-13`; `check-gray-12` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | met: at most 270.2 ps (tap 2; taps 0, 1 and 3 at 268.0, 263.3 and 264.2 ps), skew at most 21.9 ps, sixteenth pass, with the root delay chains stopping short of 255 ps; taps 1 and 3 at 303.8 and 305.4 ps in the fifteenth pass | `check-clocks-17`; `check-clocks-16` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 107.0 ps (time of day into tap 0), 258.6 ps against 888 ps, SS, sixteenth pass; 111.8 and 262.2 ps in the fifteenth pass | `check-gray-14`; `check-gray-13` |
 | Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-13` |
-| Starting utilization | 52% | 51.70% (fifteenth pass; 52.17% before the hold states) | `check-outline-13`; `check-outline-5` |
-| SLVT share | at most 28% of cells | 7.60% after routing (11,447 of 150,701 cells), fifteenth pass | `check-outline-13` |
+| Starting utilization | 52% | 51.70% (fifteenth and sixteenth passes; 52.17% before the hold states) | `check-outline-14`; `check-outline-5` |
+| SLVT share | at most 28% of cells | 6.70% after routing (9,960 of 148,566 cells), sixteenth pass | `check-outline-14` |
 | IR drop on the routed block (estimate) | at most 3% | 2.13% VDD, 2.11% VSS by sign-off, fifteenth pass; 2.37% and 2.35% by the own script on the same block | `signoff-12`; `ir-route-13` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,120 synthesized with the hold states (fifteenth pass, 2,674 cells a bank); 98,420 in the thirteenth and fourteenth passes; 97,769 in the release build | `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
-| Global route overflow | none | 0 | `grt-19`, `grt-18` |
-| Router violations after detailed route | none | 0 after `route-14` and after the ECO's route of the whole block (`eco-14`), as in `route-13` and `eco-13`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-14`, `eco-14`; `route-13`, `eco-13` |
+| Global route overflow | none | 0 | `grt-20`, `grt-19` |
+| Router violations after detailed route | none | 0 after `route-15` and after the ECO's route of the whole block (`eco-15`), as in `route-14` and `eco-14`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-15`, `eco-15`; `route-14`, `eco-14` |
 | Die area | 60,700 to 62,500 um2 | missed: 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization; the locked area is that of the RTL before the hold states (61,589 um2 in the fourteenth pass); pending row `pie:goals:die_area_um2/max` | `signoff-12`; `signoff-11` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on goals alone (die area), 28 checks passed, fifteenth pass; with the die area's row under sign-off's key the goals group reads OPEN (`signoff-12-goals`); `signoff-11` on the fourteenth pass: SIGNOFF PASS; release 1.0: SIGNOFF OPEN, and its release run fails on its open items | `signoff-12`, `signoff-12-goals`; `signoff-11`, `signoff-5`, `signoff-release-1` |
 | Power at TT (estimate) | | 197.8 mW on the workload (194.82 mW in the fourteenth pass) | `signoff-12`; `signoff-11` |
