@@ -332,15 +332,15 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 197.8 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-12``, on ``final-14``; 194.82 mW on the fourteenth pass in ``signoff-11``). The
+The block drew 194.98 mW at TT on the bench's workload in sign-off's power check (run
+``signoff-13``, on ``final-15``; 197.8 mW on the fifteenth pass in ``signoff-12``). The
 ten bank SRAMs
 are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
 set them.
 
-Sign-off read a static drop of 2.13% of 0.7 V on VDD and 2.11% on VSS, against 3% (run
-``signoff-12``, on ``final-14``); the own script read 2.37% and 2.35% (run
-``ir-route-13``, on ``final-14``). Both rest on
+Sign-off read a static drop of 2.06% of 0.7 V on VDD and 2.11% on VSS, against 3% (run
+``signoff-13``, on ``final-15``); the own script read 2.34% and 2.31% (run
+``ir-route-14``, on ``final-15``). Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -443,17 +443,21 @@ one changes the IR figure.
 Known limits
 ------------
 
-The block is not signed off. The whole sign-off run ``signoff-12`` read ``final-14`` and
-``views-12`` and ended SIGNOFF FAIL on the goals group alone, the die area below, with
-setup +15.4 ps at SS, hold +4.8 ps at FF in both modes and the register clock-pin slew at
-TT at most 52.27 ps against 60. Two of the project's limits are missed, and each stands as a
-row of the pending list with its key in parentheses; the limits of the views themselves
+The block is not signed off. The whole sign-off run ``signoff-13`` read ``final-15`` and
+``views-13`` and ended SIGNOFF FAIL: the electrical group failed on the slew at FF on one
+net, and the goals group is OPEN on the die area below. Setup is +17.5 ps at SS, hold
++7.4 ps at FF in both modes, and the register clock-pin slew at TT at most 55.20 ps against
+60. Two of the project's limits are missed, each a row of the pending list with its key in
+parentheses. One of sign-off's checks fails outright. The limits of the views themselves
 follow.
 
-* The core tree's insertion is 389.9 ps at SS against 350 ps, and the trees of taps 1 and 3
-  reach 303.8 and 305.4 ps against 300 ps (``check-clocks-16``) (``clock_insertion``). The
-  chip's trees must allow for them; the core's port budgets count from the mean arrival,
-  364.2 ps.
+* The core tree's insertion is 355.3 ps at SS against 350 ps (``check-clocks-17``)
+  (``clock_insertion``). The chip's tree must allow for it. The core's port budgets count
+  from the mean arrival, 331.6 ps in that check. The tap trees meet 300 ps (at most
+  270.2 ps).
+* Fourteen AO222 inputs on ``net34912`` see up to 336.6 ps of slew at FF against 320 ps,
+  312.0 ps at SS and 319.5 ps at TT (``signoff-13``). The net lies wholly inside the block,
+  so the chip sees it only as the timing that the models already hold.
 * The die is 299.160 x 231.120 um (69,142.9 um2), the outline of the current RTL at the
   specification's 52% starting utilization, outside the locked die area of 60,700 to
   62,500 um2 that was set on the RTL before the join bank's hold states

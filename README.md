@@ -12,23 +12,30 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The block is not signed off. The whole sign-off run `signoff-12` (commit 74ca5c7, with
-`--record`) read the fifteenth pass's build, `final-14` with the views `views-12`, and
-ended SIGNOFF FAIL on the goals group alone: the die of 69,142.9 um2 lies above the locked
-60,700 to 62,500 um2. Its pending row had been written under a key that sign-off reads as
-one of the project's own, and now has sign-off's key, under which the goals group reads OPEN
-(`signoff-12-goals`, commit a45bfc9, a run of the goals with the checks that give their
-figures). The other 28 checks passed: DRC, LVS, routing, equivalence, crossings,
-gate-level simulation, bench (bank rate 0.5 over 200,000 saturated cycles and a flush,
-latency 10 cycles), coverage, mutants, slack (setup +15.4 ps at SS, hold +4.8 ps at FF,
-both modes), clocks (clock-pin slew at TT at most 52.27 ps against 60), electrical, power
-(197.8 mW at TT) and IR (2.13% VDD, 2.11% VSS) among them. Every timing figure rests on
-the SRAMs' typical-only views, so it is an estimate. One own check fails as well: the core
-tree's insertion reads 389.9 ps at SS against the specification's 350 ps, and the trees of
-taps 1 and 3 read 303.8 and 305.4 ps against 300 ps (`check-clocks-16`), on the row
-`clock_insertion` of [signoff/pending](signoff/pending); the other own checks pass. The
-fourteenth pass's layout, built from the RTL before the hold states, ended SIGNOFF PASS in
-`signoff-11` for the sign-off command alone, while its own clock check failed at 366.8 ps.
+The block is not signed off. The whole sign-off run `signoff-13` (commit cac0e4f, with
+`--record`) read the sixteenth pass's build, `final-15` with the views `views-13`, and
+ended SIGNOFF FAIL: 27 checks passed, the electrical group failed and the goals group is
+OPEN. The electrical group fails on the slew at FF, in both modes: 14 pins over 320 ps,
+the worst at 336.6 ps. All 14 are AO222 inputs on one net, `net34912`. The ECO's repair
+added that net's driver, `load_slew34911`, after the global route. Its 55 loads hang on
+about 160 um of wire, 120 um of it on M2 and M3. The same pin reads 312.0 ps at SS and
+319.5 ps at TT. The ECO judges a new net only on its placement estimate. The closing
+ECO swapped the driver to SLVT, but a faster driver does little for a slow wire, so
+neither ECO mended it. The goals group is OPEN on
+the die area's row: 69,142.9 um2 against the locked 60,700 to 62,500 um2. The other
+checks passed: DRC, LVS, routing, equivalence, crossings, gate-level simulation, bench
+(bank rate 0.5 over 200,000 saturated cycles and a flush, latency 10 cycles), coverage,
+mutants, slack (setup +17.5 ps at SS, hold +7.4 ps at FF, both modes), clocks (clock-pin
+slew at TT at most 55.20 ps against 60), power (194.98 mW at TT) and IR (2.06% VDD, 2.11%
+VSS) among them. Every timing figure rests on the SRAMs' typical-only views, so each is an
+estimate. One own check fails as well. The core tree's insertion reads 355.3 ps at SS
+against the specification's 350 ps (`check-clocks-17`). That is 34.6 ps earlier than in
+the fifteenth pass and 3.5 ps under the 358.8 ps listed before the hold states. It stands
+on the row `clock_insertion` of [signoff/pending](signoff/pending). The tap trees now meet
+300 ps (at most 270.2 ps), and the other own checks pass. The fifteenth pass
+(`signoff-12`) failed only the goals group, under a pending key that sign-off did not read
+as its own. The fourteenth pass, built from the RTL before the hold states, ended SIGNOFF
+PASS in `signoff-11` for the sign-off command alone.
 
 The picture is the sixteenth pass's routed and filled database (`final-15`): the four tap
 regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the
@@ -106,26 +113,26 @@ timing figure here, since the SRAMs have no other views.
 | Late or dropped descriptors at full load | none | none (workload run at 9 to 12 banks; 2,090 and 73 late at 6 and 7 banks) | `bench-11`; `bank-counts-1` |
 | Coverage over all runs | 90% of lines and branches | 99.2% and 97.5% by the design's own bench | `bench-14` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (2 more proved equivalent) and 17 of 20 with the extra bench runs; 26 and 16 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 17, 19 and 108 in the hold states' age steps, which no run reaches (the bank-level runs of `make bank-stall` fail on the effect of 19 and 108), 103 and 107 | `bench-14` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.9 ps (fifteenth pass); +2.1 ps in the thirteenth and fourteenth; +2.5 ps in the release build | `place-n10-13`; `place-n10-12`; `place-n10-10` |
-| Core setup, extracted, SS (estimate) | met | +15.4 ps after the closing ECO's swaps (-18.9 ps before them), fifteenth pass; +18.1 ps in the fourteenth; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-12` on `final-14`; `signoff-11`, `signoff-5` |
-| Hold, extracted, func (estimate) | met | met at every corner, fifteenth pass (+4.8 ps at FF, +13.9 ps at TT, +15.6 ps at SS); -5.9 ps on 15 in release 1.0 | `signoff-12`, `final-14`; `signoff-5` |
-| Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+4.8 ps at FF), fifteenth pass; -46.1 ps in release 1.0 | `signoff-12`; `signoff-5` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +2.9 ps (fifteenth pass, whose placed database the sixteenth reuses); +2.1 ps in the thirteenth and fourteenth; +2.5 ps in the release build | `place-n10-13`; `place-n10-12`; `place-n10-10` |
+| Core setup, extracted, SS (estimate) | met | +17.5 ps after the closing ECO's swaps (-1.3 ps before them), sixteenth pass; +15.4 ps in the fifteenth; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-13` on `final-15`; `signoff-12`, `signoff-5` |
+| Hold, extracted, func (estimate) | met | met at every corner, sixteenth pass (+7.4 ps at FF, +20.6 ps at SS); +4.8 ps at FF in the fifteenth; -5.9 ps on 15 in release 1.0 | `signoff-13`, `final-15`; `signoff-12`, `signoff-5` |
+| Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+7.4 ps at FF), sixteenth pass; -46.1 ps in release 1.0 | `signoff-13`; `signoff-5` |
 | Core clock insertion at SS | at most 350 ps | 355.3 ps (311.5 to 355.3, mean 331.6 ps, SRAM clock pins included, at most 346.9 ps on them), sixteenth pass, missed by 5.3 ps but under the 358.8 ps of the twelfth pass: the balance pads every group to the latest, bank 2's queue-entry and hold-gate clones under one level-4 buffer (pending row `clock_insertion`); 389.9 ps in the fifteenth pass with the tree on M4 and M5, 366.8 ps in the fourteenth, before the hold states, 463.1 ps in the fifth | `check-clocks-17` on `final-15`; `check-clocks-16`, `check-clocks-15`, `check-clocks-12` |
 | Core clock skew | at most 80 ps | 43.8 ps at SS, 45.4 ps at FF | `check-clocks-17` |
-| Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 52.27 ps after the ECO's clock split of 23 nets (51.94 ps in the fourteenth pass) | `signoff-12`; `signoff-11` |
+| Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 55.20 ps after the ECO's clock split of 24 nets (52.27 ps in the fifteenth pass) | `signoff-13`; `signoff-12` |
 | Tap clock insertion and skew at SS | at most 300 ps and 80 ps | met: at most 270.2 ps (tap 2; taps 0, 1 and 3 at 268.0, 263.3 and 264.2 ps), skew at most 21.9 ps, sixteenth pass, with the root delay chains stopping short of 255 ps; taps 1 and 3 at 303.8 and 305.4 ps in the fifteenth pass | `check-clocks-17`; `check-clocks-16` |
 | Gray bus spread and bit delay | at most 400 ps, one launching period | 107.0 ps (time of day into tap 0), 258.6 ps against 888 ps, SS, sixteenth pass; 111.8 and 262.2 ps in the fifteenth pass | `check-gray-14`; `check-gray-13` |
 | Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-13` |
 | Starting utilization | 52% | 51.70% (fifteenth and sixteenth passes; 52.17% before the hold states) | `check-outline-14`; `check-outline-5` |
 | SLVT share | at most 28% of cells | 6.70% after routing (9,960 of 148,566 cells), sixteenth pass | `check-outline-14` |
-| IR drop on the routed block (estimate) | at most 3% | 2.13% VDD, 2.11% VSS by sign-off, fifteenth pass; 2.37% and 2.35% by the own script on the same block | `signoff-12`; `ir-route-13` |
+| IR drop on the routed block (estimate) | at most 3% | 2.06% VDD, 2.11% VSS by sign-off, sixteenth pass; 2.34% and 2.31% by the own script on the same block | `signoff-13`; `ir-route-14` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,120 synthesized with the hold states (fifteenth pass, 2,674 cells a bank); 98,420 in the thirteenth and fourteenth passes; 97,769 in the release build | `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
 | Global route overflow | none | 0 | `grt-20`, `grt-19` |
 | Router violations after detailed route | none | 0 after `route-15` and after the ECO's route of the whole block (`eco-15`), as in `route-14` and `eco-14`; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-15`, `eco-15`; `route-14`, `eco-14` |
-| Die area | 60,700 to 62,500 um2 | missed: 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization; the locked area is that of the RTL before the hold states (61,589 um2 in the fourteenth pass); pending row `pie:goals:die_area_um2/max` | `signoff-12`; `signoff-11` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on goals alone (die area), 28 checks passed, fifteenth pass; with the die area's row under sign-off's key the goals group reads OPEN (`signoff-12-goals`); `signoff-11` on the fourteenth pass: SIGNOFF PASS; release 1.0: SIGNOFF OPEN, and its release run fails on its open items | `signoff-12`, `signoff-12-goals`; `signoff-11`, `signoff-5`, `signoff-release-1` |
-| Power at TT (estimate) | | 197.8 mW on the workload (194.82 mW in the fourteenth pass) | `signoff-12`; `signoff-11` |
+| Die area | 60,700 to 62,500 um2 | missed: 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization; the locked area is that of the RTL before the hold states (61,589 um2 in the fourteenth pass); pending row `pie:goals:die_area_um2/max`, which sign-off reads as OPEN | `signoff-13`; `signoff-11` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, sixteenth pass: 27 checks passed, electrical failed (slew at FF on 14 pins of one net, at most 336.6 ps against 320), goals OPEN (die area); fifteenth pass: goals alone, under a key that sign-off did not read as its own (`signoff-12`); `signoff-11` on the fourteenth pass: SIGNOFF PASS; release 1.0: SIGNOFF OPEN, and its release run fails on its open items | `signoff-13`; `signoff-12`, `signoff-11`, `signoff-5`, `signoff-release-1` |
+| Power at TT (estimate) | | 194.98 mW on the workload (197.8 mW in the fifteenth pass) | `signoff-13`; `signoff-12` |
 
 ## RTL freeze
 
@@ -170,7 +177,7 @@ with one known fault. In `signoff-5` to `signoff-9` every check but slack, clock
 electrical passed, DRC and LVS included; hold meets in both modes since `signoff-7`, the
 electrical group passes since `signoff-8`, the slack group since `signoff-9`, and every
 check in `signoff-11` (SIGNOFF PASS); `signoff-12` failed only the goals group, on the die
-area. CI runs
+area, and `signoff-13` only the electrical group, on one net's slew at FF. CI runs
 the sign-off's function checks on the RTL (bench, coverage, mutants), the flow through
 placement, the early sign-off run on the placed database, the floorplan and outline rules
 with their fault cases, the two netlist simulations, the bank-level stall and age runs with
@@ -178,10 +185,13 @@ their bad inputs, and the release unit's equivalence proof against the frozen RT
 bad input.
 
 Open, each on its row of [signoff/pending](signoff/pending) with its figure, cause and
-attempts: the own clock check's insertion (core 389.9 ps at SS against 350, taps 1 and 3 at
-303.8 and 305.4 ps against 300, `check-clocks-16` on `final-14`; 366.8 ps and 294.6 ps in
-`check-clocks-15`), and the die area of the current RTL at 52% (69,142.9 um2 against the
-locked 60,700 to 62,500 um2). The last recorded sign-off run is `signoff-12`, in
+attempts: the own clock check's core insertion (355.3 ps at SS against 350,
+`check-clocks-17` on `final-15`; 389.9 ps in `check-clocks-16`), and the die area of the
+current RTL at 52% (69,142.9 um2 against the locked 60,700 to 62,500 um2). Failed and not
+on the pending list: sign-off's slew at FF on `net34912`, 14 pins at up to 336.6 ps against
+320 ps (`signoff-13`). The remedy is to split that net in the ECO. That needs the ECO's
+functional session and its whole route again (40 minutes), then a whole sign-off run, and
+it did not fit the session. The last recorded sign-off run is `signoff-13`, in
 [runs/signoff.csv](runs/signoff.csv), which `signoff run --record` writes. The design
 review's finding R19 stands: the sweep's margin of 64 covers offsets up to 64 cycles above
 the on-time limit, not the whole OFFSET field, so an offset of 255 can lose a hop in an
@@ -195,8 +205,8 @@ record Bench). Mutant 107 in the release unit's carry logic survives too, since 
 only from a time of day of 2^34 cycles. At a release only the runs of the design's own
 bench count for mutants, and that bench holds at most twelve runs, so the extra runs that
 catch other mutants do not count there. No release was made from a signed-off build:
-release 1.0 below is an earlier commit, and no `--release` run has read the fifteenth
-pass.
+release 1.0 below is an earlier commit, and no `--release` run has read the fifteenth or
+sixteenth pass.
 
 ## Release 1.0
 
