@@ -15,27 +15,26 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 The block is not signed off. The whole sign-off run `signoff-13` (commit cac0e4f, with
 `--record`) read the sixteenth pass's build, `final-15` with the views `views-13`, and
 ended SIGNOFF FAIL: 27 checks passed, the electrical group failed and the goals group is
-OPEN. The electrical group fails on the slew at FF, in both modes: 14 pins over 320 ps,
-the worst at 336.6 ps. All 14 are AO222 inputs on one net, `net34912`. The ECO's repair
-added that net's driver, `load_slew34911`, after the global route. Its 55 loads hang on
-about 160 um of wire, 120 um of it on M2 and M3. The same pin reads 312.0 ps at SS and
-319.5 ps at TT. The ECO judges a new net only on its placement estimate. The closing
-ECO swapped the driver to SLVT, but a faster driver does little for a slow wire, so
-neither ECO mended it. The goals group is OPEN on
-the die area's row: 69,142.9 um2 against the locked 60,700 to 62,500 um2. The other
-checks passed: DRC, LVS, routing, equivalence, crossings, gate-level simulation, bench
-(bank rate 0.5 over 200,000 saturated cycles and a flush, latency 10 cycles), coverage,
-mutants, slack (setup +17.5 ps at SS, hold +7.4 ps at FF, both modes), clocks (clock-pin
-slew at TT at most 55.20 ps against 60), power (194.98 mW at TT) and IR (2.06% VDD, 2.11%
-VSS) among them. Every timing figure rests on the SRAMs' typical-only views, so each is an
-estimate. One own check fails as well. The core tree's insertion reads 355.3 ps at SS
-against the specification's 350 ps (`check-clocks-17`). That is 34.6 ps earlier than in
-the fifteenth pass and 3.5 ps under the 358.8 ps listed before the hold states. It stands
-on the row `clock_insertion` of [signoff/pending](signoff/pending). The tap trees now meet
-300 ps (at most 270.2 ps), and the other own checks pass. The fifteenth pass
-(`signoff-12`) failed only the goals group, under a pending key that sign-off did not read
-as its own. The fourteenth pass, built from the RTL before the hold states, ended SIGNOFF
-PASS in `signoff-11` for the sign-off command alone.
+OPEN. The electrical group fails on the slew at FF, in both modes: 14 pins over 320 ps, the
+worst at 336.6 ps. All 14 are AO222 inputs on one net, `net34912`. The ECO's repair added
+that net's driver, `load_slew34911`, after the global route. Its 55 loads hang on about 160
+um of wire, 120 um of it on M2 and M3. The same pin reads 312.0 ps at SS and 319.5 ps at
+TT. The ECO judges a new net only on its placement estimate. The closing ECO swapped the
+driver to SLVT, but a faster driver does little for a slow wire, so neither ECO mended it.
+The goals group is OPEN on the die area's row: 69,142.9 um2 against the locked 60,700 to
+62,500 um2. The other checks passed: DRC, LVS, routing, equivalence, crossings, gate-level
+simulation, bench (bank rate 0.5 over 200,000 saturated cycles and a flush, latency 10
+cycles), coverage, mutants, slack (setup +17.5 ps at SS, hold +7.4 ps at FF, both modes),
+clocks (clock-pin slew at TT at most 55.20 ps against 60), power (194.98 mW at TT) and IR
+(2.06% VDD, 2.11% VSS) among them. Every timing figure rests on the SRAMs' typical-only
+views, so each is an estimate. One own check fails as well. The core tree's insertion reads
+355.3 ps at SS against the specification's 350 ps (`check-clocks-17`). That is 34.6 ps
+earlier than in the fifteenth pass and 3.5 ps under the 358.8 ps listed before the hold
+states. It stands on the row `clock_insertion` of [signoff/pending](signoff/pending). The
+tap trees now meet 300 ps (at most 270.2 ps), and the other own checks pass. The fifteenth
+pass (`signoff-12`) failed only the goals group, under a pending key that sign-off did not
+read as its own. The fourteenth pass, built from the RTL before the hold states, ended
+SIGNOFF PASS in `signoff-11` for the sign-off command alone.
 
 The picture is the sixteenth pass's routed and filled database (`final-15`): the four tap
 regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the
