@@ -222,8 +222,9 @@ module pie_join_bank #(
   // The sweep measures age from the R of the queue head, or with the queue empty from the
   // release time of two cycles ago, so a descriptor still to come is never more than its own
   // lateness against the release time below it. The margin keeps an entry for lateness up
-  // to 64. Ages from 3 * 2^22 up are last stamps ahead of the reference and count as young.
-  localparam int SWEEP_MARGIN = 64;
+  // to 256, above the 207 cycles of the largest offset (255). Ages from 3 * 2^22 up are
+  // last stamps ahead of the reference and count as young.
+  localparam int SWEEP_MARGIN = 256;
 
   logic [23:0] sweep_time;
   logic [23:0] sweep_reach;

@@ -84,9 +84,9 @@ max = 10
 figure = "bench_bank_rate"
 min = 0.5
 
-# Outline of the frozen RTL at 52% starting utilization and 1.3:1
-# (die 282.312 x 218.160 um), within about 1.5% either way
+# Outline of the frozen RTL, with the join banks' hold states, at 52% starting utilization
+# and 1.3:1 (die 299.160 x 231.120 um), within about 1.5% either way
 [[goal]]
 figure = "die_area_um2"
-min = 60700
-max = 62500
+min = 68100
+max = 70200
