@@ -241,20 +241,15 @@ proc balance_clock_trees {buffer_cell rounds step fast_step} {
 #
 # In scan mode one tester clock drives all six clock pins, and sign-off holds the
 # registers on port paths within 5% of its period (250 ps) of their mean arrival. The core
-# tree's insertion (427.1 ps at SS in run cts-5) lies far above the tap trees' (145 to
-# 162 ps) and the management tree's (95.5 ps), so the registers of those two stood up to
-# 367 ps from the mean, and the management chain's scan_out[15] missed output hold by
-# 248 ps against that mean (first sign-off run on a routed database). Each such tree is
-# therefore delayed at its root, by a chain of buffers beside its clock pin, until its
-# latest register or SRAM clock pin arrives near its floor at SS, but not past it: 255 ps
-# for the tap trees, which the specification holds to 300 ps of insertion (routing added
-# 26 to 27 ps in the fifteenth pass, check-clocks-routed-1), and 400 ps for the
-# management tree, which has no insertion limit and so can sit beside the core's. A
-# chain length rounded to the nearest buffer took taps 1 and 3 past a floor of 270 ps to
-# 277.1 and 278.1 ps (cts-18), so a chain stops short of its floor. A delay at the root
-# moves every pin of the domain alike, so the domain's skew, its port budgets (which count
-# from the mean arrival) and its crossings (bounded without clock latency) stay as they
-# were.
+# tree's insertion lies far above the tap trees' and the management tree's, so their
+# registers would stand too far from that mean. Each such tree is therefore delayed at
+# its root, by a chain of buffers beside its clock pin, until its latest register or SRAM
+# clock pin arrives near its floor at SS: 255 ps for the tap trees, which leaves room for
+# what routing adds below their insertion limit of 300 ps, and 400 ps for the management
+# tree, which has no insertion limit and so can sit beside the core's. A chain stops short
+# of its floor, since a whole buffer more can carry it well past. A delay at the root moves
+# every pin of the domain alike, so the domain's skew, its port budgets (which count from
+# the mean arrival) and its crossings (bounded without clock latency) stay as they were.
 
 # Latest register or SRAM clock pin of a clock. The SRAM pins count, since the
 # specification's insertion limit and the clock check count them too.
