@@ -32,7 +32,7 @@ files = ["model/pie_model_pkg.sv", "tb/pie_tb.sv"]
 timescale = "1ns/1fs"
 plusargs = ["+test=sweep_stall", "+test=release_order", "+test=tap_reset_replay", "+test=tod_load_traffic",
             "+test=offset_limit", "+test=stall_recovery", "+test=catch_up",
-            "+test=late_boundary", "+test=tap_clock_stop"]
+            "+test=late_boundary", "+test=tap_clock_stop", "+test=late_window"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4065,6 +4065,121 @@ module pie_tb;
     check_counters(1'b1, 1'b0, counters);
   endtask
 
+  // Schedules a sighting at the free tap edge whose release stamp lies nearest the target
+  // within low to high, with no time-of-day load in between, and returns that stamp, or -1
+  // where no free edge gives one
+  function automatic longint sight_near(input int tap, input int flow_id, input longint target,
+                                        input longint low, input longint high);
+    longint index;
+    longint release_stamp;
+    longint best_index;
+    longint best_stamp;
+    longint distance;
+    longint best_distance;
+    best_index = -1;
+    best_stamp = -1;
+    best_distance = -1;
+    index = tap_rise_index[tap] + 4;
+    forever begin
+      release_stamp = (tod_at_fs(tap_edge_fs(tap, 2 * (index - 1))) - 1 - longint'(offset_shadow[tap]) + 64)
+                      & TOD_MASK;
+      if (release_stamp > high) break;
+      distance = release_stamp > target ? release_stamp - target : target - release_stamp;
+      if (release_stamp >= low && !edge_taken.exists(index * 4 + tap)
+          && (best_index < 0 || distance < best_distance)) begin
+        best_index = index;
+        best_stamp = release_stamp;
+        best_distance = distance;
+      end
+      index++;
+    end
+    if (best_index >= 0) begin
+      edge_taken[best_index * 4 + tap] = 1'b1;
+      schedule(tap, tap_edge_fs(tap, 2 * best_index), flow_id);
+    end
+    return best_stamp;
+  endfunction
+
+  // Tap 1 runs at offset 224, so each of its descriptors reaches its release unit about 170
+  // cycles after its release time, while tap 0 at offset 0 stays on time. Every packet passes
+  // tap 0 and then tap 1 288 to 408 cycles later, inside the window of 408, with nothing
+  // else sent, so the idle banks sweep while the second sighting is still on its way. We
+  // expect one record for every hop and every tap 1 descriptor counted late.
+  localparam int LATE_WINDOW = 408;
+  localparam int LATE_OFFSET = 224;
+  localparam int LATE_PACKETS = 120;
+  localparam int LATE_SPACING = 22;
+  localparam int LATE_DELAY_MIN = 288;
+
+  task automatic test_late_window();
+    counters_t counters;
+    logic [31:0] late_before [4];
+    logic [31:0] late_after [4];
+    int flows [$];
+    longint delays [$];
+    int flow_id;
+    longint start;
+    longint first;
+    longint second;
+    flow_info info;
+    bit joined;
+    int reported;
+    string lost;
+    truth_start(23'(LATE_WINDOW), 0);
+
+    // Offsets with the taps quiet
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = NODRIVE;
+    wait_quiet(100, 20000);
+    set_offset(1, 8'(LATE_OFFSET));
+    for (int tap = 0; tap < 4; tap++) reg_read(ADDR_LATE + 12'(16 * tap), late_before[tap]);
+    for (int tap = 0; tap < 4; tap++) tap_mode[tap] = SURE;
+
+    // Packets, each on a table entry of its own
+    signature_mode = SIGNATURE_UNIQUE_INDEX;
+    start = bench_tod + 300;
+    for (int packet = 0; packet < LATE_PACKETS; packet++) begin
+      flow_id = new_flow();
+      first = sight_at_release(0, flow_id, start + LATE_SPACING * packet);
+      second = sight_near(1, flow_id, first + $urandom_range(LATE_WINDOW, LATE_DELAY_MIN),
+                          first + LATE_DELAY_MIN, first + LATE_WINDOW);
+      if (second < 0) fail($sformatf("bench: no free tap 1 edge for packet %0d", packet));
+      flows.push_back(flow_id);
+      delays.push_back(second - first);
+    end
+    signature_mode = SIGNATURE_RANDOM;
+
+    stop_and_drain(200);
+    for (int tap = 0; tap < 4; tap++) reg_read(ADDR_LATE + 12'(16 * tap), late_after[tap]);
+
+    // Checks
+    reported = 0;
+    lost = "";
+    foreach (flows[packet]) begin
+      info = flow_table[flows[packet]];
+      joined = 1'b0;
+      foreach (info.seen[position]) begin
+        if (info.seen[position].tap == 1 && info.seen[position].used) joined = 1'b1;
+      end
+      if (joined) reported++;
+      else lost = {lost, $sformatf(" %0d", delays[packet])};
+    end
+    note($sformatf("%0d records for the %0d hops from tap 0 to tap 1", reported, LATE_PACKETS));
+    if (reported != LATE_PACKETS) begin
+      fail($sformatf("%0d of %0d hops from tap 0 to tap 1 gave no record, window %0d, tap 1 offset %0d, delays%s",
+                     LATE_PACKETS - reported, LATE_PACKETS, LATE_WINDOW, LATE_OFFSET, lost));
+    end
+    for (int tap = 0; tap < 4; tap++) begin
+      note($sformatf("tap %0d offset %0d: %0d descriptors late", tap, offset_shadow[tap],
+                     late_after[tap] - late_before[tap]));
+    end
+    if (late_after[1] - late_before[1] != 32'(LATE_PACKETS)) begin
+      fail($sformatf("tap 1 at offset %0d released %0d of %0d descriptors late, expected all", LATE_OFFSET,
+                     late_after[1] - late_before[1], LATE_PACKETS));
+    end
+    truth_missing();
+    check_counters(1'b1, 1'b0, counters);
+  endtask
+
   // A stopped tap clock holds the descriptors of its last edges in the ingress pipeline with
   // the stamps they were captured with. Once the clock runs again they reach their release
   // units long after their release times, and each must be released at once, and late.
@@ -4264,7 +4379,7 @@ module pie_tb;
     test_names = '{"workload", "latency", "contention", "stall", "wrap", "flush", "offsets", "registers",
                    "reset_core", "reset_tap", "reset_mgmt", "reset_all", "sweep_stall", "release_order",
                    "tap_reset_replay", "tod_load_traffic", "offset_limit", "stall_recovery", "catch_up", "late_boundary",
-                   "tap_clock_stop"};
+                   "tap_clock_stop", "late_window"};
     for (int tap = 0; tap < 4; tap++) begin
       tap_mode[tap] = NODRIVE;
       fill_percent[tap] = 0;
@@ -4470,6 +4585,14 @@ module pie_tb;
     wait (bench_started);
     if (test_name == "tap_clock_stop") begin
       test_tap_clock_stop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "late_window") begin
+      test_late_window();
       finish_run();
     end
   end
