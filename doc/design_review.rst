@@ -244,6 +244,7 @@ buffer.
        sweep's margin of 64 lets it retire the entry of age W (the window) while the late
        second sighting is still upstream, and the hop is lost.
      - low
-     - None yet. The margin is unchanged and the case is listed in the specification,
-       section Limits of this specification.
-     - not covered
+     - The sweep's margin is 256, above the 207 cycles of an offset of 255. Specification,
+       sections Join bank and Window and age test.
+     - testbench run test=late_window (120 hops with the second sighting at an offset of
+       224, delays of 288 to 408 and WINDOW = 408), which fails with a margin of 64.

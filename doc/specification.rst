@@ -264,8 +264,8 @@ from a reference ``S``, which is the R of the bank queue's head while the queue 
 descriptor, and otherwise the release time ``T`` (see Release) of two cycles before. With
 ``a = (S - last) mod 2^24``, it retires the entry (writes all zero, counted as expired) if
 the entry is valid and its hold has run out, it carries an old epoch or it has
-``window + 64 < a < 3 * 2^22``. An age of ``3 * 2^22`` or more is a last stamp up to 2^22
-ahead of ``S``, which counts as young. The margin of 64 and both bounds are derived in
+``window + 256 < a < 3 * 2^22``. An age of ``3 * 2^22`` or more is a last stamp up to 2^22
+ahead of ``S``, which counts as young. The margin of 256 and both bounds are derived in
 Window and age test. After a core reset every
 bank writes all 256 entries to zero, one per cycle, and then reports ready.
 
@@ -610,15 +610,13 @@ yet in the queue was released in cycle n - 2 or later (crossbar register, releas
 or later still), and ``T`` never falls, so its R is at least ``T(n-2) - 1 = S - 1``. If the
 queue holds a head, every descriptor behind it or still to come was released no earlier than
 the head, so again its R is at least ``S - 1``. A descriptor that fires with ``R = T - d``
-has R at least ``S - d``. The sweep retires only entries with ``a > window + 64``, and such
-a descriptor would see an age ``R - last`` above the window for every d up to 64, so it
+has R at least ``S - d``. The sweep retires only entries with ``a > window + 256``, and such
+a descriptor would see an age ``R - last`` above the window for every d up to 256, so it
 would not find the entry live either. Timely descriptors need a margin of one, and ties of
-equal R none. We keep 64, so that a descriptor that reached its release unit up to 64
-cycles after its R, because its offset is above the on-time limit, still finds its entry as
-before. The OFFSET field allows more. An offset of 255 makes a descriptor up to 207 cycles
-late (203 in RTL simulation), and in an idle bank the sweep can then retire the entry that
-this descriptor would have matched, so the hop is lost. The margin has not been widened, and
-this case is listed among the limits below.
+equal R none. A descriptor whose offset is above the on-time limit fires up to 207 cycles
+after its R at an offset of 255, the largest that the OFFSET field holds (203 in RTL
+simulation, see Release compare bounds). The margin of 256 covers that, so such a
+descriptor still finds its entry when its bank sweeps in every free slot.
 
 A last stamp is the R of a descriptor already joined, so it is at most ``T``. It lies above
 ``S`` by at most the two cycles of ``T`` that ``S`` trails, up to 128 with two jumps, or by
@@ -649,7 +647,7 @@ wrote it, which stays below 2^24 = 16,777,216 for a writer's lateness up to 194,
 ages count no time of the wait. With ``T`` on the time of day and ``rec_tready`` high, as in
 normal operation, no entry stays valid for more than ``3P + 2,048`` cycles after its write,
 and in an idle bank, where the sweep retires it first, for no more than
-``window + 64 + 512`` beyond its age.
+``window + 256 + 512`` beyond its age.
 
 A descriptor released late can carry an R below the stored stamp. Its negative age reads as
 at least ``2^24 - lateness``, which is above every legal window for lateness under 2^23
@@ -1222,10 +1220,7 @@ and timing rest on the SRAMs' typical-only views and are estimates. The pipeline
 from 11 to 16, the 48-cycle offset, latency 9) are derived from the RTL's pipeline and are
 checked by the testbench runs named in the design review.
 
-The sweep's margin of 64 covers offsets up to 64 cycles above the on-time limit, not the
-whole OFFSET field (see Window and age test). No testbench run sets such an offset with the
-second sighting due after an idle sweep visit. The hold states' age steps, one per
-5,242,880 cycles of ``T``, are reached by no run of the top-level testbench. A bank-level
-run (``make bank-stall``) takes one bank through a stall of 16,000,000 cycles and through
-2^24 cycles of saturation, but the bounds themselves rest on the derivation in Window and
-age test.
+The hold states' age steps, one per 5,242,880 cycles of ``T``, are reached by no run of
+the top-level testbench. A bank-level run (``make bank-stall``) takes one bank through a
+stall of 16,000,000 cycles and through 2^24 cycles of saturation, but the bounds
+themselves rest on the derivation in Window and age test.

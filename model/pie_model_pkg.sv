@@ -50,9 +50,8 @@ package pie_model_pkg;
   // count (sweep retirements plus expiries found on insert) can be higher. The sweep takes
   // age from the release time its bank has reached, not from the time of day, so it never
   // retires an entry that a descriptor held back by a stall or a refused head would still
-  // find live. Only a descriptor that reaches its release unit more than 64 cycles after its
-  // release time, which takes an offset far beyond the on-time range, can find an entry
-  // already retired where the model still sees it live. The model keeps no hold state
+  // find live, and its margin of 256 above the window covers the lateness of every offset
+  // that the register holds. The model keeps no hold state
   // either. A hold runs out only at a flush, a core reset, or the third age step after the
   // entry's write, and an age step takes 5,242,880 cycles of the release time, far longer
   // than any run.
