@@ -234,6 +234,8 @@ flush with traffic                                  Descriptor ops loaded after 
                                                     use the new epoch, including descriptors released
                                                     before it and still queued. The testbench rule is in the
                                                     specification, section Epoch and flush.
+WINDOW write with traffic                           A new WINDOW applies to every table op loaded after the
+                                                    write reaches the core.
 counter read as it increments                       The value includes every event up to some cycle between
                                                     the request and the acknowledge. The order with a
                                                     concurrent increment is free.
