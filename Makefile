@@ -37,7 +37,7 @@ VIEWS := $(PIE_BUILD)/views/pie_slow.lib $(PIE_BUILD)/views/pie_typical.lib $(PI
 STAGE_TIMES := $(PIE_BUILD)/stage_times.csv
 STAGE := flow/stage_time.sh $(STAGE_TIMES)
 
-.PHONY: all clock-image eco eco-trial bad-input-eco-close bad-input-clock-split model bench bank-counts bad-input-bank-counts bank-stall bad-input-bank-stall equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
+.PHONY: all clock-image eco eco-trial bad-input-eco-close bad-input-eco-slew bad-input-clock-split model bench bank-counts bad-input-bank-counts bank-stall bad-input-bank-stall equiv-release bad-input-equiv-release synth floorplan global place cts cts-report grt grt-report route gds final views views-commit integration-doc \
   check-floorplan ir early signoff ci clean FORCE
 all: gds views
 
@@ -143,15 +143,18 @@ $(PIE_BUILD)/route/fill_inputs.sha: FORCE
 $(PIE_BUILD)/route/eco_inputs.sha: FORCE
 	$(call digest,flow/eco.tcl flow/geometry.tcl flow/clock_split.tcl $(SDC) $(FLOW_COMMON))
 
-# Timing and slew repair on the extracted routed database, in two sessions (scan-mode
-# hold, then the functional repair, which first splits the clock leaf nets that a
-# session at TT alone picks between the two: flow/clock_split.tcl), and a detailed route
-# of the whole block from its guides. It took 90 minutes and 29.4 GB at 14 threads (eco-11), so nothing large may run beside it.
+# Timing and slew repair on the extracted routed database, in three sessions (scan-mode
+# hold; the functional repair, which first splits the clock leaf nets that a session at TT
+# alone picks between the two, flow/clock_split.tcl, and ends with a detailed route of the
+# whole block from its guides; the slew on the extraction of that route). The functional
+# session took 40 minutes and 33.3 GB at 14 threads (eco-15), so nothing large may run
+# beside it.
 $(ECO): $(ROUTED) $(PIE_BUILD)/route/eco_inputs.sha
 	@mkdir -p $(PIE_BUILD)/eco
 	$(STAGE) eco_scan env PIE_ECO_PHASE=scan $(OPENROAD) -log $(PIE_BUILD)/eco/eco_scan.log flow/eco.tcl
 	$(STAGE) clock_split env PIE_CLOCK_SPLIT_PHASE=pick $(OPENROAD) -log $(PIE_BUILD)/eco/clock_split.log flow/clock_split.tcl
 	$(STAGE) eco_func env PIE_ECO_PHASE=func $(OPENROAD) -log $(PIE_BUILD)/eco/eco.log flow/eco.tcl
+	$(STAGE) eco_slew env PIE_ECO_PHASE=slew $(OPENROAD) -log $(PIE_BUILD)/eco/eco_slew.log flow/eco.tcl
 
 $(PIE_BUILD)/route/close_inputs.sha: FORCE
 	$(call digest,flow/eco_close.tcl $(SDC) $(FLOW_COMMON))
@@ -191,6 +194,21 @@ bad-input-clock-split: $(ROUTED)
 	  || { echo "FAIL: the clock split stopped for another reason, see $(SPLIT_BAD)/apply.log"; exit 1; }
 	@! grep -q "^applied" $(SPLIT_BAD)/apply.log || { echo "FAIL: the list was applied"; exit 1; }
 	@echo "PASS: the clock split refuses a pin that is not a load of the net"
+
+# The ECO's slew session on its functional database with one net's driver weakened
+# (tests/cases/eco_slew_bad.tcl) and no repair: its judge must fail on the extraction.
+# It reads the ECO's database, so it is not part of make ci.
+SLEW_BAD := $(PIE_BUILD)/bad_inputs/eco_slew
+bad-input-eco-slew: $(ECO)
+	@rm -rf $(SLEW_BAD) && mkdir -p $(SLEW_BAD)/eco $(SLEW_BAD)/route
+	@ln -s $(abspath $(PIE_BUILD)/eco/pie_eco_func.odb) $(SLEW_BAD)/eco/pie_eco_func.odb
+	@if PIE_BUILD=$(SLEW_BAD) PIE_ECO_PHASE=slew PIE_ECO_SLEW_CASE=tests/cases/eco_slew_bad.tcl \
+	    $(OPENROAD) flow/eco.tcl > $(SLEW_BAD)/slew.log 2>&1; then \
+	  echo "FAIL: the ECO's slew judge passed a weakened net"; exit 1; fi
+	@grep -q "^FAIL: [0-9]* cell pins over 320.0 ps on the extraction of the ECO's route" $(SLEW_BAD)/slew.log \
+	  || { echo "FAIL: the ECO's slew session stopped for another reason, see $(SLEW_BAD)/slew.log"; exit 1; }
+	@test ! -e $(SLEW_BAD)/route/pie_eco.odb || { echo "FAIL: a database was written"; exit 1; }
+	@echo "PASS: the ECO's slew judge fails on a net over the limit"
 
 # Fill, the final database, its DEF and picture
 $(ROUTE): $(FILL_INPUT) $(PIE_BUILD)/route/fill_inputs.sha

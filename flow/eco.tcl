@@ -9,26 +9,23 @@ read_corner_liberties
 # with the clean-up passes alone.
 set trial [expr {[info exists ::env(PIE_ECO_REPAIR_ONLY)] && $::env(PIE_ECO_REPAIR_ONLY)}]
 set resume [expr {[info exists ::env(PIE_ECO_RESUME)] && $::env(PIE_ECO_RESUME)}]
-# Two sessions, given in PIE_ECO_PHASE, and one round. The first session (scan) extracts
-# the routed block and repairs hold under the scan constraints; the second (func, the
-# default) repairs setup, hold and slew under the functional constraints on the same
-# extraction, legalizes the new and resized cells, and routes the block again. The two
-# modes define different clocks on the same pins, and a session cannot unload its
-# constraints, so each mode has a session of its own, as in flow/scan_hold.tcl.
-# Up to run eco-10 the repair read the nets that it had made or changed without wires
-# (EST-0027), so its own figures were optimistic: in run eco-4 it read setup at +0.1 ps
-# and hold at +5.1 ps, and the extraction after its route -27.1 ps (release units,
-# through its own rebuffer21574) and -4.7 ps at FF (bank 8 SRAM wd_in[102]), with 31 slew
-# pins. Since eco-11 those nets read a placement estimate (read_extraction below). A second
-# round that extracted the first one's route stopped at its setup repair (RSZ-0074, run
-# eco-5), and a second round does not fit into one session beside the sign-off run, so
-# the ECO has one round.
+# Three sessions, given in PIE_ECO_PHASE. The first (scan) extracts the routed block and
+# repairs hold under the scan constraints. The second (func, the default) repairs setup,
+# hold and slew under the functional constraints on the same extraction, legalizes the
+# new and resized cells, and routes the block again. The third (slew) extracts that route
+# and mends the slew that it shows. The two modes define different clocks on the same
+# pins, and a session cannot unload its constraints, so each mode has a session of its
+# own, as in flow/scan_hold.tcl. Nets that the repair makes or changes read a placement
+# estimate (read_extraction below).
 set phase func
 if {[info exists ::env(PIE_ECO_PHASE)]} {
   set phase $::env(PIE_ECO_PHASE)
 }
-if {$phase ni {scan func}} {
+if {$phase ni {scan func slew}} {
   fail "unknown ECO phase $phase"
+}
+if {$phase eq "slew" && ($trial || $resume)} {
+  fail "the slew session has no trial and no resumed run"
 }
 set round 1
 set report_dir $build_dir/[expr {$trial ? "eco_trial" : "eco"}]
@@ -38,6 +35,8 @@ if {$resume} {
 } elseif {$phase eq "scan"} {
   read_db $build_dir/route/pie_routed.odb
   file delete -force {*}[glob -nocomplain $report_dir/*.rpt]
+} elseif {$phase eq "slew"} {
+  read_db $report_dir/pie_eco_func.odb
 } else {
   read_db $report_dir/pie_eco_scan.odb
 }
@@ -155,45 +154,27 @@ proc split_buffer {name master input output x y} {
   return $buffer
 }
 
-# Loads that the repair leaves over the slew limit
-# repair_design rebuilds a net's buffering on its placement estimate. In run eco-4 it
-# left net12328, a BUFx10 of the placement's repair with 49 AO21 loads over 63 um, at
-# 369 ps on 29 pins at SS (limit 320), since its routed wires read 116 ps of delay to the
-# farthest load where the estimate reads a fraction of that. It also left two scan_out
-# buffers beside their chains' last flops, each driving up to 228 um of wire to its port
-# (336 ps). Every net with a pin still over the limit after the repair is mended here:
-# the loads of a net with several are split by location into groups of at most 12 within
-# 20 um, each with a buffer of its own at its centre, and a net with one load or one port
-# gets a buffer halfway along it. New nets are routed again with the rest of the changes.
-#
-# The nets are picked 20% below the cells' Liberty limit of 320 ps, since the route after
-# the ECO lays every net again and two routes of one net differ that much: between
-# route-11 and final-8, net11881 (place11881, BUFx10, 59 loads over 27 x 33 um, pins and
-# cells unchanged) went from 314.8 to 339.0 ps at its farthest load at SS (its M3 from 97
-# to 104 um), and net17448 (place17448, BUFx10, 76 loads) from 264.9 to 324.9 ps (its M2
-# from 37 to 44 um, its M4 from 16 to 8 um), 23% more. Neither was split in eco-10, which
-# split only the pins over the limit itself. The lower limit is set for this report
-# alone, and the Liberty's limit is set back for the rest of the session.
-#
-# The lower limit holds only for nets of more than 12 loads, whose groups each take
-# several loads; the rest are split only over the Liberty's limit, as up to eco-10. In
-# eco-11 the lower limit held for every net, and 83 of the 119 nets it split had 12 loads
-# or fewer: a group of one or two loads gets a buffer at those loads, so the driver still
-# drives the whole distance, now to the buffers. All 27 slew pins of final-9 lay on ten
-# such nets (flops' QN, INVx1, AO21x1 and BUFx2 drivers, 1 to 9 loads), and its worst
-# setup path ran through one (bank 4's entry gate enable: AO21x1, 6 loads, 5 buffers,
-# 152.6 ps to the buffers). Both BUFx10 nets above were split and left no pin over.
+# Loads left over the slew limit
+# repair_design judges each net that it makes on its placement estimate, and the route
+# can lay it longer. So after the repair every signal net with a cell pin over 256 ps and
+# more than 12 loads, or over the Liberty limit of 320 ps, is split. The lower limit
+# allows for two routes of one net, which differed by up to 23% at the farthest load.
+# Smaller nets are split only over 320 ps, since a group of one or two loads puts its
+# buffer beside them and leaves the driver the whole distance. The slew session judges
+# every net again on the extraction of its route.
 set split_slew_limit 256.0
 set split_min_loads 13
 set liberty_slew_limit 320.0
-proc split_slow_nets {round} {
-  set block [ord::get_db_block]
-  set file $::report_dir/drv_split_round$round.rpt
-  set_max_transition $::split_slew_limit [current_design]
+
+# Signal nets with a cell pin over limit, the ports over it counted apart, and the cell
+# pins over it with their slew
+proc slow_nets {limit min_loads file} {
+  set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $file
   set_max_transition $::liberty_slew_limit [current_design]
   set nets {}
   set ports 0
+  set pins {}
   set channel [open $file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
@@ -209,9 +190,10 @@ proc split_slow_nets {round} {
         fail "slew report names $pin_name, which is neither pin nor port"
       }
       regexp {^\S+\s+[0-9.]+\s+([0-9.]+)} $line -> slew
+      lappend pins [list $pin_name $slew]
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ($slew > $::liberty_slew_limit
-          || [$net getITermCount] - 1 >= $::split_min_loads)} {
+          || [$net getITermCount] - 1 >= $min_loads)} {
         dict set nets [$net getName] $net
       }
     } elseif {[regexp {VIOLATED} $line]} {
@@ -219,8 +201,17 @@ proc split_slow_nets {round} {
     }
   }
   close $channel
+  return [list $nets $ports $pins]
+}
+
+# The loads of each net split by location into groups of at most 12 within 20 um, each
+# with a buffer at its centre. A net with one load or one port gets a buffer halfway
+# along it, and with halfway set, so does a net whose loads form one group.
+proc split_nets {nets round {halfway 0}} {
+  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set buffers 0
+  set unsplit {}
   dict for {name net} $nets {
     set driver ""
     set loads {}
@@ -233,6 +224,7 @@ proc split_slow_nets {round} {
       }
     }
     if {$driver eq ""} {
+      lappend unsplit $name
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
@@ -251,7 +243,9 @@ proc split_slow_nets {round} {
       set groups [list $loads]
     } else {
       set groups [split_points $loads 12 [dbu 20]]
-      if {[llength $groups] < 2} {
+      if {[llength $groups] < 2 && !($halfway && [llength $loads] > 0
+          && [$net getBTermCount] == 0)} {
+        lappend unsplit $name
         continue
       }
     }
@@ -262,10 +256,17 @@ proc split_slow_nets {round} {
         [lindex $load 0] connect $branch
       }
       set buffer [split_buffer eco_split_${round}_$buffers $master $net $branch 0 0]
-      if {[llength $loads] == 1} {
-        # One far load: the buffer halfway to it
-        lassign [lindex $loads 0] load load_x load_y
-        $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+      if {[llength $groups] == 1} {
+        # One far group: the buffer halfway to its centre
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          set sum_x [expr {$sum_x + [lindex $load 1]}]
+          set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
       } else {
         place_at_centre $buffer $group
       }
@@ -273,9 +274,16 @@ proc split_slow_nets {round} {
     }
   }
   global_connect
+  return [list $buffers $unsplit]
+}
+
+proc split_slow_nets {round} {
+  lassign [slow_nets $::split_slew_limit $::split_min_loads \
+    $::report_dir/drv_split_round$round.rpt] nets ports
+  lassign [split_nets $nets $round] buffers unsplit
   puts "ECO round $round: [dict size $nets] nets over $::split_slew_limit ps after the repair, $buffers buffers added to split them; $ports ports over it left alone"
   set channel [open $::report_dir/summary.rpt a]
-  puts $channel "round $round: [dict size $nets] nets over $::split_slew_limit ps after repair_design, $buffers split buffers; $ports ports over it left alone"
+  puts $channel "round $round: [dict size $nets] nets over $::split_slew_limit ps after repair_design, $buffers split buffers, [llength $unsplit] left whole; $ports ports over it left alone"
   close $channel
 }
 
@@ -541,6 +549,86 @@ if {$phase eq "scan" && !$resume} {
   exit
 }
 
+# Slew on the extraction of the ECO's route
+# The functional session reads the nets that its repair makes or changes on their
+# placement estimate. Here the routed block is extracted, every signal net with a cell pin
+# over 304 ps (5% below the Liberty limit) at either corner is split as in that session,
+# the changed nets are routed again around the standing wires, and the block is extracted
+# and judged once more. The session fails on any cell pin left over 320 ps.
+if {$phase eq "slew"} {
+  set round 2
+  set slew_pick_limit 304.0
+  extract round$round
+  read_sdc $func_sdc
+  report_state slew_before
+  lassign [slow_nets $slew_pick_limit 0 $report_dir/drv_slew_round$round.rpt] nets ports
+  set buffers 0
+  set unsplit {}
+  set changed 0
+  # The bad-input run (make bad-input-eco-slew) slows one net from its case file and
+  # mends nothing, so that the judge below must fail
+  if {[info exists ::env(PIE_ECO_SLEW_CASE)]} {
+    source $::env(PIE_ECO_SLEW_CASE)
+    set nets {}
+  }
+  if {[dict size $nets] > 0} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    set signatures [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+      }
+    }
+    global_route -start_incremental
+    lassign [split_nets $nets $round 1] buffers unsplit
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    check_placement -verbose
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        destroy_wire $net
+        incr changed
+      }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_round$round.rpt
+    set markers [route_clean $round]
+    if {$markers > 0} {
+      write_db $report_dir/pie_eco_failed.odb
+      fail "$markers router violations after the slew route, see $report_dir/route_drc_round$round*.rpt"
+    }
+    extract round[expr {$round + 1}]
+    report_state slew_after
+  }
+  set channel [open $report_dir/summary.rpt a]
+  puts $channel [format "round %d: %d nets over %.0f ps on the extraction, %d split buffers, %d nets routed again; %d left whole (%s); %d ports over it left alone" \
+    $round [dict size $nets] $slew_pick_limit $buffers $changed [llength $unsplit] [join $unsplit " "] $ports]
+  close $channel
+
+  lassign [slow_nets $liberty_slew_limit 0 $report_dir/drv_slew_judged.rpt] over over_ports over_pins
+  set channel [open $report_dir/summary.rpt a]
+  puts $channel [format "round %d: %d cell pins over %.0f ps on the extraction" $round \
+    [llength $over_pins] $liberty_slew_limit]
+  close $channel
+  if {[llength $over_pins] > 0} {
+    fail "[llength $over_pins] cell pins over $liberty_slew_limit ps on the extraction of the ECO's route, worst [lindex [lsort -real -decreasing -index 1 $over_pins] 0], see $report_dir/drv_slew_judged.rpt"
+  }
+  check_antennas -report_file $report_dir/antenna.rpt
+  write_db $build_dir/route/pie_eco.odb
+  exit
+}
+
 set markers 0
 if {$resume} {
   set markers [route_clean $round 1]
@@ -693,12 +781,7 @@ if {$markers > 0} {
   write_db $report_dir/pie_eco_failed.odb
   fail "$markers router violations after the ECO route, see $report_dir/route_drc_round*.rpt"
 }
-check_antennas -report_file $report_dir/antenna.rpt
-write_db $build_dir/route/pie_eco.odb
-
-# The extracted timing after the ECO is the final stage's (flow/final_report.tcl, with
-# one parasitics read for each corner); reading it here as well took about ten minutes
-# of the 78 in run eco-2.
+write_db $report_dir/pie_eco_func.odb
 
 set added 0
 set resized 0
