@@ -260,7 +260,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-17 gray=check-gray-14 views=check-views-10 scan=cts-19 lef=views-13
+INTEGRATION_RUNS ?= clocks=check-clocks-18 gray=check-gray-15 views=check-views-11 scan=cts-20 lef=views-14
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 
