@@ -653,3 +653,34 @@ runs of ``make bank-stall`` reach them: their bad inputs force the steps off and
 hold-back on for good, which is what 19 and 108 do, and both fail there. Mutant 17 was not
 simulated. Survivor 103 is the known gap of the Sixth round, and 107, in the release unit's
 carry logic, differs only from a time of day of 2^34 cycles, as 108 did in ``bench-13``.
+
+Late second sightings near the window's edge
+--------------------------------------------
+
+The extra run ``late_window`` sends 120 packets, each on a table entry of its own, through
+tap 0 at offset 0 and then through tap 1 at offset 224, 288 to 408 cycles later, with a
+window of 408 and nothing else on the taps. Each tap 1 descriptor reaches its release unit
+about 170 cycles after its release time and is counted late, while the idle banks sweep in
+every free slot. With the sweep's margin of 64 (the join bank of 2e5df81, in a scratch copy
+of the RTL), the run lost 11, 14, 8, 10 and 9 of the 120 hops on seeds 1 to 5, with delays
+from 315 to 406 cycles, and their second sightings were counted as inserts:
+
+.. code-block:: text
+
+   ERROR 4692.668 ns [late_window] 11 of 120 hops from tap 0 to tap 1 gave no record, window 408, tap 1 offset 224, delays 363 373 387 402 366 392 365 403 385 402 400
+   INFO 5712.668 ns [late_window] accepted 122 122 5 2, dropped 0 0 0 0, late 120, matches 109, inserts 142, evictions 0, expired 142, records 109
+   BENCH FAIL: 7 errors
+
+With the margin of 256 (commit b68a7e8) every seed gave 120 records, LATE_1 rose by 120 and
+the other taps stayed on time. Run ``bench-15`` (commit 36d5757, ``make bench``) ran it among
+the extra runs:
+
+=========  =====  ============  ====================  ===================  ======================
+Run        Bench  Coverage      Mutants, all          Mutants, control     Survivors
+=========  =====  ============  ====================  ===================  ======================
+bench-15   pass   99.5% and     28 of 30 (86.7% by    17 of 20             17, 19, 103, 107, 108
+                  98.2%         the design's bench)
+=========  =====  ============  ====================  ===================  ======================
+
+The seeds 1 to 5 were run by hand with Verilator in a scratch folder, on the bench of
+36d5757 and the two copies of the RTL. The survivors are those of ``bench-14``.

@@ -521,3 +521,54 @@ above the leaf buffers. A trial copy of the stage that matches the present names
 latest, now a bank 1 group under ``clkbuf_4_7__f``, so it was not taken into this pass. What
 stands between the tree and 350 ps is the latest 5% of the groups, 334 to 345 ps on the
 estimate, spread over several level-4 branches.
+
+Seventeenth pass
+~~~~~~~~~~~~~~~~
+
+The seventeenth pass is built from synthesis (``synth-n10-9``, ``place-n10-14``), since the
+sweep's margin changed in the join bank's RTL. The placer put tap 2's release unit at the
+west edge of the core (x = 10 to 22 um), and the builder's level-4 buffer above its leaf
+buffers, ``clkbuf_4_1__f``, at its branch point (94.7, 73.2 um), right above the level-3
+buffer, 81 um from the farthest of its 18 loads. In ``place-n10-13`` that buffer stood at
+(60.3, 68.8 um) with its loads from x = 10 to 104 um. The balance of ``cts-20`` put the
+core groups at 361.7 ps on the estimate, 15.9 ps later than ``cts-19``, with 2,134 delay
+buffers (1,177 in ``cts-19``).
+
+.. code-block:: text
+
+   clkbuf_3_0_0_core_clk/Y (BUFx16f)         23.9   (level 3 at 181.5 ps, early derate)
+   clkbuf_4_1__f_core_clk/Y (BUFx24)         31.9   18 loads, 74.5 fF
+   clkbuf_leaf_2_core_clk/Y (BUFx16f)        59.3   8 loads, 24.1 fF
+   ...entries[0].gate.gate_clone1/GCLK       34.5   20 loads (ICGx5)
+
+Per-group dumps before the balance on ``place-n10-14`` (at SS, placement estimate, late
+derate, 2,033 core groups), each with a trial copy of the tree stage that was not
+committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage
+     - Minimum / median / 95% / latest group (ps)
+   * - ``tree-p14-0``
+     - as committed
+     - 302.7 / 331.9 / 345.6 / 361.7
+   * - ``tree-p14-1``
+     - the split of crowded level-4 nets matching the builder's present names (9 buffers)
+     - 290.4 / 326.1 / 345.2 / 362.9
+   * - ``tree-p14-2``
+     - as 1, the level-4 nets split into groups within 40 um, and a copy whose group lies
+       more than 30 um away placed at the group's centre (18 buffers)
+     - 297.3 / 327.0 / 352.1 / 370.3
+   * - ``tree-p14-3``
+     - every level-4 buffer moved to the centre of its loads' bounding box
+     - 304.9 / 335.3 / 352.4 / 363.0
+
+None of them moved the latest group earlier. Moving a level-4 buffer towards its far loads
+lengthens the level-3 net above it, and the level-4 buffers of both halves of that net then
+arrive 4 to 6 ps later (216.5 and 217.3 ps against 211.3 ps), while the stage of the far
+leaf buffers stays near 70 ps. The build went on with the committed stage. In ``tree-p14-0``
+16 groups are over 355 ps, 28 over 350 ps and 133 over 345 ps, in tap 2's and tap 0's
+release units and in banks 0, 1 and 2, so reaching 345 ps on the estimate needs more than
+the west edge's branch.
