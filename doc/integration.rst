@@ -6,11 +6,12 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-15``, the sixteenth pass: the block built with
-the clock tree's nets on M6 and M7, the ECO ``eco-15``, which split 24 slow clock leaf nets
-before its route, and the closing ECO ``close-6``, which swapped 65 cells for their SLVT
-twins and changed no wire (see Known limits). The own checks that the tables name ran on
-``final-15`` beside the whole sign-off run ``signoff-13``.
+routed and filled database of run ``final-16``, the seventeenth pass: the block built from
+synthesis with the join bank's sweep margin of 256, the clock tree's nets on M6 and M7, and
+the ECO ``eco-16``, which split 13 slow clock leaf nets before its route and found no net
+over 304 ps of slew on the extraction after it (see Known limits). The closing ECO
+``close-7`` swapped no cell. The own checks that the tables name ran on ``final-16`` beside
+the whole sign-off run ``signoff-14``.
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -45,8 +46,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-15`` in run ``views-13`` and checked
-against the block in run ``check-views-10`` (``make check-views``), beside ``signoff-13``.
+corner reads it. The views were built from ``final-16`` in run ``views-14`` and checked
+against the block in run ``check-views-11`` (``make check-views``), beside ``signoff-14``.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,23 +101,23 @@ misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-17`` (check_clocks.log).
+From run ``check-clocks-18`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      30695  18         311.5     331.6      355.3     43.8
-core_clk  FF      30695  18         216.4     231.9      261.7     45.4
-mgmt_clk  SS      84     0          413.5     415.5      417.8     4.4
-mgmt_clk  FF      84     0          253.3     255.6      258.0     4.7
-tap0_clk  SS      508    2          248.4     256.7      268.0     19.5
-tap0_clk  FF      508    2          154.8     164.0      172.0     17.2
-tap1_clk  SS      508    2          247.1     255.6      263.3     16.2
-tap1_clk  FF      508    2          156.2     164.3      172.2     16.0
-tap2_clk  SS      508    2          252.7     261.3      270.2     17.5
-tap2_clk  FF      508    2          161.1     170.1      180.5     19.4
-tap3_clk  SS      508    2          242.3     252.0      264.2     21.9
-tap3_clk  FF      508    2          153.7     163.2      176.9     23.2
+core_clk  SS      30695  18         329.5     353.0      401.3     71.8
+core_clk  FF      30695  18         221.3     244.4      280.7     59.4
+mgmt_clk  SS      84     0          404.2     405.4      406.8     2.6
+mgmt_clk  FF      84     0          248.8     250.2      251.7     2.9
+tap0_clk  SS      508    2          237.8     246.5      257.0     19.1
+tap0_clk  FF      508    2          150.2     159.2      168.2     18.0
+tap1_clk  SS      508    2          246.2     257.7      274.1     27.9
+tap1_clk  FF      508    2          154.9     167.7      186.4     31.5
+tap2_clk  SS      508    2          249.3     254.8      265.4     16.1
+tap2_clk  FF      508    2          158.6     163.8      170.4     11.8
+tap3_clk  SS      508    2          241.0     250.8      261.5     20.5
+tap3_clk  FF      508    2          152.5     161.7      172.9     20.4
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -128,21 +129,21 @@ stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-17`` (check_clocks.log).
+From run ``check-clocks-18`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         318.5     332.9      346.9     28.4
-core_clk  FF      18         223.8     235.7      255.2     31.4
-tap0_clk  SS      2          267.8     267.9      268.0     0.2
-tap0_clk  FF      2          171.7     171.8      172.0     0.3
-tap1_clk  SS      2          256.3     258.6      260.9     4.6
-tap1_clk  FF      2          162.6     164.3      166.0     3.4
-tap2_clk  SS      2          263.9     267.0      270.2     6.3
-tap2_clk  FF      2          168.3     171.6      175.0     6.7
-tap3_clk  SS      2          258.4     259.2      260.0     1.6
-tap3_clk  FF      2          165.0     165.9      166.8     1.8
+core_clk  SS      18         342.5     353.2      370.6     28.1
+core_clk  FF      18         235.9     247.4      266.1     30.2
+tap0_clk  SS      2          254.9     255.9      257.0     2.1
+tap0_clk  FF      2          163.4     164.5      165.7     2.3
+tap1_clk  SS      2          255.7     258.3      260.9     5.2
+tap1_clk  FF      2          161.6     164.0      166.4     4.8
+tap2_clk  SS      2          262.4     263.9      265.4     3.0
+tap2_clk  FF      2          167.6     169.0      170.4     2.8
+tap3_clk  SS      2          259.5     260.5      261.5     2.0
+tap3_clk  FF      2          166.1     167.2      168.3     2.2
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -164,36 +165,36 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-10`` (check_views.rpt).
+From run ``check-views-11`` (check_views.rpt).
 
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ==================  ================  ===============
-Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                 Hold left (ps)  at                  Model setup (ps)  Model hold (ps)
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ==================  ================  ===============
-SS      1 input      core_clk  355 / 0                295.8            108.7            ``rec_tready``     77.6            ``rec_tready``      180.1             122.7
-TT      1 input      core_clk  355 / 0                238.8            200.7            ``rec_tready``     53.6            ``rec_tready``      263.1             91.2
-FF      1 input      core_clk  355 / 0                209.7            252.8            ``rec_tready``     35.2            ``rec_tready``      310.3             68.4
-SS      273 outputs  core_clk  445 / 0                295.8            146.9            ``rec_tvalid``     89.5            ``rec_tdata[67]``   186.7             120.0
-TT      273 outputs  core_clk  445 / 0                238.8            225.8            ``rec_tvalid``     59.9            ``rec_tdata[63]``   261.9             84.3
-FF      273 outputs  core_clk  445 / 0                209.7            260.2            ``rec_tkeep[16]``  47.3            ``rec_tdata[63]``   294.6             68.7
-SS      46 inputs    mgmt_clk  4000 / 0               383.2            5192.8           ``reg_req``        124.8           ``reg_wdata[0]``    5551.9            180.3
-TT      46 inputs    mgmt_clk  4000 / 0               289.5            5344.7           ``reg_req``        84.8            ``reg_wdata[20]``   5688.2            128.3
-FF      46 inputs    mgmt_clk  4000 / 0               237.5            5418.5           ``reg_req``        60.7            ``reg_wdata[20]``   5753.8            97.9
-SS      33 outputs   mgmt_clk  4000 / 0               383.2            5550.6           ``reg_ack``        92.1            ``reg_rdata[8]``    5857.7            123.1
-TT      33 outputs   mgmt_clk  4000 / 0               289.5            5594.8           ``reg_ack``        65.0            ``reg_rdata[8]``    5899.9            88.5
-FF      33 outputs   mgmt_clk  4000 / 0               237.5            5626.0           ``reg_ack``        44.1            ``reg_rdata[8]``    5929.5            63.0
-SS      113 inputs   tap0_clk  680 / 0                229.3            602.4            ``tap0_desc[73]``  40.5            ``tap0_desc[107]``  676.6             76.2
-TT      113 inputs   tap0_clk  680 / 0                176.8            657.4            ``tap0_desc[73]``  22.8            ``tap0_desc[107]``  724.3             51.8
-FF      113 inputs   tap0_clk  680 / 0                148.7            684.8            ``tap0_desc[73]``  9.3             ``tap0_desc[107]``  747.9             34.7
-SS      113 inputs   tap1_clk  680 / 0                230.8            604.6            ``tap1_desc[36]``  36.6            ``tap1_desc[66]``   678.8             72.1
-TT      113 inputs   tap1_clk  680 / 0                178.3            659.0            ``tap1_desc[36]``  20.0            ``tap1_desc[66]``   725.9             48.8
-FF      113 inputs   tap1_clk  680 / 0                150.1            686.3            ``tap1_desc[72]``  7.1             ``tap1_desc[127]``  749.0             32.4
-SS      113 inputs   tap2_clk  680 / 0                236.6            576.6            ``tap2_desc[61]``  36.6            ``tap2_desc[0]``    652.8             72.5
-TT      113 inputs   tap2_clk  680 / 0                183.7            641.1            ``tap2_desc[61]``  20.9            ``tap2_desc[0]``    709.5             50.0
-FF      113 inputs   tap2_clk  680 / 0                155.5            672.8            ``tap2_desc[61]``  8.6             ``tap2_desc[0]``    737.3             34.2
-SS      113 inputs   tap3_clk  680 / 0                227.4            585.1            ``tap3_desc[11]``  43.9            ``tap3_desc[100]``  660.5             79.5
-TT      113 inputs   tap3_clk  680 / 0                176.2            645.8            ``tap3_desc[11]``  27.5            ``tap3_desc[100]``  713.9             56.6
-FF      113 inputs   tap3_clk  680 / 0                148.9            673.1            ``tap3_desc[66]``  14.9            ``tap3_desc[7]``    736.4             40.9
-======  ===========  ========  =====================  ===============  ===============  =================  ==============  ==================  ================  ===============
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
+Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
+SS      1 input      core_clk  355 / 0                315.7            43.7             ``rec_tready``      113.5           ``rec_tready``       121.0             163.0
+TT      1 input      core_clk  355 / 0                253.2            134.6            ``rec_tready``      88.5            ``rec_tready``       202.0             129.7
+FF      1 input      core_clk  355 / 0                221.4            180.0            ``rec_tready``      70.5            ``rec_tready``       242.6             107.4
+SS      273 outputs  core_clk  445 / 0                315.7            144.6            ``rec_tvalid``      83.0            ``rec_tdata[201]``   184.6             114.2
+TT      273 outputs  core_clk  445 / 0                253.2            230.0            ``rec_tvalid``      54.1            ``rec_tdata[198]``   265.9             78.5
+FF      273 outputs  core_clk  445 / 0                221.4            276.3            ``rec_tkeep[16]``   35.7            ``rec_tdata[198]``   310.0             56.7
+SS      46 inputs    mgmt_clk  4000 / 0               374.2            5212.3           ``reg_req``         100.2           ``reg_req``          5569.6            153.5
+TT      46 inputs    mgmt_clk  4000 / 0               283.2            5358.2           ``reg_req``         66.1            ``reg_req``          5700.4            108.4
+FF      46 inputs    mgmt_clk  4000 / 0               232.7            5431.8           ``reg_req``         44.4            ``reg_req``          5765.9            80.2
+SS      33 outputs   mgmt_clk  4000 / 0               374.2            5552.5           ``reg_ack``         93.3            ``reg_rdata[26]``    5859.5            124.3
+TT      33 outputs   mgmt_clk  4000 / 0               283.2            5598.5           ``reg_ack``         65.1            ``reg_rdata[26]``    5903.3            88.4
+FF      33 outputs   mgmt_clk  4000 / 0               232.7            5627.3           ``reg_ack``         45.9            ``reg_rdata[13]``    5930.7            64.8
+SS      113 inputs   tap0_clk  680 / 0                223.5            597.9            ``tap0_desc[106]``  41.9            ``tap0_desc[12]``    671.7             76.9
+TT      113 inputs   tap0_clk  680 / 0                172.8            653.0            ``tap0_desc[106]``  26.4            ``tap0_desc[12]``    719.7             55.0
+FF      113 inputs   tap0_clk  680 / 0                145.8            678.5            ``tap0_desc[34]``   14.4            ``tap0_desc[18]``    741.0             39.6
+SS      113 inputs   tap1_clk  680 / 0                231.6            585.3            ``tap1_desc[5]``    33.5            ``tap1_desc[118]``   661.3             68.7
+TT      113 inputs   tap1_clk  680 / 0                180.0            653.8            ``tap1_desc[5]``    16.2            ``tap1_desc[118]``   722.2             44.7
+FF      113 inputs   tap1_clk  680 / 0                152.5            687.7            ``tap1_desc[33]``   0.4             ``tap1_desc[58]``    751.0             26.6
+SS      113 inputs   tap2_clk  680 / 0                230.5            599.4            ``tap2_desc[63]``   41.0            ``tap2_desc_valid``  673.9             76.3
+TT      113 inputs   tap2_clk  680 / 0                178.0            653.9            ``tap2_desc[63]``   26.4            ``tap2_desc[25]``    721.1             55.3
+FF      113 inputs   tap2_clk  680 / 0                149.8            680.7            ``tap2_desc[63]``   13.9            ``tap2_desc[25]``    743.9             39.2
+SS      113 inputs   tap3_clk  680 / 0                226.5            595.8            ``tap3_desc[20]``   35.8            ``tap3_desc[123]``   670.4             70.9
+TT      113 inputs   tap3_clk  680 / 0                175.1            656.8            ``tap3_desc[20]``   18.7            ``tap3_desc[123]``   724.1             47.2
+FF      113 inputs   tap3_clk  680 / 0                147.7            685.4            ``tap3_desc[62]``   5.9             ``tap3_desc[123]``   748.1             30.9
+======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
 
 .. end ports
 
@@ -209,43 +210,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-14`` (check_gray.log).
+From run ``check-gray-15`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  31.9         84.3                109.5               1505         1395.5     ok
-SS      0    read pointer   47.1         90.0                136.7               888          751.3      ok
-SS      0    drop count     27.1         74.5                101.3               1505         1403.7     ok
-SS      0    time of day    107.0        142.6               258.6               888          629.4      ok
-SS      1    write pointer  28.6         85.3                109.0               1505         1396.0     ok
-SS      1    read pointer   60.4         87.5                148.8               888          739.2      ok
-SS      1    drop count     90.9         77.6                165.9               1505         1339.1     ok
-SS      1    time of day    105.4        141.0               253.5               888          634.5      ok
-SS      2    write pointer  26.4         86.2                114.4               1505         1390.6     ok
-SS      2    read pointer   38.3         87.2                124.6               888          763.4      ok
-SS      2    drop count     40.9         76.7                117.7               1505         1387.3     ok
-SS      2    time of day    70.0         92.6                172.8               888          715.2      ok
-SS      3    write pointer  29.2         85.0                113.4               1505         1391.6     ok
-SS      3    read pointer   31.2         94.1                124.9               888          763.1      ok
-SS      3    drop count     29.7         75.3                104.5               1505         1400.5     ok
-SS      3    time of day    62.6         92.3                165.6               888          722.4      ok
-FF      0    write pointer  23.4         43.7                58.5                1505         1446.5     ok
-FF      0    read pointer   23.3         46.8                69.8                888          818.2      ok
-FF      0    drop count     15.4         38.3                53.6                1505         1451.4     ok
-FF      0    time of day    45.0         82.1                133.9               888          754.1      ok
-FF      1    write pointer  19.2         44.2                58.3                1505         1446.7     ok
-FF      1    read pointer   29.4         45.2                75.6                888          812.4      ok
-FF      1    drop count     53.6         39.7                92.0                1505         1413.0     ok
-FF      1    time of day    41.9         80.4                129.1               888          758.9      ok
-FF      2    write pointer  16.2         44.7                61.2                1505         1443.8     ok
-FF      2    read pointer   22.0         45.2                66.1                888          821.9      ok
-FF      2    drop count     22.1         39.4                61.7                1505         1443.3     ok
-FF      2    time of day    30.8         47.2                83.8                888          804.2      ok
-FF      3    write pointer  17.5         44.0                60.7                1505         1444.3     ok
-FF      3    read pointer   17.9         48.7                66.2                888          821.8      ok
-FF      3    drop count     17.1         38.7                55.2                1505         1449.8     ok
-FF      3    time of day    27.4         46.9                76.6                888          811.4      ok
+SS      0    write pointer  22.7         87.5                110.5               1505         1394.5     ok
+SS      0    read pointer   39.8         86.3                123.1               888          764.9      ok
+SS      0    drop count     30.6         75.1                105.5               1505         1399.5     ok
+SS      0    time of day    119.2        148.9               270.3               888          617.7      ok
+SS      1    write pointer  24.9         85.0                109.9               1505         1395.1     ok
+SS      1    read pointer   40.3         84.6                124.8               888          763.2      ok
+SS      1    drop count     73.5         75.3                143.4               1505         1361.6     ok
+SS      1    time of day    120.8        147.7               269.5               888          618.5      ok
+SS      2    write pointer  27.6         87.0                114.7               1505         1390.3     ok
+SS      2    read pointer   53.2         87.3                141.2               888          746.8      ok
+SS      2    drop count     26.3         76.5                102.4               1505         1402.6     ok
+SS      2    time of day    101.7        96.6                196.5               888          691.5      ok
+SS      3    write pointer  29.1         85.4                109.5               1505         1395.5     ok
+SS      3    read pointer   32.8         89.4                123.6               888          764.4      ok
+SS      3    drop count     27.0         74.5                101.5               1505         1403.5     ok
+SS      3    time of day    100.8        96.8                195.8               888          692.2      ok
+FF      0    write pointer  13.1         45.4                58.8                1505         1446.2     ok
+FF      0    read pointer   23.9         44.7                65.4                888          822.6      ok
+FF      0    drop count     17.3         38.5                55.6                1505         1449.4     ok
+FF      0    time of day    56.3         89.0                139.6               888          748.4      ok
+FF      1    write pointer  15.6         44.1                58.8                1505         1446.2     ok
+FF      1    read pointer   22.4         43.8                66.1                888          821.9      ok
+FF      1    drop count     37.9         38.7                71.9                1505         1433.1     ok
+FF      1    time of day    57.9         87.9                137.8               888          750.2      ok
+FF      2    write pointer  16.3         45.1                61.6                1505         1443.4     ok
+FF      2    read pointer   24.6         45.1                70.5                888          817.5      ok
+FF      2    drop count     15.6         39.2                54.2                1505         1450.8     ok
+FF      2    time of day    47.0         49.0                94.3                888          793.7      ok
+FF      3    write pointer  17.9         44.2                58.3                1505         1446.7     ok
+FF      3    read pointer   18.5         46.1                65.6                888          822.4      ok
+FF      3    drop count     15.4         38.3                53.6                1505         1451.4     ok
+FF      3    time of day    46.0         49.1                93.5                888          794.5      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -300,7 +301,7 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-19`` (scan_chains.txt).
+From run ``cts-20`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
@@ -361,7 +362,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-13`` (pie.lef).
+From run ``views-14`` (pie.lef).
 
 Block 299.160 x 231.120 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -414,7 +415,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-13`` (pie.lef).
+From run ``views-14`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
