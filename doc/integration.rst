@@ -333,15 +333,15 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 194.98 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-13``, on ``final-15``; 197.8 mW on the fifteenth pass in ``signoff-12``). The
+The block drew 196.6 mW at TT on the bench's workload in sign-off's power check (run
+``signoff-14``, on ``final-16``; 194.98 mW on the sixteenth pass in ``signoff-13``). The
 ten bank SRAMs
 are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
 set them.
 
-Sign-off read a static drop of 2.06% of 0.7 V on VDD and 2.11% on VSS, against 3% (run
-``signoff-13``, on ``final-15``); the own script read 2.34% and 2.31% (run
-``ir-route-14``, on ``final-15``). Both rest on
+Sign-off read a static drop of 2.06% of 0.7 V on VDD and 1.69% on VSS, against 3% (run
+``signoff-14``, on ``final-16``); the own script read 2.60% and 2.11% (run
+``ir-route-15``, on ``final-16``). Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -444,25 +444,17 @@ one changes the IR figure.
 Known limits
 ------------
 
-The block is not signed off. The whole sign-off run ``signoff-13`` read ``final-15`` and
-``views-13`` and ended SIGNOFF FAIL: the electrical group failed on the slew at FF on one
-net, and the goals group is OPEN on the die area below. Setup is +17.5 ps at SS, hold
-+7.4 ps at FF in both modes, and the register clock-pin slew at TT at most 55.20 ps against
-60. Two of the project's limits are missed, each a row of the pending list with its key in
-parentheses. One of sign-off's checks fails outright. The limits of the views themselves
-follow.
+The whole sign-off run ``signoff-14`` read ``final-16`` and ``views-14`` and ended SIGNOFF
+PASS. Setup is +18.7 ps at SS, hold +4.0 ps at FF in both modes, the worst data slew
+298.5 ps at FF against 320, and the register clock-pin slew at TT at most 50.68 ps against
+60. The die is 299.160 x 231.120 um (69,142.9 um2), within the locked 68,100 to
+70,200 um2. One of the project's limits is missed, on the row of the pending list named in
+parentheses.
 
-* The core tree's insertion is 355.3 ps at SS against 350 ps (``check-clocks-17``)
-  (``clock_insertion``). The chip's tree must allow for it. The core's port budgets count
-  from the mean arrival, 331.6 ps in that check. The tap trees meet 300 ps (at most
-  270.2 ps).
-* Fourteen AO222 inputs on ``net34912`` see up to 336.6 ps of slew at FF against 320 ps,
-  312.0 ps at SS and 319.5 ps at TT (``signoff-13``). The net lies wholly inside the block,
-  so the chip sees it only as the timing that the models already hold.
-* The die is 299.160 x 231.120 um (69,142.9 um2), the outline of the current RTL at the
-  specification's 52% starting utilization, outside the locked die area of 60,700 to
-  62,500 um2 that was set on the RTL before the join bank's hold states
-  (``pie:goals:die_area_um2/max``).
+* The core tree's insertion is 401.3 ps at SS against 350 ps, and its skew 71.8 ps at SS
+  (``check-clocks-18``) (``clock_insertion``). The chip's tree must allow for it. The
+  core's port budgets count from the mean arrival, 353.0 ps in that check. The tap trees
+  meet 300 ps (at most 274.1 ps).
 
 The views add these limits.
 
