@@ -117,6 +117,44 @@ proc output_iterm {inst} {
   return [lindex $found 0]
 }
 
+# The clock input of a new twin, connected to the same net as its driver's: if a balance
+# delay buffer (clkdelay_*) drives that net and the driver was its only load, the twin
+# moves to a copy of that buffer beside it, fed from the buffer's input net. Returns the
+# copy's name, or an empty string when nothing changed.
+proc split_delay_buffer {block clock_input twin_name} {
+  set net [$clock_input getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || ![string match "clkdelay_*" [$driver getName]] || $loads != 2} {
+    return ""
+  }
+  set feed [[$driver findITerm A] getNet]
+  set copy_name [$driver getName]_split
+  if {[$block findInst $copy_name] ne "NULL" || [$block findNet ${copy_name}_net] ne "NULL"} {
+    fail "clock split: $copy_name or ${copy_name}_net exists already"
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block ${copy_name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $feed
+  [$copy findITerm Y] connect $copy_net
+  $clock_input disconnect
+  $clock_input connect $copy_net
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  dict set ::clock_split_touched [$feed getName] 1
+  dict set ::clock_split_touched ${copy_name}_net 1
+  return $copy_name
+}
+
 # Apply: each line of the list is a driver, its output net and the input pins that move
 # to the twin. Every name is checked against the database before anything changes.
 proc apply_clock_splits {list_path log_path} {
@@ -171,6 +209,16 @@ proc apply_clock_splits {list_path log_path} {
         [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         dict set ::clock_split_touched [[$iterm getNet] getName] 1
       }
+    }
+    # A driver whose clock input hangs alone on the last delay buffer of a balance chain
+    # would share that BUFx2 with its twin: on final-16 the stage of such a BUFx2 with two
+    # ICGx5 clock pins went from 27.3 to 46.1 ps and set the core insertion. The twin
+    # then gets a copy of that delay buffer of its own, fed from the same net, so that
+    # each delay buffer keeps one load.
+    set clock_input [$twin findITerm [expr {[string match "ICG*" [$master getName]] ? "CLK" : "A"}]]
+    set delay_twin [split_delay_buffer $block $clock_input $twin_name]
+    if {$delay_twin ne ""} {
+      clock_split_log $log_path "split $net_name: the delay buffer above gets the copy $delay_twin for $twin_name"
     }
     dict set ::clock_split_touched $net_name 1
     dict set ::clock_split_touched $twin_net_name 1

@@ -205,11 +205,77 @@ foreach clock [all_clocks] {
   $buffer setPlacementStatus PLACED
 }
 
+# Single-load buffers of the core tree
+# Above its leaves the builder puts buffers in series, each driving one other buffer of
+# the tree: a repeater on the trunk from the port buffer to the root (-repair_clock_nets),
+# and a second buffer under each level-2 buffer. On place-n10-14 they took 25 to 45 ps
+# on the way to every core pin, and the balance padded every core group to the latest,
+# 361.7 ps on the estimate (trial tree-p14-0, as the stage was then). Each such buffer is
+# taken out and its load hung on its input net: the latest core group came to 338.6 ps,
+# none over 350 ps (trial tree-p14-4). Upsizing the level-1 buffers to BUFx24 as well
+# made it 342.2 ps (trial tree-p14-5). The tap trees meet their 300 ps and keep theirs.
+proc clock_root_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [set input [$driver findITerm A]] eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set collapsed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(clkbuf_[0-9]+_[0-9_]+_core_clk|wire[0-9]+)$} $name]
+      || ![string match "BUF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"
+      || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^clkbuf_[0-9]+_} [[[lindex $loads 0] getInst] getName]]
+      || [clock_root_port $input] ne "core_clk"} {
+    continue
+  }
+  lappend collapsed [list $inst [lindex $loads 0] $output]
+}
+# The input net is read again here, since a buffer above may have gone already.
+foreach entry $collapsed {
+  lassign $entry inst load output
+  set input [[$inst findITerm A] getNet]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "Core tree: [llength $collapsed] single-load buffers taken out"
+if {![llength $collapsed]} {
+  error "core tree: no single-load buffer found above the leaves"
+}
+
 # Core trunk
 # The core clock pin lies on the north edge beside its centre, and the trunk from its port
 # buffer to the root of the core tree in the middle of the block ran 148 um (final-14).
-# A BUFx24 halfway along it made the root 17 ps later on the placement estimate (trial
-# tree-split-e), so the trunk has no repeater. It is routed at five times the minimum
+# The builder's repeater on it is taken out above. A BUFx24 halfway along it made the
+# root 17 ps later on the placement estimate (trial tree-split-e). It is routed at five times the minimum
 # width, the next step of the layers' width tables. The extraction of the routed block
 # still read 3.19 kohm over the 148 um of M4 and M5 (final-14), the resistance of the
 # minimum width, so the rule gains its spacing there and not a lower resistance.
