@@ -117,10 +117,11 @@ proc output_iterm {inst} {
   return [lindex $found 0]
 }
 
-# The clock input of a new twin, connected to the same net as its driver's: if a balance
-# delay buffer (clkdelay_*) drives that net and the driver was its only load, the twin
-# moves to a copy of that buffer beside it, fed from the buffer's input net. Returns the
-# copy's name, or an empty string when nothing changed.
+# The clock input of a new twin, connected to the same net as its driver's: if a buffer
+# drives that net and the driver was its only load (the last delay buffer of a balance
+# chain, or any other buffer of one load), the twin moves to a copy of that buffer
+# beside it, fed from the buffer's input net. Returns the copy's name, or an empty string
+# when nothing changed.
 proc split_delay_buffer {block clock_input twin_name} {
   set net [$clock_input getNet]
   set driver ""
@@ -132,7 +133,8 @@ proc split_delay_buffer {block clock_input twin_name} {
       incr loads
     }
   }
-  if {$driver eq "" || ![string match "clkdelay_*" [$driver getName]] || $loads != 2} {
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] || $loads != 2
+      || [llength [$net getBTerms]]} {
     return ""
   }
   set feed [[$driver findITerm A] getNet]
@@ -210,11 +212,10 @@ proc apply_clock_splits {list_path log_path} {
         dict set ::clock_split_touched [[$iterm getNet] getName] 1
       }
     }
-    # A driver whose clock input hangs alone on the last delay buffer of a balance chain
-    # would share that BUFx2 with its twin: on final-16 the stage of such a BUFx2 with two
-    # ICGx5 clock pins went from 27.3 to 46.1 ps and set the core insertion. The twin
-    # then gets a copy of that delay buffer of its own, fed from the same net, so that
-    # each delay buffer keeps one load.
+    # A driver whose clock input hangs alone on a buffer would share that buffer with its
+    # twin: on final-16 the balance's BUFx2 clkdelay_6_43 with two ICGx5 clock pins went
+    # from 27.3 to 46.1 ps and set the core insertion. The twin then gets a copy of that
+    # buffer of its own, fed from the same net, so that each such buffer keeps one load.
     set clock_input [$twin findITerm [expr {[string match "ICG*" [$master getName]] ? "CLK" : "A"}]]
     set delay_twin [split_delay_buffer $block $clock_input $twin_name]
     if {$delay_twin ne ""} {
