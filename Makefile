@@ -141,7 +141,7 @@ $(PIE_BUILD)/route/fill_inputs.sha: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(PIE_BUILD)/route/eco_inputs.sha: FORCE
-	$(call digest,flow/eco.tcl flow/geometry.tcl flow/clock_split.tcl $(SDC) $(FLOW_COMMON))
+	$(call digest,flow/eco.tcl flow/geometry.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SDC) $(FLOW_COMMON))
 
 # Timing and slew repair on the extracted routed database, in three sessions (scan-mode
 # hold; the functional repair, which first splits the clock leaf nets that a session at TT
