@@ -194,7 +194,9 @@ proc apply_clock_splits {list_path log_path} {
     }
   }
   set count 0
-  set ::clock_split_touched {}
+  if {![info exists ::clock_split_touched]} {
+    set ::clock_split_touched {}
+  }
   foreach split $splits {
     lassign $split driver_name net_name moving
     set driver [$block findInst $driver_name]
@@ -261,6 +263,146 @@ proc reestimate_clock_split_nets {log_path} {
     incr count
   }
   clock_split_log $log_path "clock split: $count nets estimated again from their placement"
+}
+
+# Delay chains trimmed on the routed block
+# The tree stage balances every group (the clock gate or leaf buffer above a set of
+# register or SRAM clock pins) to its domain's latest on the placement estimate, and
+# routing then adds to each group what its own wires add. On route-16 the stage from a
+# level-4 buffer to its far leaf buffer read 52.0 ps routed against 36.3 ps on the
+# estimate, and the balance's BUFx2 clkdelay_6_43 below it 27.3 ps against 21.7 ps: the
+# latest core pin came 28 ps later than the estimate's latest group. Here, on the
+# extraction of the routed block at SS (the ECO's functional session, before its
+# repair), a group whose latest pin lies over its domain's insertion limit less
+# clock_trim_margin loses delay buffers from the foot of its chain, each taking off its
+# own delay as read there, until the group would lie under that figure or its chain
+# ends. The chains are read before any is changed, and no buffer of one chain drives
+# another group, so each group's trim stands on its own. A group over the figure with
+# no chain left is named in the log; the own clock check reads the result.
+set clock_trim_limits {core_clk 350.0 tap0_clk 300.0 tap1_clk 300.0 tap2_clk 300.0 tap3_clk 300.0}
+# The ECO routes the whole block again after the trim: 5 ps for the step between two
+# routes of the same clock nets, which keep their guides.
+set clock_trim_margin 5.0
+
+proc trim_clock_delays {log_path} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_split_touched]} {
+    set ::clock_split_touched {}
+  }
+  sta::find_timing
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin_name {clk wclk rclk} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend sinks [get_pins [$inst getName]/$pin_name]
+        }
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    fail "clock trim: no register or SRAM clock pin found"
+  }
+  # Latest pin of each group at SS
+  set groups {}
+  set unread 0
+  foreach pin $sinks {
+    set found [balance_group [sta::sta_to_db_pin $pin]]
+    if {![llength $found] || [lindex $found 0] eq ""} {
+      continue
+    }
+    lassign $found group port
+    if {![dict exists $::clock_trim_limits $port]} {
+      continue
+    }
+    set arrival [balance_arrival $pin slow]
+    if {$arrival eq ""} {
+      incr unread
+      continue
+    }
+    set key [$group getId]
+    if {![dict exists $groups $key] || $arrival > [lindex [dict get $groups $key] 2]} {
+      dict set groups $key [list $group $port $arrival [get_full_name $pin]]
+    }
+  }
+  if {$unread > 0} {
+    fail "clock trim: $unread clock pins with no arrival at SS"
+  }
+  # Chains read before any change: each group's buffers from the foot up, with their delays
+  set trims {}
+  set untrimmed 0
+  dict for {key entry} $groups {
+    lassign $entry group port arrival pin_name
+    set target [expr {[dict get $::clock_trim_limits $port] - $::clock_trim_margin}]
+    if {$arrival <= $target} {
+      continue
+    }
+    set chain {}
+    set taken 0.0
+    set net [$group getNet]
+    while {$arrival - $taken > $target} {
+      set driver [balance_driver $net]
+      if {$driver eq "" || ![string match "clkdelay_*" [[$driver getInst] getName]]} {
+        break
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        break
+      }
+      set buffer [$driver getInst]
+      set name [$buffer getName]
+      set input [balance_arrival [get_pins $name/A] slow]
+      set output [balance_arrival [get_pins $name/Y] slow]
+      if {$input eq "" || $output eq ""} {
+        fail "clock trim: no arrival at SS on $name"
+      }
+      lappend chain $name
+      set taken [expr {$taken + $output - $input}]
+      set net [[$buffer findITerm A] getNet]
+    }
+    set group_name "[[$group getInst] getName]/[[$group getMTerm] getName]"
+    if {![llength $chain]} {
+      incr untrimmed
+      clock_split_log $log_path [format "trim %s: latest pin %s at %.1f ps at SS, over %.1f ps, no delay buffer above it" \
+        $group_name $pin_name $arrival $target]
+      continue
+    }
+    lappend trims [list $group $chain]
+    clock_split_log $log_path [format "trim %s: latest pin %s at %.1f ps at SS, over %.1f ps; %d delay buffers out (%s), %.1f ps as read" \
+      $group_name $pin_name $arrival $target [llength $chain] [join $chain " "] $taken]
+  }
+  set removed 0
+  foreach trim $trims {
+    lassign $trim group chain
+    foreach name $chain {
+      set buffer [$block findInst $name]
+      set output [[$buffer findITerm Y] getNet]
+      set feed [[$buffer findITerm A] getNet]
+      if {[$group getNet] ne $output} {
+        fail "clock trim: $name no longer drives [[$group getInst] getName]"
+      }
+      $group disconnect
+      $group connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    dict set ::clock_split_touched [[$group getNet] getName] 1
+  }
+  clock_split_log $log_path [format "clock trim: %d groups read, %d over their figure, %d delay buffers out of %d chains, %d groups over it with no chain" \
+    [dict size $groups] [expr {[llength $trims] + $untrimmed}] $removed [llength $trims] $untrimmed]
+  return $removed
 }
 
 if {![info exists ::env(PIE_CLOCK_SPLIT_PHASE)]} {

@@ -663,20 +663,24 @@ if {$resume} {
   global_route -start_incremental
   # Clock leaf nets with a register clock pin over the threshold at TT on the routed
   # block's extraction, as the pick session of flow/clock_split.tcl listed them; the
-  # twins are legalized with the repair's cells and the whole block is routed again below
+  # twins are legalized with the repair's cells and the whole block is routed again
+  # below. Before them, the groups over their domain's insertion limit less a margin at
+  # SS lose delay buffers of the balance (trim_clock_delays in flow/clock_split.tcl).
+  source flow/clock_balance.tcl
   source flow/clock_split.tcl
+  set trim_count [trim_clock_delays $report_dir/clock_split.rpt]
   set split_count [apply_clock_splits $report_dir/clock_splits.txt $report_dir/clock_split.rpt]
-  # The splits change the database outside the repair, which leaves their nets' parasitics
-  # marked as stale, and repair_design stops on that (EST-0104, run eco-13's first start).
-  # A whole estimate clears the marks, the extraction is read over it again, and the nets
-  # that the splits changed, whose extracted networks no longer match their pins, are
-  # estimated from their placement.
-  if {$split_count > 0} {
+  # The splits and trims change the database outside the repair, which leaves their nets'
+  # parasitics marked as stale, and repair_design stops on that (EST-0104, run eco-13's
+  # first start). A whole estimate clears the marks, the extraction is read over it
+  # again, and the nets that they changed, whose extracted networks no longer match
+  # their pins, are estimated from their placement.
+  if {$split_count + $trim_count > 0} {
     read_extraction $report_dir/round1.spef
     reestimate_clock_split_nets $report_dir/clock_split.rpt
   }
   set channel [open $report_dir/summary.rpt a]
-  puts $channel "round $round: $split_count clock leaf nets split"
+  puts $channel "round $round: $trim_count delay buffers trimmed, $split_count clock leaf nets split"
   close $channel
   report_state split
   unset_case_analysis [get_ports scan_en]
