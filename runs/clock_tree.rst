@@ -572,3 +572,65 @@ leaf buffers stays near 70 ps. The build went on with the committed stage. In ``
 16 groups are over 355 ps, 28 over 350 ps and 133 over 345 ps, in tap 2's and tap 0's
 release units and in banks 0, 1 and 2, so reaching 345 ps on the estimate needs more than
 the west edge's branch.
+
+Eighteenth pass
+~~~~~~~~~~~~~~~
+
+Read stage by stage on ``final-16`` (at SS, late derate, latest pin path), the core tree
+ran: port 8.6 ps, port buffer ``clkport_core_clk`` 34.0, ``wire22724`` 60.6, root
+``clkbuf_0_core_clk`` 102.0, level 1 130, ``clkbuf_2_0_0_core_clk`` 155, its serial twin
+``clkbuf_2_0_1_core_clk`` 182.7, level 3 209, level 4 ``clkbuf_4_1__f_core_clk`` 245.9 (18
+loads), leaf buffer 300, then delay buffers and the gate clone to about 350 ps.
+``wire22724`` is a BUFx12f that the builder's ``-repair_clock_nets`` put on the trunk at
+(167.7, 170.4) um, and each level-2 buffer drove one more buffer of the tree and nothing
+else. Together those single-load stages took 25 to 45 ps on the way to every core pin.
+
+Two more trial copies of the tree stage on ``place-n10-14``, with the per-group dumps of
+the seventeenth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage
+     - Minimum / median / 95% / latest group (ps)
+   * - ``tree-p14-4``
+     - after the port buffers, every buffer of the core tree above the leaves that drives
+       exactly one other tree buffer (the trunk repeater and the four serial level-2
+       buffers) taken out, its load hung on its input net
+     - 273.2 / 310.8 / 326.4 / 338.6, none over 350 ps
+   * - ``tree-p14-5``
+     - as 4, the level-1 buffers upsized to BUFx24
+     - latest group 342.2
+
+``tree-p14-4`` moved the latest group 23.1 ps earlier, and its latest groups were those
+under ``clkbuf_4_14__f`` (banks 3 and 4, east, 338.6 ps), ``clkbuf_4_1__f`` (tap 2's
+release unit, west edge, 335.4 ps) and ``clkbuf_4_13__f`` (332.8 ps). It is now the tree
+stage (commit 7b4df61). ``tree-p14-5`` was not taken.
+
+``cts-21`` (the eighteenth pass, built from synthesis at commit 9ea5d85: ``synth-n10-10``
+125,080 cells, ``place-n10-15`` with the core setup at +4.0 ps, the same as
+``place-n10-14``; ``cts-22``, the rebuild of the same commit on a new machine, repeated
+every figure of this paragraph) took out 5 single-load buffers and balanced 2,253 groups with 2,102
+delay buffers; the core groups stand at 338.6 ps at SS and 240.3 ps at FF on the estimate
+(latest ``bank_slice[3].u_bank.descriptor_gate.gate_clone1``), 23.1 ps earlier than
+``cts-20``.
+
+Routed (``route-17``), the own clock check before the ECO (``check-clocks-routed-4``, run
+by hand on a copy of the routed database) reads:
+
+.. code-block:: text
+
+   core_clk SS   302.2 to 360.4 ps, mean 322.3, skew 58.2 ps (latest bank_slice[5].u_bank.queue_entry[292])
+   core_clk FF   202.2 to 262.3 ps, skew 60.2 ps
+   taps SS       at most 275.2 ps (tap 1)
+
+Routing added 21.8 ps at the latest pin to the balance's estimate (28 ps in the
+seventeenth pass). The ECO's functional session now reads each group's latest pin at SS on
+the routed block's extraction before its repair and takes delay buffers of the balance out
+of every group over the domain's limit less 5 ps (commit 9ea5d85, flow/clock_split.tcl).
+A copy of it in a session of its own (``clock-trim-probe-2``) on ``route-17`` with the
+check's extraction found 16 core groups over 345 ps, every one with a chain, and took one
+BUFx2 out of each (19.6 to 22.4 ps as read); ``clock-trim-probe-1`` had run it on the
+tree stage's database with the core figure lowered to 335 ps (330 ps with the margin), where it took
+300 buffers out of 300 chains and named 23 groups over that figure with no chain.
