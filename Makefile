@@ -260,7 +260,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-18 gray=check-gray-15 views=check-views-11 scan=cts-20 lef=views-14
+INTEGRATION_RUNS ?= clocks=check-clocks-20 gray=check-gray-16 views=check-views-12 scan=cts-22 lef=views-15
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

@@ -634,3 +634,22 @@ check's extraction found 16 core groups over 345 ps, every one with a chain, and
 BUFx2 out of each (19.6 to 22.4 ps as read); ``clock-trim-probe-1`` had run it on the
 tree stage's database with the core figure lowered to 335 ps (330 ps with the margin), where it took
 300 buffers out of 300 chains and named 23 groups over that figure with no chain.
+
+After the ECO's clock trim and split, the own clock check on the final database reads
+(``check-clocks-19`` on ``final-17`` by hand, and ``check-clocks-20`` on ``final-18`` beside
+the sign-off run, with the same figures):
+
+.. code-block:: text
+
+   core_clk SS   302.8 to 346.9 ps, mean 325.2, skew 44.1 ps (latest bank_slice[5].u_bank.queue_entry[1059])
+   core_clk FF   204.7 to 252.6 ps, skew 47.9 ps
+   SRAM clock pins, core, SS   313.8 to 335.2 ps
+   tap0_clk SS   at most 258.0 ps      tap1_clk SS   at most 275.0 ps
+   tap2_clk SS   at most 267.6 ps      tap3_clk SS   at most 262.4 ps    (limit 300 ps)
+
+The core insertion meets 350 ps with 3.1 ps to spare, 54.4 ps earlier than on ``final-16``
+(``check-clocks-18``, 401.3 ps), and the check that failed there passes. The margin is
+small. The trim read 16 core groups over 345 ps, from 345.5 to 360.4 ps (bank 5's queue
+gates, bank 0's FIFO gates and three leaf buffers), and the latest pin of the final
+database, ``bank_slice[5].u_bank.queue_entry[1059]``, is none of the 16 latest pins that it
+named; the split, the repair and the route after the trim put that pin at 346.9 ps.
