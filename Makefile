@@ -296,8 +296,9 @@ early: $(PLACE)
 model:
 	$(PYTHON) model/check_model.py --banks 10 --queue-depth 12
 
-# The workload run of the RTL at every legal bank count; seven banks, below the range, must
-# give late descriptors
+# The workload run of the RTL at 9 to 12 banks: the legal 10 to 12, and nine, which passes this
+# short run though longer runs make it late (specification, Bank count and queue depth); seven
+# banks must give late descriptors
 bank-counts:
 	model/bank_counts.sh $(PIE_BUILD)/bank_counts 9 10 11 12
 

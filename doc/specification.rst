@@ -12,7 +12,7 @@ packet has made one more hop and the bank emits a 128-bit hop record. Records le
 256-bit AXI4-Stream, two per beat.
 
 The block is one flat level in ASAP7, built for 1.125 GHz (SS, 0.63 V, 100 C). ``NUM_BANKS``
-is 10 (legal from 9 to 12), with 12-entry bank queues and two-entry record FIFOs, so the block
+is 10 (legal from 10 to 12), with 12-entry bank queues and two-entry record FIFOs, so the block
 holds 18 SRAM macros: 10 bank tables (``fakeram_256x128``) and 8 buffer halves
 (``fakeregfile_64x64``). Section Bank count and queue depth gives the reason for ten banks.
 Ports, bit layouts and registers are given in the interface specification. This document
@@ -473,12 +473,18 @@ N      Model late / drops   Worst  Clean depth  Workload late / drop
 
 Late and dropped descriptors are summed over the four sizing cases at seed 1, worst lateness
 is in core cycles, and the clean depth is the smallest multiple of 4 with none late or
-dropped. Nine to twelve banks carry the offered load at depth 12 with none late or dropped,
+dropped. Ten to twelve banks carry the offered load at depth 12 with none late or dropped,
 in the model at seeds 1 to 3 and in the workload run at seeds 1 to 9, so ``NUM_BANKS`` is
-legal from 9 to 12. Eight banks are clean in the workload run but not in the model (3, 61
-and 25 late at seeds 1 to 3), where the record room test holds a few heads. At N = 6 the
-banks run at 79% of their capacity and a late head stalls its whole tap. At ten banks depth
-8 gives 188 late descriptors, so 12 is the smallest depth there.
+legal from 10 to 12. Nine banks are clean in those short runs but make some descriptors late
+in longer ones: a burst of heads to one bank spends its 12 credits, the refusal stops T for
+every tap (section Release), and some fifty descriptors that fall due meanwhile are released
+late, about once in two million core cycles (probe ``bank-long-1``: 7 of 301 seeds of the
+uniform sizing cases and 1 of 150 of the four-tap case late in 40,000-cycle runs, 52 to 112
+descriptors each; none at ten banks in 300 and 150 seeds). Eight banks are clean in the
+workload run but not in the model (3, 61 and 25 late at seeds 1 to 3), where the record room
+test holds a few heads. At N = 6 the banks run at 79% of their capacity and a late head
+stalls its whole tap. At ten banks depth 8 gives 188 late descriptors, so 12 is the smallest
+depth there.
 
 The count was chosen by size among the counts that passed under the earlier sweep rule,
 which gave one op in eight to the sweep at saturation (``model-depth-1``: clean depth none up
@@ -510,9 +516,7 @@ depth 12 (``synth-n8-1``) and 129,730 at N = 10 with depth 12 (``synth-n10-1``).
 the 16 extra entries of each queue cost 114 flops each with their hold multiplexers, about
 36,000 cells on top of ``synth-n8-1``, which is more than ten banks at depth 12. Throughput
 comes first, and among the counts that passed ten banks were the nearest to 50,000 cells.
-``NUM_BANKS`` is therefore 10 with ``QUEUE_DEPTH`` 12, which is also the RTL's default. Nine
-banks at depth 12 now pass as well and would save about one bank's logic and SRAM, but the
-block is laid out with ten. The
+``NUM_BANKS`` is therefore 10 with ``QUEUE_DEPTH`` 12, which is also the RTL's default. The
 entry clock gates then brought the ten banks to 94,163 cells (``synth-n10-2``, see
 Synthesized size). The model takes the pipeline from the tap pins to the head one tap edge
 and one core cycle longer than the RTL does, which errs on the late side.

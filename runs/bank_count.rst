@@ -114,7 +114,32 @@ four records a cycle (probe values, not design options), so they come from the r
 test, while six and seven banks stay late with either (about 40,700 and 732). Six banks are late in
 eight of nine workload runs (628 to 2,795 late) and seven in three (73, 86 and 90). The
 workload run is short (see below), so we take the model's verdict where the two differ.
-Nine banks at depth 12 now pass as well. The count itself was not revisited here.
+Nine banks at depth 12 passed these runs as well; the longer runs below make them late, so
+they are not a legal count.
+
+Nine banks in longer runs
+-------------------------
+
+Probe ``bank-long-1`` ran a build with ``NUM_BANKS`` = 9 and ``QUEUE_DEPTH`` = 12, all else at
+the RTL's defaults, for 40,000 core cycles after reset and the register set-up (about 94,000
+descriptors), with all four taps sending one descriptor on every tap clock: the uniform sizing
+cases (+100 ppm with all offsets 0, or -100 ppm with offsets 0, 13, 26 and 39 cycles;
+signatures uniform random, 30% of packets seen again on another tap within 600 cycles) and the
+case in which every packet is seen on all four taps 128 cycles apart. Its script is not in the
+tree and it was not run again for this record.
+
+- Uniform cases: 7 of 301 seeds released 52 to 112 descriptors late (``LATE_i`` the same
+  count on every tap), none dropped, every hop record right and in order.
+- Four-tap case: 1 of 150 seeds, 54 late.
+- Ten banks: none late in 300 and 150 seeds of the same cases.
+
+In one seed traced, 16 of 28 descriptors released within 12 cycles hashed to bank 8 (runs of
+bank-8 packets on three taps that the offsets lined up, with tap 0's second sightings among
+them). The bank takes one every second cycle, so its 12 credits ran out, tap 0's head was
+refused once, and T stopped for every tap, so the 52 descriptors that fell due while T caught
+up were released late. Such a burst comes about once in two million core cycles, about 2 ms at
+full load, too rarely for the model's three seeds and the workload run's nine short seeds to
+show. The design does what the specification says; the legal range now starts at ten banks.
 
 At ten banks depth 8 is not clean (188 late, worst 13 cycles), so 12 is still the smallest
 depth there. ``model/check_model.py --banks 10 --queue-depth 12``, as ``make model`` runs it,

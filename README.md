@@ -116,10 +116,10 @@ timing figure here, since the SRAMs have no other views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run, ten banks; the same at 9 to 12 banks) | `bench-11`; `bank-counts-1` |
+| Offered load joined | 2.656 G descriptors/s | 2.6565 G/s (workload run, ten banks; the same at 10 to 12 banks) | `bench-11`; `bank-counts-1` |
 | Release to stream latency | at most 10 core cycles | 10 cycles (latency run: a train every third cycle gives 9, in a flush too; 10 where a descriptor follows another of its bank by one cycle) | `bench-14` |
 | Bank rate with the queue full | 0.5 descriptor per bank per core cycle, the lowest over every window of 16,384 cycles in 200,000 cycles of saturation and over a flush written in them | 0.5000 (lowest window 8,192 descriptors, flush 57 in 114 cycles, contention run; 0.4386 on the RTL before the hold states); the cycle model's saturated bank takes 512 ops in every 1,024 cycles | `bench-14`; `model-depth-3` |
-| Late or dropped descriptors at full load | none | none (workload run at 9 to 12 banks; 2,090 and 73 late at 6 and 7 banks) | `bench-11`; `bank-counts-1` |
+| Late or dropped descriptors at full load | none | none (workload run at 10 to 12 banks; 2,090 and 73 late at 6 and 7 banks; nine banks clean there but late about once in two million core cycles in longer runs, `bank-long-1`) | `bench-11`; `bank-counts-1` |
 | Coverage over all runs | 90% of lines and branches | 99.2% and 97.5% by the design's own bench (99.5% and 98.2% with the extra runs) | `bench-15` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (2 more proved equivalent) and 17 of 20 with the extra bench runs; 26 and 16 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 17, 19 and 108 in the hold states' age steps, which no run reaches (the bank-level runs of `make bank-stall` fail on the effect of 19 and 108), 103 and 107 | `bench-15`; `bench-14` |
 | Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +4.0 ps (seventeenth pass); +2.9 ps in the fifteenth, whose placed database the sixteenth reused; +2.5 ps in the release build | `place-n10-14`; `place-n10-13`; `place-n10-10` |
@@ -136,7 +136,7 @@ timing figure here, since the SRAMs have no other views.
 | SLVT share | at most 28% of cells | 7.38% after routing (11,011 of 149,276 cells), seventeenth pass | `check-outline-15` |
 | IR drop on the routed block (estimate) | at most 3% | 2.06% VDD, 1.69% VSS by sign-off, seventeenth pass; 2.60% and 2.11% by the own script on the same block | `signoff-14`; `ir-route-15` |
 | Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,080 synthesized with the hold states and the sweep's margin of 256 (seventeenth pass); 125,120 in the fifteenth; 98,420 before the hold states; 97,769 in the release build | `synth-n10-9`; `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
-| Bank count | 6 to 12 | 10, with 12-entry queues; 9 to 12 carry the offered load with none late or dropped, 6 to 8 do not | `model-depth-2`, `bank-counts-1` |
+| Bank count | 6 to 12 | 10, with 12-entry queues; 10 to 12 carry the offered load with none late or dropped, 6 to 9 do not | `model-depth-2`, `bank-counts-1`, `bank-long-1` |
 | Global route overflow | none | 0 | `grt-21`, `grt-20` |
 | Router violations after detailed route | none | 0 after `route-16` and after the ECO's route of the whole block (`eco-16`), as in the two passes before; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-16`, `eco-16`; `route-15`, `eco-15` |
 | Die area | 68,100 to 70,200 um2 | 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization | `place-n10-14` |
@@ -259,7 +259,7 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
 `$FLOW_HOME`.
 
     make model            # the models' own checks
-    make bank-counts      # the workload run of the RTL at 9 to 12 banks, and at 7, which must fail
+    make bank-counts      # the workload run of the RTL at 9 to 12 banks (nine passes in this short run), and at 7, which must fail
                           # (make bad-input-bank-counts)
     make bench            # sign-off's lock, design, bench, coverage and mutants checks on the RTL
     make bank-stall       # one join bank through a 16,000,000-cycle stream stall with idle taps, whose
@@ -322,7 +322,7 @@ and the SDC of both modes stay in the build folder. How a chip uses the block is
 [doc/integration.rst](doc/integration.rst).
 
 The test command is `make ci`, which `.ci/run` calls: the bench with coverage and
-mutants, the workload run at every legal bank count with its bad input, the flow through
+mutants, the workload run at 9 to 12 banks (the legal 10 to 12, and nine) with its bad input at seven, the flow through
 placement, the early sign-off run on the placed database, the
 floorplan and outline rules with their fault cases, the two netlist simulations, and the
 release unit's equivalence proof with its bad input. Each stage reruns when the
