@@ -260,7 +260,7 @@ views-commit: $(VIEWS)
 
 # Tables of doc/integration.rst from the own checks' reports, each named by the run
 # that made it
-INTEGRATION_RUNS ?= clocks=check-clocks-20 gray=check-gray-16 views=check-views-12 scan=cts-22 lef=views-15
+INTEGRATION_RUNS ?= clocks=check-clocks-21 gray=check-gray-17 views=check-views-13 scan=cts-23 lef=views-16
 integration-doc:
 	$(PYTHON) flow/integration_tables.py --build $(PIE_BUILD) $(addprefix --run ,$(INTEGRATION_RUNS))
 

@@ -6,12 +6,13 @@ in ASAP7. Its signal pins sit on M4 and M5 at the four edges, its supply comes i
 M9 straps over the whole block, and everything from M1 to M7 inside the outline belongs to
 the block. The chip times it through a Liberty model at each corner. This note gives what
 the chip needs to place, supply, clock, reset, test and time it, with the figures of the
-routed and filled database of run ``final-16``, the seventeenth pass: the block built from
-synthesis with the join bank's sweep margin of 256, the clock tree's nets on M6 and M7, and
-the ECO ``eco-16``, which split 13 slow clock leaf nets before its route and found no net
-over 304 ps of slew on the extraction after it (see Known limits). The closing ECO
-``close-7`` swapped no cell. The own checks that the tables name ran on ``final-16`` beside
-the whole sign-off run ``signoff-14``.
+routed and filled database of run ``final-19``, the eighteenth pass: the block built from
+synthesis with the clock tree's nets on M6 and M7 and the core tree's single-load buffers
+above the leaves taken out, and the ECO ``eco-19``, which took 16 delay buffers out of
+the latest core clock groups on the extraction, split 16 slow clock leaf nets before its
+route, and split and routed again 3 nets over 304 ps of slew on the extraction after it.
+The closing ECO ``close-10`` swapped no cell. The own checks that the tables name ran on
+``final-19`` beside the whole sign-off run ``signoff-15``.
 
 Every timing figure here rests on the SRAMs' typical-only timing views, so it is an
 estimate. The tables between the markers ``generated`` and ``end`` are written by
@@ -46,8 +47,8 @@ layout                ``pie.def``, ``pie.gds``       no         routed and fille
 ====================  =============================  =========  ==============================
 
 The platform's extraction rules hold one process corner, so there is one SPEF and each
-corner reads it. The views were built from ``final-16`` in run ``views-14`` and checked
-against the block in run ``check-views-11`` (``make check-views``), beside ``signoff-14``.
+corner reads it. The views were built from ``final-19`` in run ``views-16`` and checked
+against the block in run ``check-views-13`` (``make check-views``), beside ``signoff-15``.
 
 What the timing models contain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,23 +102,23 @@ misses its insertion limit (see Known limits).
 
 .. generated clocks
 
-From run ``check-clocks-18`` (check_clocks.log).
+From run ``check-clocks-21`` (check_clocks.log).
 
 ========  ======  =====  =========  ========  =========  ========  =========
 Clock     Corner  Sinks  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ========  ======  =====  =========  ========  =========  ========  =========
-core_clk  SS      30695  18         329.5     353.0      401.3     71.8
-core_clk  FF      30695  18         221.3     244.4      280.7     59.4
-mgmt_clk  SS      84     0          404.2     405.4      406.8     2.6
-mgmt_clk  FF      84     0          248.8     250.2      251.7     2.9
-tap0_clk  SS      508    2          237.8     246.5      257.0     19.1
-tap0_clk  FF      508    2          150.2     159.2      168.2     18.0
-tap1_clk  SS      508    2          246.2     257.7      274.1     27.9
-tap1_clk  FF      508    2          154.9     167.7      186.4     31.5
-tap2_clk  SS      508    2          249.3     254.8      265.4     16.1
-tap2_clk  FF      508    2          158.6     163.8      170.4     11.8
-tap3_clk  SS      508    2          241.0     250.8      261.5     20.5
-tap3_clk  FF      508    2          152.5     161.7      172.9     20.4
+core_clk  SS      30695  18         302.8     325.2      346.9     44.1
+core_clk  FF      30695  18         204.7     228.4      252.6     47.9
+mgmt_clk  SS      84     0          406.6     407.9      409.7     3.2
+mgmt_clk  FF      84     0          249.9     251.4      253.4     3.5
+tap0_clk  SS      508    2          239.0     247.4      258.0     19.0
+tap0_clk  FF      508    2          151.0     159.9      168.9     17.9
+tap1_clk  SS      508    2          246.3     258.0      275.0     28.7
+tap1_clk  FF      508    2          155.1     167.9      187.3     32.2
+tap2_clk  SS      508    2          251.8     256.9      267.6     15.7
+tap2_clk  FF      508    2          160.7     165.4      172.2     11.6
+tap3_clk  SS      508    2          242.8     251.8      262.4     19.6
+tap3_clk  FF      508    2          153.9     162.2      174.4     20.4
 ========  ======  =====  =========  ========  =========  ========  =========
 
 .. end clocks
@@ -129,21 +130,21 @@ stage (``flow/cts.tcl``), so its arrival follows the slice's registers.
 
 .. generated sram-clocks
 
-From run ``check-clocks-18`` (check_clocks.log).
+From run ``check-clocks-21`` (check_clocks.log).
 
 ========  ======  =========  ========  =========  ========  ===========
 Clock     Corner  SRAM pins  Min (ps)  Mean (ps)  Max (ps)  Spread (ps)
 ========  ======  =========  ========  =========  ========  ===========
-core_clk  SS      18         342.5     353.2      370.6     28.1
-core_clk  FF      18         235.9     247.4      266.1     30.2
-tap0_clk  SS      2          254.9     255.9      257.0     2.1
-tap0_clk  FF      2          163.4     164.5      165.7     2.3
-tap1_clk  SS      2          255.7     258.3      260.9     5.2
-tap1_clk  FF      2          161.6     164.0      166.4     4.8
-tap2_clk  SS      2          262.4     263.9      265.4     3.0
-tap2_clk  FF      2          167.6     169.0      170.4     2.8
-tap3_clk  SS      2          259.5     260.5      261.5     2.0
-tap3_clk  FF      2          166.1     167.2      168.3     2.2
+core_clk  SS      18         313.8     324.1      335.2     21.4
+core_clk  FF      18         213.9     230.1      239.8     25.9
+tap0_clk  SS      2          254.9     256.5      258.0     3.1
+tap0_clk  FF      2          163.2     164.8      166.4     3.2
+tap1_clk  SS      2          256.2     259.1      261.9     5.7
+tap1_clk  FF      2          162.1     164.8      167.4     5.3
+tap2_clk  SS      2          263.5     265.6      267.6     4.1
+tap2_clk  FF      2          168.2     170.2      172.2     4.0
+tap3_clk  SS      2          259.7     259.9      260.2     0.5
+tap3_clk  FF      2          166.0     166.2      166.5     0.5
 ========  ======  =========  ========  =========  ========  ===========
 
 .. end sram-clocks
@@ -165,35 +166,35 @@ same budget as the models read it, before the chip's uncertainty.
 
 .. generated ports
 
-From run ``check-views-11`` (check_views.rpt).
+From run ``check-views-13`` (check_views.rpt).
 
 ======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
 Corner  Ports        Clock     Budget max / min (ps)  Mean clock (ps)  Setup left (ps)  at                  Hold left (ps)  at                   Model setup (ps)  Model hold (ps)
 ======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
-SS      1 input      core_clk  355 / 0                315.7            43.7             ``rec_tready``      113.5           ``rec_tready``       121.0             163.0
-TT      1 input      core_clk  355 / 0                253.2            134.6            ``rec_tready``      88.5            ``rec_tready``       202.0             129.7
-FF      1 input      core_clk  355 / 0                221.4            180.0            ``rec_tready``      70.5            ``rec_tready``       242.6             107.4
-SS      273 outputs  core_clk  445 / 0                315.7            144.6            ``rec_tvalid``      83.0            ``rec_tdata[201]``   184.6             114.2
-TT      273 outputs  core_clk  445 / 0                253.2            230.0            ``rec_tvalid``      54.1            ``rec_tdata[198]``   265.9             78.5
-FF      273 outputs  core_clk  445 / 0                221.4            276.3            ``rec_tkeep[16]``   35.7            ``rec_tdata[198]``   310.0             56.7
-SS      46 inputs    mgmt_clk  4000 / 0               374.2            5212.3           ``reg_req``         100.2           ``reg_req``          5569.6            153.5
-TT      46 inputs    mgmt_clk  4000 / 0               283.2            5358.2           ``reg_req``         66.1            ``reg_req``          5700.4            108.4
-FF      46 inputs    mgmt_clk  4000 / 0               232.7            5431.8           ``reg_req``         44.4            ``reg_req``          5765.9            80.2
-SS      33 outputs   mgmt_clk  4000 / 0               374.2            5552.5           ``reg_ack``         93.3            ``reg_rdata[26]``    5859.5            124.3
-TT      33 outputs   mgmt_clk  4000 / 0               283.2            5598.5           ``reg_ack``         65.1            ``reg_rdata[26]``    5903.3            88.4
-FF      33 outputs   mgmt_clk  4000 / 0               232.7            5627.3           ``reg_ack``         45.9            ``reg_rdata[13]``    5930.7            64.8
-SS      113 inputs   tap0_clk  680 / 0                223.5            597.9            ``tap0_desc[106]``  41.9            ``tap0_desc[12]``    671.7             76.9
-TT      113 inputs   tap0_clk  680 / 0                172.8            653.0            ``tap0_desc[106]``  26.4            ``tap0_desc[12]``    719.7             55.0
-FF      113 inputs   tap0_clk  680 / 0                145.8            678.5            ``tap0_desc[34]``   14.4            ``tap0_desc[18]``    741.0             39.6
-SS      113 inputs   tap1_clk  680 / 0                231.6            585.3            ``tap1_desc[5]``    33.5            ``tap1_desc[118]``   661.3             68.7
-TT      113 inputs   tap1_clk  680 / 0                180.0            653.8            ``tap1_desc[5]``    16.2            ``tap1_desc[118]``   722.2             44.7
-FF      113 inputs   tap1_clk  680 / 0                152.5            687.7            ``tap1_desc[33]``   0.4             ``tap1_desc[58]``    751.0             26.6
-SS      113 inputs   tap2_clk  680 / 0                230.5            599.4            ``tap2_desc[63]``   41.0            ``tap2_desc_valid``  673.9             76.3
-TT      113 inputs   tap2_clk  680 / 0                178.0            653.9            ``tap2_desc[63]``   26.4            ``tap2_desc[25]``    721.1             55.3
-FF      113 inputs   tap2_clk  680 / 0                149.8            680.7            ``tap2_desc[63]``   13.9            ``tap2_desc[25]``    743.9             39.2
-SS      113 inputs   tap3_clk  680 / 0                226.5            595.8            ``tap3_desc[20]``   35.8            ``tap3_desc[123]``   670.4             70.9
-TT      113 inputs   tap3_clk  680 / 0                175.1            656.8            ``tap3_desc[20]``   18.7            ``tap3_desc[123]``   724.1             47.2
-FF      113 inputs   tap3_clk  680 / 0                147.7            685.4            ``tap3_desc[62]``   5.9             ``tap3_desc[123]``   748.1             30.9
+SS      1 input      core_clk  355 / 0                289.9            49.6             ``rec_tready``      118.2           ``rec_tready``       124.1             164.1
+TT      1 input      core_clk  355 / 0                234.8            149.4            ``rec_tready``      84.0            ``rec_tready``       213.9             122.5
+FF      1 input      core_clk  355 / 0                206.5            186.0            ``rec_tready``      69.0            ``rec_tready``       246.3             103.9
+SS      273 outputs  core_clk  445 / 0                289.9            134.6            ``rec_tvalid``      86.2            ``rec_tdata[42]``    175.0             116.5
+TT      273 outputs  core_clk  445 / 0                234.8            213.4            ``rec_tvalid``      63.6            ``rec_tdata[42]``    250.0             88.0
+FF      273 outputs  core_clk  445 / 0                206.5            269.7            ``rec_tvalid``      38.8            ``rec_tdata[42]``    303.6             59.4
+SS      46 inputs    mgmt_clk  4000 / 0               376.6            5167.3           ``reg_req``         127.4           ``reg_wdata[30]``    5526.9            182.3
+TT      46 inputs    mgmt_clk  4000 / 0               284.8            5324.5           ``reg_req``         87.3            ``reg_wdata[30]``    5668.5            130.4
+FF      46 inputs    mgmt_clk  4000 / 0               233.9            5403.2           ``reg_req``         60.4            ``reg_we``           5738.8            97.4
+SS      33 outputs   mgmt_clk  4000 / 0               376.6            5552.3           ``reg_ack``         92.8            ``reg_rdata[6]``     5859.4            123.8
+TT      33 outputs   mgmt_clk  4000 / 0               284.8            5597.8           ``reg_ack``         65.0            ``reg_rdata[6]``     5902.7            88.3
+FF      33 outputs   mgmt_clk  4000 / 0               233.9            5627.3           ``reg_ack``         45.4            ``reg_rdata[1]``     5930.8            64.3
+SS      113 inputs   tap0_clk  680 / 0                224.3            598.3            ``tap0_desc[106]``  42.3            ``tap0_desc[13]``    672.3             77.3
+TT      113 inputs   tap0_clk  680 / 0                173.6            653.1            ``tap0_desc[67]``   26.5            ``tap0_desc[26]``    720.0             55.3
+FF      113 inputs   tap0_clk  680 / 0                146.4            678.4            ``tap0_desc[34]``   14.3            ``tap0_desc[26]``    741.0             39.6
+SS      113 inputs   tap1_clk  680 / 0                231.8            586.4            ``tap1_desc[3]``    32.7            ``tap1_desc[118]``   662.4             68.0
+TT      113 inputs   tap1_clk  680 / 0                180.1            654.7            ``tap1_desc[3]``    15.2            ``tap1_desc[123]``   723.2             43.9
+FF      113 inputs   tap1_clk  680 / 0                152.7            686.4            ``tap1_desc[70]``   -0.2            ``tap1_desc[2]``     749.2             26.6
+SS      113 inputs   tap2_clk  680 / 0                232.2            599.7            ``tap2_desc[63]``   38.4            ``tap2_desc_valid``  674.3             73.8
+TT      113 inputs   tap2_clk  680 / 0                179.6            654.0            ``tap2_desc[63]``   25.4            ``tap2_desc_valid``  721.3             54.3
+FF      113 inputs   tap2_clk  680 / 0                151.2            680.6            ``tap2_desc[16]``   13.5            ``tap2_desc[25]``    743.9             39.0
+SS      113 inputs   tap3_clk  680 / 0                227.3            597.3            ``tap3_desc[22]``   36.3            ``tap3_desc[123]``   671.9             71.6
+TT      113 inputs   tap3_clk  680 / 0                175.7            657.5            ``tap3_desc[22]``   19.1            ``tap3_desc[123]``   724.9             47.8
+FF      113 inputs   tap3_clk  680 / 0                148.1            686.0            ``tap3_desc[62]``   6.4             ``tap3_desc[123]``   748.7             31.5
 ======  ===========  ========  =====================  ===============  ===============  ==================  ==============  ===================  ================  ===============
 
 .. end ports
@@ -210,43 +211,43 @@ do for them beyond keeping the block's clocks within their insertion limits.
 
 .. generated gray
 
-From run ``check-gray-15`` (check_gray.log).
+From run ``check-gray-17`` (check_gray.log).
 
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 Corner  Tap  Bus            Spread (ps)  Bit delay min (ps)  Bit delay max (ps)  Period (ps)  Left (ps)  Result
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
-SS      0    write pointer  22.7         87.5                110.5               1505         1394.5     ok
-SS      0    read pointer   39.8         86.3                123.1               888          764.9      ok
-SS      0    drop count     30.6         75.1                105.5               1505         1399.5     ok
-SS      0    time of day    119.2        148.9               270.3               888          617.7      ok
-SS      1    write pointer  24.9         85.0                109.9               1505         1395.1     ok
-SS      1    read pointer   40.3         84.6                124.8               888          763.2      ok
-SS      1    drop count     73.5         75.3                143.4               1505         1361.6     ok
-SS      1    time of day    120.8        147.7               269.5               888          618.5      ok
-SS      2    write pointer  27.6         87.0                114.7               1505         1390.3     ok
-SS      2    read pointer   53.2         87.3                141.2               888          746.8      ok
-SS      2    drop count     26.3         76.5                102.4               1505         1402.6     ok
-SS      2    time of day    101.7        96.6                196.5               888          691.5      ok
-SS      3    write pointer  29.1         85.4                109.5               1505         1395.5     ok
-SS      3    read pointer   32.8         89.4                123.6               888          764.4      ok
-SS      3    drop count     27.0         74.5                101.5               1505         1403.5     ok
-SS      3    time of day    100.8        96.8                195.8               888          692.2      ok
-FF      0    write pointer  13.1         45.4                58.8                1505         1446.2     ok
-FF      0    read pointer   23.9         44.7                65.4                888          822.6      ok
-FF      0    drop count     17.3         38.5                55.6                1505         1449.4     ok
-FF      0    time of day    56.3         89.0                139.6               888          748.4      ok
-FF      1    write pointer  15.6         44.1                58.8                1505         1446.2     ok
-FF      1    read pointer   22.4         43.8                66.1                888          821.9      ok
-FF      1    drop count     37.9         38.7                71.9                1505         1433.1     ok
-FF      1    time of day    57.9         87.9                137.8               888          750.2      ok
-FF      2    write pointer  16.3         45.1                61.6                1505         1443.4     ok
-FF      2    read pointer   24.6         45.1                70.5                888          817.5      ok
-FF      2    drop count     15.6         39.2                54.2                1505         1450.8     ok
-FF      2    time of day    47.0         49.0                94.3                888          793.7      ok
-FF      3    write pointer  17.9         44.2                58.3                1505         1446.7     ok
-FF      3    read pointer   18.5         46.1                65.6                888          822.4      ok
-FF      3    drop count     15.4         38.3                53.6                1505         1451.4     ok
-FF      3    time of day    46.0         49.1                93.5                888          794.5      ok
+SS      0    write pointer  22.0         87.4                109.8               1505         1395.2     ok
+SS      0    read pointer   43.5         86.1                126.5               888          761.5      ok
+SS      0    drop count     29.5         75.2                104.5               1505         1400.5     ok
+SS      0    time of day    115.7        148.7               261.9               888          626.1      ok
+SS      1    write pointer  26.5         85.0                110.1               1505         1394.9     ok
+SS      1    read pointer   39.7         84.5                124.1               888          763.9      ok
+SS      1    drop count     88.3         75.4                158.8               1505         1346.2     ok
+SS      1    time of day    114.1        146.7               258.0               888          630.0      ok
+SS      2    write pointer  28.3         86.9                115.4               1505         1389.6     ok
+SS      2    read pointer   37.1         87.6                124.6               888          763.4      ok
+SS      2    drop count     27.5         76.4                103.8               1505         1401.2     ok
+SS      2    time of day    81.6         96.2                177.9               888          710.1      ok
+SS      3    write pointer  30.5         85.6                110.4               1505         1394.6     ok
+SS      3    read pointer   35.6         87.4                124.1               888          763.9      ok
+SS      3    drop count     26.8         74.5                101.3               1505         1403.7     ok
+SS      3    time of day    84.8         93.8                165.0               888          723.0      ok
+FF      0    write pointer  12.7         45.3                58.4                1505         1446.6     ok
+FF      0    read pointer   25.8         44.6                67.1                888          820.9      ok
+FF      0    drop count     16.9         38.6                55.2                1505         1449.8     ok
+FF      0    time of day    49.9         87.5                134.9               888          753.1      ok
+FF      1    write pointer  17.9         44.1                58.8                1505         1446.2     ok
+FF      1    read pointer   22.2         43.8                65.9                888          822.1      ok
+FF      1    drop count     45.7         38.8                80.1                1505         1424.9     ok
+FF      1    time of day    47.3         86.7                134.7               888          753.3      ok
+FF      2    write pointer  16.7         45.1                62.0                1505         1443.0     ok
+FF      2    read pointer   20.8         45.2                66.0                888          822.0      ok
+FF      2    drop count     15.6         39.2                54.3                1505         1450.7     ok
+FF      2    time of day    37.9         48.8                84.4                888          803.6      ok
+FF      3    write pointer  18.9         44.3                58.8                1505         1446.2     ok
+FF      3    read pointer   21.2         45.4                66.2                888          821.8      ok
+FF      3    drop count     15.2         38.3                53.5                1505         1451.5     ok
+FF      3    time of day    35.6         47.5                74.8                888          813.2      ok
 ======  ===  =============  ===========  ==================  ==================  ===========  =========  ======
 
 .. end gray
@@ -301,7 +302,7 @@ mode ``scan``, counted from the mean arrival of the test clock.
 
 .. generated scan
 
-From run ``cts-20`` (scan_chains.txt).
+From run ``cts-23`` (scan_chains.txt).
 
 =====  ===============  ================  ========  =====  =======  ====================
 Chain  In               Out               Domain    Flops  Inverts  Load at 200 MHz (us)
@@ -333,15 +334,13 @@ shifts through its whole length.
 Power and IR drop
 -----------------
 
-The block drew 196.6 mW at TT on the bench's workload in sign-off's power check (run
-``signoff-14``, on ``final-16``; 194.98 mW on the sixteenth pass in ``signoff-13``). The
-ten bank SRAMs
-are counted at 6 mW each and the eight register files at 2 mW each, as the locked limits
+The block drew 196.5 mW at TT on the bench's workload in sign-off's power check (run
+``signoff-15``, on ``final-19``). The ten bank SRAMs
+are counted at 6 mW each and the eight register files at 2 mW each, as the specification's limits
 set them.
 
-Sign-off read a static drop of 2.06% of 0.7 V on VDD and 1.69% on VSS, against 3% (run
-``signoff-14``, on ``final-16``); the own script read 2.60% and 2.11% (run
-``ir-route-15``, on ``final-16``). Both rest on
+Sign-off read a static drop of 2.07% on VDD and 1.67% on VSS of 0.7 V, against 3% (run ``signoff-15``, on
+``final-19``); the own script read 2.56% on VDD and 2.11% on VSS (run ``ir-route-17``, on ``final-19``). Both rest on
 this feed model, which the chip must match.
 
 * Each rail has flip-chip bumps on a 50 um grid centred on the block, VSS half a pitch east
@@ -362,7 +361,7 @@ north edge. Every pin is a 0.024 um wide shape reaching 0.24 um into the block.
 
 .. generated pins
 
-From run ``views-14`` (pie.lef).
+From run ``views-16`` (pie.lef).
 
 Block 299.160 x 231.120 um; signal pins by edge: north 2, west 524, south 114, east 290. The position is the pin centre along its edge, from the south-west corner.
 
@@ -415,7 +414,7 @@ under them and are joined to them inside the block.
 
 .. generated supply
 
-From run ``views-14`` (pie.lef).
+From run ``views-16`` (pie.lef).
 
 ===  =====  ===========  ======  ==========  ==========  =============  ============
 Net  Layer  Runs         Straps  Width (um)  Pitch (um)  First at (um)  Last at (um)
@@ -444,17 +443,14 @@ one changes the IR figure.
 Known limits
 ------------
 
-The whole sign-off run ``signoff-14`` read ``final-16`` and ``views-14`` and ended SIGNOFF
-PASS. Setup is +18.7 ps at SS, hold +4.0 ps at FF in both modes, the worst data slew
-298.5 ps at FF against 320, and the register clock-pin slew at TT at most 50.68 ps against
-60. The die is 299.160 x 231.120 um (69,142.9 um2), within the locked 68,100 to
-70,200 um2. One of the project's limits is missed, on the row of the pending list named in
-parentheses.
-
-* The core tree's insertion is 401.3 ps at SS against 350 ps, and its skew 71.8 ps at SS
-  (``check-clocks-18``) (``clock_insertion``). The chip's tree must allow for it. The
-  core's port budgets count from the mean arrival, 353.0 ps in that check. The tap trees
-  meet 300 ps (at most 274.1 ps).
+The whole sign-off run ``signoff-15`` read ``final-19`` and ``views-16`` and ended SIGNOFF PASS.
+Setup is +15.3 ps at SS, hold +4.0 ps at FF in both modes, the worst pin slew 281.8 ps at SS (271.7 ps at
+FF) against 320, and the register clock-pin slew at TT at most 49.90 ps against 60. The die is
+299.160 x 231.120 um (69,142.9 um2), within the specification's 68,100 to 70,200 um2. The core tree's
+insertion is 346.9 ps at SS against 350 ps, with a skew of 44.1 ps, and the tap trees'
+insertion at most 275.0 ps against 300 ps (``check-clocks-21``); the core's port budgets
+count from the mean arrival, 325.2 ps in that check. No limit of the project is missed, so
+no row of the pending list stands here.
 
 The views add these limits.
 

@@ -636,8 +636,9 @@ tree stage's database with the core figure lowered to 335 ps (330 ps with the ma
 300 buffers out of 300 chains and named 23 groups over that figure with no chain.
 
 After the ECO's clock trim and split, the own clock check on the final database reads
-(``check-clocks-19`` on ``final-17`` by hand, and ``check-clocks-20`` on ``final-18`` beside
-the sign-off run, with the same figures):
+(``check-clocks-19`` on ``final-17`` by hand, ``check-clocks-20`` on ``final-18``, and
+``check-clocks-21`` on the third build ``final-19`` beside the sign-off run ``signoff-15``,
+each with the same figures):
 
 .. code-block:: text
 

@@ -12,29 +12,21 @@ record on a 256-bit AXI4-Stream, two records per beat. A four-phase register por
 
 ![Routed block](runs/route.png)
 
-The whole sign-off run `signoff-14` (commit 39ffa5d, with `--record`) read the seventeenth
-pass's build, `final-16` with the views `views-14`, and ended SIGNOFF PASS: 29 checks
-passed, among them DRC, LVS, routing, equivalence, crossings, gate-level simulation, bench
-(bank rate 0.5 over 200,000 saturated cycles and a flush, latency 10 cycles), coverage,
-mutants, slack (setup +18.7 ps at SS, hold +4.0 ps at FF, both modes), electrical (worst
-data slew 298.5 ps at FF against 320), clocks (clock-pin slew at TT at most 50.68 ps
-against 60), power (196.6 mW at TT), IR (2.06% VDD, 1.69% VSS) and goals (die 69,142.9 um2
-against 68,100 to 70,200). Every timing figure rests on the SRAMs' typical-only views, so
-each is an estimate. One of the project's own checks fails: the core tree's insertion reads
-401.3 ps at SS against the specification's 350 ps (`check-clocks-18`), 46.0 ps later than
-the sixteenth pass's 355.3 ps, so `make signoff` exits 1 and the block does not meet every
-target of the specification. The miss stands on the row `clock_insertion` of
-[signoff/pending](signoff/pending). The tap trees meet 300 ps (at most 274.1 ps), and the
-other own checks pass. The sixteenth pass (`signoff-13`) failed the electrical group on the
-slew at FF of one net that the ECO's repair had made and judged only on its placement
-estimate, and its goals group was OPEN on the die area before the locked limit followed the
-current RTL.
+## Status
 
-The picture is the seventeenth pass's routed and filled database (`final-16`): the four tap
-regions with their facing buffer SRAMs on the west, the ten bank SRAMs in two rows in the
-centre, the stream pins on the east. [runs/clock_tree.png](runs/clock_tree.png) shows the
-clock cells of the twelfth pass's tree (tree buffers red, gate clones blue, leaf buffers
-green, balance and root delay buffers orange); later trees have not been drawn.
+The block's layout is `final-19`, which `make gds final` built from synthesis at commit
+54d04d0 in an empty build folder. The whole sign-off run `signoff-15` (commit e344464,
+`make signoff SIGNOFF_FLAGS=--record`) read it with the views `views-16`, which equal the
+committed ones byte for byte, and ended SIGNOFF PASS with 29 checks passed and none
+pending. The project's own checks, which ran beside it, passed too, the core clock
+insertion at 346.9 ps at SS against 350 (`check-clocks-21`), so `make signoff` exited 0.
+Every timing figure rests on the SRAMs' typical-only views, so each is an estimate.
+
+The picture is `final-19`: the four tap regions with their facing buffer SRAMs on the west,
+the ten bank SRAMs in two rows in the centre, the stream pins on the east.
+[runs/clock_tree.png](runs/clock_tree.png) shows the clock cells of the twelfth pass's tree
+(tree buffers red, gate clones blue, leaf buffers green, balance and root delay buffers
+orange); later trees have not been drawn.
 
 Each join bank takes a descriptor every second cycle for as long as its queue holds one.
 Its background sweep uses only idle slots and retires an entry once its age passes the
@@ -44,69 +36,32 @@ steps of 5,242,880 release-time cycles run out after the entry's last write, kee
 age within the 24-bit compare and ends each flush in one cycle (see the specification,
 sections Join bank and Window and age test). The hold states take 2,674 cells a bank, and
 at the specification's 52% starting utilization the die is 299.160 x 231.120 um, within
-the locked die area of 68,100 to 70,200 um2.
+the specification's die area of 68,100 to 70,200 um2.
 
-The seventeenth pass builds the RTL of b68a7e8 from synthesis, with 14 threads a stage (the
-detailed route at 8). Its tree stage holds the tree's nets above the leaves to M6 and M7
-and sizes and balances the tree on the estimate of M6, and the global route reads the
-constraints before routing, so that the router keeps those nets on the clock layers
-(flow/cts.tcl, flow/global_route.tcl). The tap trees' root delay chains stop short of a
-floor of 255 ps (flow/clock_balance.tcl). Its ECO (`eco-16`) first reads the routed block
-at TT alone and splits each clock leaf net with a register clock pin over 50 ps: the
-driver, a gate clone or a leaf buffer, gets a twin beside the far half of its registers
-(flow/clock_split.tcl; 13 nets). It then repairs setup, hold and slew on the extraction
-and routes the whole block again. A third session extracts that route, splits every signal
-net with a cell pin over 304 ps at either corner, routes the changed nets and fails on any
-cell pin left over 320 ps (flow/eco.tcl). On this block it found no net to split, so its
-split and route ran only in a trial on the sixteenth pass's ECO database, which was stopped
-in its clean-up route (`eco-slew-trial-1`). Its judge fails on a weakened net, as `make
-bad-input-eco-slew` shows (`bad-slew-1`). The closing ECO (flow/eco_close.tcl) swaps LVT
-cells for their SLVT twins, which have the same outline and pins, on the setup paths under
-15 ps at SS and on the drivers of nets over 304 ps of slew, so that no wire changes; in
-`close-7` it found none. Every ECO script in flow/ is a stage of this build, and none
-stands outside it. The figures and the runs are in [runs/routing.rst](runs/routing.rst),
-Seventeenth pass.
+The flow runs 14 threads a stage, the detailed route 8. The tree stage (flow/cts.tcl)
+takes the core tree's single-load buffers above the leaves out, holds the tree's nets
+above the leaves to M6 and M7, and sizes and balances every clock group on the estimate of
+M6; the tap trees' root delay chains stop short of 255 ps (flow/clock_balance.tcl). The
+global route reads the constraints before routing, so that the router keeps those nets on
+the clock layers (flow/global_route.tcl). The ECO (flow/eco.tcl) works on the routed block
+in three sessions. The first repairs hold under the scan constraints. The second reads
+each clock group's latest pin at SS on the extraction and takes delay buffers of the
+balance out of every group over its domain's insertion limit less 5 ps; it then splits
+each clock leaf net with a register clock pin over 50 ps at TT, giving the driver a twin
+beside the far half of its registers and, where the buffer above drove that driver alone,
+a copy of that buffer for the twin (flow/clock_split.tcl); it repairs setup, hold and slew
+on the extraction and routes the whole block again. The third extracts that route, splits
+every signal net with a cell pin over 304 ps at either corner, routes the changed nets and
+fails on any cell pin left over 320 ps. The closing ECO (flow/eco_close.tcl) swaps LVT
+cells for their SLVT twins, which have the same outline and pins, on the setup paths
+under 15 ps at SS and on the drivers of nets over 304 ps of slew, so that no wire changes.
+Every ECO script in flow/ is a stage of this build; none stands outside it. The figures of
+this build are in [runs/routing.rst](runs/routing.rst), Eighteenth pass, and
+[runs/clock_tree.rst](runs/clock_tree.rst), Eighteenth pass; every run of every pass is in
+[runs/README.rst](runs/README.rst).
 
-The core tree's insertion got later in this pass, for three reasons that the records show.
-The placement put tap 2's release unit at the west edge, and the tree builder put the
-level-4 buffer above it 81 um from its farthest leaf buffer, so the balance padded every
-group to 361.7 ps on the estimate (345.8 ps in the sixteenth pass). Routing then made the
-stages from the level-4 buffers to their far leaf buffers up to 16 ps slower than their
-estimate (389.9 ps on the routed block, `check-clocks-routed-3`). Last, the ECO's clock
-split hung a twin of one counter gate clone on the input net of the original, which a
-BUFx2 delay buffer of the balance drives, and that buffer's stage went from 27.3 to 46.1
-ps. Three trial copies of the tree stage did not move the latest group earlier
-(runs/clock_tree.rst, Seventeenth pass). A clock split that leaves such gates alone or sizes
-their driver, and a balance that reads the routed stage's delay, have not been tried.
-
-Release 1.0 is made and is not signed off: see Release 1.0 below. It is commit cca2a0c,
-built by `make signoff` from a clean checkout with an empty build folder, and read by
-two whole sign-off runs side by side, `signoff-5` (with `--record`) and
-`signoff-release-1` (with `--release`). `signoff-5` ended SIGNOFF OPEN: 26 checks
-passed, and slack, clocks and electrical failed only on rows of
-[signoff/pending](signoff/pending): setup -19.7 ps at SS on 29 record-builder endpoints,
-hold -5.9 ps at FF on 15 endpoints (bank SRAM write data), shift hold at the scan inputs
--46.1 ps, 96 slew pins at SS, and clock-pin slew at TT 64.96 ps on 18 of 27,555 pins
-against 60 ps (136.05 ps on 318 pins in the sixth pass). DRC, LVS, routing, power
-(193.22 mW at TT), IR (1.84%), equivalence, bench, coverage and mutants passed. The own
-clock check reads the core tree's insertion at 356.8 ps at SS against 350 ps
-(`check-clocks-10`).
-
-How the block got here, pass by pass, is in [runs/routing.rst](runs/routing.rst). The
-sixth pass was the last one that an ECO closed and sign-off read before the release
-(`signoff-4`: setup -27.1 ps at SS on release-unit paths, hold -4.7 ps at FF, scan-input
-hold -41.6 ps, 29 slew pins, clock-pin slew 136.1 ps at TT). The seventh pass bounded
-the tree's leaf groups, repaired the scan inputs beyond their budget and split slow nets
-in the ECO; the eighth pass changed the release unit's compares (commit bd75ea9, proven
-equivalent to the frozen module), which met setup at global route (+20.1 ps, `grt-14`).
-The ninth and tenth passes were release builds from a clean checkout. In both, routing
-took 20 to 30 ps from the record builder's paths, and the ECO's detailed route on the
-routed block did not end: it kept 1,307 markers for sixty iterations in the ninth pass
-(`eco-7`), and with its neighbours' wires removed as well it reopened 35,498 and was at
-10,415 after three iterations in the tenth (`eco-8`). Since a whole sign-off run had to
-follow in the same session, release 1.0 is the routed block without the ECO
-(`PIE_ECO=no`, commit 5cab4c3).
-The runs are in [runs/README.rst](runs/README.rst) and [runs/routing.rst](runs/routing.rst).
+Release 1.0 (commit cca2a0c) is an earlier build and is not signed off: see Release 1.0
+below. No `--release` run has read a later build.
 
 ## Targets and results
 
@@ -122,26 +77,27 @@ timing figure here, since the SRAMs have no other views.
 | Late or dropped descriptors at full load | none | none (workload run at 10 to 12 banks; 2,090 and 73 late at 6 and 7 banks; nine banks clean there but late about once in two million core cycles in longer runs, `bank-long-1`) | `bench-11`; `bank-counts-1` |
 | Coverage over all runs | 90% of lines and branches | 99.2% and 97.5% by the design's own bench (99.5% and 98.2% with the extra runs) | `bench-15` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30 (2 more proved equivalent) and 17 of 20 with the extra bench runs; 26 and 16 by the design's own bench alone, which is what a release counts (that bench holds at most 12 runs); survivors 17, 19 and 108 in the hold states' age steps, which no run reaches (the bank-level runs of `make bank-stall` fail on the effect of 19 and 108), 103 and 107 | `bench-15`; `bench-14` |
-| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +4.0 ps (seventeenth pass); +2.9 ps in the fifteenth, whose placed database the sixteenth reused; +2.5 ps in the release build | `place-n10-14`; `place-n10-13`; `place-n10-10` |
-| Core setup, extracted, SS (estimate) | met | +18.7 ps, seventeenth pass (no closing swap needed); +17.5 ps in the sixteenth; -19.7 ps on 29 endpoints in release 1.0 without the ECO | `signoff-14` on `final-16`; `signoff-13`, `signoff-5` |
-| Hold, extracted, func (estimate) | met | met at every corner, seventeenth pass (+4.0 ps at FF, +16.0 ps at TT, +25.8 ps at SS); +7.4 ps at FF in the sixteenth; -5.9 ps on 15 in release 1.0 | `signoff-14`, `final-16`; `signoff-13`, `signoff-5` |
-| Hold, extracted, scan (estimate) | met | met at every corner, the scan inputs included (+4.0 ps at FF), seventeenth pass; -46.1 ps in release 1.0 | `signoff-14`; `signoff-5` |
-| Core clock insertion at SS | at most 350 ps | missed: 401.3 ps (329.5 to 401.3, mean 353.0 ps, SRAM clock pins included, at most 370.6 ps on them), seventeenth pass, 46.0 ps later than the sixteenth pass's 355.3 ps; the balance padded every group to a far branch of the new placement (361.7 ps on the estimate), routing added 28 ps, and the ECO's clock split loaded a balance delay buffer (pending row `clock_insertion`); 358.8 ps in the twelfth pass, 463.1 ps in the fifth | `check-clocks-18` on `final-16`; `check-clocks-17`, `check-clocks-12` |
-| Core clock skew | at most 80 ps | 71.8 ps at SS, 59.4 ps at FF (43.8 and 45.4 ps in the sixteenth pass) | `check-clocks-18`; `check-clocks-17` |
-| Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 50.68 ps after the ECO's clock split of 13 nets (55.20 ps in the sixteenth pass) | `signoff-14`; `signoff-13` |
-| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | met: at most 274.1 ps (tap 1; taps 0, 2 and 3 at 257.0, 265.4 and 261.5 ps), skew at most 27.9 ps, seventeenth pass, with the root delay chains stopping short of 255 ps | `check-clocks-18` |
-| Gray bus spread and bit delay | at most 400 ps, one launching period | 120.8 ps (time of day into tap 1), 270.3 ps against 888 ps, SS, seventeenth pass; 107.0 and 258.6 ps in the sixteenth | `check-gray-15`; `check-gray-14` |
-| Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-14` |
-| Starting utilization | 52% | 51.70% (fifteenth to seventeenth passes; 52.17% before the hold states) | `check-outline-15`; `check-outline-5` |
-| SLVT share | at most 28% of cells | 7.38% after routing (11,011 of 149,276 cells), seventeenth pass | `check-outline-15` |
-| IR drop on the routed block (estimate) | at most 3% | 2.06% VDD, 1.69% VSS by sign-off, seventeenth pass; 2.60% and 2.11% by the own script on the same block | `signoff-14`; `ir-route-15` |
-| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,080 synthesized with the hold states and the sweep's margin of 256 (seventeenth pass); 125,120 in the fifteenth; 98,420 before the hold states; 97,769 in the release build | `synth-n10-9`; `synth-n10-8`; `synth-n10-7`; `synth-n10-5` |
+| Core setup WNS at placement, SS, 5% OCV, ideal clocks (estimate) | no worse than -44 ps | +4.0 ps | `place-n10-17` |
+| Core setup, extracted, SS (estimate) | met | +15.3 ps (u_crossbar.bcast_hit[17] to bank 4's queue) | `signoff-15` on `final-19` |
+| Hold, extracted, func (estimate) | met | +4.0 ps at FF, +16.4 ps at TT, +24.0 ps at SS | `signoff-15`, `final-19` |
+| Hold, extracted, scan (estimate) | met | +4.0 ps at FF, +21.6 ps at SS | `signoff-15` |
+| Core clock insertion at SS | at most 350 ps | 346.9 ps (302.8 to 346.9, mean 325.2 ps; SRAM clock pins 313.8 to 335.2 ps) | `check-clocks-21` on `final-19` |
+| Core clock skew | at most 80 ps | 44.1 ps at SS, 47.9 ps at FF | `check-clocks-21` |
+| Register clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 49.90 ps (bank 4), none over 60 ps | `signoff-15` |
+| Slew at every cell pin, both modes | at most 320 ps (sign-off's electrical check) | 281.8 ps at SS, 266.1 ps at TT, 271.7 ps at FF, at `_127643_/A1`; none over | `signoff-15` |
+| Tap clock insertion and skew at SS | at most 300 ps and 80 ps | at most 275.0 ps (tap 1; taps 0, 2 and 3 at 258.0, 267.6 and 262.4 ps), skew at most 28.7 ps at SS | `check-clocks-21` |
+| Gray bus spread and bit delay | at most 400 ps, one launching period | 115.7 ps (time of day into tap 0), 261.9 ps against 888 ps, SS | `check-gray-17` |
+| Outline | 1.3:1 | 1.300 (core 294.84 x 226.80 um) | `place-n10-17` |
+| Starting utilization | 52% | 51.70% | `check-outline-17` |
+| SLVT share | at most 28% of cells | 7.31% after routing (10,896 of 149,095 cells) | `check-outline-17` |
+| IR drop on the routed block (estimate) | at most 3% | 2.07% on VDD, 1.67% on VSS by sign-off; 2.56% and 2.11% by the own script | `signoff-15`; `ir-route-17` |
+| Cells | 97,587 planned (synthesis at ten banks, see the specification, section Planned size) | 125,080 synthesized with the hold states and the sweep's margin of 256 | `synth-n10-12` |
 | Bank count | 6 to 12 | 10, with 12-entry queues; 10 to 12 carry the offered load with none late or dropped, 6 to 9 do not | `model-depth-2`, `bank-counts-1`, `bank-long-1` |
-| Global route overflow | none | 0 | `grt-21`, `grt-20` |
-| Router violations after detailed route | none | 0 after `route-16` and after the ECO's route of the whole block (`eco-16`), as in the two passes before; the ECO's route of the changed nets alone did not end (1,307 in `eco-7`, 10,415 when stopped in `eco-8`) | `route-16`, `eco-16`; `route-15`, `eco-15` |
-| Die area | 68,100 to 70,200 um2 | 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization | `place-n10-14` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, seventeenth pass: 29 checks passed; the own clock check fails on the core insertion (401.3 ps), so `make signoff` exits 1; sixteenth pass: SIGNOFF FAIL, electrical (slew at FF on 14 pins of one net, at most 336.6 ps against 320) and goals OPEN (die area); release 1.0: SIGNOFF OPEN | `signoff-14`; `signoff-13`, `signoff-5`, `signoff-release-1` |
-| Power at TT (estimate) | | 196.6 mW on the workload (194.98 mW in the sixteenth pass) | `signoff-14`; `signoff-13` |
+| Global route overflow | none | 0 | `grt-24` |
+| Router violations after detailed route | none | 0 after the detailed route and after the ECO's routes | `route-19`, `eco-19` |
+| Die area | 68,100 to 70,200 um2 | 69,142.9 um2 (299.160 x 231.120 um), the outline of the current RTL at 52% starting utilization | `place-n10-17` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none pending; `make signoff` exit 0 | `signoff-15` |
+| Power at TT (estimate) | | 196.5 mW (bench workload) | `signoff-15` |
 
 ## RTL freeze
 
@@ -178,44 +134,54 @@ up to 255 still finds its entry, with the design review's finding R19 and the te
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the reference models, the cycle model that
-sized the banks, the constraints of both modes, synthesis, the floorplan with power grid,
-placement with scan stitched into 16 chains, the clock trees with their balance, restitched
-chains and repair, global and detailed routing with no overflow or router violations, fill
-and GDS, the bench with coverage and mutants, the scan shift simulation on the routed
-netlist, the four-state reset simulation, the Gray-bus check, IR drop on the routed block,
-the hand-off views with their check, and each own layout check seen to fail on a database
-with one known fault. In `signoff-5` to `signoff-9` every check but slack, clocks and
-electrical passed, DRC and LVS included; hold meets in both modes since `signoff-7`, the
-electrical group passes since `signoff-8`, the slack group since `signoff-9`, and every
-check in `signoff-11` and `signoff-14` (SIGNOFF PASS); `signoff-12` failed only the goals
-group, on the die area, and `signoff-13` only the electrical group, on one net's slew at FF. CI runs
-the sign-off's function checks on the RTL (bench, coverage, mutants), the flow through
-placement, the early sign-off run on the placed database, the floorplan and outline rules
-with their fault cases, the two netlist simulations, the bank-level stall and age runs with
-their bad inputs, and the release unit's equivalence proof against the frozen RTL with its
-bad input.
+Closed, on `final-19` and `signoff-15`: the RTL of every unit at full size, the reference
+models, the cycle model that sized the banks, the constraints of both modes, synthesis,
+the floorplan with power grid, placement with scan stitched into 16 chains, the clock
+trees with their balance, restitched chains and repair, global and detailed routing with
+no overflow or router violations, the ECO and the closing ECO, fill and GDS, the bench
+with coverage and mutants, the scan shift simulation on the routed netlist, the
+four-state reset simulation, the Gray-bus check, IR drop on the routed block, the hand-off
+views with their check, and each own layout check seen to fail on a database with one
+known fault. The whole sign-off run `signoff-15` passed all 29 of its checks on that build. CI runs the sign-off's function checks on the RTL (bench,
+coverage, mutants), the flow through placement, the early sign-off run on the placed
+database, the floorplan and outline rules with their fault cases, the two netlist
+simulations, the bank-level stall and age runs with their bad inputs, and the release
+unit's equivalence proof against the frozen RTL with its bad input.
 
-Open, on its row of [signoff/pending](signoff/pending) with its figure, cause and attempts:
-the own clock check's core insertion (401.3 ps at SS against 350, `check-clocks-18` on
-`final-16`), later than the 355.3 ps of the sixteenth pass. The last recorded sign-off run
-is `signoff-14` (SIGNOFF PASS), in [runs/signoff.csv](runs/signoff.csv), which `signoff run
---record` writes. The ECO's slew session found nothing to split on this block, so its split
-and its route of the changed nets have run only in `eco-slew-trial-1`, which was stopped in
-its clean-up route with 4,051 markers after the first iteration; whether that route ends
-clean is not known. The design review's finding R19 is fixed by the sweep's margin of 256
-and covered by the run `late_window`. The hold states' age
-steps come once per 5,242,880 cycles of the release time, which no run of the top-level
-bench reaches, so mutants 17, 19 and 108 survive there; the bank-level runs of `make
-bank-stall` cover the steps and the hold-back. Bank 3's `read_phase` reset-value mutant
-(103) survives and is equivalent under every legal reset, and the release time's step
-assertion fires on a core reset of one edge, below the specification's minimum (runs
-record Bench). Mutant 107 in the release unit's carry logic survives too, since it differs
-only from a time of day of 2^34 cycles. At a release only the runs of the design's own
-bench count for mutants, and that bench holds at most twelve runs, so the extra runs that
-catch other mutants do not count there. No release was made from a signed-off build:
-release 1.0 below is an earlier commit, and no `--release` run has read the fifteenth to
-seventeenth passes.
+Open: nothing of the specification's targets; the pending list is empty. The figures of the
+last recorded sign-off run, `signoff-15`, are in [runs/signoff.csv](runs/signoff.csv), which
+`signoff run --record` writes.
+
+Weaknesses, each found in the runs or by reading the flow and left as it is:
+
+- The clock split's twin takes the clock gate's enable and test-enable nets as well, and
+  the functional session judges those nets on their placement estimate. In `eco-19` the
+  slew session read 39 pins over 320 ps, among them the SE pins of clock gates of banks 2,
+  8 and 9 up to 481.8 ps on test-enable nets that also feed twins, and split and routed
+  those 3 nets clean, so the final database has no cell pin over 320 ps.
+- The balance of the tree stage reads the placement estimate of M6, and routing adds 20 to
+  30 ps at the latest core pin; the ECO's clock trim mends that on the extraction, but only
+  on groups with a chain of balance delay buffers. A group that is late without a chain is
+  left as it is: at a core figure lowered to 335 ps, `clock-trim-probe-1` named 23 such
+  groups.
+- The core insertion meets 350 ps with 3.1 ps to spare (346.9 ps, `check-clocks-21`), and
+  the latest pin of the final database is none of the 16 that the clock trim named: a later
+  change to the ECO's split, repair or route can move it past the limit.
+- The tap trees keep their single-load buffers; they meet 300 ps without that step.
+- The detailed router does not repeat its result exactly, even at its pinned 8 threads, so
+  a rebuild can differ after detailed routing by some ps.
+- The design review's finding R19 is fixed by the sweep's margin of 256 and tested by the
+  run `late_window`. The hold states' age steps come once per 5,242,880 cycles of the
+  release time, which no run of the top-level bench reaches, so mutants 17, 19 and 108
+  survive there; the bank-level runs of `make bank-stall` fail on the effects of 19 and 108.
+  Bank 3's `read_phase` reset-value mutant (103) survives and is equivalent under every
+  legal reset, and the release time's step assertion fires on a core reset of one edge,
+  below the specification's minimum (runs record Bench). Mutant 107 in the release unit's
+  carry logic survives too, since it differs only from a time of day of 2^34 cycles. At a
+  release only the runs of the design's own bench count for mutants, and that bench holds
+  at most twelve runs, so the extra runs that catch other mutants do not count there.
+- No release was made from a signed-off build: release 1.0 below is an earlier commit, and
+  no `--release` run has read a later build.
 
 ## Release 1.0
 
@@ -239,9 +205,12 @@ where the default was no.
   ran beside it on the same build (`signoff-release-1`, SIGNOFF FAIL: 27 passed, failed slack, clocks and electrical, the
   same items as `signoff-5`, since at a release an open item fails). sign-off does not
   take `--release` and `--record` in one run, so the two ran side by side.
-- Not signed off. Open: the rows of [signoff/pending](signoff/pending), listed above,
-  each with its figure, cause and attempts, and the own clock check's core insertion.
-  Nothing is waived.
+- Not signed off. Open at that commit, each on a row of its pending list with its figure,
+  cause and attempts: setup -19.7 ps at SS on 29 record-builder endpoints, hold -5.9 ps at
+  FF on 15 endpoints, shift hold at the scan inputs -46.1 ps, 96 slew pins at SS, and the
+  clock-pin slew at TT 64.96 ps against 60 ps; and the own clock check's core insertion,
+  356.8 ps at SS against 350 ps (`check-clocks-10`). Nothing is waived. DRC, LVS, routing,
+  power (193.22 mW at TT), IR (1.84%), equivalence, bench, coverage and mutants passed.
 - Rebuild: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of cca2a0c, then
   `signoff run signoff/pie.toml --release --out build/pie/signoff_release`. Every stage
   before detailed routing repeats its figures exactly at a fixed thread count. The
@@ -281,7 +250,9 @@ klayout module (`$PYTHON_EXE`), and the ASAP7 platform of OpenROAD-flow-scripts 
     make views-commit     # copies the LEF and the Liberty files from the build into views/
     make check-views      # the views against the routed block, report in build/pie/checks
     make integration-doc  # the tables of doc/integration.rst from the own checks' reports
-    make eco              # scan-mode hold; the clock leaf nets with a register clock pin over 50 ps
+    make eco              # scan-mode hold; on the extraction, balance delay buffers taken out of each
+                          # clock group over its domain's insertion limit less 5 ps at SS, and the
+                          # clock leaf nets with a register clock pin over 50 ps
                           # at TT split (flow/clock_split.tcl); setup, hold and slew repair on the
                           # extracted routed database; a detailed route of the whole block
                           # (about 33 GB, 40 min); then the slew on the extraction of that route,
